@@ -36,8 +36,8 @@ top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
 
 [[goal]]
-figure = "die_area_um2"         # outline with the macros
-max = 7000000
+figure = "die_area_um2"         # outline fixed at RTL freeze: 2,952 um x 1,860 um
+max = 5491000
 
 [[goal]]
 figure = "bench_lane_bins_per_cycle"
