@@ -3,12 +3,17 @@ set sram RM_IHPSG13_1P_512x64_c2_bm_bist
 set sram_views $::env(SRAM_DIR)
 
 # LIBRARIES
-# The SRAM's slow view comes from the kit, as in the flow.
+# The SRAM's views come from the kit, as in the flow.
+set corner_libraries [dict create \
+  slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram_views/lib/${sram}_slow_1p08V_125C.lib] \
+  fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_views/lib/${sram}_fast_1p32V_m55C.lib]]
+set corner [expr {$::env(PART) eq "fast" ? "fast" : "slow"}]
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $sram_views/lef/$sram.lef
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $sram_views/lib/${sram}_slow_1p08V_125C.lib
+foreach library [dict get $corner_libraries $corner] {
+  read_liberty $library
+}
 read_def $::env(DEF)
 
 set block [ord::get_db_block]
@@ -125,6 +130,48 @@ report_group macro $macros ""
 set advances [lmap pin $macros {expr {$mean - [arrival $pin]}}]
 puts [format "FIGURE macro_advance_min_ns %.4f" [tcl::mathfunc::min {*}$advances]]
 puts [format "FIGURE macro_advance_max_ns %.4f" [tcl::mathfunc::max {*}$advances]]
+
+# SRAM PATHS
+# Each macro's worst slack into its request pins and out of A_DOUT, both ways. A constant pin (A_BM,
+# the spare data bits) has no path, and a macro without any reads as none.
+proc worst_slack {pins property} {
+  set slacks {}
+  foreach pin $pins {
+    set slack [get_property $pin $property]
+    if {[string is double -strict $slack] && abs($slack) < 1e6} {
+      lappend slacks $slack
+    }
+  }
+  expr {[llength $slacks] ? [format %.4f [tcl::mathfunc::min {*}$slacks]] : "none"}
+}
+
+set sram_inputs {}
+set sram_outputs {}
+foreach pin $macros {
+  set cell [get_cells -of_objects $pin]
+  set inputs {}
+  set outputs {}
+  foreach macro_pin [get_pins -of_objects $cell] {
+    set name [get_property $macro_pin lib_pin_name]
+    if {[regexp {^A_(ADDR|DIN|MEN|WEN|REN|BM)(\[\d+\])?$} $name]} {
+      lappend inputs $macro_pin
+    } elseif {[regexp {^A_DOUT\[\d+\]$} $name]} {
+      lappend outputs $macro_pin
+    }
+  }
+  lappend sram_inputs {*}$inputs
+  lappend sram_outputs {*}$outputs
+  puts [format "MACRO %s %.4f %s %s %s %s" [get_full_name $cell] [expr {$mean - [arrival $pin]}] \
+    [worst_slack $inputs slack_max] [worst_slack $inputs slack_min] \
+    [worst_slack $outputs slack_max] [worst_slack $outputs slack_min]]
+}
+
+# Worst paths of the corner in full, for the Liberty values they take
+foreach {kind delay direction pins} [list input_setup max -to $sram_inputs input_hold min -to $sram_inputs \
+                                          read_setup max -from $sram_outputs read_hold min -from $sram_outputs] {
+  puts "PATH $kind"
+  report_checks -path_delay $delay $direction $pins -format full_clock_expanded -fields {slew cap} -digits 3
+}
 
 # PORT REGISTERS
 # Registers that a port reaches, or that reach a port, with no other register between
