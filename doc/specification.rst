@@ -1,6 +1,6 @@
-=========================
+==========================
 Albacore-IQC specification
-=========================
+==========================
 
 Albacore-IQC corrects the quadrature imbalance of one polarization receiver of a
 distributed acoustic sensing interrogator and extracts phase and amplitude for
@@ -37,7 +37,7 @@ Main sizes
      - converter guarantee
    * - Latency
      - 15 cycles, fixed
-     - ph_ flip-flops load at E14, sampled by the processor at E15
+     - ``ph_`` flip-flops load at E14, sampled by the processor at E15
    * - Record
      - 128 bits per bin in two macros
      - five moments and the previous phase
@@ -50,6 +50,21 @@ Main sizes
    * - Refresh
      - 26,112 cycles at the minimum gap
      - 24 pulses of 1,088 cycles
+   * - Size
+     - 98,005 cells at ``RF_ENTRIES`` = 128 (87,693 logic cells)
+     - largest accepted register file (see Size)
+
+Size
+----
+
+The plan was about 110,000 cells. The synthesized netlist of the frozen RTL
+has 98,005 cells at ``RF_ENTRIES`` = 128, of which 87,693 are logic cells
+(buffers and tie cells aside). It falls short because the two lanes came out at
+about 12,900 cells each against the plan's estimate of 18,000, and 128 entries
+is the top of the accepted range, so the register file cannot make up the
+difference. No logic was added to reach the size. The counts by unit at 96 and
+128 entries are in the run record "Synthesis at 96 and 128 register-file
+entries".
 
 Bin mapping
 -----------
@@ -62,9 +77,9 @@ bank.
 Latency
 -------
 
-We count edges from E0, the edge at which the dc_ input flip-flops capture a
+We count edges from E0, the edge at which the ``dc_`` input flip-flops capture a
 bin pair. The phase processor samples dc_sop at the same edge, straight from
-the converter. The ph_ output flip-flops load the pair's results at E14 and the
+the converter. The ``ph_`` output flip-flops load the pair's results at E14 and the
 processor samples them at E15, so the latency between sampling edges is 15
 cycles against the limit of 16. One transport stage may be added before the
 record read if the floorplan needs it, and no other, because the record's read
@@ -82,7 +97,7 @@ Each lane processes one bin a cycle. Lane 0 takes the even bin (i0, q0) and lane
    * - Edge
      - Work
    * - E0
-     - dc_ input flip-flops; pulse tracking, pair counter and bank select; coef address presented
+     - ``dc_`` input flip-flops; pulse tracking, pair counter and bank select; coef address presented
    * - E1
      - lane input register; coef macro samples the read
    * - E2
@@ -100,7 +115,7 @@ Each lane processes one bin a cycle. Lane 0 takes the even bin (i0, q0) and lane
    * - E13
      - moment update registered, previous phase registered
    * - E14
-     - unwrap; record macro samples the write; ph_ output flip-flops load
+     - unwrap; record macro samples the write; ``ph_`` output flip-flops load
 
 Correction
 ----------
@@ -514,10 +529,8 @@ the fit datapath when the engine is idle.
 
 Clock tree targets, at the slow corner:
 
-- the SRAM clock pins about 0.9 ns ahead of the register leaves, which gives
-  the macro read path more time and covers the macros' input hold (0.85 to
-  0.89 ns on A_ADDR and 1.03 to 1.22 ns on A_DIN at the slow corner, about
-  0.4 ns at the fast corner); a delay cell goes at any pin that still fails
+- the SRAM clock pins inside the window of advance that their own paths
+  allow (see SRAM clock window); a delay cell goes at any pin that still fails
 - port registers on the west and east edges within 300 ps of the mean register
   arrival
 - at most eight loads per driver (the library's fanout limit)
@@ -527,8 +540,8 @@ The SRAM clock pins hang on a tree of their own, built from the clk pin by
 hand, whose trunk runs north above the pin in line with the macro channels,
 since no wire crosses a macro row on Metal1 to Metal4. Every clock net is
 routed on Metal4 and Metal5, which have a quarter to two fifths of the
-resistance of Metal2 and Metal3. The dc_ output registers have a branch of
-their own, held about 0.1 ns ahead of the register mean: the dc_ window from
+resistance of Metal2 and Metal3. The ``dc_`` output registers have a branch of
+their own, held about 0.1 ns ahead of the register mean: the ``dc_`` window from
 the clk pin and their output hold, counted from the mean, share about 0.2 ns
 at the slow corner.
 
@@ -538,19 +551,152 @@ mode (test_mode = 1) rst_n drives the flip-flops straight, bypassing the
 synchronizer, and the macros' A_MEN is held low. No chain ends on the
 synchronizer's first stage.
 
+SRAM clock window
+-----------------
+
+The macros sample their requests at A_CLK with a long input hold, and their
+read data is registered at the pins one cycle later, so we clock them ahead of
+the registers. The advance of an SRAM clock pin is the mean register clock
+arrival less the pin's own arrival, both taken midway between early and late.
+It is bounded from both sides:
+
+- below, by the hold of the macro inputs (A_ADDR, A_DIN, A_MEN, A_WEN, A_REN)
+  at the fast corner
+- below, by the read path from A_DOUT to the data registers at the slow corner
+- above, by the setup of the same inputs at the slow corner, because an earlier
+  macro clock shortens the cycle of the paths that drive them
+
+A_BM is tied high in the wrapper and has no path. The macro's Liberty values at
+0.107 ns slew on A_CLK and on the data pin, rise and fall, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Setup, slow
+     - Hold, slow
+     - Hold, fast
+   * - A_ADDR
+     - -0.73, -0.60
+     - 0.85, 0.70
+     - 0.34, 0.28
+   * - A_DIN, A_BM
+     - -0.87, -0.77
+     - 0.99, 0.87
+     - 0.37, 0.32
+   * - A_MEN
+     - 0.32, 0.45
+     - 0.38, 0.38
+     - 0.18, 0.16
+   * - A_WEN
+     - 0.31, 0.44
+     - 0.37, 0.38
+     - 0.17, 0.16
+   * - A_REN
+     - -0.07, 0.12
+     - 0.41, 0.41
+     - 0.18, 0.17
+
+A_CLK to A_DOUT takes 6.48 ns (rise) at the slow corner and 2.37 ns at the fast
+corner, into 0.01 pF.
+
+The table gives the worst path of each kind on route-3, the layout of commit
+94fca6f signed off as signoff-3, with the flow's extracted parasitics at each
+corner. The delays include the 5% early and late derates, and the uncertainty
+is the constraints' 0.05 ns for hold and 0.24 ns for setup. Times are in ns
+from the clk edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Input hold, fast
+     - Input hold, slow
+     - Read setup, slow
+     - Input setup, slow
+   * - Path
+     - u_fit.u_writeback.fit_coef[1] to A_DIN[1], lane 0 coef bank 1
+     - u_fit.u_writeback.fit_coef[63] to A_DIN[15], lane 1 coef bank 1
+     - A_DOUT[24], lane 1 coef bank 1, to its rdata[24] register
+     - lane 0 tag[13][4] to A_WEN, lane 0 rec_hi bank 0
+   * - Launch clock
+     - 0.787
+     - 1.768
+     - 0.892 (SRAM pin)
+     - 2.106
+   * - Data path
+     - 0.326
+     - 0.828
+     - 6.802
+     - 5.978
+   * - Capture clock
+     - 0.435 (SRAM pin)
+     - 0.892 (SRAM pin)
+     - 9.775
+     - 8.811 (SRAM pin)
+   * - Uncertainty
+     - 0.050
+     - 0.050
+     - 0.240
+     - 0.240
+   * - Liberty check
+     - hold 0.384
+     - hold 0.947
+     - register setup 0.326
+     - setup 0.435
+   * - Slack
+     - 0.244
+     - 0.707
+     - 1.515
+     - 0.053
+   * - Slack at the slow corner
+     - 0.513
+     - 0.707
+     - 1.515
+     - 0.053
+   * - Bound on the advance
+     - at least 1.096 - 0.513 = 0.58
+     - at least 1.096 - 0.707 = 0.39
+     - at least 1.096 - 1.515 = -0.42
+     - at most 1.162 + 0.053 = 1.21
+
+We move the SRAM tree as a whole, so the least-advanced pin (1.096 ns) can come
+later by the worst hold or read slack, and the most-advanced pin (1.162 ns)
+earlier by the worst setup slack. A slack at the fast corner is taken at the
+slow corner in the ratio of the SRAM tree's insertion delay at the two corners
+(0.836 / 0.397 = 2.11), because the advance is set in that tree. The derates are
+inside the slacks. A change of the tree's delay carries 5% more or less of
+itself, which moves an end by under 0.03 ns.
+
+The window of route-3 is 0.58 to 1.21 ns at the slow corner, and its twelve
+pins are built at 1.10 to 1.16 ns:
+
+- The high end binds first, with 0.053 ns to spare. It is set by the lane's
+  write enable into rec_hi, which reaches the macro from the tag pipeline
+  through a buffered fanout.
+- Of the lower bounds, input hold at the fast corner binds, on the coef macros'
+  A_DIN from the fit engine's write-back registers, with 0.51 ns to spare.
+  Hold at the slow corner gives 0.39 ns and does not bind.
+- The read path does not bind. It meets with the SRAM clock pins up to 0.42 ns
+  behind the register mean, because its data registers stand at the pins.
+
+The layout figures check computes the window from each layout's own slacks at
+both corners and fails when the built pins leave it or an end cannot be
+computed. Its run on route-3 is the run record "SRAM clock window of route-3".
+
 Interface timing
 ================
 
-The converter registers neither side of the link, so the dc_ ports get 5.2 ns
-(65%) of input and output delay and 2.8 ns remain inside the block. The ph_
-outputs get 3.6 ns (45%). Every dc_ input is captured by a flip-flop at its pin,
+The converter registers neither side of the link, so the ``dc_`` ports get 5.2 ns
+(65%) of input and output delay and 2.8 ns remain inside the block. The ``ph_``
+outputs get 3.6 ns (45%). Every ``dc_`` input is captured by a flip-flop at its pin,
 and every output comes straight from a flip-flop. The sign-off constraints
 count the budgets from the mean clock arrival at the registers.
 
 The converter's own clock is not balanced to this block's registers, so a
-dc_ output flip-flop's full insertion delay from the clk pin counts against
+``dc_`` output flip-flop's full insertion delay from the clk pin counts against
 the 2.8 ns window. The tree therefore keeps the west-edge port registers early,
-and a separate timing report measures the dc_ output paths from the clk port
+and a separate timing report measures the ``dc_`` output paths from the clk port
 with the full propagated insertion delay.
 
 Floorplan
@@ -598,7 +744,7 @@ Each row holds coef, rec_lo and rec_hi from west to east, with 50 um channels
 between macros and placement blockage in them. A row is 3 x 784.48 + 2 x 50 =
 2,453 um long, and the rows are centred, which leaves side columns of 249 um to the die edge.
 The west column holds the link input flip-flops, configuration and responses,
-the east column the ph_ output flip-flops. Capture buses reach the fit engine
+the east column the ``ph_`` output flip-flops. Capture buses reach the fit engine
 around the east ends of rows N2 and S2, coefficient writes leave it around the
 west ends. The south pins sit in a channel of row S1 next to the die centre, so
 the clock trunk runs north through that channel.
