@@ -1289,3 +1289,5 @@ module iqc_tb;
   end
 
 endmodule
+
+`include "iqc_fit_checks.sv"
