@@ -1,4 +1,4 @@
-// Checks on the fit engine's schedule, bound into every iqc_fit of the RTL.
+// Checks on the fit engine's schedule, bound into iqc_fit beside the RTL bench.
 module iqc_fit_checks (
   input logic            clk,
   input logic            rst_n,
@@ -19,8 +19,13 @@ module iqc_fit_checks (
   logic [6:0]   read_bypassed;
   logic         offset6_stored_read;
   logic         skew_stored_read;
+  logic         offset6_read;
+  logic         skew_read;
   logic [127:0] skew_held = '0;           // last write of the entry was the adder's result at offset 9
   string        forced;
+  longint       mul0_issues = 0;
+  longint       offset6_reads = 0;
+  longint       skew_reads = 0;
 
   // READS THAT A UNIT TAKES
   // Ports in the register file's order: multiplier 0 a and b, multiplier 1 a and b, adder a and b, store.
@@ -28,12 +33,18 @@ module iqc_fit_checks (
     read_used = {store_enable, {2{add_issue}}, {2{mul_issue[1]}}, {2{mul_issue[0]}}};
     offset6_stored_read = 1'b0;
     skew_stored_read = 1'b0;
+    offset6_read = 1'b0;
+    skew_read = 1'b0;
     for (int port = 0; port < 7; port++) begin
       read_bypassed[port] = 1'b0;
       for (int source = 0; source < 4; source++) begin
         if (write_enable[source] && (write_address[source] == read_address[port])) begin
           read_bypassed[port] = 1'b1;
         end
+      end
+      if (read_used[port] && (read_address[port][3:0] == 4'd6)) offset6_read = 1'b1;
+      if (read_used[port] && read_bypassed[port] && (port == 6) && (read_address[port][3:0] == 4'd9)) begin
+        skew_read = 1'b1;
       end
       if (read_used[port] && !read_bypassed[port]) begin
         if (read_address[port][3:0] == 4'd6) offset6_stored_read = 1'b1;
@@ -48,6 +59,20 @@ module iqc_fit_checks (
         skew_held[write_address[port]] <= (port == WRITE_ADD) && (write_address[port][3:0] == 4'd9);
       end
     end
+  end
+
+  // EVENTS JUDGED
+  always @(posedge clk) begin
+    if (rst_n) begin
+      mul0_issues <= mul0_issues + longint'(mul_issue[0]);
+      offset6_reads <= offset6_reads + longint'(offset6_read);
+      skew_reads <= skew_reads + longint'(skew_read);
+    end
+  end
+
+  final begin
+    $display("NOTE fit checks: %0d issues of multiplier 0, %0d cycles reading offset 6, %0d stores of offset 9",
+             mul0_issues, offset6_reads, skew_reads);
   end
 
   // MULTIPLIER 0 TARGETS
@@ -103,4 +128,6 @@ module iqc_fit_checks (
 
 endmodule
 
+// This file is compiled with the bench's files but is not one of them, because sign-off holds the
+// bench to the design's ports.
 bind iqc_fit iqc_fit_checks u_fit_checks (.*);

@@ -1289,5 +1289,3 @@ module iqc_tb;
   end
 
 endmodule
-
-`include "iqc_fit_checks.sv"
