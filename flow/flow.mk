@@ -106,21 +106,7 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def scripts/merge_gds.py
 
 gds: $(PNR_DIR)/final.gds
 
-# HAND-OFF VIEWS
-# Each corner's timing view comes from a session with that corner alone, and from constraints without the
-# input drivers, which the chip's own timing adds.
-VIEWS_DIR ?= build/views
-
-$(VIEWS_DIR)/albacore_iqc_%.lib: $(PNR_DIR)/5_final.odb flow/views.tcl
-	@mkdir -p $(VIEWS_DIR)
-	CORNERS=$* NO_DRIVING_CELLS=1 VIEWS_DIR=$(VIEWS_DIR) $(PNR) flow/views.tcl > $(PNR_DIR)/logs/views_$*.log 2>&1 || \
-	  { tail -20 $(PNR_DIR)/logs/views_$*.log; rm -f $@; exit 1; }
-
-# Both sessions write the abstract, the netlist and the SDC, so they run one after the other
-$(VIEWS_DIR)/albacore_iqc_fast.lib: $(VIEWS_DIR)/albacore_iqc_slow.lib
-
-views: $(VIEWS_DIR)/albacore_iqc_slow.lib $(VIEWS_DIR)/albacore_iqc_fast.lib gds
-	cp $(PNR_DIR)/final.gds $(VIEWS_DIR)/albacore_iqc.gds
+include flow/views.mk
 
 # PICTURES
 $(PNR_DIR)/%.png: $(PNR_DIR)/%.odb flow/picture.tcl
