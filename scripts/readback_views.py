@@ -277,6 +277,13 @@ puts "READBACK done"
         session.problems.append(f"check_setup reports {session.value('check_setup_lines')} lines")
     if session.value("macros") != "12":
         session.problems.append(f"{session.value('macros')} SRAMs in the netlist, 12 expected")
+    # A view's constraints stand alone: no file sourced, no environment read, no switch
+    with open(os.path.join(args.views, f"{TOP}_{mode}.sdc")) as handle:
+        switches = [line.strip() for line in handle
+                    if not line.lstrip().startswith("#") and re.search(r"\b(source|env|if|info)\b", line)]
+    if switches:
+        session.problems.append(f"{mode} constraints do not stand alone: {switches[:3]}")
+
     # Parasitics scaled from another corner's extraction say so in their header
     flow, note = spef_header(os.path.join(args.views, f"{TOP}_{corner}.spef"))
     scaled = corner != "typ"
