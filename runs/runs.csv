@@ -7,3 +7,4 @@ route-2,2e8bb75 + outline,GDS (frozen outline 2952x1860),97559,-2.141,-277.428,"
 route-3,94fca6f,GDS (frozen outline),98005,+0.048 (sign-off),0.000,"+0.297 slow, +0.084 fast (sign-off)","14% of die over 100%, 49 edges short",0,1683100 cells (65.7% util),route_3.rst
 signoff-2,94fca6f,whole sign-off,98005,+0.048,0.000,+0.084,,0,5490700 die,signoff_full2.rst
 signoff-3,94fca6f,whole sign-off with --record,98005,+0.048,0.000,+0.084,,0,5490700 die,signoff_full3.rst
+mutants-2,db7b30c,"RTL mutants: 28 of 30 and 18 of 20 caught, survivors 0, 29, 91 and 100 argued equivalent",,,,,,,,mutants_2.rst
