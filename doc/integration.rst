@@ -1,0 +1,402 @@
+===============================
+Albacore-IQC integration notes
+===============================
+
+Albacore-IQC is one hard block of 2,952 um by 1,860 um on IHP SG13G2 at
+125 MHz, with twelve RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs inside. The
+interrogator places it twice, once for each polarization receiver. Each
+instance takes the converter link on its west edge, gives phase and amplitude
+on its east edge, and takes clock, reset and scan on its south edge. Its
+function and ports are specified in the interface specification, and its
+clocking, floorplan and grid in the specification.
+
+The figures below come from the layout route-3, signed off as signoff-3 at
+commit 94fca6f, and from views-1, the run that wrote the views of that layout
+and read them back. Each table names its run, so a release run can replace a
+table whole.
+
+Views
+=====
+
+``make views`` writes every view into ``build/views`` from the finished layout.
+``make views-readback`` reads each one back into a fresh session with the
+kit's files alone and fails on any load error or unexpected warning.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``albacore_iqc.gds``
+     - the signed-off stream, top cell ``albacore_iqc``, with the kit's cells and SRAMs merged in
+   * - ``albacore_iqc.lef``
+     - abstract: outline, pins, supply pins and obstructions
+   * - ``albacore_iqc_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing models of functional mode, one session a corner, without input drivers
+   * - ``albacore_iqc.v``
+     - scan-inserted netlist of the layout, filler cells left out
+   * - ``albacore_iqc_scan.txt``
+     - the eight scan chains with their ports, lengths and flip-flop order
+   * - ``albacore_iqc_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - parasitics of every net
+   * - ``albacore_iqc_func.sdc``, ``albacore_iqc_shift.sdc``
+     - the constraints of both modes as signed off, standing alone
+
+The GDS carries the standard-cell filler cells (147,599 of them) and no decap
+cells. It carries no density fill on any layer, so the chip's fill step covers
+the block as well.
+
+The typical parasitics are extracted with the kit's nominal rules. The slow and
+fast files are that extraction with the capacitance scaled by 1.12 and 0.88,
+and say in their header that they are estimates. The kit's own min, nom and max
+rule sets gave 2.7 to 3.4 times the capacitance of the nominal rules on this
+layout, so they were not used (views-1).
+
+Outline and placement
+=====================
+
+The abstract's origin is the lower left corner of the die, and its size is the
+die, 2,952 um by 1,860 um. Every pin touches the edge.
+
+The block may be placed as R0, MX, MY or R180 (``SYMMETRY X Y``). A quarter turn
+is not allowed, because it would turn the gates of every cell and SRAM and put
+the TopMetal2 supply pins across the chip's TopMetal2 direction.
+
+The block's Metal1 to Metal5 tracks run from its own origin at 0.48 um in x and
+0.42 um in y, so its pins lie on the chip's tracks when the chip uses the same
+pitches from its own origin and:
+
+- x of the placement is a multiple of 0.48 um in every orientation, since the
+  width is 6,150 pitches
+- y is a multiple of 0.42 um for R0 and MY, and 0.18 um above a multiple of
+  0.42 um for MX and R180, since the height is not a whole number of pitches
+
+Metal1 to Metal5 are closed over the whole block, so chip signals never cross
+it. TopMetal1 is closed only at the block's straps and TopMetal2 only at its
+supply pins (views-1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Block shapes
+     - Free over the block
+   * - TopMetal1
+     - 115 straps, 2.2 um wide at a 25.2 um pitch, VDD and VSS in turn, running north over the core height
+     - 91.7%
+   * - TopMetal2
+     - 37 supply straps, 10 um wide, 40 um apart, running east across the block
+     - 80.1%
+
+The block's TopMetal2 straps are 10 um wide, so a chip TopMetal2 line that runs
+beside one of them for more than 50 um must keep 5 um from it (TM2.bR).
+
+Pins
+====
+
+Every signal pin is a 0.20 um by 0.72 um shape on the die edge. The
+positions are the pin centres from route-3. The abstract gives each one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - Centres along the edge (um)
+   * - west
+     - Metal3
+     - ``dc_data[47:24]`` (lane 1)
+     - y 214.62 to 407.82
+   * - west
+     - Metal3
+     - ``dc_cfg``, ``dc_ready``, ``dc_rsp_data[15:0]``, ``dc_rsp_last``, ``dc_rsp_valid``, ``dc_sop``, ``dc_valid``
+     - y 618.24 to 1,244.04
+   * - west
+     - Metal3
+     - ``dc_data[23:0]`` (lane 0)
+     - y 1,454.04 to 1,645.56
+   * - east
+     - Metal3
+     - ``ph_amp1``, ``ph_phase1``
+     - y 213.78 to 408.24
+   * - east
+     - Metal3
+     - ``ph_valid``
+     - y 931.14
+   * - east
+     - Metal3
+     - ``ph_amp0``, ``ph_phase0``
+     - y 1,453.62 to 1,645.98
+   * - south
+     - Metal2
+     - ``scan_in[7:0]``, ``scan_en``, ``clk``, ``rst_n``, ``test_mode``, ``scan_out[7:0]``
+     - x 1,869.60 to 1,916.64, in that order
+
+That is 70 pins on the west edge, 57 on the east edge and 20 on the south
+edge.
+
+Power
+=====
+
+VDD and VSS are the block's only supplies. The SRAMs' array supply is joined to
+VDD inside. The supply pins are the TopMetal2 straps, 10 um wide, and each
+strap ends at both the west and the east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Centres (um)
+     - Ends
+   * - VDD
+     - 19
+     - y = 38.9 + 100 n, n = 0 to 18
+     - 38, at x = 0 and x = 2,952
+   * - VSS
+     - 18
+     - y = 88.9 + 100 n, n = 0 to 17
+     - 36, at x = 0 and x = 2,952
+
+The chip grid must feed all 74 strap ends. The block's static drop was
+analysed with every end as an ideal source, and no analysis was made with fewer
+ends.
+
+The 3% limit on static drop covers the path from the chip's supply to the
+block's cells, so it is shared between the chip grid and the block. We take
+0.5% (6 mV of 1.2 V) as the block's share, which leaves 2.5% (30 mV) for the
+chip grid and package up to the strap ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - static drop inside the block, VDD
+     - 0.29% (3.5 mV), against a share of 0.5%
+     - signoff-3
+   * - static drop inside the block, VSS
+     - 0.31% (3.7 mV), against a share of 0.5%
+     - signoff-3
+   * - left for the chip grid to the strap ends
+     - 2.5% (30 mV)
+     - from the share
+   * - power on the gate-level workload, typical corner
+     - 160.0 mW (76.3 mW in the SRAMs), 133 mA a rail at 1.2 V
+     - signoff-3
+   * - worst TopMetal2 current density
+     - 0.45 mA/um, against the technology's 16 mA/um
+     - route-3, current density check
+
+Clock
+=====
+
+``clk`` is the block's only clock. Inside, one tree clocks the flip-flops and
+a second, hand-built branch from the clk pin clocks the twelve SRAMs, about
+1.1 ns earlier at the slow corner. The chip sees one clock pin, and the timing
+models hold both branches.
+
+The insertion delay from the clk pin to the clock pins, with an ideal edge at
+the pin, midway between early and late (views-1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Flip-flops, mean (min to max)
+     - SRAMs, mean
+     - ``dc_`` input flip-flops
+     - ``dc_`` output flip-flops
+     - ``ph_`` output flip-flops
+   * - slow
+     - 1.741 (1.591 to 2.003) ns
+     - 0.621 ns
+     - 1.673 ns
+     - 1.627 ns
+     - 1.673 ns
+   * - typical
+     - 1.148 (1.048 to 1.325) ns
+     - 0.427 ns
+     - 1.096 ns
+     - 1.103 ns
+     - 1.095 ns
+   * - fast
+     - 0.808 (0.739 to 0.958) ns
+     - 0.326 ns
+     - 0.769 ns
+     - 0.815 ns
+     - 0.768 ns
+
+Sign-off drove every input with sg13g2_buf_4, which makes the mean 1.954,
+1.274 and 0.881 ns at the slow, typical and fast corners (signoff-3).
+
+The chip's clock tree must:
+
+- drive clk at least as strongly as sg13g2_buf_4 close to the pin, whose load is
+  0.116 pF at the slow corner
+- balance the block's flip-flop mean, not its clk pin, to the converter's and
+  the phase processor's flip-flops, because the port budgets count from that
+  mean. The models give the span as ``min_clock_tree_path`` and
+  ``max_clock_tree_path`` on clk (0.58 to 2.00 ns at the slow corner).
+- keep jitter and its own skew to the block within the 0.24 ns (setup) and
+  0.05 ns (hold) of clock uncertainty that the block was signed off with
+- run at 25 MHz in scan shift
+
+Time the models with a propagated clock, because with an ideal clock the timer
+takes the model's insertion delay off its checks. The models hold no clock
+uncertainty. Their setup and hold values already carry the block's 5% derate.
+Their clock-to-output arcs carry none, so the chip's cell and net derate of 5%
+(``set_timing_derate -early 0.95 -late 1.05``, without ``-cell_check``) must
+apply to the instance. Timed that way, every port arc of every model equals
+the block's own timing within 3.5 ps (views-1).
+
+Link timing
+===========
+
+The converter registers neither side of the link. The block's constraints give
+the ``dc_`` ports 5.2 ns of the 8.0 ns period outside the block, counted from the
+block's flip-flop mean, and the ``ph_`` outputs 3.6 ns (specification, Interface
+timing). Every ``dc_`` input goes to a flip-flop next to its pin, and every output
+comes from one.
+
+Seen from the clk pin, with an ideal edge there, the 0.24 ns and 0.05 ns of
+uncertainty and the 5% derate (views-1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``dc_`` inputs, setup before the edge
+     - ``dc_`` inputs, hold after the edge
+     - ``dc_`` outputs change after the edge
+     - ``ph_`` outputs change after the edge
+   * - slow
+     - -0.366 ns
+     - 1.306 ns
+     - 2.000 to 2.256 ns
+     - 2.287 to 2.913 ns
+   * - typical
+     - -0.189 ns
+     - 0.886 ns
+     - 1.328 to 1.499 ns
+     - 1.474 to 1.822 ns
+   * - fast
+     - -0.090 ns
+     - 0.642 ns
+     - 0.961 to 1.079 ns
+     - 1.015 to 1.255 ns
+
+A negative setup means that a ``dc_`` input may arrive after the next edge at the
+clk pin, because the input flip-flops are clocked later than the pin.
+
+The converter's own clock is not balanced to this block's flip-flops, so the
+``dc_`` outputs are also timed from the clk pin with their whole insertion delay.
+With the sign-off's driver on clk they change at most 2.488 ns after the edge
+at the slow corner. That is 0.072 ns inside the 2.8 ns left to the block less
+the 0.24 ns of uncertainty (route-3, ``dc_`` output window check).
+
+Reset
+=====
+
+``rst_n`` is asynchronous and active low, and must stay low for at least 2 clk
+cycles. It resets every control flip-flop at once and is released through a
+two-stage synchronizer. Each instance has its own rst_n, and a reset of one
+does not touch the other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - When
+     - Ports
+   * - rst_n low
+     - ``dc_ready``, ``dc_rsp_valid`` and ``ph_valid`` are low, ``dc_rsp_data``, ``dc_rsp_last`` and the ``ph_`` data ports are 0, and no word is accepted
+   * - first two edges after rst_n rises
+     - words are dropped and not counted
+   * - from the third edge until dc_ready rises
+     - words are dropped and counted in ERR_EARLY, while every SRAM word is initialized
+   * - 516th edge after rst_n rises
+     - ``dc_ready`` rises and words are accepted
+   * - operation
+     - ``ph_valid`` rises 15 cycles after each accepted bin pair
+
+In operation the constraints bound rst_n at 4.0 ns from the pin to the
+synchronizer and do not check its removal, since the synchronizer takes either
+outcome. In scan (test_mode = 1) rst_n drives every flip-flop's reset straight,
+so the tester changes it only while clk is stopped.
+
+Scan
+====
+
+Scan is full, with eight chains through all 9,846 flip-flops. Chain n runs from
+``scan_in[n]`` to ``scan_out[n]`` with no inversion. Chains 0 to 5 hold 1,231
+flip-flops and chains 6 and 7 hold 1,230 (route-3). ``make views`` writes the
+order of every chain from the layout into ``albacore_iqc_scan.txt``, together
+with the shift settings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Shift
+     - Operation
+   * - ``test_mode``
+     - 1
+     - 0
+   * - ``scan_en``
+     - 1
+     - 0
+   * - ``rst_n``
+     - 1
+     - as above
+   * - ``clk``
+     - 40 ns (25 MHz)
+     - 8 ns (125 MHz)
+
+In shift the SRAMs are disabled and the ``dc_`` inputs are free. scan_in is
+sampled at the rising edge of clk and scan_out changes after it. The shift
+constraints give the tester half the period on each side (20 ns). Shift was
+signed off with +16.30 ns of setup slack and +0.084 ns of hold slack
+(signoff-3), and a simulation shifted through all eight chains of route-3. In
+operation scan_out carries the last flip-flop of each chain and can be left
+open.
+
+Software rules
+==============
+
+These rules bind the software that drives the block through the link. They are
+specified in the interface specification.
+
+- Send no word before ``dc_ready`` is high (Reset).
+- Set CONTROL.fit_enable only after at least 8 x 2^k full-length pulses since
+  initialization, 2,048 pulses at k = 8 (Enabling the fit engine).
+- Keep at most four configuration packets outstanding. A read is outstanding
+  until its last response word, and a write until a later read has answered.
+  The link has no backpressure, and a packet beyond the four is dropped
+  (Configuration packets, Queue).
+- To load coefficients that stay, clear CONTROL.fit_enable, wait for
+  STATUS.fit_idle, and then write the coef words (Meeting cases).
+
+Not checked at block level
+==========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Reason
+   * - density of every layer
+     - sign-off's DRC checks no density and the GDS carries no density fill, because density depends on the chip's fill over the whole die
+   * - the kit's extra rule decks
+     - left out of sign-off (as at a release above 10,000 cells), because each runs on one core for over an hour at this die size
+   * - inside the SRAMs in DRC and LVS
+     - they are black boxes, which sign-off compares with the kit's own GDS and checks at their edge (0 faults, signoff-3)
+   * - SRAM timing and power
+     - they rest on the kit's Liberty views of the SRAM alone (slow, typical and fast), which no run of ours tests
+   * - slow and fast parasitics
+     - they are scaled from the nominal extraction, as sign-off takes them, because the kit's corner rule sets were unusable on this layout
+   * - scan capture at speed
+     - the constraints have a shift mode and a functional mode only, and the timing models describe functional mode
+   * - static drop with fewer than all 74 strap ends fed
+     - not analysed
