@@ -40,7 +40,7 @@ testbench run (``+test=NAME``) or flow run that covers it.
    * - R5
      - A_DIN needs 1.03 to 1.22 ns of hold at the slow corner, more than the planned clock advance
      - minor
-     - A_BM tied high; macro clock about 0.9 ns early; delay cells where needed
+     - A_BM tied high; macro clock ahead of the registers within the window that its own input and read paths allow (specification, SRAM clock window); delay cells where needed
      - minimum-delay reports after the clock tree; hold items of the sign-off run
    * - R6
      - The fit engine idles in the gaps, so a refresh takes 26,112 cycles rather than 24,576

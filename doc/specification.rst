@@ -63,8 +63,8 @@ has 98,005 cells at ``RF_ENTRIES`` = 128, of which 87,693 are logic cells
 about 12,900 cells each against the plan's estimate of 18,000, and 128 entries
 is the top of the accepted range, so the register file cannot make up the
 difference. No logic was added to reach the size. The counts by unit at 96 and
-128 entries are in the run record "Synthesis at 96 and 128 register-file
-entries".
+128 entries are in the run record "First synthesis and the RF_ENTRIES
+size".
 
 Bin mapping
 -----------
