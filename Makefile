@@ -11,7 +11,7 @@ clean:
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/albacore_iqc.toml
 SIGNOFF_CORES ?= 8
-OWN_CHECKS := scan-sim xcheck current-density layout-figures link-window gate-workload
+OWN_CHECKS := scan-sim xcheck current-density layout-figures link-window gate-workload fit-checks
 
 .PHONY: function early routed ci signoff
 function:
@@ -27,8 +27,8 @@ routed: final
 	  --only sdc,constrained,exceptions,placement,macros,grid,routing,slack --out build/signoff/routed
 
 # The checks that every change must pass, in the order of their cost
-ci: function early check-floorplan routed equiv
-	@echo "6 passed, 0 failed"
+ci: fit-checks function early check-floorplan routed equiv
+	@echo "7 passed, 0 failed"
 
 # Every result from the RTL to GDS, the whole sign-off and the own checks; each runs even when one before it
 # failed, and the target fails if any did
@@ -39,8 +39,8 @@ signoff: gds views
 	exit $$status
 
 # OWN CHECKS
-# What sign-off does not measure: scan shift, the four-state reset, current density, clock figures and the
-# gate-level workload. LAYOUT_DEF may name the placed layout too.
+# What sign-off does not measure: scan shift, the four-state reset, current density, clock figures, the
+# gate-level workload and the fit engine's schedule checks. LAYOUT_DEF may name the placed layout too.
 CHECK_DIR ?= build/checks
 LAYOUT_DEF ?= $(PNR_DIR)/final.def
 SCAN_CHAINS ?= $(dir $(LAYOUT_DEF))scan_chains.txt
@@ -48,7 +48,7 @@ LAYOUT_SPEF ?= $(if $(filter %/final.def,$(LAYOUT_DEF)),$(wildcard $(dir $(LAYOU
 SIGNOFF_IR ?= build/signoff/albacore_iqc/ir
 XCHECK_NETLIST ?= $(SYNTH_DIR)/albacore_iqc.v
 
-.PHONY: scan-sim xcheck current-density layout-figures link-window gate-workload
+.PHONY: scan-sim xcheck current-density layout-figures link-window gate-workload fit-checks
 scan-sim: $(LAYOUT_DEF)
 	$(PYTHON) scripts/scan_shift_sim.py --def $(LAYOUT_DEF) --chains $(SCAN_CHAINS) --simulator '$(SIM_FOUR_STATE)' \
 	  --work $(CHECK_DIR)/scan_sim
@@ -70,3 +70,9 @@ link-window: $(PNR_DIR)/final.def
 gate-workload: $(LAYOUT_DEF)
 	$(PYTHON) scripts/gate_workload.py --def $(LAYOUT_DEF) --simulator '$(SIM_FOUR_STATE)' \
 	  --work $(CHECK_DIR)/gate_workload
+
+# The schedule checks are bound into the fit engine beside the RTL bench, because sign-off holds the bench to the
+# design's ports. FIT_FORCE=NAME puts one forced fault into every run, and the target must then fail.
+fit-checks:
+	$(PYTHON) scripts/fit_checks.py --simulator '$(SIM_FOUR_STATE)' --work $(CHECK_DIR)/fit_checks \
+	  $(if $(FIT_FORCE),--force $(FIT_FORCE))

@@ -1,0 +1,88 @@
+#!/usr/bin/env python3
+
+import argparse
+import json
+import os
+import re
+import sys
+
+from scan_shift_sim import kit_models, simulate
+
+CHECKS = "tb/iqc_fit_checks.sv"
+FORCED_FAULTS = ("mul0_offset1", "offset6_read", "skew_read")
+# Every bench run with the fit engine on; test=errors keeps it off and would judge nothing.
+RUNS = {
+    "workload": ["+test=workload"],
+    "config": ["+test=config"],
+    "degenerate": ["+test=degenerate"],
+    "kvalues": ["+test=kvalues"],
+    "short_1": ["+test=short", "+seed=1"],
+    "short_2": ["+test=short", "+seed=2"],
+    "reset_1": ["+test=reset", "+seed=1"],
+    "reset_2": ["+test=reset", "+seed=2"],
+}
+COUNTS = re.compile(r"^NOTE fit checks: (\d+) issues of multiplier 0, (\d+) cycles reading offset 6, "
+                    r"(\d+) stores of offset 9$", re.M)
+ERROR = re.compile(r"^%?error\b", re.I)
+
+
+def check(name, sources, plusargs, top, simulator, work):
+    code, lines, log = simulate(simulator, top, [*sources, *plusargs], work, name, seconds=600)
+    reasons = []
+    if code != 0:
+        reasons.append(f"exit code {code}")
+    errors = [line for line in lines if ERROR.match(line)]
+    if errors:
+        reasons.append(f"{len(errors)} error lines")
+    if "BENCH PASS" not in lines:
+        reasons.append("no BENCH PASS")
+    counts = COUNTS.findall("\n".join(lines))
+    if not counts:
+        reasons.append("no count of judged events")
+    elif 0 in [int(count) for count in counts[-1]]:
+        reasons.append("a count of judged events is zero")
+
+    judged = "/".join(counts[-1]) if counts else "-"
+    print(("ok    " if not reasons else "FAIL  ") + f"{name:<11} {' '.join(plusargs):<28} judged {judged}"
+          + (f" ({', '.join(reasons)}, log in {log})" if reasons else ""))
+    for line in [line for line in lines if line.startswith("NOTE forced")] + errors[:4]:
+        print(f"      {line}")
+    return not reasons
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--simulator", required=True, help="command with {top} and {files} in place of the top and file list")
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--force", choices=FORCED_FAULTS, help="put this fault into every run, which must then fail")
+    args = parser.parse_args()
+
+    # SOURCES
+    os.makedirs(args.work, exist_ok=True)
+    with open("design.json") as handle:
+        design = json.load(handle)
+    bench = design["bench"]
+    includes = [f"+incdir+{folder}" for folder in (design.get("inc") or []) + (bench.get("inc") or [])]
+    sources = [*includes, *kit_models(), *design["files"], *bench["files"], CHECKS]
+    missing = [source for source in sources if not source.startswith("+") and not os.path.isfile(source)]
+    if missing:
+        print(f"FAIL  no file {missing[0]}")
+        return 1
+
+    # RUNS
+    forced = [f"+fit_force={args.force}"] if args.force else []
+    failed = 0
+    print("judged: issues of multiplier 0 / cycles reading offset 6 / stores of offset 9")
+    for name, plusargs in RUNS.items():
+        failed += not check(name, sources, plusargs + forced, bench["top"], args.simulator, args.work)
+
+    # VERDICT
+    if failed:
+        print(f"{failed} of {len(RUNS)} runs failed")
+        return 1
+    print(f"fit-engine schedule checks passed in {len(RUNS)} runs")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
