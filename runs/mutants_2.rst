@@ -260,6 +260,52 @@ bound:
 Each of the three assertions was seen to fail once, on its forced fault, as
 quoted above. The bench itself is unchanged from signoff-3.
 
+``make fit-checks`` now runs them. It compiles the same files in the
+simulator that ``tools/`` names, from an all-X start on 2 threads, and runs the
+eight bench runs in which the fit engine works (all but test=errors). A run
+fails on a nonzero exit, on any error line, without ``BENCH PASS``, or when one
+of the three counts is zero. All eight passed in 4.8 s, each with the counts in
+the table above. ``make ci`` and ``make signoff`` run the target, which closes
+the first open item below.
+
+``FIT_FORCE=NAME`` puts one forced fault into every run. The target was seen
+to fail on each of the three, and in every run the assertion of that fault
+fired with the message quoted in its section above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Forced fault
+     - Assertions fired (line of ``iqc_fit_checks.sv``)
+     - Runs failed
+     - Runs with BENCH PASS, failed by the assertion alone
+   * - mul0_offset1
+     - 81, then 88
+     - 8 of 8
+     - reset, seed 1
+   * - offset6_read
+     - 88
+     - 8 of 8
+     - degenerate, reset seed 1
+   * - skew_read
+     - 91
+     - 8 of 8
+     - degenerate, reset seeds 1 and 2
+
+The target printed these lines for test=short seed 1, with the three counts
+after "judged" in the order of the table above::
+
+    FAIL  short_1     +test=short +seed=1 +fit_force=mul0_offset1 judged 4081/1113/371 (exit code 1, 23 error lines, no BENCH PASS, ...)
+    FAIL  short_1     +test=short +seed=1 +fit_force=offset6_read judged 4081/1114/371 (exit code 1, 22 error lines, no BENCH PASS, ...)
+    FAIL  short_1     +test=short +seed=1 +fit_force=skew_read judged 4675/1275/425 (exit code 1, 22 error lines, no BENCH PASS, ...)
+
+Note that mul0_offset1 also fires the offset 6 check three cycles later. The
+first issue of multiplier 0 in a bin is MUL_SHIFT_8 at step 3, so the fault
+moves its write from offset 6 to offset 1, and the read of offset 6 at step 6
+finds no write to bypass. The Verilator runs above stopped at the first error
+and did not show it. Through the same check, test=errors (fit engine off)
+failed on its zero counts (judged 0/0/0).
+
 The mutant run
 ==============
 
