@@ -347,9 +347,10 @@ of the four survivors dies, as expected of equivalent mutants.
 Open
 ====
 
-- The schedule checks run only by hand, beside the bench, because sign-off does
-  not accept them in the bench and no make target or CI step runs them yet.
+- The schedule checks run beside the bench, in ``make fit-checks``, which
+  ``make ci`` and ``make signoff`` include, because sign-off does not accept
+  them in the bench.
 - The four equivalences are reasoned, not proved. No formal run was made, and
   the mutant check still counts the four as survivors.
-- The checks were run in Verilator only, on the RTL. A netlist has no
+- The checks run on the RTL only. A netlist has no
   ``iqc_fit`` to bind to.
