@@ -44,7 +44,7 @@ kit's files alone and fails on any load error or unexpected warning.
 
 The GDS carries the standard-cell filler cells (147,599 of them) and no decap
 cells. It carries no density fill on any layer, so the chip's fill step covers
-the block as well.
+the block as well (see Density).
 
 The typical parasitics are extracted with the kit's nominal rules. The slow and
 fast files are that extraction with the capacitance scaled by 1.12 and 0.88,
@@ -90,6 +90,64 @@ supply pins (views-1):
 
 The block's TopMetal2 straps are 10 um wide, so a chip TopMetal2 line that runs
 beside one of them for more than 50 um must keep 5 um from it (TM2.bR).
+
+Density
+=======
+
+The kit's density rules were run on the delivered GDS alone, without fill
+(views-1). The block is under the minimum global density of Activ and of every
+metal, and no layer is over its maximum:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Global density
+     - Kit's range
+     - 800 um windows under 25%
+   * - Activ
+     - 32.0%
+     - 35 to 55%
+     -
+   * - GatPoly
+     - 20.2%
+     - at least 15%
+     -
+   * - Metal1
+     - 28.3%
+     - 35 to 60%
+     - none
+   * - Metal2
+     - 19.7%
+     - 35 to 60%
+     - 28, down to 14.3%
+   * - Metal3
+     - 27.1%
+     - 35 to 60%
+     - 8, down to 19.5%
+   * - Metal4
+     - 24.8%
+     - 35 to 60%
+     - 10, down to 18.7%
+   * - Metal5
+     - 17.0%
+     - 35 to 60%
+     - 22, down to 9.7%
+   * - TopMetal1
+     - 8.3%
+     - 25 to 70%
+     -
+   * - TopMetal2
+     - 19.9%
+     - 25 to 70%
+     -
+
+The chip's fill must therefore reach inside the block on Activ and on Metal1
+to Metal5, as well as in the free TopMetal1 and TopMetal2 over it. Fill on
+Metal1 to Metal5 adds capacitance to the block's wires that none of the views
+holds, and the block's setup margin at the slow corner is only +0.048 ns
+(signoff-3). The block's timing must be run again at chip level from the filled
+layout.
 
 Pins
 ====
@@ -386,8 +444,8 @@ Not checked at block level
 
    * - Item
      - Reason
-   * - density of every layer
-     - sign-off's DRC checks no density and the GDS carries no density fill, because density depends on the chip's fill over the whole die
+   * - density with fill in place
+     - the GDS carries no density fill, because fill is the chip's over the whole die, so the block's density was measured without it (see Density) and its timing with fill was not run
    * - the kit's extra rule decks
      - left out of sign-off (as at a release above 10,000 cells), because each runs on one core for over an hour at this die size
    * - inside the SRAMs in DRC and LVS

@@ -202,6 +202,28 @@ the ports, and the last column the largest difference at any one port.
 
 The read-back fails where a port differs by more than 5 ps.
 
+Density
+=======
+
+The kit's DRC script was run with its density rules alone on the delivered GDS
+(17 minutes on two threads). It failed, as a block without fill must::
+
+    Activ      Density % = 32.04%  [Min = 35.00%,  Max = 55.00%]
+    GatPoly    Density % = 20.16%  [Min = 15.00%]
+    Metal1     Density % = 28.33%  [Min = 35.00%,  Max = 60.00%]
+    Metal2     Density % = 19.66%  [Min = 35.00%,  Max = 60.00%]
+    Metal3     Density % = 27.11%  [Min = 35.00%,  Max = 60.00%]
+    Metal4     Density % = 24.82%  [Min = 35.00%,  Max = 60.00%]
+    Metal5     Density % = 17.04%  [Min = 35.00%,  Max = 60.00%]
+    TopMetal1  Density % =  8.29%  [Min = 25.00%,  Max = 70.00%]
+    TopMetal2  Density % = 19.89%  [Min = 25.00%,  Max = 70.00%]
+
+The 800 um windows under 25% were 28 on Metal2 (lowest 14.3%), 8 on Metal3,
+10 on Metal4 and 22 on Metal5 (lowest 9.7%). No maximum was broken. The chip's
+fill has to reach inside the block, which adds capacitance that the views do
+not hold, so the integration notes ask for the block's timing again from the
+filled chip.
+
 Checks seen to fail
 ===================
 
@@ -226,7 +248,7 @@ Open and not checked
   Both are positive.
 - The models describe functional mode only. Shift is timed at the chip from
   the netlist, the parasitics and the shift constraints.
-- Density was not checked and the GDS holds no density fill. The kit's extra
-  decks were not run, and the SRAMs stay black boxes in DRC and LVS
-  (signoff-3).
+- The GDS holds no density fill and is under the kit's minimum density, and
+  the block was not timed with fill in place. The kit's extra decks were not
+  run, and the SRAMs stay black boxes in DRC and LVS (signoff-3).
 - Static drop was analysed only with all 74 strap ends fed.
