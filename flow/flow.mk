@@ -30,7 +30,7 @@ define stage
 	  { tail -20 $(PNR_DIR)/logs/$(1).log; rm -f $(PNR_DIR)/$(1).odb $(PNR_DIR)/$(1).def; exit 1; }
 endef
 
-.PHONY: FORCE floorplan place cts route final netlist gds views picture check-floorplan
+.PHONY: FORCE floorplan place cts route final netlist gds views picture check-floorplan congestion
 FORCE:
 
 # FLOORPLAN
@@ -119,3 +119,13 @@ picture: $(patsubst %.odb,%.png,$(wildcard $(PNR_DIR)/[0-9]_*.odb))
 # CHECKS
 check-floorplan: $(PNR_DIR)/2_place.odb
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(PNR_DIR)/1_floorplan.def --placed $(PNR_DIR)/2_place.def
+
+# CONGESTION MAPS
+# Overflow of the global route at placement (the trial route) and at the routing stage, over the floorplan
+CONGESTION_MACRO_LEF := $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+
+$(PNR_DIR)/%_congestion.png: $(PNR_DIR)/%.odb scripts/congestion_map.py
+	$(PYTHON) scripts/congestion_map.py --report $(PNR_DIR)/reports/$*_congestion.rpt --def $(PNR_DIR)/$*.def \
+	  --macro-lef $(CONGESTION_MACRO_LEF) --out $@ --title $*
+
+congestion: $(PNR_DIR)/2_place_congestion.png $(PNR_DIR)/4_route_congestion.png

@@ -140,7 +140,9 @@ if {[llength $row_bottoms] != 4 || [llength [$fit_group getInsts]] < 1000 || $ba
 }
 
 # GLOBAL PLACEMENT
-set place_density 0.65
+# A target density of 0.55 spreads the register file over the whole band. At 0.65 the placer
+# packed it into the band's middle and left the ends of the band empty.
+set place_density 0.55
 global_placement -timing_driven -routability_driven -density $place_density
 foreach flop $pin_registers {
   $flop setPlacementStatus PLACED

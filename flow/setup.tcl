@@ -164,6 +164,11 @@ proc after_load {} {
 
   # Clock gates come only through their wrapper, and lgcp has no test enable
   set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
+
+  # The repairs hold every transition to 0.6 ns. Timing repair stops once a path meets, and it had left
+  # the register file's read multiplexers with their weakest gates driving long wires, up to 1.3 ns
+  # of slew at the slow corner, which also cost up to 0.57 ns of setup time at the operand registers.
+  set_max_transition 0.6 [current_design]
 }
 
 proc write_stage {name} {
