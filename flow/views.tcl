@@ -11,10 +11,12 @@ set views [setting VIEWS_DIR build/views]
 set part [setting VIEW_PART ""]
 file mkdir $views $views/reports
 
-# Constraints as sign-off reads them, with scan_en and test_mode held by case analysis
+# Constraints as sign-off reads them, with scan_en and test_mode held by case analysis. The layout is read
+# without the stages' own design limits, which the views must not carry.
 unset ::env(SCAN_FREE)
 set ::clock_tree_built 1
 dict set corner_capacitance typ 1.0
+set layout $results/5_final.odb
 
 # Copy of an extraction for one corner, with the capacitance unit scaled and the way it was made in the header
 proc write_corner_spef {source target factor note} {
@@ -79,7 +81,7 @@ switch $part {
     # made with open tools give 2.7 to 3.4 times the capacitance of the nominal rules on this layout, so they are
     # not used. The slow and fast files scale the nominal capacitance by their spread (+12% and -12%) and are
     # estimates.
-    load_stage 5_final.odb
+    read_db $layout
     restore_cut_resistance
     extract_parasitics -ext_model_file $extraction_rules
     write_spef $views/nominal.spef
@@ -103,10 +105,10 @@ switch $part {
     # drivers stay out of the arcs, since the chip's timing adds its own.
     set corner [lindex $corners 0]
     set ::env(NO_DRIVING_CELLS) 1
-    load_stage 5_final.odb
+    read_db $layout
     read_spef -corner $corner $views/${design}_$corner.spef
 
-    # The port budgets count from the mean clock arrival, which needs the wires
+    # The port budgets count from the mean clock arrival, so the wires come first
     read_sdc $sdc
     write_timing_model -corner $corner -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 
@@ -126,7 +128,7 @@ switch $part {
     # mean clock arrival at every corner, so all three are loaded with their wires.
     set mode [setting VIEW_MODE func]
     set sdc constraints/${design}_$mode.sdc
-    load_stage 5_final.odb
+    read_db $layout
     foreach corner $corners {
       read_spef -corner $corner $views/${design}_$corner.spef
     }
@@ -152,7 +154,7 @@ switch $part {
     # Metal1 to Metal5 are closed over the whole block. TopMetal1 is closed only at the straps and TopMetal2 only by
     # the supply pins, so that the chip's grid can run in the gaps between them. The block may be mirrored, never
     # turned, since a quarter turn would turn every gate and cross the supply pins with the chip's TopMetal2.
-    load_stage 5_final.odb
+    read_db $layout
     write_abstract_lef -bloat_occupied_layers $views/$design.closed.lef
 
     set block [ord::get_db_block]
