@@ -2,11 +2,12 @@
 views-1: hand-off views of route-3
 =====================================
 
-``make views views-readback`` with the rules of commit 02f08ea, on a copy of
+``make views views-readback`` with the rules of commit c127f28, on a copy of
 route-3 (the layout of commit 94fca6f that signoff-3 passed), at two threads.
-From an empty views folder the views took 1.5 minutes and the read-back 3
-minutes. Every view was written, the abstract check passed, the chains traced,
-and all nine read-back sessions passed.
+The views took 1.5 minutes and the read-back 3 minutes. Every view was written,
+the abstract check passed, the chains traced, and all nine read-back sessions
+passed. The rules of commit b54b9dd, run from an empty views folder, had
+written the same files byte for byte.
 
 What the views hold
 ===================
