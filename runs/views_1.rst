@@ -7,7 +7,7 @@ route-3 (the layout of commit 94fca6f that signoff-3 passed), at two threads.
 The views took 1.5 minutes and the read-back 3 minutes. Every view was written,
 the abstract check passed, the chains traced, and all nine read-back sessions
 passed. The rules of commit b54b9dd, run from an empty views folder, had
-written the same files byte for byte.
+written the same abstract, models and constraints byte for byte.
 
 What the views hold
 ===================
