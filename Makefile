@@ -11,7 +11,7 @@ clean:
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/albacore_iqc.toml
 SIGNOFF_CORES ?= 8
-OWN_CHECKS := scan-sim xcheck current-density layout-figures link-window gate-workload fit-checks
+OWN_CHECKS := scan-sim xcheck current-density layout-figures link-window gate-workload fit-checks views-readback
 
 .PHONY: function early routed ci signoff
 function:
@@ -30,12 +30,12 @@ routed: final
 ci: fit-checks function early check-floorplan routed equiv
 	@echo "7 passed, 0 failed"
 
-# Every result from the RTL to GDS, the whole sign-off and the own checks; each runs even when one before it
-# failed, and the target fails if any did
-signoff: gds views
+# Every result from the RTL to GDS, the whole sign-off, the own checks and the worst paths; each runs even when
+# one before it failed, and the target fails if any did
+signoff: gds views congestion
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	for check in $(OWN_CHECKS) worst-paths; do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
 # OWN CHECKS
@@ -76,3 +76,13 @@ gate-workload: $(LAYOUT_DEF)
 fit-checks:
 	$(PYTHON) scripts/fit_checks.py --simulator '$(SIM_FOUR_STATE)' --work $(CHECK_DIR)/fit_checks \
 	  $(if $(FIT_FORCE),--force $(FIT_FORCE))
+
+# WORST PATHS
+# Worst setup and hold paths by class, on the routed layout with a whole sign-off run's parasitics. It has no
+# prerequisite, so that make never rebuilds a layout that the parasitics do not belong to.
+SIGNOFF_OUT ?= build/signoff/albacore_iqc
+
+.PHONY: worst-paths
+worst-paths:
+	$(PYTHON) scripts/worst_paths.py --def $(PNR_DIR)/final.def --parasitics $(SIGNOFF_OUT)/parasitics \
+	  --work $(CHECK_DIR)/worst_paths
