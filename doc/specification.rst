@@ -727,18 +727,27 @@ utilization. A macro has all its pins on one long edge.
 From north to south:
 
 1. Row N1, lane 0 bank 0, against the north edge, pins facing south (R0).
-2. Lane 0 region, 200 um of open floor.
+2. Lane 0 region, 130 um of open floor.
 3. Row N2, lane 0 bank 1, pins facing north (MX).
-4. Middle band, 657 um: the fit engine, register file at the centre and a
-   multiplier on each side.
+4. Middle band, 797 um: the fit engine, with the register file at the centre,
+   the adder, sequencer and write-back to the west and the two multipliers to
+   the east, as placement puts them.
 5. Row S2, lane 1 bank 1, pins facing south (R0).
-6. Lane 1 region, 200 um.
+6. Lane 1 region, 130 um.
 7. Row S1, lane 1 bank 0, against the south edge, pins facing north (MX).
 
-The four rows take 4 x 191.34 = 765 um of the core's height. A lane of about
-12,900 cells needs about 0.2 mm2, which a 200 um region fills to about 40%, so
-the rest of the height goes to the middle band, where the register file's read
-multiplexers set the wiring density.
+The four rows take 4 x 191.34 = 765 um of the core's height, and the rest is
+shared between the lane regions and the middle band by wiring density. The
+register file's read multiplexers set the band's density. A lane of about
+12,900 cells needs about 0.1 mm2 of row inside its region once the macros'
+halos are taken off, the rest of its logic standing in the side columns.
+
+The first frozen floorplan had 200 um lane regions and a 657 um band. There,
+the lanes filled their rows to 30% and the fit engine filled the band to 72%,
+and the global route overflowed by about 7,500 tracks over the register file
+(run record "Routing headroom and setup margin of route-4"). With 130 um
+regions the band holds the fit engine at about 62% and the lanes fill their
+rows to about 43%. Regions of 110 um moved the overflow into the lanes.
 
 Each row holds coef, rec_lo and rec_hi from west to east, with 50 um channels
 between macros and placement blockage in them. A row is 3 x 784.48 + 2 x 50 =

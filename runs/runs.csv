@@ -1,10 +1,11 @@
-run,commit,stage,cells,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
-synth-rf96,e44d62d,synthesis,85641,0.15 (estimate),,,,,2979935,synthesis_rf_entries.rst
-synth-rf128,467bef8,synthesis,97559,0.07 (estimate),,,,,3141519,synthesis_rf_entries.rst
-place-1,e7a9b29,placement,97559,0.518,0.000,,"trial global route: 11% of die over 100%, peak 139%, no edge short",,3408299 (57% util),place_1.rst
-route-1,2e8bb75,GDS (first floorplan 3150x1970),97559,-1.573,-157.755,"+0.261 slow, +0.088 fast","peak 138%, no edge short",0,3408299,route_1_2.rst
-route-2,2e8bb75 + outline,GDS (frozen outline 2952x1860),97559,-2.141,-277.428,"+0.165 slow, -0.098 fast","12% of die over 100%, peak 137%",0,,route_1_2.rst
-route-3,94fca6f,GDS (frozen outline),98005,+0.048 (sign-off),0.000,"+0.297 slow, +0.084 fast (sign-off)","14% of die over 100%, 49 edges short",0,1683100 cells (65.7% util),route_3.rst
-signoff-2,94fca6f,whole sign-off,98005,+0.048,0.000,+0.084,,0,5490700 die,signoff_full2.rst
-signoff-3,94fca6f,whole sign-off with --record,98005,+0.048,0.000,+0.084,,0,5490700 die,signoff_full3.rst
-mutants-2,db7b30c,"RTL mutants: 28 of 30 and 18 of 20 caught, survivors 0, 29, 91 and 100 argued equivalent",,,,,,,,mutants_2.rst
+run,commit,stage,cells,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,die_area_um2,record
+synth-rf96,e44d62d,synthesis,85641,0.15 (estimate),,,,,1178706,,synthesis_rf_entries.rst
+synth-rf128,467bef8,synthesis,97559,0.07 (estimate),,,,,1340290,,synthesis_rf_entries.rst
+place-1,e7a9b29,placement,97559,0.518,0.000,,"trial global route: 11% of die over 100%, peak 139%, no edge short",,1607070,6205500,place_1.rst
+route-1,2e8bb75,GDS (first floorplan 3150x1970),97559,-1.573,-157.755,"+0.261 slow, +0.088 fast","peak 138%, no edge short",0,,6205500,route_1_2.rst
+route-2,2e8bb75 + outline,GDS (frozen outline 2952x1860),97559,-2.141,-277.428,"+0.165 slow, -0.098 fast","12% of die over 100%, peak 137%",0,,5490720,route_1_2.rst
+route-3,94fca6f,GDS (frozen outline),98005,+0.048 (sign-off),0.000,"+0.297 slow, +0.084 fast (sign-off)","7,489 tracks, 14% of die over 100%, peak 137%",0,1683150,5490720,route_3.rst
+signoff-2,94fca6f,whole sign-off,98005,+0.048,0.000,+0.084,,0,1683150,5490720,signoff_full2.rst
+signoff-3,94fca6f,whole sign-off with --record,98005,+0.048,0.000,+0.084,,0,1683150,5490720,signoff_full3.rst
+mutants-2,db7b30c,"RTL mutants: 28 of 30 and 18 of 20 caught, survivors 0, 29, 91 and 100 argued equivalent",,,,,,,,,mutants_2.rst
+route-4,595cccd,GDS (lane regions 130 um),98005,+0.207 (sign-off subset),0.000,+0.100 (sign-off subset),"943 tracks, 0 edges short, 14.5% of die over 100%, peak 121%",0,1797900,5490720,route_4.rst
