@@ -729,7 +729,7 @@ From north to south:
 1. Row N1, lane 0 bank 0, against the north edge, pins facing south (R0).
 2. Lane 0 region, 130 um of open floor.
 3. Row N2, lane 0 bank 1, pins facing north (MX).
-4. Middle band, 797 um: the fit engine, with the register file at the centre,
+4. Middle band, 795 um: the fit engine, with the register file at the centre,
    the adder, sequencer and write-back to the west and the two multipliers to
    the east, as placement puts them.
 5. Row S2, lane 1 bank 1, pins facing south (R0).

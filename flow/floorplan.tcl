@@ -35,7 +35,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # MACRO ROWS
 # Lane 0 owns rows N1 and N2, and lane 1 rows S2 and S1. Each row faces its pins to its
-# lane's region. The lane regions are 130 um, so that the middle band gets 797 um. With 200 um
+# lane's region. The lane regions are 130 um, so that the middle band gets 795 um. With 200 um
 # regions a lane's logic filled its rows to 30% while the register file filled the band to 72%,
 # and the global route overflowed by 7,500 tracks over the register file.
 set channel 50.0
