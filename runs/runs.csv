@@ -9,3 +9,4 @@ signoff-2,94fca6f,whole sign-off,98005,+0.048,0.000,+0.084,,0,1683150,5490720,si
 signoff-3,94fca6f,whole sign-off with --record,98005,+0.048,0.000,+0.084,,0,1683150,5490720,signoff_full3.rst
 mutants-2,db7b30c,"RTL mutants: 28 of 30 and 18 of 20 caught, survivors 0, 29, 91 and 100 argued equivalent",,,,,,,,,mutants_2.rst
 route-4,595cccd,GDS (lane regions 130 um),98005,+0.207 (sign-off subset),0.000,+0.100 (sign-off subset),"943 tracks, 0 edges short, 14.5% of die over 100%, peak 121%",0,1797900,5490720,route_4.rst
+signoff-4,595cccd,whole sign-off of route-4,98005,+0.207,0.000,+0.100,,0,1797850,5490720,signoff_full4.rst
