@@ -438,6 +438,9 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--only", nargs="*", help="sessions to run, by name prefix")
     args = parser.parse_args()
+    # Sessions run inside the work folder, so every path they are given must stand from anywhere
+    for name in ("views", "layout", "platform", "sram", "work"):
+        setattr(args, name, os.path.abspath(getattr(args, name)))
     os.makedirs(args.work, exist_ok=True)
 
     def wanted(name):
