@@ -65,6 +65,10 @@ detailed_placement
 # sign-off counts the budget from the mean arrival. So the buffers that placement put between these flip-flops
 # and their port buffers go, the flip-flops drive their port buffers alone, other loads get a buffer of their
 # own, the flip-flops take the stronger drive, and repairs leave these cells as they are once the tree is built.
+# Placement held their nets untouched, which these edits undo first.
+foreach path [port_paths dc_* OUTPUT] {
+  unset_dont_touch [get_nets [[[[lindex $path 1 0] findITerm Q] getNet] getName]]
+}
 set between {}
 foreach path [port_paths dc_* OUTPUT] {
   foreach cell [lrange [lindex $path 1] 1 end-1] {
@@ -163,15 +167,17 @@ dict for {lane pins} $lanes {
 }
 
 # LINK OUTPUT BRANCH
-# Two inverters from the clk pin to the middle of the dc_ output registers, then a buffer for each 8 of them.
+# The dc_ output registers are grouped by 8 under a buffer each, and hang off the register tree once it is
+# built (below).
 set link_sinks [lsort -real -index 1 [lmap pin $link_pins {list {*}[location $pin] $pin}]]
-set link_root [clock_cell link_clock_root sg13g2_inv_16 {*}$clock_port $clock_net]
-set link_tap [clock_cell link_clock_tap sg13g2_inv_16 \
-  [average [lmap sink $link_sinks {lindex $sink 0}]] [average [lmap sink $link_sinks {lindex $sink 1}]] $link_root]
+set link_x [average [lmap sink $link_sinks {lindex $sink 0}]]
+set link_y [average [lmap sink $link_sinks {lindex $sink 1}]]
+set link_leaf_net [odb::dbNet_create $block link_clock_leaves]
+$link_leaf_net setSigType CLOCK
 for {set first 0} {$first < [llength $link_sinks]} {incr first 8} {
   set group [lrange $link_sinks $first [expr {$first + 7}]]
   set leaf [clock_cell link_clock_leaf[expr {$first / 8}] sg13g2_buf_8 \
-    [average [lmap sink $group {lindex $sink 0}]] [average [lmap sink $group {lindex $sink 1}]] $link_tap]
+    [average [lmap sink $group {lindex $sink 0}]] [average [lmap sink $group {lindex $sink 1}]] $link_leaf_net]
   foreach sink $group {
     [lindex $sink 2] connect $leaf
   }
@@ -181,19 +187,17 @@ detailed_placement
 # BALANCE
 # The branches are timed on global routes at the slow corner, because the placement estimate took their long
 # wires about 0.2 ns slower than they were routed. The registers wait behind buffers at their root until the
-# SRAMs are as near to 0.9 ns ahead as whole buffers allow. The dc_ output registers wait behind buffers at the
-# root of their branch until they are within 0.15 ns of the register mean. Routed, they then run about 0.1 ns
-# ahead at the slow corner, where the dc_ output window counts their whole insertion delay from the clk pin, and
-# level with the mean at the fast corner, where their output hold is counted from the mean. The trial routes are
-# dropped afterwards, because the router would start from their stale guides.
+# SRAMs are as near to 0.9 ns ahead as whole buffers allow. The trial routes are dropped afterwards, because the
+# router would start from their stale guides.
 set ::clock_tree_built 1
 read_sdc $::sdc
 global_route -allow_congestion
 estimate_parasitics -global_routing
 set pins [register_clock_pins]
-set registers [dict get $pins registers]
-set srams [dict get $pins srams]
 set links [clock_pins [port_registers dc_* OUTPUT]]
+set link_names [lmap pin $links {get_full_name $pin}]
+set registers [lmap pin [dict get $pins registers] {expr {[get_full_name $pin] in $link_names ? [continue] : $pin}}]
+set srams [dict get $pins srams]
 
 # A buffer ahead of pin, whose input pin is returned
 proc delay_clock {pin name} {
@@ -230,13 +234,44 @@ if {[llength $delays] && 0.9 - [lindex $before 1] < $advance - 0.9} {
 }
 set register_mean [mean_arrival $registers slow]
 puts [format "balance: %d register delay buffers, SRAMs %.3f ns ahead" [llength $delays] $advance]
-set link_root link_clock_root/A
-for {set added 0} {[mean_arrival $links slow] < $register_mean - 0.15} {incr added} {
-  if {$added == 16} {
-    error "the dc_ output registers stay early behind sixteen delay buffers"
+
+# The dc_ output registers take their clock from the register tree buffer near them whose output arrives about
+# 0.55 ns before the register mean, through a tap buffer and their leaves, so that they run about 0.2 ns ahead
+# of the mean. A branch of their own from the clk pin ran 2.5 mm to the west edge, and its routed delay moved by
+# 0.2 ns from one layout to the next against the tree's. Only buffers of the ungated tree (named after the clk
+# net by the tree builder) that pass the rising edge and drive fewer than 8 pins can take the tap.
+set link_target [expr {$register_mean - 0.55}]
+set link_source ""
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match clkbuf_*_clk [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    continue
   }
-  set link_root [delay_clock $link_root link_clock_delay]
+  set output [output_pin $inst]
+  lassign [location $output] x y
+  if {abs($x - $link_x) + abs($y - $link_y) > 500 || [llength [[$output getNet] getITerms]] > 8} {
+    continue
+  }
+  if {[catch {clock_arrival [get_pins [$inst getName]/[[$output getMTerm] getName]] slow} arrival]} {
+    continue
+  }
+  if {$link_source eq "" || abs($arrival - $link_target) < abs([lindex $link_source 1] - $link_target)} {
+    set link_source [list $output $arrival]
+  }
 }
+if {$link_source eq ""} {
+  error "no register tree buffer within 500 um of the dc_ output registers can take their branch"
+}
+global_route -start_incremental
+set link_tap [clock_cell link_clock_tap sg13g2_buf_16 $link_x $link_y [[lindex $link_source 0] getNet]]
+foreach iterm [$link_leaf_net getITerms] {
+  $iterm disconnect
+  $iterm connect $link_tap
+}
+odb::dbNet_destroy $link_leaf_net
+global_route -end_incremental
+estimate_parasitics -global_routing
+puts [format "link branch: from %s at %.3f ns, dc_ output registers %.3f ns, register mean %.3f ns" \
+  [[[lindex $link_source 0] getInst] getName] [lindex $link_source 1] [mean_arrival $links slow] $register_mean]
 foreach net [[ord::get_db_block] getNets] {
   $net clearGuides
 }

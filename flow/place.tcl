@@ -162,6 +162,13 @@ scan_stitch 8 40.0 {u_reset_sync[./]stage1} $results/scan_chains.txt
 # DESIGN REPAIR
 estimate_parasitics -placement
 buffer_ports
+
+# The dc_ output flip-flops drive their port buffers with no repair cell between them. The clock tree stage
+# gives any other load a buffer of its own and times these paths from the clk pin. An inverter pair that
+# setup repair had put there cost dc_ready 0.1 ns of its 2.8 ns window.
+set link_output_nets [lmap path [port_paths dc_* OUTPUT] {[[[lindex $path 1 0] findITerm Q] getNet] getName}]
+set_dont_touch [get_nets [lsort -unique $link_output_nets]]
+
 repair_design
 detailed_placement
 
