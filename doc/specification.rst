@@ -540,10 +540,13 @@ The SRAM clock pins hang on a tree of their own, built from the clk pin by
 hand, whose trunk runs north above the pin in line with the macro channels,
 since no wire crosses a macro row on Metal1 to Metal4. Every clock net is
 routed on Metal4 and Metal5, which have a quarter to two fifths of the
-resistance of Metal2 and Metal3. The ``dc_`` output registers have a branch of
-their own, held about 0.1 ns ahead of the register mean: the ``dc_`` window from
-the clk pin and their output hold, counted from the mean, share about 0.2 ns
-at the slow corner.
+resistance of Metal2 and Metal3. The ``dc_`` output registers take their clock
+from a buffer of the register tree near them, through a tap and a buffer for
+each eight, about 0.2 ns ahead of the register mean at the slow corner. The
+``dc_`` window from the clk pin bounds them from late, and their output hold,
+counted from the mean, from early. A branch of their own from the clk pin ran
+2.5 mm to the west edge and moved by up to 0.3 ns against the register tree
+from one layout to the next, so it is no longer used.
 
 Scan is full, with eight chains stitched by location after global placement.
 scan_in and scan_out are on the south edge, and shift runs at 25 MHz. In shift
