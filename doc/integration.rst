@@ -10,10 +10,12 @@ on its east edge, and takes clock, reset and scan on its south edge. Its
 function and ports are specified in the interface specification, and its
 clocking, floorplan and grid in the specification.
 
-The figures below come from the layout route-3, signed off as signoff-3 at
-commit 94fca6f, and from views-1, the run that wrote the views of that layout
-and read them back. Each table names its run, so a release run can replace a
-table whole.
+The figures below come from release-1.0, a ``make signoff`` of commit c75c8be
+from a clean clone, and each table names it. The sign-off command gave
+SIGNOFF PASS and every check of our own passed. Only the listing of worst
+paths by class failed, so the run ended with an error (see Not checked at
+block level). The views and their read-back are described in the run record
+"views-2: hand-off views of release-1.0".
 
 Views
 =====
@@ -42,21 +44,23 @@ kit's files alone and fails on any load error or unexpected warning.
    * - ``albacore_iqc_func.sdc``, ``albacore_iqc_shift.sdc``
      - the constraints of both modes as signed off, standing alone
 
-The GDS carries the standard-cell filler cells (147,599 of them) and no decap
+The GDS carries the standard-cell filler cells (148,829 of them) and no decap
 cells. It carries no density fill on any layer, so the chip's fill step covers
 the block as well (see Density).
 
 The typical parasitics are extracted with the kit's nominal rules. The slow and
 fast files are that extraction with the capacitance scaled by 1.12 and 0.88,
 and say in their header that they are estimates. The kit's own min, nom and max
-rule sets gave 2.7 to 3.4 times the capacitance of the nominal rules on this
-layout, so they were not used (views-1).
+rule sets gave 2.7 to 3.4 times the capacitance of the nominal rules on route-3,
+so they are not used (run record "views-1: hand-off views of route-3").
 
 Outline and placement
 =====================
 
 The abstract's origin is the lower left corner of the die, and its size is the
-die, 2,952 um by 1,860 um. Every pin touches the edge.
+die, 2,952 um by 1,860 um. Every pin touches the edge. The outline is the one
+fixed at RTL freeze. Inside it the macro rows leave two lane regions of 130 um
+and a middle band of 795 um for the fit engine.
 
 The block may be placed as R0, MX, MY or R180 (``SYMMETRY X Y``). A quarter turn
 is not allowed, because it would turn the gates of every cell and SRAM and put
@@ -73,7 +77,7 @@ pitches from its own origin and:
 
 Metal1 to Metal5 are closed over the whole block, so chip signals never cross
 it. TopMetal1 is closed only at the block's straps and TopMetal2 only at its
-supply pins (views-1):
+supply pins (release-1.0, abstract check):
 
 .. list-table::
    :header-rows: 1
@@ -94,9 +98,11 @@ beside one of them for more than 50 um must keep 5 um from it (TM2.bR).
 Density
 =======
 
-The kit's density rules were run on the delivered GDS alone, without fill
-(views-1). The block is under the minimum global density of Activ and of every
-metal, and no layer is over its maximum:
+The kit's density rules were run on route-3's GDS alone, without fill
+(views-1). They were not run on release-1.0, whose layout has 6.5% more
+standard-cell area and 4% more wire. On route-3 the block was under the
+minimum global density of Activ and of every metal, and no layer was over its
+maximum:
 
 .. list-table::
    :header-rows: 1
@@ -145,15 +151,15 @@ metal, and no layer is over its maximum:
 The chip's fill must therefore reach inside the block on Activ and on Metal1
 to Metal5, as well as in the free TopMetal1 and TopMetal2 over it. Fill on
 Metal1 to Metal5 adds capacitance to the block's wires that none of the views
-holds, and the block's setup margin at the slow corner is only +0.048 ns
-(signoff-3). The block's timing must be run again at chip level from the filled
+holds. The block's setup margin at the slow corner is +0.309 ns
+(release-1.0), and its timing must be run again at chip level from the filled
 layout.
 
 Pins
 ====
 
 Every signal pin is a 0.20 um by 0.72 um shape on the die edge. The
-positions are the pin centres from route-3. The abstract gives each one.
+positions are the pin centres of release-1.0. The abstract gives each one.
 
 .. list-table::
    :header-rows: 1
@@ -165,27 +171,27 @@ positions are the pin centres from route-3. The abstract gives each one.
    * - west
      - Metal3
      - ``dc_data[47:24]`` (lane 1)
-     - y 214.62 to 407.82
+     - y 212.94 to 337.68
    * - west
      - Metal3
      - ``dc_cfg``, ``dc_ready``, ``dc_rsp_data[15:0]``, ``dc_rsp_last``, ``dc_rsp_valid``, ``dc_sop``, ``dc_valid``
-     - y 618.24 to 1,244.04
+     - y 549.78 to 1,308.72
    * - west
      - Metal3
      - ``dc_data[23:0]`` (lane 0)
-     - y 1,454.04 to 1,645.56
+     - y 1,520.82 to 1,646.82
    * - east
      - Metal3
      - ``ph_amp1``, ``ph_phase1``
-     - y 213.78 to 408.24
+     - y 212.52 to 337.68
    * - east
      - Metal3
      - ``ph_valid``
-     - y 931.14
+     - y 929.04
    * - east
      - Metal3
      - ``ph_amp0``, ``ph_phase0``
-     - y 1,453.62 to 1,645.98
+     - y 1,520.40 to 1,647.24
    * - south
      - Metal2
      - ``scan_in[7:0]``, ``scan_en``, ``clk``, ``rst_n``, ``test_mode``, ``scan_out[7:0]``
@@ -233,31 +239,33 @@ chip grid and package up to the strap ends.
      - Value
      - Run
    * - static drop inside the block, VDD
-     - 0.29% (3.5 mV), against a share of 0.5%
-     - signoff-3
+     - 0.31% (3.66 mV), against a share of 0.5%
+     - release-1.0
    * - static drop inside the block, VSS
-     - 0.31% (3.7 mV), against a share of 0.5%
-     - signoff-3
+     - 0.32% (3.83 mV), against a share of 0.5%
+     - release-1.0
    * - left for the chip grid to the strap ends
      - 2.5% (30 mV)
      - from the share
    * - power on the gate-level workload, typical corner
-     - 160.0 mW (76.3 mW in the SRAMs), 133 mA a rail at 1.2 V
-     - signoff-3
+     - 165.4 mW (76.3 mW in the SRAMs), 138 mA a rail at 1.2 V
+     - release-1.0
    * - worst TopMetal2 current density
-     - 0.45 mA/um, against the technology's 16 mA/um
-     - route-3, current density check
+     - 0.49 mA/um (VSS), against the technology's 16 mA/um
+     - release-1.0, current density check
 
 Clock
 =====
 
 ``clk`` is the block's only clock. Inside, one tree clocks the flip-flops and
-a second, hand-built branch from the clk pin clocks the twelve SRAMs, about
-1.1 ns earlier at the slow corner. The chip sees one clock pin, and the timing
-models hold both branches.
+a second, hand-built branch from the clk pin clocks the twelve SRAMs, 1.01 to
+1.13 ns ahead of the flip-flop mean at the slow corner (inside its window of
+0.58 to 1.53 ns). The ``dc_`` output flip-flops take their clock from a buffer of
+the flip-flop tree near them, about 0.2 ns ahead of the mean. The chip sees one
+clock pin, and the timing models hold both branches.
 
 The insertion delay from the clk pin to the clock pins, with an ideal edge at
-the pin, midway between early and late (views-1):
+the pin, midway between early and late (release-1.0):
 
 .. list-table::
    :header-rows: 1
@@ -269,35 +277,35 @@ the pin, midway between early and late (views-1):
      - ``dc_`` output flip-flops
      - ``ph_`` output flip-flops
    * - slow
-     - 1.741 (1.591 to 2.003) ns
-     - 0.621 ns
-     - 1.673 ns
-     - 1.627 ns
-     - 1.673 ns
+     - 1.808 (1.591 to 2.113) ns
+     - 0.742 ns
+     - 1.796 ns
+     - 1.606 ns
+     - 1.806 ns
    * - typical
-     - 1.148 (1.048 to 1.325) ns
-     - 0.427 ns
-     - 1.096 ns
-     - 1.103 ns
-     - 1.095 ns
+     - 1.208 (1.074 to 1.393) ns
+     - 0.518 ns
+     - 1.198 ns
+     - 1.083 ns
+     - 1.221 ns
    * - fast
-     - 0.808 (0.739 to 0.958) ns
-     - 0.326 ns
-     - 0.769 ns
-     - 0.815 ns
-     - 0.768 ns
+     - 0.860 (0.776 to 0.992) ns
+     - 0.393 ns
+     - 0.857 ns
+     - 0.781 ns
+     - 0.883 ns
 
-Sign-off drove every input with sg13g2_buf_4, which makes the mean 1.954,
-1.274 and 0.881 ns at the slow, typical and fast corners (signoff-3).
+Sign-off drove every input with sg13g2_buf_4, which makes the mean 1.976,
+1.307 and 0.918 ns at the slow, typical and fast corners (release-1.0).
 
 The chip's clock tree must:
 
 - drive clk at least as strongly as sg13g2_buf_4 close to the pin, whose load is
-  0.116 pF at the slow corner
+  0.089 pF at the slow corner
 - balance the block's flip-flop mean, not its clk pin, to the converter's and
   the phase processor's flip-flops, because the port budgets count from that
   mean. The models give the span as ``min_clock_tree_path`` and
-  ``max_clock_tree_path`` on clk (0.58 to 2.00 ns at the slow corner).
+  ``max_clock_tree_path`` on clk (0.67 to 2.11 ns at the slow corner).
 - keep jitter and its own skew to the block within the 0.24 ns (setup) and
   0.05 ns (hold) of clock uncertainty that the block was signed off with
 - run at 25 MHz in scan shift
@@ -308,7 +316,14 @@ uncertainty. Their setup and hold values already carry the block's 5% derate.
 Their clock-to-output arcs carry none, so the chip's cell and net derate of 5%
 (``set_timing_derate -early 0.95 -late 1.05``, without ``-cell_check``) must
 apply to the instance. Timed that way, every port arc of every model equals
-the block's own timing within 3.5 ps (views-1).
+the block's own timing within 2.3 ps (release-1.0).
+
+Note that the ``dc_`` outputs' hold is thinnest at the fast corner. Sign-off,
+with sg13g2_buf_4 on clk, gives +0.068 ns there (dc_rsp_last). The session that
+writes the fast model, with an ideal edge at clk, reports a worst hold of
+-0.002 ns (total -0.003 ns) and does not name the path. The chip's timing must
+therefore check the converter's hold on the ``dc_`` outputs with its own clock
+edge at the pin.
 
 Link timing
 ===========
@@ -320,7 +335,7 @@ timing). Every ``dc_`` input goes to a flip-flop next to its pin, and every outp
 comes from one.
 
 Seen from the clk pin, with an ideal edge there, the 0.24 ns and 0.05 ns of
-uncertainty and the 5% derate (views-1):
+uncertainty and the 5% derate (release-1.0):
 
 .. list-table::
    :header-rows: 1
@@ -331,29 +346,29 @@ uncertainty and the 5% derate (views-1):
      - ``dc_`` outputs change after the edge
      - ``ph_`` outputs change after the edge
    * - slow
-     - -0.366 ns
-     - 1.306 ns
-     - 2.000 to 2.256 ns
-     - 2.287 to 2.913 ns
+     - -0.463 ns
+     - 1.218 ns
+     - 1.994 to 2.326 ns
+     - 2.288 to 2.855 ns
    * - typical
-     - -0.189 ns
-     - 0.886 ns
-     - 1.328 to 1.499 ns
-     - 1.474 to 1.822 ns
+     - -0.274 ns
+     - 0.860 ns
+     - 1.317 to 1.536 ns
+     - 1.499 to 1.874 ns
    * - fast
-     - -0.090 ns
-     - 0.642 ns
-     - 0.961 to 1.079 ns
-     - 1.015 to 1.255 ns
+     - -0.167 ns
+     - 0.643 ns
+     - 0.934 to 1.083 ns
+     - 1.047 to 1.316 ns
 
 A negative setup means that a ``dc_`` input may arrive after the next edge at the
 clk pin, because the input flip-flops are clocked later than the pin.
 
 The converter's own clock is not balanced to this block's flip-flops, so the
 ``dc_`` outputs are also timed from the clk pin with their whole insertion delay.
-With the sign-off's driver on clk they change at most 2.488 ns after the edge
-at the slow corner. That is 0.072 ns inside the 2.8 ns left to the block less
-the 0.24 ns of uncertainty (route-3, ``dc_`` output window check).
+With the sign-off's driver on clk they change at most 2.500 ns after the edge
+at the slow corner (dc_ready). That is 0.060 ns inside the 2.8 ns left to the
+block less the 0.24 ns of uncertainty (release-1.0, ``dc_`` output window check).
 
 Reset
 =====
@@ -389,7 +404,7 @@ Scan
 
 Scan is full, with eight chains through all 9,846 flip-flops. Chain n runs from
 ``scan_in[n]`` to ``scan_out[n]`` with no inversion. Chains 0 to 5 hold 1,231
-flip-flops and chains 6 and 7 hold 1,230 (route-3). ``make views`` writes the
+flip-flops and chains 6 and 7 hold 1,230 (release-1.0). ``make views`` writes the
 order of every chain from the layout into ``albacore_iqc_scan.txt``, together
 with the shift settings.
 
@@ -415,8 +430,9 @@ with the shift settings.
 In shift the SRAMs are disabled and the ``dc_`` inputs are free. scan_in is
 sampled at the rising edge of clk and scan_out changes after it. The shift
 constraints give the tester half the period on each side (20 ns). Shift was
-signed off with +16.30 ns of setup slack and +0.084 ns of hold slack
-(signoff-3), and a simulation shifted through all eight chains of route-3. In
+signed off with +16.60 ns of setup slack and +0.068 ns of hold slack
+(release-1.0), and a simulation shifted through all eight chains of that
+layout. In
 operation scan_out carries the last flip-flop of each chain and can be left
 open.
 
@@ -445,11 +461,11 @@ Not checked at block level
    * - Item
      - Reason
    * - density with fill in place
-     - the GDS carries no density fill, because fill is the chip's over the whole die, so the block's density was measured without it (see Density) and its timing with fill was not run
+     - the GDS carries no density fill, because fill is the chip's over the whole die, so the block's density was measured without it, on route-3 only (see Density), and its timing with fill was not run
    * - the kit's extra rule decks
      - left out of sign-off (as at a release above 10,000 cells), because each runs on one core for over an hour at this die size
    * - inside the SRAMs in DRC and LVS
-     - they are black boxes, which sign-off compares with the kit's own GDS and checks at their edge (0 faults, signoff-3)
+     - they are black boxes, which sign-off compares with the kit's own GDS and checks at their edge (0 faults, release-1.0)
    * - SRAM timing and power
      - they rest on the kit's Liberty views of the SRAM alone (slow, typical and fast), which no run of ours tests
    * - slow and fast parasitics
@@ -458,3 +474,5 @@ Not checked at block level
      - the constraints have a shift mode and a functional mode only, and the timing models describe functional mode
    * - static drop with fewer than all 74 strap ends fed
      - not analysed
+   * - worst paths by class
+     - the listing stopped on release-1.0, because one repair buffer (rebuffer13700, sg13g2_buf_1) drives a net without load or wire (net13700), which sign-off's parasitics leave out. Sign-off's own timing passed.
