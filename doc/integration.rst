@@ -321,9 +321,9 @@ the block's own timing within 2.3 ps (release-1.0).
 Note that the ``dc_`` outputs' hold is thinnest at the fast corner. Sign-off,
 with sg13g2_buf_4 on clk, gives +0.068 ns there (dc_rsp_last). The session that
 writes the fast model, with an ideal edge at clk, reports a worst hold of
--0.002 ns (total -0.003 ns) and does not name the path. The chip's timing must
-therefore check the converter's hold on the ``dc_`` outputs with its own clock
-edge at the pin.
+-0.002 ns (total -0.003 ns) and does not name the path. A driver stronger than
+sg13g2_buf_4 comes closer to that ideal edge, so the chip's timing must check
+the converter's hold on the ``dc_`` outputs with its own clock edge at the pin.
 
 Link timing
 ===========
