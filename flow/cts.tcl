@@ -290,6 +290,7 @@ repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement
 
+remove_unloaded_buffers
 write_stage 3_cts
 
 # REPORTS

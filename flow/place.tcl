@@ -178,6 +178,7 @@ repair_timing -setup
 detailed_placement
 check_placement
 
+remove_unloaded_buffers
 write_stage 2_place
 
 # REPORTS

@@ -171,6 +171,33 @@ proc after_load {} {
   set_max_transition 0.6 [current_design]
 }
 
+# Repairs can leave a buffer whose loads have all moved to other drivers. It serves nothing, and sign-off's
+# extraction has no wire for it, so it goes before the stage is written.
+proc remove_unloaded_buffers {} {
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+        continue
+      }
+      set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+      set net [$output getNet]
+      if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        continue
+      }
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      odb::dbInst_destroy $inst
+      incr removed
+      set found 1
+    }
+  }
+  puts "unloaded buffers removed: $removed"
+}
+
 proc write_stage {name} {
   write_db $::results/$name.odb
   write_def $::results/$name.def
