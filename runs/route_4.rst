@@ -133,7 +133,74 @@ overflow on 810 gcell edges with no edge short of tracks. It is the middle of
 the register file that remains crowded, at up to 121% of what detailed routing
 can fill, against 137% before.
 
-The sign-off figures of route-4 are in the run record of the release run.
+The sign-off figures of route-4 are in the run record "signoff-4: whole
+sign-off of route-4".
+
+route-5: the dc_ output clock and the release layout
+=====================================================
+
+signoff-4 passed every design check on route-4, but the project's own check of
+the ``dc_`` outputs from the clk pin failed there: dc_ready arrived 0.109 ns
+late and eighteen other outputs up to 0.026 ns late. The register mean had
+moved 0.08 ns later with the new floorplan, the dc_ output registers' own
+branch from the clk pin had followed it, and setup repair at placement had put
+an inverter pair on dc_ready's net. With one delay buffer less on that branch
+(trial 9), the registers came out 0.5 ns ahead and their output hold failed by
+0.127 ns: the branch's 2.5 mm wire from the clk pin to the west edge changed its
+routed delay by 0.2 ns between layouts. Half a buffer's worth less (a target
+0.20 ns ahead of the mean) left dc_ready +0.008 ns and the output hold +0.044 ns.
+
+Commit b934a9f hangs the dc_ output registers off the register tree near them,
+from the buffer whose output arrives about 0.55 ns before the register mean,
+and placement leaves their nets to the port buffers untouched (trial 10). Its
+layout had one buffer without a load, left by placement's setup repair, which
+the worst-path report found because sign-off's extraction has no wire for it.
+Commit 461f54e removes such buffers at the end of placement (three) and of the
+clock tree stage (none). Its layout is route-5, the release layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-4
+     - trial 9
+     - trial 10
+     - route-5
+   * - ``dc_`` outputs from the clk pin, worst
+     - -0.109 ns
+     - +0.191 ns
+     - +0.060 ns
+     - +0.070 ns
+   * - ``dc_`` output hold, slow corner
+     - +0.114 ns
+     - -0.127 ns
+     - +0.176 ns
+     - +0.138 ns
+   * - Setup, flow / sign-off
+     - +0.157 / +0.207 ns
+     - +0.123 / not run
+     - +0.281 / +0.309 ns
+     - +0.083 / +0.143 ns
+   * - Hold at sign-off
+     - +0.100 ns
+     - not run
+     - +0.068 ns
+     - +0.067 ns
+   * - Routing stage global route
+     - 943 tracks on 810 edges, peak 121%
+     - 1,066 tracks on 909 edges
+     - 2,552 tracks on 1,882 edges, peak 125%
+     - 1,146 tracks on 990 edges, 0 edges short, 14.8% above 100%, peak 120%
+
+Each of these changes moves placement, and the setup margin and the overflow
+then move too: setup at sign-off between +0.143 and +0.309 ns, overflow between
+943 and 2,552 tracks, with no change that should favour either. We take this as
+the spread of one placement to the next on this design, and did not chase it.
+route-5 stays at 1,146 tracks against route-3's 7,489, with no gcell edge short
+of tracks and 120% at the tightest gcell against 137%, and its setup margin is
+three times route-3's.
+
+.. image:: ../doc/images/albacore_iqc_congestion_route5.png
 
 Not done
 ========
