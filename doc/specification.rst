@@ -686,6 +686,9 @@ pins are built at 1.10 to 1.16 ns:
 The layout figures check computes the window from each layout's own slacks at
 both corners and fails when the built pins leave it or an end cannot be
 computed. Its run on route-3 is the run record "SRAM clock window of route-3".
+On route-5, the released layout, the window is 0.59 to 1.37 ns and the pins
+are built at 1.04 to 1.13 ns, 0.45 ns inside the low end and 0.24 ns inside the
+high end (layout figures of release-1.0).
 
 Interface timing
 ================

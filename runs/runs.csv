@@ -10,3 +10,5 @@ signoff-3,94fca6f,whole sign-off with --record,98005,+0.048,0.000,+0.084,,0,1683
 mutants-2,db7b30c,"RTL mutants: 28 of 30 and 18 of 20 caught, survivors 0, 29, 91 and 100 argued equivalent",,,,,,,,,mutants_2.rst
 route-4,595cccd,GDS (lane regions 130 um),98005,+0.207 (sign-off subset),0.000,+0.100 (sign-off subset),"943 tracks, 0 edges short, 14.5% of die over 100%, peak 121%",0,1797900,5490720,route_4.rst
 signoff-4,595cccd,whole sign-off of route-4,98005,+0.207,0.000,+0.100,,0,1797850,5490720,signoff_full4.rst
+route-5,461f54e,GDS (dc_ output registers on the register tree),98005,+0.083 (flow),0.000,"+0.138 dc_ output hold, slow","1,146 tracks, 0 edges short, 14.8% of die over 100%, peak 120%",0,1801525,5490720,route_4.rst
+release-1.0,b160571,make signoff from a clean clone: SIGNOFF PASS and every own check,98005,+0.143,0.000,+0.067,,0,1801525,5490720,release_1_0.rst
