@@ -10,12 +10,12 @@ on its east edge, and takes clock, reset and scan on its south edge. Its
 function and ports are specified in the interface specification, and its
 clocking, floorplan and grid in the specification.
 
-The figures below come from release-1.0, a ``make signoff`` of commit c75c8be
-from a clean clone, and each table names it. The sign-off command gave
-SIGNOFF PASS and every check of our own passed. Only the listing of worst
-paths by class failed, so the run ended with an error (see Not checked at
-block level). The views and their read-back are described in the run record
-"views-2: hand-off views of release-1.0".
+The figures below come from release-1.0, a ``make signoff`` of commit b160571
+from a clean clone on the layout route-5, and each table names it. The
+sign-off command gave SIGNOFF PASS, every check of our own passed, the listing
+of worst paths by class ran through, and the run ended with exit 0. The views
+and their read-back are described in the run record "views-2: hand-off views of
+release-1.0".
 
 Views
 =====
@@ -44,7 +44,7 @@ kit's files alone and fails on any load error or unexpected warning.
    * - ``albacore_iqc_func.sdc``, ``albacore_iqc_shift.sdc``
      - the constraints of both modes as signed off, standing alone
 
-The GDS carries the standard-cell filler cells (148,829 of them) and no decap
+The GDS carries the standard-cell filler cells (148,386 of them) and no decap
 cells. It carries no density fill on any layer, so the chip's fill step covers
 the block as well (see Density).
 
@@ -99,8 +99,8 @@ Density
 =======
 
 The kit's density rules were run on route-3's GDS alone, without fill
-(views-1). They were not run on release-1.0, whose layout has 6.5% more
-standard-cell area and 4% more wire. On route-3 the block was under the
+(views-1). They were not run on release-1.0, whose layout has 7% more
+standard-cell area and 5% more wire. On route-3 the block was under the
 minimum global density of Activ and of every metal, and no layer was over its
 maximum:
 
@@ -151,7 +151,7 @@ maximum:
 The chip's fill must therefore reach inside the block on Activ and on Metal1
 to Metal5, as well as in the free TopMetal1 and TopMetal2 over it. Fill on
 Metal1 to Metal5 adds capacitance to the block's wires that none of the views
-holds. The block's setup margin at the slow corner is +0.309 ns
+holds. The block's setup margin at the slow corner is +0.143 ns
 (release-1.0), and its timing must be run again at chip level from the filled
 layout.
 
@@ -239,16 +239,16 @@ chip grid and package up to the strap ends.
      - Value
      - Run
    * - static drop inside the block, VDD
-     - 0.31% (3.66 mV), against a share of 0.5%
+     - 0.32% (3.80 mV), against a share of 0.5%
      - release-1.0
    * - static drop inside the block, VSS
-     - 0.32% (3.83 mV), against a share of 0.5%
+     - 0.32% (3.87 mV), against a share of 0.5%
      - release-1.0
    * - left for the chip grid to the strap ends
      - 2.5% (30 mV)
      - from the share
    * - power on the gate-level workload, typical corner
-     - 165.4 mW (76.3 mW in the SRAMs), 138 mA a rail at 1.2 V
+     - 166.0 mW (76.3 mW in the SRAMs), 138 mA a rail at 1.2 V
      - release-1.0
    * - worst TopMetal2 current density
      - 0.49 mA/um (VSS), against the technology's 16 mA/um
@@ -258,9 +258,9 @@ Clock
 =====
 
 ``clk`` is the block's only clock. Inside, one tree clocks the flip-flops and
-a second, hand-built branch from the clk pin clocks the twelve SRAMs, 1.01 to
+a second, hand-built branch from the clk pin clocks the twelve SRAMs, 1.04 to
 1.13 ns ahead of the flip-flop mean at the slow corner (inside its window of
-0.58 to 1.53 ns). The ``dc_`` output flip-flops take their clock from a buffer of
+0.59 to 1.37 ns). The ``dc_`` output flip-flops take their clock from a buffer of
 the flip-flop tree near them, about 0.2 ns ahead of the mean. The chip sees one
 clock pin, and the timing models hold both branches.
 
@@ -277,26 +277,26 @@ the pin, midway between early and late (release-1.0):
      - ``dc_`` output flip-flops
      - ``ph_`` output flip-flops
    * - slow
-     - 1.808 (1.591 to 2.113) ns
-     - 0.742 ns
-     - 1.796 ns
-     - 1.606 ns
-     - 1.806 ns
+     - 1.792 (1.577 to 2.094) ns
+     - 0.712 ns
+     - 1.787 ns
+     - 1.594 ns
+     - 1.747 ns
    * - typical
-     - 1.208 (1.074 to 1.393) ns
-     - 0.518 ns
-     - 1.198 ns
-     - 1.083 ns
-     - 1.221 ns
+     - 1.191 (1.061 to 1.373) ns
+     - 0.500 ns
+     - 1.190 ns
+     - 1.071 ns
+     - 1.159 ns
    * - fast
-     - 0.860 (0.776 to 0.992) ns
-     - 0.393 ns
-     - 0.857 ns
-     - 0.781 ns
-     - 0.883 ns
+     - 0.844 (0.763 to 0.975) ns
+     - 0.380 ns
+     - 0.848 ns
+     - 0.769 ns
+     - 0.822 ns
 
-Sign-off drove every input with sg13g2_buf_4, which makes the mean 1.976,
-1.307 and 0.918 ns at the slow, typical and fast corners (release-1.0).
+Sign-off drove every input with sg13g2_buf_4, which makes the mean 1.960,
+1.291 and 0.902 ns at the slow, typical and fast corners (release-1.0).
 
 The chip's clock tree must:
 
@@ -305,7 +305,7 @@ The chip's clock tree must:
 - balance the block's flip-flop mean, not its clk pin, to the converter's and
   the phase processor's flip-flops, because the port budgets count from that
   mean. The models give the span as ``min_clock_tree_path`` and
-  ``max_clock_tree_path`` on clk (0.67 to 2.11 ns at the slow corner).
+  ``max_clock_tree_path`` on clk (0.65 to 2.09 ns at the slow corner).
 - keep jitter and its own skew to the block within the 0.24 ns (setup) and
   0.05 ns (hold) of clock uncertainty that the block was signed off with
 - run at 25 MHz in scan shift
@@ -316,13 +316,14 @@ uncertainty. Their setup and hold values already carry the block's 5% derate.
 Their clock-to-output arcs carry none, so the chip's cell and net derate of 5%
 (``set_timing_derate -early 0.95 -late 1.05``, without ``-cell_check``) must
 apply to the instance. Timed that way, every port arc of every model equals
-the block's own timing within 2.3 ps (release-1.0).
+the block's own timing within 2.0 ps (release-1.0).
 
 Note that the ``dc_`` outputs' hold is thinnest at the fast corner. Sign-off,
-with sg13g2_buf_4 on clk, gives +0.068 ns there (dc_rsp_last). The session that
+with sg13g2_buf_4 on clk, gives +0.067 ns there (dc_rsp_last). The session that
 writes the fast model, with an ideal edge at clk, reports a worst hold of
--0.002 ns (total -0.003 ns) and does not name the path. A driver stronger than
-sg13g2_buf_4 comes closer to that ideal edge, so the chip's timing must check
++0.032 ns, also at dc_rsp_last. The margin is smaller there because a session
+of one corner hangs the port budget on another flip-flop near the mean, whose
+clock arrives later. Both margins are small, so the chip's timing must check
 the converter's hold on the ``dc_`` outputs with its own clock edge at the pin.
 
 Link timing
@@ -346,28 +347,28 @@ uncertainty and the 5% derate (release-1.0):
      - ``dc_`` outputs change after the edge
      - ``ph_`` outputs change after the edge
    * - slow
-     - -0.463 ns
-     - 1.218 ns
-     - 1.994 to 2.326 ns
-     - 2.288 to 2.855 ns
+     - -0.458 ns
+     - 1.204 ns
+     - 1.972 to 2.316 ns
+     - 2.245 to 2.776 ns
    * - typical
-     - -0.274 ns
-     - 0.860 ns
-     - 1.317 to 1.536 ns
-     - 1.499 to 1.874 ns
+     - -0.267 ns
+     - 0.849 ns
+     - 1.299 to 1.525 ns
+     - 1.468 to 1.777 ns
    * - fast
-     - -0.167 ns
-     - 0.643 ns
-     - 0.934 to 1.083 ns
-     - 1.047 to 1.316 ns
+     - -0.159 ns
+     - 0.631 ns
+     - 0.918 to 1.070 ns
+     - 1.027 to 1.233 ns
 
 A negative setup means that a ``dc_`` input may arrive after the next edge at the
 clk pin, because the input flip-flops are clocked later than the pin.
 
 The converter's own clock is not balanced to this block's flip-flops, so the
 ``dc_`` outputs are also timed from the clk pin with their whole insertion delay.
-With the sign-off's driver on clk they change at most 2.500 ns after the edge
-at the slow corner (dc_ready). That is 0.060 ns inside the 2.8 ns left to the
+With the sign-off's driver on clk they change at most 2.490 ns after the edge
+at the slow corner (dc_ready). That is 0.070 ns inside the 2.8 ns left to the
 block less the 0.24 ns of uncertainty (release-1.0, ``dc_`` output window check).
 
 Reset
@@ -430,11 +431,10 @@ with the shift settings.
 In shift the SRAMs are disabled and the ``dc_`` inputs are free. scan_in is
 sampled at the rising edge of clk and scan_out changes after it. The shift
 constraints give the tester half the period on each side (20 ns). Shift was
-signed off with +16.60 ns of setup slack and +0.068 ns of hold slack
+signed off with +16.22 ns of setup slack and +0.067 ns of hold slack
 (release-1.0), and a simulation shifted through all eight chains of that
-layout. In
-operation scan_out carries the last flip-flop of each chain and can be left
-open.
+layout. In operation scan_out carries the last flip-flop of each chain and can
+be left open.
 
 Software rules
 ==============
@@ -474,5 +474,3 @@ Not checked at block level
      - the constraints have a shift mode and a functional mode only, and the timing models describe functional mode
    * - static drop with fewer than all 74 strap ends fed
      - not analysed
-   * - worst paths by class
-     - the listing stopped on release-1.0, because one repair buffer (rebuffer13700, sg13g2_buf_1) drives a net without load or wire (net13700), which sign-off's parasitics leave out. Sign-off's own timing passed.
