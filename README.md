@@ -65,7 +65,11 @@ standard-cell area without the macros and `die_area_um2` the die.
   overflow over the register file (7,489 before the floorplan change), with no gcell edge short of tracks; detailed
   routing ends clean (run record "Routing headroom and setup margin of
   route-4").
-- The rtl check rests 664 of 33,022 compare points on random cycles.
+- The rtl check rests 659 of 33,022 compare points on 20,000 random cycles
+  (release-1.0).
+- The block's views give the `dc_` outputs +0.067 ns of hold at the fast
+  corner against the mean clock arrival; the chip must check the converter's
+  hold at its own clk edge (doc/integration.rst).
 - The slow and fast SPEF of the views are the nominal extraction scaled, and
   marked as estimates (run record "views-1").
 
