@@ -17,9 +17,11 @@ Release 1.0 is commit b160571. One `make signoff` from a fresh clone with an
 empty build folder built every result from the RTL to GDS and the hand-off
 views, and ended `SIGNOFF PASS albacore_iqc: 29 passed` with every own check
 passing (run release-1.0, [runs/release_1_0.rst](runs/release_1_0.rst)). The
-figures below come from that run unless a row names another. Nothing stands in
-[signoff/pending](signoff/pending). What was left unchecked is listed under
-Open items.
+figures below come from that run unless a row names another. No sign-off check
+stands in [signoff/pending](signoff/pending); it lists two open items of the
+project's own, the fit engine's mutant survivors and the register file's
+remaining global-route overflow. What was left unchecked is listed under Open
+items.
 
 ## Targets and results
 
