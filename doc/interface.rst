@@ -249,6 +249,16 @@ listed read 0.
      - rc
      - 0
      - results with the skew saturated
+   * - 0x0D
+     - CORR_SAT0
+     - rc
+     - 0
+     - bins of lane 0 (the even bin of each pair) whose corrected I or corrected Q was saturated
+   * - 0x0E
+     - CORR_SAT1
+     - rc
+     - 0
+     - bins of lane 1 (the odd bin of each pair) whose corrected I or corrected Q was saturated
    * - 0x10
      - ERR_EARLY
      - rc
@@ -287,6 +297,16 @@ listed read 0.
 
 Counters (rc) are 16 bits in [15:0], saturate at 0xFFFF, and clear on any
 write. An event in the cycle of the clearing write is not counted.
+
+CORR_SAT0 and CORR_SAT1 count, once for each bin, every accepted sample of
+their lane whose corrected I or corrected Q lay outside [-2048, 2047] before
+the clamp (specification, Correction), in either parity bank. A bin whose
+corrected value is exactly -2048 or 2047 without clamping is not counted. The
+event of a bin whose pair the port samples at edge E0 falls in the cycle that
+ends at E6, nine edges before the phase processor samples the pair's ph_valid;
+a clearing write that executes in that cycle wins, and the bin is not counted.
+The registers came with release 1.1; in release 1.0 indices 0x0D and 0x0E
+read 0 and ignore writes.
 
 A write to K applies from the next accepted dc_sop on, so a pulse in flight
 keeps its k. CONTROL and FLOOR act on captures after the write (the fit engine

@@ -132,6 +132,22 @@ where >>> is an arithmetic shift (rounding toward minus infinity) and sat12
 clamps to [-2048, 2047]. The +1024 rounds half up. The identity coefficients
 are offsets 0, skew 0 and gain 2048.
 
+Correction saturation count
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A bin is saturated when i1 or the shifted sum of Q lies outside [-2048, 2047],
+that is, when sat12 clamps I or Q. The correction stage registers this flag at
+E5 beside I and Q, from the same values (i1 held from E4, and the rounded
+sum). The lane presents the flag, qualified by its E5 valid bit, to the
+configuration block as its correction-saturation event; the block's counter
+CORR_SAT0 (lane 0) or CORR_SAT1 (lane 1) takes it at E6, with the rules of
+every other counter: 16 bits, saturating at 0xFFFF, cleared by any write, and a
+clearing write that executes in the cycle before E6 wins. Each lane corrects one
+bin a cycle, so a counter gains at most one a cycle. The flag is a register of
+its own, so the corrected values, the CORDIC and the ``ph_`` results are as in
+release 1.0, and the latency stays 15 cycles. The change came after the RTL
+freeze, as a functional ECO on the release 1.0 layout (see Release 1.1 ECO).
+
 CORDIC
 ------
 
