@@ -8,6 +8,7 @@ clean:
 	rm -rf build/pnr build/synth build/views
 
 # SIGN-OFF
+comma := ,
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/albacore_iqc.toml
 SIGNOFF_CORES ?= 8
@@ -24,15 +25,19 @@ early: place
 # The routed layout's constraints, macros, supplies, wires and slack; a miss fails unless signoff/pending lists it
 routed: final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) \
-	  --only sdc,constrained,exceptions,placement,macros,grid,routing,slack --out build/signoff/routed
+	  --only sdc,constrained,exceptions,placement,macros,grid,routing,slack$(if $(filter eco,$(LAYOUT)),$(comma)frozen) \
+	  --out build/signoff/routed
 
-# The checks that every change must pass, in the order of their cost
-ci: fit-checks function early check-floorplan routed equiv
-	@echo "7 passed, 0 failed"
+# The checks that every change must pass, in the order of their cost. A release made by ECO has no placement
+# of its own for the early check: its start's floorplan is checked, and the routed checks compare it with the start.
+CI_CHECKS := fit-checks function $(if $(filter eco,$(LAYOUT)),,early) check-floorplan routed equiv
+
+ci: $(CI_CHECKS)
+	@echo "$(words $(CI_CHECKS)) passed, 0 failed"
 
 # Every result from the RTL to GDS, the whole sign-off, the own checks and the worst paths; each runs even when
 # one before it failed, and the target fails if any did
-signoff: gds views congestion
+signoff: gds views congestion $(if $(filter eco,$(LAYOUT)),eco-picture)
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	for check in $(OWN_CHECKS) worst-paths; do $(MAKE) --no-print-directory $$check || status=1; done; \

@@ -112,9 +112,22 @@ proc report_group {name pins reference} {
   return $mean
 }
 
+# Spare flip-flops have their clock pins tied, and are left out
+proc tied {pin} {
+  foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    if {[string match sg13g2_tie* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set registers {}
 set macros {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[tied $pin]} {
+    continue
+  }
   if {[get_property [get_cells -of_objects $pin] ref_name] eq $sram} {
     lappend macros $pin
   } else {
