@@ -8,11 +8,3 @@ proc hook_routed_repair {} {
   restore_cut_resistance
   repair_routed_timing -extract_args [list -ext_model_file $rules] -rounds 5 -setup_margin 0.1 -hold_margin 0.1
 }
-
-# NETLIST PATCH
-# The router's own patch gives the registers, macros and ports of the layout the signals of the new netlist,
-# keeps the cells that still serve, and places new cells near their logic for the legalizer. It returns the count
-# of nets whose pins changed.
-proc hook_eco_patch {netlist} {
-  update_netlist $netlist
-}
