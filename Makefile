@@ -2,15 +2,18 @@
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/eco.mk
 
 .PHONY: clean
 clean:
-	rm -rf build/pnr build/synth build/views
+	rm -rf build/pnr build/synth build/views build/eco
 
 # SIGN-OFF
+# The main checkout builds the frozen design, release 1.0. Release 1.1 is its ECO, built and signed off inside the
+# patched copy (flow/eco.mk), where ci and signoff run the checks below with the ECO's configuration.
 comma := ,
 SIGNOFF ?= signoff
-SIGNOFF_CONFIG := signoff/albacore_iqc.toml
+SIGNOFF_CONFIG := signoff/albacore_iqc$(if $(filter eco,$(LAYOUT)),_eco).toml
 SIGNOFF_CORES ?= 8
 OWN_CHECKS := scan-sim xcheck current-density layout-figures link-window gate-workload fit-checks views-readback
 
@@ -22,26 +25,32 @@ function:
 early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PNR_DIR)/2_place.def --out build/signoff/early
 
-# The routed layout's constraints, macros, supplies, wires and slack; a miss fails unless signoff/pending lists it
+# The routed layout's constraints, macros, supplies, wires and slack, and under an ECO what it kept of its start;
+# a miss fails unless signoff/pending lists it
 routed: final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) \
 	  --only sdc,constrained,exceptions,placement,macros,grid,routing,slack$(if $(filter eco,$(LAYOUT)),$(comma)frozen) \
 	  --out build/signoff/routed
 
-# The checks that every change must pass, in the order of their cost. A release made by ECO has no placement
-# of its own for the early check: its start's floorplan is checked, and the routed checks compare it with the start.
-CI_CHECKS := fit-checks function $(if $(filter eco,$(LAYOUT)),,early) check-floorplan routed equiv
+ifeq ($(LAYOUT),eco)
+# The checks that every change must pass, in the order of their cost. The ECO has no placement of its own for the
+# early check: the start's floorplan is checked instead.
+CI_CHECKS := fit-checks function check-floorplan routed equiv
 
 ci: $(CI_CHECKS)
 	@echo "$(words $(CI_CHECKS)) passed, 0 failed"
 
 # Every result from the RTL to GDS, the whole sign-off, the own checks and the worst paths; each runs even when
 # one before it failed, and the target fails if any did
-signoff: gds views congestion $(if $(filter eco,$(LAYOUT)),eco-picture)
+signoff: gds views congestion eco-picture
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	for check in $(OWN_CHECKS) worst-paths; do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
+else
+ci signoff: eco-copy
+	$(ECO_MAKE) $@
+endif
 
 # OWN CHECKS
 # What sign-off does not measure: scan shift, the four-state reset, current density, clock figures, the

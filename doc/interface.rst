@@ -174,7 +174,10 @@ Queue
 -----
 
 Accepted packets wait in a queue of four. A register access executes at once
-when it reaches the head. A memory access waits at the head until the memories
+when it reaches the head. One that finds the queue empty executes in the cycle
+that ends at the second clk edge after the edge at which the port samples its
+word: a write takes effect at that edge, and a read returns the value that the
+register holds before it. A memory access waits at the head until the memories
 are free: the lanes hold no pair (the last pulse has been written back) and the
 fit engine is idle. One that cannot run before the next pulse arrives waits for
 the following gap.
@@ -298,13 +301,14 @@ listed read 0.
 Counters (rc) are 16 bits in [15:0], saturate at 0xFFFF, and clear on any
 write. An event in the cycle of the clearing write is not counted.
 
-CORR_SAT0 and CORR_SAT1 count, once for each bin, every accepted sample of
-their lane whose corrected I or corrected Q lay outside [-2048, 2047] before
-the clamp (specification, Correction), in either parity bank. A bin whose
-corrected value is exactly -2048 or 2047 without clamping is not counted. The
+CORR_SAT0 and CORR_SAT1 count every accepted bin of their lane whose
+corrected I or corrected Q lay outside [-2048, 2047] before the clamp
+(specification, Correction), in either parity bank. A bin whose corrected
+value is exactly -2048 or 2047 without clamping is not counted. The
 event of a bin whose pair the port samples at edge E0 falls in the cycle that
 ends at E6, nine edges before the phase processor samples the pair's ph_valid;
-a clearing write that executes in that cycle wins, and the bin is not counted.
+a clearing write that executes in that cycle wins, and the bin is not counted,
+while a read that executes in that cycle returns the count without the bin.
 The registers came with release 1.1; in release 1.0 indices 0x0D and 0x0E
 read 0 and ignore writes.
 

@@ -793,3 +793,52 @@ they meet the west and east edges. Static drop is at most 3% per rail, current
 density stays within the technology LEF's DC limits, and TopMetal2 lines over
 5 um wide keep 5 um to any neighbour that runs beside them for over 50 um
 (TM2.bR).
+
+Release 1.1 ECO
+===============
+
+Release 1.1 adds the correction-saturation counters (interface specification,
+Registers) after the RTL freeze. We make it as a functional ECO on release
+1.0's routed layout, so that the floorplan, the clock tree, the placement of
+every cell of release 1.0 and most of its wiring stay as signed off.
+
+The frozen design's RTL and scripts stay as they are, so the full flow
+rebuilds release 1.0, and its final DEF must have the SHA-256 sum recorded at
+that release. The layout flow repeats exactly at a fixed thread count, so any
+difference stops the build. The RTL and testbench change is a patch, which
+make applies to a copy of the project, and the ECO runs in that copy with a
+sign-off configuration of its own. The ECO stage then:
+
+1. removes the fill, which the finish puts back;
+2. patches the netlist: the patched RTL is synthesized with the same script and
+   given the start's scan flip-flops, cell sizes and chains, and the router's
+   patch brings the cones of the new and changed registers (the two counters,
+   the saturation flags and the response data) into the layout, matching
+   registers by name, and removes the gates left without a load;
+3. places the new cells in free sites near their logic with every cell of the
+   start locked;
+4. makes the new flip-flops scan flip-flops and joins each to the chain of the
+   nearest flip-flop of the start, right after it;
+5. adds the spare cells (below);
+6. repairs transitions (0.6 ns), setup and hold on the new cells and nets
+   only, with every cell of the start held dont_touch;
+7. routes the changed nets incrementally and repairs the routed timing in the
+   same way.
+
+The finish then fills, extracts and reports as in the full flow. Sign-off
+compares the result with the start under [frozen]: ports, pins, pin order,
+outline, placement and the clock tree must be unchanged, except for the new
+flip-flops as clock sinks, the spare flip-flops and the gates that the patch
+removed, each of which is named in the sign-off configuration.
+
+Spare cells
+-----------
+
+The next fix should need metal only. Fifty groups of spare cells stand on the
+floor that holds logic: eight in each lane region, eighteen in the middle band
+(six across, three deep) and eight in each of the west and east columns. A
+group holds a two-input NAND, NOR, AND, OR, XOR and multiplexer, an inverter,
+a buffer (drive 2) and a scan flip-flop with reset, and a tie-low cell that
+holds every input. The gates and tie cells are dont_touch. The flip-flop's
+clock, data and reset are tied low, so it is no clock sink, and it is left
+free for the tree builder of a later fix.

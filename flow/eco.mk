@@ -1,37 +1,28 @@
 # RELEASE 1.1 BY ECO
-# Release 1.1 is release 1.0's layout with a functional patch. The start is rebuilt from release 1.0's own commit at
-# its own thread count, and its final DEF must equal the one recorded at that release. LAYOUT=full lays out the
-# present netlist from the floorplan instead.
-LAYOUT ?= eco
-ECO_START_COMMIT := b160571c2d78806ee674512da7db68d8c01fd60c
-ECO_START_DIR := build/release_1_0
-ECO_START_SOURCE := $(ECO_START_DIR)/src
-ECO_START_PNR := $(ECO_START_SOURCE)/build/pnr
-ECO_START_THREADS := 6
+# Release 1.1 is release 1.0's layout with a functional patch. The frozen design's RTL and scripts stay as they
+# are, so that the full flow rebuilds release 1.0, and its final DEF must have the sum recorded at that release.
+# The RTL and test change is a patch in eco/, applied to a copy of the project in which the ECO runs (LAYOUT=eco).
+ECO_COPY := build/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
-# A clone without that commit fetches it from its origin; without either, the start cannot be built
-$(ECO_START_DIR)/start.ok: flow/release_1_0.sha256
-	@mkdir -p $(ECO_START_DIR)
-	@git cat-file -e $(ECO_START_COMMIT)^{commit} 2>/dev/null || git fetch --quiet origin $(ECO_START_COMMIT) || \
-	  { echo "release 1.0 ($(ECO_START_COMMIT)) is not in this clone and its origin did not give it"; exit 1; }
-	@if ! (cd $(ECO_START_PNR) 2>/dev/null && sha256sum --status -c $(CURDIR)/flow/release_1_0.sha256); then \
-	  echo "release 1.0: rebuilding its layout from $(ECO_START_COMMIT), log in $(ECO_START_DIR)/build.log"; \
-	  rm -rf $(ECO_START_SOURCE) && mkdir -p $(ECO_START_SOURCE) && \
-	  git archive $(ECO_START_COMMIT) | tar -x -C $(ECO_START_SOURCE) && \
-	  (cd $(ECO_START_SOURCE) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u NETLIST -u SDC_FILE -u RESULTS_DIR \
-	    -u PNR_HOOKS -u THREADS $(MAKE) final THREADS=$(ECO_START_THREADS)) > $(ECO_START_DIR)/build.log 2>&1 || \
-	    { tail -20 $(ECO_START_DIR)/build.log; exit 1; }; \
-	fi
-	@cd $(ECO_START_PNR) && sha256sum -c $(CURDIR)/flow/release_1_0.sha256 || \
-	  { echo "release 1.0 rebuilt with another final DEF than the one recorded"; exit 1; }
-	@touch $@
+ifneq ($(LAYOUT),eco)
+ECO_MAKE = $(MAKE) -C $(ECO_COPY) LAYOUT=eco PNR_HOOKS=tools/eco_hooks.tcl
 
-eco-start: $(ECO_START_DIR)/start.ok
+eco-copy: $(PNR_DIR)/final.def
+	$(PYTHON) scripts/eco_copy.py --out $(ECO_COPY) --start $(PNR_DIR) --sums eco/release_1_0.sha256 $(ECO_PATCHES)
+
+.PHONY: eco-copy
+else
+
+# START
+# The copy holds the frozen design's layout in build/start
+ECO_START_PNR := build/start
+export ECO_START := $(ECO_START_PNR)
 
 # The start's flip-flops, and the new netlist with their cells and chains
-$(PNR_DIR)/eco_start_registers.tsv: $(ECO_START_DIR)/start.ok flow/eco_start.tcl
+$(PNR_DIR)/eco_start_registers.tsv: $(ECO_START_PNR)/5_final.odb flow/eco_start.tcl
 	@mkdir -p $(PNR_DIR)/logs
-	ECO_START=$(ECO_START_PNR) $(PNR) flow/eco_start.tcl > $(PNR_DIR)/logs/eco_start.log 2>&1 || \
+	$(PNR) flow/eco_start.tcl > $(PNR_DIR)/logs/eco_start.log 2>&1 || \
 	  { tail -20 $(PNR_DIR)/logs/eco_start.log; rm -f $@; exit 1; }
 
 $(PNR_DIR)/eco_target.v: $(PNR_DIR)/eco_start_registers.tsv $(NETLIST) flow/eco_target.tcl flow/scan.tcl
@@ -41,7 +32,7 @@ $(PNR_DIR)/eco_target.v: $(PNR_DIR)/eco_start_registers.tsv $(NETLIST) flow/eco_
 
 # THE ECO STAGE
 $(PNR_DIR)/4_eco.sha: $(PNR_DIR)/eco_target.v FORCE
-	$(call stamp,$(FLOW_COMMON) flow/eco.tcl flow/release_1_0.sha256 $(PNR_DIR)/eco_target.v)
+	$(call stamp,$(FLOW_COMMON) tools/pnr_hooks.tcl flow/eco.tcl $(ECO_START_PNR)/final.def $(PNR_DIR)/eco_target.v)
 
 $(PNR_DIR)/4_eco.odb: $(PNR_DIR)/4_eco.sha
 	$(call stage,4_eco,eco)
@@ -49,4 +40,33 @@ $(PNR_DIR)/4_eco.odb: $(PNR_DIR)/4_eco.sha
 
 eco: $(PNR_DIR)/4_eco.odb
 
-.PHONY: eco-start eco
+# FINISHING
+$(PNR_DIR)/5_final.sha: $(PNR_DIR)/4_eco.odb FORCE
+	$(call stamp,$(FLOW_COMMON) flow/eco_finish.tcl $(PNR_DIR)/4_eco.sha)
+
+$(PNR_DIR)/5_final.odb: $(PNR_DIR)/5_final.sha
+	$(call stage,5_final,eco_finish)
+
+# CHECKS
+# The ECO keeps the start's floorplan and placement, so those are checked there
+check-floorplan: $(ECO_START_PNR)/2_place.def
+	$(PYTHON) scripts/check_floorplan.py --floorplan $(ECO_START_PNR)/1_floorplan.def --placed $(ECO_START_PNR)/2_place.def
+
+# CONGESTION MAPS
+# The start's global route is made as the ECO stage makes that of the patched layout, so that the two compare
+congestion: $(PNR_DIR)/eco_start_congestion.png $(PNR_DIR)/4_eco_congestion.png
+
+$(PNR_DIR)/eco_start_congestion.png: $(PNR_DIR)/eco_start_registers.tsv scripts/congestion_map.py
+	$(PYTHON) scripts/congestion_map.py --report $(PNR_DIR)/reports/eco_start_congestion.rpt \
+	  --def $(ECO_START_PNR)/5_final.def --macro-lef $(CONGESTION_MACRO_LEF) --out $@ --title release-1.0
+
+# The picture marks the cells that the ECO added and the spare cells
+$(PNR_DIR)/5_final_eco.png: $(PNR_DIR)/5_final.odb flow/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(PNR_DIR)/5_final.def IMAGE=$@ ADDED=$(PNR_DIR)/reports/4_eco_added.txt \
+	  $(OPENROAD) -no_splash -exit flow/eco_picture.tcl > $(PNR_DIR)/logs/5_final_eco_picture.log 2>&1
+	@test -s $@
+
+eco-picture: $(PNR_DIR)/5_final_eco.png
+
+.PHONY: eco eco-picture check-floorplan congestion
+endif

@@ -2,9 +2,9 @@ source flow/setup.tcl
 source flow/scan.tcl
 
 # START
-# The released layout, rebuilt from its own commit and checked against its recorded DEF, without its fill
+# The frozen design's layout, rebuilt by the full flow and checked against its recorded DEF, without its fill
 set ::clock_tree_built 1
-set start [setting ECO_START build/release_1_0/src/build/pnr]
+set start [setting ECO_START build/start]
 read_db $start/5_final.odb
 read_sdc $::sdc
 after_load

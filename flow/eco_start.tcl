@@ -3,7 +3,7 @@ source flow/setup.tcl
 # START LAYOUT
 # The released layout's flip-flops, with their cells and the scan source of each, so that the new netlist can be
 # given the same scan cells and chains before it is compared with the layout.
-set start [setting ECO_START build/release_1_0/pnr]
+set start [setting ECO_START build/start]
 read_db $start/5_final.odb
 set block [ord::get_db_block]
 

@@ -1,7 +1,7 @@
 source flow/setup.tcl
 
 set ::clock_tree_built 1
-load_stage [setting FINISH_FROM 4_route].odb
+load_stage 4_route.odb
 
 # FILL
 # Fill cells alone close the rows, because the decap cells break rule M1.b.

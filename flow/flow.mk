@@ -1,4 +1,5 @@
 # SETTINGS
+LAYOUT ?= full
 PNR_DIR ?= build/pnr
 NETLIST ?= build/synth/albacore_iqc.v
 SDC_FILE ?= constraints/albacore_iqc_func.sdc
@@ -70,16 +71,14 @@ $(PNR_DIR)/4_route.odb: $(PNR_DIR)/4_route.sha
 route: $(PNR_DIR)/4_route.odb
 
 # FINISHING
-# The finish takes the routed layout of the full flow, or that of the ECO stage
-include flow/eco.mk
-FINISH_FROM := $(if $(filter eco,$(LAYOUT)),4_eco,4_route)
-export FINISH_FROM
-
-$(PNR_DIR)/5_final.sha: $(PNR_DIR)/$(FINISH_FROM).odb FORCE
-	$(call stamp,$(FLOW_COMMON) flow/finish.tcl $(PNR_DIR)/$(FINISH_FROM).sha)
+# A layout made by ECO (LAYOUT=eco) has its own stages up to here, in flow/eco.mk
+ifneq ($(LAYOUT),eco)
+$(PNR_DIR)/5_final.sha: $(PNR_DIR)/4_route.odb FORCE
+	$(call stamp,$(FLOW_COMMON) flow/finish.tcl $(PNR_DIR)/4_route.sha)
 
 $(PNR_DIR)/5_final.odb: $(PNR_DIR)/5_final.sha
 	$(call stage,5_final,finish)
+endif
 
 # Sign-off reads the finished layout under this name
 $(PNR_DIR)/final.def: $(PNR_DIR)/5_final.odb
@@ -122,11 +121,10 @@ $(PNR_DIR)/%.png: $(PNR_DIR)/%.odb flow/picture.tcl
 picture: $(patsubst %.odb,%.png,$(wildcard $(PNR_DIR)/[0-9]_*.odb))
 
 # CHECKS
-# An ECO keeps the start's floorplan and placement, so those are checked there
-FLOORPLAN_DIR := $(if $(filter eco,$(LAYOUT)),$(ECO_START_PNR),$(PNR_DIR))
-
-check-floorplan: $(if $(filter eco,$(LAYOUT)),$(ECO_START_DIR)/start.ok,$(PNR_DIR)/2_place.odb)
-	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOORPLAN_DIR)/1_floorplan.def --placed $(FLOORPLAN_DIR)/2_place.def
+ifneq ($(LAYOUT),eco)
+check-floorplan: $(PNR_DIR)/2_place.odb
+	$(PYTHON) scripts/check_floorplan.py --floorplan $(PNR_DIR)/1_floorplan.def --placed $(PNR_DIR)/2_place.def
+endif
 
 # CONGESTION MAPS
 # Overflow of the global route at placement (the trial route) and at the routing stage, over the floorplan
@@ -136,18 +134,6 @@ $(PNR_DIR)/%_congestion.png: $(PNR_DIR)/%.odb scripts/congestion_map.py
 	$(PYTHON) scripts/congestion_map.py --report $(PNR_DIR)/reports/$*_congestion.rpt --def $(PNR_DIR)/$*.def \
 	  --macro-lef $(CONGESTION_MACRO_LEF) --out $@ --title $*
 
-congestion: $(if $(filter eco,$(LAYOUT)),$(PNR_DIR)/eco_start_congestion.png $(PNR_DIR)/4_eco_congestion.png,\
-  $(PNR_DIR)/2_place_congestion.png $(PNR_DIR)/4_route_congestion.png)
-
-$(PNR_DIR)/eco_start_congestion.png: $(PNR_DIR)/eco_start_registers.tsv scripts/congestion_map.py
-	$(PYTHON) scripts/congestion_map.py --report $(PNR_DIR)/reports/eco_start_congestion.rpt \
-	  --def $(ECO_START_PNR)/5_final.def --macro-lef $(CONGESTION_MACRO_LEF) --out $@ --title release-1.0
-
-# The ECO's picture marks the cells that it added and the spare cells
-$(PNR_DIR)/5_final_eco.png: $(PNR_DIR)/5_final.odb flow/eco_picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(PNR_DIR)/5_final.def IMAGE=$@ ADDED=$(PNR_DIR)/reports/4_eco_added.txt \
-	  $(OPENROAD) -no_splash -exit flow/eco_picture.tcl > $(PNR_DIR)/logs/5_final_eco_picture.log 2>&1
-	@test -s $@
-
-eco-picture: $(PNR_DIR)/5_final_eco.png
-.PHONY: eco-picture
+ifneq ($(LAYOUT),eco)
+congestion: $(PNR_DIR)/2_place_congestion.png $(PNR_DIR)/4_route_congestion.png
+endif

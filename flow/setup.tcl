@@ -258,34 +258,14 @@ proc clock_pins {insts} {
   lmap inst $insts {get_pins [$inst getName]/CLK}
 }
 
-# Clock pins of the flip-flops and of the SRAMs. Spare flip-flops have their clock pins tied, and are left out.
+# Clock pins of the flip-flops and of the SRAMs
 proc register_clock_pins {} {
   set pins {registers {} srams {}}
   foreach pin [all_registers -edge_triggered -clock_pins] {
     set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
-    if {[clock_tied $inst]} {
-      continue
-    }
     dict lappend pins [expr {[[$inst getMaster] isBlock] ? "srams" : "registers"}] $pin
   }
   return $pins
-}
-
-proc clock_tied {inst} {
-  set iterm [$inst findITerm CLK]
-  if {$iterm eq "NULL"} {
-    return 0
-  }
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    return 1
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [regexp {^sg13g2_tie(lo|hi)$} [[[$iterm getInst] getMaster] getName]]} {
-      return 1
-    }
-  }
-  return 0
 }
 
 proc mean_arrival {pins corner} {

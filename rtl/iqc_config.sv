@@ -6,7 +6,6 @@ module iqc_config (
   input  logic [47:0]     cfg_word,
   input  logic [4:0]      link_errors,
   input  logic [4:0]      fit_events,
-  input  logic [1:0]      corr_sat,
   input  logic            fit_idle,
   input  logic            init_done,
   input  logic            mem_free,
@@ -27,7 +26,7 @@ module iqc_config (
 );
 
   localparam int DEPTH    = 4;
-  localparam int COUNTERS = 14;
+  localparam int COUNTERS = 12;
 
   typedef enum logic [1:0] {
     REG_WRITE,
@@ -43,11 +42,8 @@ module iqc_config (
     RESPOND     // remaining response words
   } step_t;
 
-  // Counter order: FIT_DONE to FIT_SAT_SKEW, ERR_EARLY to ERR_NO_SOP, ERR_OVERFLOW, ERR_PACKET, CORR_SAT0,
-  // CORR_SAT1. The correction counters came after release 1.0 and take the last places, so that every counter
-  // of that release keeps its register names.
+  // Counter order: FIT_DONE to FIT_SAT_SKEW, ERR_EARLY to ERR_NO_SOP, ERR_OVERFLOW, ERR_PACKET
   localparam logic [COUNTERS-1:0][7:0] COUNTER_INDEX = {
-    8'h0E, 8'h0D,
     8'h16, 8'h15, 8'h14, 8'h13, 8'h12, 8'h11, 8'h10,
     8'h0C, 8'h0B, 8'h0A, 8'h09, 8'h08
   };
@@ -290,7 +286,7 @@ module iqc_config (
   end
 
   // EVENT COUNTERS
-  assign counter_event = {corr_sat, packet_error, overflow, link_errors, fit_events};
+  assign counter_event = {packet_error, overflow, link_errors, fit_events};
 
   for (genvar j = 0; j < COUNTERS; j++) begin : g_counter
     assign counter_clear[j] = reg_write & (head_target == COUNTER_INDEX[j]);

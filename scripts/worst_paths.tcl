@@ -24,10 +24,21 @@ set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 read_spef $::env(SPEF)
 
-with_output_to_variable annotation {report_parasitic_annotation}
+# Spare cells' outputs have no net until a fix uses them, so they are the only drivers allowed to go without
+# parasitics
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   error "cannot read the parasitic annotation of $::env(SPEF)"
+}
+set listed [regexp -all -inline {\n (\S+)/(\S+)(?=\n)} $annotation]
+if {[llength $listed] / 3 < $unannotated} {
+  error "cannot read the list of unannotated drivers of $::env(SPEF)"
+}
+foreach {line cell pin} $listed {
+  if {[string match spare_* $cell]} {
+    incr unannotated -1
+  }
 }
 if {$unannotated > 0 || $partial > 0} {
   error "$unannotated drivers have no parasitics and $partial have part of them in $::env(SPEF)"

@@ -71,21 +71,3 @@ reason = "scan shift drives the flip-flops' resets straight from the pin"
 # leaves them out above 10,000 cells as well
 [decks]
 extra_rules = false
-
-# Release 1.1 is release 1.0's layout with a functional patch
-[frozen]
-start = "build/release_1_0/src/build/pnr/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-  # the flip-flops that the change adds, and the spare flip-flops, whose clock pins are tied
-  "u_config.counter[12]*", "u_config.counter[13]*", "g_lane*.u_lane.u_correct.saturated*", "spare_*_flop",
-  # the gates that the change leaves without a load: the ECO stage lists them in reports/4_eco_removed.txt
-  "_090331_", "_139648_", "_139683_", "_139689_", "_139691_", "_139703_", "_139704_", "_139713_",
-  "_139714_", "_139724_", "_139727_", "_139728_", "_139729_", "_139744_", "_139748_", "_139749_",
-  "_139757_", "_139761_", "_139762_", "_139767_", "_139770_", "_139772_", "_139777_", "_139778_",
-  "_139782_", "_139783_", "_139791_", "_139794_", "_139795_", "_139796_", "_139802_", "_139805_",
-  "_139807_", "_139820_", "_139822_", "_139825_", "_139826_", "_139827_", "_139831_", "_139844_",
-  "_139847_", "_139848_", "_139849_", "_147780_", "_147781_", "_155922_", "_155923_", "rebuffer37915",
-  "rebuffer40674", "load_slew60130", "remap66618", "remap83393",
-]
-reason = "release 1.1 adds the correction-saturation counters to release 1.0's layout as an ECO"
