@@ -42,7 +42,7 @@ eco: $(PNR_DIR)/4_eco.odb
 
 # FINISHING
 $(PNR_DIR)/5_final.sha: $(PNR_DIR)/4_eco.odb FORCE
-	$(call stamp,$(FLOW_COMMON) flow/eco_finish.tcl $(PNR_DIR)/4_eco.sha)
+	$(call stamp,$(FLOW_COMMON) flow/eco_finish.tcl flow/spares.tcl $(PNR_DIR)/4_eco.sha)
 
 $(PNR_DIR)/5_final.odb: $(PNR_DIR)/5_final.sha
 	$(call stage,5_final,eco_finish)

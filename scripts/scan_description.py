@@ -6,6 +6,7 @@ import sys
 
 CHAINS = 8
 SCAN_FLOP = re.compile(r"^sg13g2_sdfrbpq?_\d+$")
+TIE = re.compile(r"^sg13g2_tie(lo|hi)$")
 # Cells that a chain may pass between two flip-flops, with their input and output pins
 REPEATERS = [
     (re.compile(r"^sg13g2_(buf_\d+|dlygate4sd\d_\d|dlyb_\d)$"), "A", "X", False),
@@ -100,6 +101,14 @@ def connect_net(text, loads, drivers):
             drivers[(owner, pin)] = net
 
 
+# A spare flip-flop's clock comes from a tie cell, so it stands outside the chains
+def clock_tied(name, cells, loads, drivers):
+    net = drivers.get((name, "CLK"))
+    if net is None:
+        return True
+    return any(owner != "PIN" and TIE.match(cells.get(owner, ("", None))[0]) for owner, _ in loads.get(net, []))
+
+
 def repeater(master):
     for pattern, input_pin, output_pin, inverts in REPEATERS:
         if pattern.match(master):
@@ -172,6 +181,8 @@ def main():
     cells, loads, drivers = read_layout(args.layout)
 
     scan_flops = {name for name, (master, _) in cells.items() if SCAN_FLOP.match(master)}
+    spares = {name for name in scan_flops if clock_tied(name, cells, loads, drivers)}
+    scan_flops -= spares
     listed = [name for index in range(CHAINS) for name in chains[index]]
     if len(set(listed)) != len(listed):
         fail("a flip-flop stands in two chains or twice in one")
@@ -189,6 +200,7 @@ def main():
         "# inputs are free. scan_in is sampled at the rising edge of clk and scan_out changes after it. A bit applied",
         "# to scan_in before edge n is in flip-flop 1 after edge n and reaches scan_out after edge n + length - 1.",
         "# Flip-flop 1 is next to scan_in. Locations are the cell origins in um.",
+        f"# The layout also holds {len(spares)} spare scan flip-flops with their clocks tied low, outside the chains.",
         "",
         f"chains {CHAINS}",
         f"flip_flops {len(listed)}",

@@ -106,6 +106,12 @@ def netlist_masters(path):
     except OSError as error:
         fail(f"cannot read the netlist: {error}")
     masters = {name.lstrip("\\"): master for master, name in re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", text, re.M)}
+    # A spare flip-flop's clock comes from a tie cell, so it stands outside the chains
+    ties = set(re.findall(r"^\s*sg13g2_tie(?:lo|hi)\s+\S+\s*\(\s*\.L_(?:LO|HI)\(([^)\s]+)\s*\)", text, re.M))
+    for master, name, pins in re.findall(r"^\s*(sg13g2_sdfrbpq?_\d+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.M | re.S):
+        clock = re.search(r"\.CLK\(([^)\s]+)\s*\)", pins)
+        if clock is None or clock.group(1) in ties:
+            masters[name.lstrip("\\")] = "spare " + master
     nets = {name.lstrip("\\") for name in re.findall(r"^\s*wire\s+(?:\[[^]]*\]\s*)?(\\\S+|\w+)\s*;", text, re.M)}
     clashes = sorted(nets & masters.keys())
     if clashes:
