@@ -80,17 +80,129 @@ lock_start_cells
 detailed_placement
 check_placement
 
+# CLOCK
+# The patch hangs each new flip-flop on a leaf of its own clock, with no regard to the leaf's fanout, and the
+# library allows a clock buffer eight loads. Each new flip-flop moves to the nearest leaf of the same root and
+# polarity that has room, so that only sinks are added to the tree.
+set clock_fanout 8
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# The clock gate or port above a clock net, and the number of inverters on the way
+proc clock_root {net} {
+  set inverted 0
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return [list [lindex [lmap bterm [$net getBTerms] {$bterm getName}] 0] $inverted]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_(buf|inv)_\d+$} $master]} {
+      return [list [$inst getName] $inverted]
+    }
+    set inverted [expr {$inverted ^ [string match sg13g2_inv_* $master]}]
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# Leaves: nets of a clock buffer that drive clock pins alone, outside the hand-built branches
+proc clock_leaves {} {
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_\d+$} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        if {[[$iterm getMTerm] getName] ne "CLK" || ![[[$iterm getInst] getMaster] isSequential]} {
+          set sinks -1
+          break
+        }
+        incr sinks
+      }
+    }
+    if {$sinks > 0} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc sink_count {net} {
+  llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+set leaves [clock_leaves]
+set leaf_root [dict create]
+foreach net $leaves {
+  dict set leaf_root $net [clock_root $net]
+}
+set rehomed {}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [new_cells]] {
+  if {![[$inst getMaster] isSequential]} {
+    continue
+  }
+  set clock [$inst findITerm CLK]
+  set current [$clock getNet]
+  if {$current eq "NULL" || ![dict exists $leaf_root $current]} {
+    error "new flip-flop [$inst getName] is not on a leaf of a clock tree"
+  }
+  lassign [centre $inst] x y
+  set best ""
+  set best_distance inf
+  foreach net $leaves {
+    if {[dict get $leaf_root $net] ne [dict get $leaf_root $current]} {
+      continue
+    }
+    set loads [sink_count $net]
+    if {$net eq $current} {
+      incr loads -1
+    }
+    if {$loads >= $clock_fanout} {
+      continue
+    }
+    lassign [centre [[driver_of $net] getInst]] lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf of [lindex [dict get $leaf_root $current] 0] has room for [$inst getName]"
+  }
+  if {$best ne $current} {
+    $clock disconnect
+    $clock connect $best
+  }
+  lappend rehomed [list [$inst getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+puts "eco: [llength $rehomed] new flip-flops on clock leaves with room"
+
 # SCAN
 # Each new flip-flop joins the chain of the nearest start flip-flop, right after it
 proc scan_flops {} {
   lmap inst [[ord::get_db_block] getInsts] {
     expr {[regexp {^sg13g2_sdfrbpq?_\d+$} [[$inst getMaster] getName]] ? $inst : [continue]}
   }
-}
-
-proc centre {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
 # The scan input or scan_out port that a flip-flop's Q reaches through buffers and inverter pairs
@@ -398,6 +510,10 @@ dict for {kind count} $kinds {
 puts $report "\nremoved cells"
 foreach name $removed {
   puts $report "  $name"
+}
+puts $report "\nnew flip-flops on clock leaves (leaf, distance to its buffer um)"
+foreach item $rehomed {
+  puts $report [format "  %s on %s %.1f" {*}$item]
 }
 puts $report "\nnew flip-flops joined to the chains (after, distance um)"
 foreach item $joined {
