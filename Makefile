@@ -42,9 +42,10 @@ ci: $(CI_CHECKS)
 
 # Every result from the RTL to GDS, the whole sign-off, the own checks and the worst paths; each runs even when
 # one before it failed, and the target fails if any did
+# SIGNOFF_ARGS=--record writes runs/signoff.csv again from this run
 signoff: gds views congestion eco-picture
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS) worst-paths; do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 else
