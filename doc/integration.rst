@@ -17,6 +17,43 @@ of worst paths by class ran through, and the run ended with exit 0. The views
 and their read-back are described in the run record "views-2: hand-off views of
 release-1.0".
 
+Release 1.1
+===========
+
+Release 1.1 adds two counters, CORR_SAT0 (0x0D) and CORR_SAT1 (0x0E), which
+count the bins of each lane whose corrected I or Q was clamped (interface
+specification, Registers). Software that reads them learns how often the
+correction clips, which points at a converter gain set too high or at
+coefficients gone wrong. Nothing else changes at the ports: the pins, the
+latency of 15 cycles, the ``ph_`` results and every other register behave as
+in release 1.0.
+
+The change was made as an ECO on release 1.0's routed layout (specification,
+Release 1.1 ECO). The outline, the pins, the floorplan, the power grid, the
+placement of every release 1.0 cell and the clock tree above its leaves are
+unchanged, which sign-off checked against the release 1.0 layout. The new
+logic sits mostly in the west column beside the configuration block, and the
+new flip-flops hang on existing leaves of the clock tree.
+
+The chip team must take every view again (GDS, abstract, timing models,
+netlist, parasitics and scan description). The abstract's pins and
+obstructions are those of release 1.0, and the constraints are unchanged.
+The netlist holds the new cells and the spare cells below, and scan chain 4 is
+longer by the flip-flops that joined it.
+
+Spare cells
+-----------
+
+Fifty groups of spare cells are placed over the floor that holds logic, for a
+later fix in metal only: eight in each lane region, eighteen in the middle
+band and eight in each of the west and east columns. Group n holds
+``spare_n_nand``, ``_nor``, ``_and``, ``_or``, ``_xor`` and ``_mux`` (two-input
+gates and multiplexer), ``spare_n_inv``, ``spare_n_buf`` and ``spare_n_flop``
+(a scan flip-flop with reset), and every input is tied to the tie-low cell
+``spare_n_tie``. The gates and tie cells are dont_touch. The spare
+flip-flops' clocks are tied low, so they are no clock sinks and stand in no
+scan chain; a fix that uses one hangs it on the tree.
+
 Views
 =====
 

@@ -817,19 +817,24 @@ sign-off configuration of its own. The ECO stage then:
    registers by name, and removes the gates left without a load;
 3. places the new cells in free sites near their logic with every cell of the
    start locked;
-4. makes the new flip-flops scan flip-flops and joins each to the chain of the
+4. hangs each new flip-flop on a leaf of its clock within 80 um that drives
+   fewer than eight loads, the library's limit, or else gathers up to eight of
+   them under a new leaf buffer beside them, fed from a branch of the tree that
+   has room; longer leaf wires broke the clock-pin slew limit of 150 ps;
+5. makes the new flip-flops scan flip-flops and joins each to the chain of the
    nearest flip-flop of the start, right after it;
-5. adds the spare cells (below);
-6. repairs transitions (0.6 ns), setup and hold on the new cells and nets
+6. adds the spare cells (below);
+7. repairs transitions (0.6 ns), setup and hold on the new cells and nets
    only, with every cell of the start held dont_touch;
-7. routes the changed nets incrementally and repairs the routed timing in the
+8. routes the changed nets incrementally and repairs the routed timing in the
    same way.
 
 The finish then fills, extracts and reports as in the full flow. Sign-off
 compares the result with the start under [frozen]: ports, pins, pin order,
 outline, placement and the clock tree must be unchanged, except for the new
-flip-flops as clock sinks, the spare flip-flops and the gates that the patch
-removed, each of which is named in the sign-off configuration.
+flip-flops as clock sinks, the new leaf buffers, the spare flip-flops and the
+gates that the patch removed, each of which is named in the sign-off
+configuration.
 
 Spare cells
 -----------

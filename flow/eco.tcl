@@ -82,9 +82,12 @@ check_placement
 
 # CLOCK
 # The patch hangs each new flip-flop on a leaf of its own clock, with no regard to the leaf's fanout, and the
-# library allows a clock buffer eight loads. Each new flip-flop moves to the nearest leaf of the same root and
-# polarity that has room, so that only sinks are added to the tree.
+# library allows a clock buffer eight loads. A new flip-flop within reach of a leaf of the same root and polarity
+# that has room joins that leaf. The others are gathered by place, eight at most, under a new leaf buffer beside
+# them, which hangs from a branch that already drives leaf buffers of that clock and has room. Longer leaf wires
+# broke the clock-pin slew limit of 150 ps.
 set clock_fanout 8
+set leaf_reach [expr {80 * [[ord::get_db_block] getDbUnitsPerMicron]}]
 
 proc centre {inst} {
   set box [$inst getBBox]
@@ -155,28 +158,13 @@ set leaf_root [dict create]
 foreach net $leaves {
   dict set leaf_root $net [clock_root $net]
 }
-set rehomed {}
-foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [new_cells]] {
-  if {![[$inst getMaster] isSequential]} {
-    continue
-  }
-  set clock [$inst findITerm CLK]
-  set current [$clock getNet]
-  if {$current eq "NULL" || ![dict exists $leaf_root $current]} {
-    error "new flip-flop [$inst getName] is not on a leaf of a clock tree"
-  }
+
+proc nearest_leaf {inst root reach} {
   lassign [centre $inst] x y
   set best ""
-  set best_distance inf
-  foreach net $leaves {
-    if {[dict get $leaf_root $net] ne [dict get $leaf_root $current]} {
-      continue
-    }
-    set loads [sink_count $net]
-    if {$net eq $current} {
-      incr loads -1
-    }
-    if {$loads >= $clock_fanout} {
+  set best_distance $reach
+  foreach net $::leaves {
+    if {[dict get $::leaf_root $net] ne $root || [sink_count $net] >= $::clock_fanout} {
       continue
     }
     lassign [centre [[driver_of $net] getInst]] lx ly
@@ -186,16 +174,89 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
       set best_distance $distance
     }
   }
-  if {$best eq ""} {
-    error "no leaf of [lindex [dict get $leaf_root $current] 0] has room for [$inst getName]"
-  }
-  if {$best ne $current} {
-    $clock disconnect
-    $clock connect $best
-  }
-  lappend rehomed [list [$inst getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+  return [list $best $best_distance]
 }
-puts "eco: [llength $rehomed] new flip-flops on clock leaves with room"
+
+set rehomed {}
+set homeless [dict create]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [new_cells]] {
+  if {![[$inst getMaster] isSequential]} {
+    continue
+  }
+  set clock [$inst findITerm CLK]
+  set current [$clock getNet]
+  if {$current eq "NULL" || ![dict exists $leaf_root $current]} {
+    error "new flip-flop [$inst getName] is not on a leaf of a clock tree"
+  }
+  set root [dict get $leaf_root $current]
+  $clock disconnect
+  lassign [nearest_leaf $inst $root $leaf_reach] leaf distance
+  if {$leaf eq ""} {
+    dict lappend homeless $root $inst
+    continue
+  }
+  $clock connect $leaf
+  lappend rehomed [list [$inst getName] [$leaf getName] [expr {$distance / double($dbu)}]]
+}
+
+set leaf_buffers {}
+dict for {root insts} $homeless {
+  set insts [lsort -command {apply {{a b} {
+    lassign [centre $a] ax ay
+    lassign [centre $b] bx by
+    expr {$ay != $by ? ($ay < $by ? -1 : 1) : ($ax < $bx ? -1 : $ax > $bx)}
+  }}} $insts]
+  for {set first 0} {$first < [llength $insts]} {incr first $clock_fanout} {
+    set group [lrange $insts $first [expr {$first + $clock_fanout - 1}]]
+    set x [expr {round([tcl::mathop::+ {*}[lmap inst $group {lindex [centre $inst] 0}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap inst $group {lindex [centre $inst] 1}]] / double([llength $group]))}]
+
+    # The branch: the input net of a leaf buffer of this clock, nearest the group, with room for one more load
+    set host ""
+    set sibling ""
+    set best inf
+    foreach net $leaves {
+      if {[dict get $leaf_root $net] ne $root} {
+        continue
+      }
+      set buffer [[driver_of $net] getInst]
+      set branch [[$buffer findITerm A] getNet]
+      if {[sink_count $branch] >= $clock_fanout || [$branch isDoNotTouch]} {
+        continue
+      }
+      lassign [centre $buffer] bx by
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$distance < $best} {
+        set host $branch
+        set sibling $buffer
+        set best $distance
+      }
+    }
+    if {$host eq ""} {
+      error "no branch of [lindex $root 0] has room for a new leaf buffer"
+    }
+    set name eco_clock_leaf_[llength $leaf_buffers]
+    set buffer [odb::dbInst_create $block [$sibling getMaster] $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $host
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm connect $net
+      }
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    foreach inst $group {
+      [$inst findITerm CLK] connect $net
+      lassign [centre $inst] ix iy
+      lappend rehomed [list [$inst getName] $name [expr {(abs($ix - $x) + abs($iy - $y)) / double($dbu)}]]
+    }
+    lappend leaf_buffers [list $name [$host getName] [expr {$best / double($dbu)}] [llength $group]]
+  }
+}
+global_connect
+puts "eco: [llength $rehomed] new flip-flops on clock leaves with room, [llength $leaf_buffers] new leaf buffers"
 
 # SCAN
 # Each new flip-flop joins the chain of the nearest start flip-flop, right after it
@@ -510,6 +571,10 @@ dict for {kind count} $kinds {
 puts $report "\nremoved cells"
 foreach name $removed {
   puts $report "  $name"
+}
+puts $report "\nnew leaf buffers (branch, distance to the nearest leaf buffer on it um, loads)"
+foreach item $leaf_buffers {
+  puts $report [format "  %s on %s %.1f %d" {*}$item]
 }
 puts $report "\nnew flip-flops on clock leaves (leaf, distance to its buffer um)"
 foreach item $rehomed {

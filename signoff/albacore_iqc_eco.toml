@@ -80,6 +80,8 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   # the flip-flops that the change adds, and the spare flip-flops, whose clock pins are tied
   "u_config.counter[12]*", "u_config.counter[13]*", "g_lane*.u_lane.u_correct.saturated*", "spare_*_flop",
+  # the leaf buffers for new flip-flops that no leaf within reach had room for (library fanout limit of 8)
+  "eco_clock_leaf_*",
   # the gates that the change leaves without a load: the ECO stage lists them in reports/4_eco_removed.txt
   "_090331_", "_139648_", "_139683_", "_139689_", "_139691_", "_139703_", "_139704_", "_139713_",
   "_139714_", "_139724_", "_139727_", "_139728_", "_139729_", "_139744_", "_139748_", "_139749_",
