@@ -237,7 +237,7 @@ dict for {root insts} $homeless {
     }
     set name eco_clock_leaf_[llength $leaf_buffers]
     set buffer [odb::dbInst_create $block [$sibling getMaster] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_clk]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $host
     foreach iterm [$buffer getITerms] {
