@@ -76,6 +76,7 @@ current-density:
 
 layout-figures: $(LAYOUT_DEF)
 	$(PYTHON) scripts/layout_figures.py --def $(LAYOUT_DEF) $(if $(LAYOUT_SPEF),--spef $(LAYOUT_SPEF)) \
+	  $(if $(filter eco,$(LAYOUT)),--floorplan-def $(ECO_START_PNR)/1_floorplan.def) \
 	  --work $(CHECK_DIR)/layout_figures
 
 # The dc_ outputs' window from the clk pin with the full insertion delay (design review R8)

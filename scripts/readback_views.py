@@ -269,6 +269,17 @@ puts "READBACK done"
             session.problems.remove(line.strip())
             session.expected.append(f"{line.strip()} rst_n (asynchronous, bounded by set_max_delay from the pin)")
             session.values["check_setup_lines"] = str(int(session.value("check_setup_lines", "0")) - 2)
+    # Spare flip-flops have their clocks tied low until a fix uses them
+    for index, line in enumerate(session.lines):
+        found = re.match(r"Warning: There (?:are|is) (\d+) unclocked register/latch pins?\.$", line.strip())
+        if not found or line.strip() not in session.problems:
+            continue
+        count = int(found.group(1))
+        pins = [pin.strip() for pin in session.lines[index + 1:index + 1 + count]]
+        if len(pins) == count and all(re.fullmatch(r"spare_\d+_flop/CLK", pin) for pin in pins):
+            session.problems.remove(line.strip())
+            session.expected.append(f"{line.strip()} spare flip-flops, clocks tied low")
+            session.values["check_setup_lines"] = str(int(session.value("check_setup_lines", "0")) - 1 - count)
     annotation = "\n".join(session.lines)
     unannotated = re.findall(r"(?:Not|Partially) annotated drivers\s*:?\s*(\d+)", annotation, re.I)
     if any(int(count) for count in unannotated):
