@@ -10,12 +10,12 @@ on its east edge, and takes clock, reset and scan on its south edge. Its
 function and ports are specified in the interface specification, and its
 clocking, floorplan and grid in the specification.
 
-The figures below come from release-1.0, a ``make signoff`` of commit b160571
-from a clean clone on the layout route-5, and each table names it. The
-sign-off command gave SIGNOFF PASS, every check of our own passed, the listing
-of worst paths by class ran through, and the run ended with exit 0. The views
-and their read-back are described in the run record "views-2: hand-off views of
-release-1.0".
+The figures below come from release-1.1, a ``make signoff`` of the release
+commit from a clean clone, and each table names it. The sign-off
+command gave SIGNOFF PASS, every check of our own passed, the listing of worst
+paths by class ran through, and the run ended with exit 0 (run record
+"release-1.1"). Release 1.0's views and their read-back are described in the
+run record "views-2: hand-off views of release-1.0".
 
 Release 1.1
 ===========
@@ -57,9 +57,11 @@ scan chain; a fix that uses one hangs it on the tree.
 Views
 =====
 
-``make views`` writes every view into ``build/views`` from the finished layout.
-``make views-readback`` reads each one back into a fresh session with the
-kit's files alone and fails on any load error or unexpected warning.
+``make signoff`` writes every view of release 1.1 into
+``build/eco/src/build/views`` from the finished layout, and reads each one
+back into a fresh session with the kit's files alone, failing on any load
+error or unexpected warning. The spare flip-flops' tied clocks are the one
+warning that it expects.
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +83,7 @@ kit's files alone and fails on any load error or unexpected warning.
    * - ``albacore_iqc_func.sdc``, ``albacore_iqc_shift.sdc``
      - the constraints of both modes as signed off, standing alone
 
-The GDS carries the standard-cell filler cells (148,386 of them) and no decap
+The GDS carries the standard-cell filler cells (147,458 of them) and no decap
 cells. It carries no density fill on any layer, so the chip's fill step covers
 the block as well (see Density).
 
@@ -114,7 +116,7 @@ pitches from its own origin and:
 
 Metal1 to Metal5 are closed over the whole block, so chip signals never cross
 it. TopMetal1 is closed only at the block's straps and TopMetal2 only at its
-supply pins (release-1.0, abstract check):
+supply pins (release-1.1, abstract check):
 
 .. list-table::
    :header-rows: 1
@@ -136,8 +138,8 @@ Density
 =======
 
 The kit's density rules were run on route-3's GDS alone, without fill
-(views-1). They were not run on release-1.0, whose layout has 7% more
-standard-cell area and 5% more wire. On route-3 the block was under the
+(views-1). They were not run on release-1.0 or release-1.1, whose layouts
+have 7% and 8% more standard-cell area and about 5% more wire. On route-3 the block was under the
 minimum global density of Activ and of every metal, and no layer was over its
 maximum:
 
@@ -188,15 +190,16 @@ maximum:
 The chip's fill must therefore reach inside the block on Activ and on Metal1
 to Metal5, as well as in the free TopMetal1 and TopMetal2 over it. Fill on
 Metal1 to Metal5 adds capacitance to the block's wires that none of the views
-holds. The block's setup margin at the slow corner is +0.143 ns
-(release-1.0), and its timing must be run again at chip level from the filled
+holds. The block's setup margin at the slow corner is +0.171 ns
+(release-1.1), and its timing must be run again at chip level from the filled
 layout.
 
 Pins
 ====
 
 Every signal pin is a 0.20 um by 0.72 um shape on the die edge. The
-positions are the pin centres of release-1.0. The abstract gives each one.
+positions are the pin centres of release-1.0, which release 1.1 keeps. The
+abstract gives each one.
 
 .. list-table::
    :header-rows: 1
@@ -277,32 +280,32 @@ chip grid and package up to the strap ends.
      - Run
    * - static drop inside the block, VDD
      - 0.32% (3.80 mV), against a share of 0.5%
-     - release-1.0
+     - release-1.1
    * - static drop inside the block, VSS
      - 0.32% (3.87 mV), against a share of 0.5%
-     - release-1.0
+     - release-1.1
    * - left for the chip grid to the strap ends
      - 2.5% (30 mV)
      - from the share
    * - power on the gate-level workload, typical corner
-     - 166.0 mW (76.3 mW in the SRAMs), 138 mA a rail at 1.2 V
-     - release-1.0
+     - 166.3 mW (76.3 mW in the SRAMs), 139 mA a rail at 1.2 V
+     - release-1.1
    * - worst TopMetal2 current density
      - 0.49 mA/um (VSS), against the technology's 16 mA/um
-     - release-1.0, current density check
+     - release-1.1, current density check
 
 Clock
 =====
 
 ``clk`` is the block's only clock. Inside, one tree clocks the flip-flops and
-a second, hand-built branch from the clk pin clocks the twelve SRAMs, 1.04 to
-1.13 ns ahead of the flip-flop mean at the slow corner (inside its window of
-0.59 to 1.37 ns). The ``dc_`` output flip-flops take their clock from a buffer of
+a second, hand-built branch from the clk pin clocks the twelve SRAMs, 1.02 to
+1.12 ns ahead of the flip-flop mean at the slow corner (inside its window of
+0.57 to 1.34 ns). The ``dc_`` output flip-flops take their clock from a buffer of
 the flip-flop tree near them, about 0.2 ns ahead of the mean. The chip sees one
 clock pin, and the timing models hold both branches.
 
 The insertion delay from the clk pin to the clock pins, with an ideal edge at
-the pin, midway between early and late (release-1.0):
+the pin, midway between early and late (release-1.1):
 
 .. list-table::
    :header-rows: 1
@@ -314,26 +317,26 @@ the pin, midway between early and late (release-1.0):
      - ``dc_`` output flip-flops
      - ``ph_`` output flip-flops
    * - slow
-     - 1.792 (1.577 to 2.094) ns
-     - 0.712 ns
-     - 1.787 ns
-     - 1.594 ns
-     - 1.747 ns
+     - 1.792 (1.579 to 2.108) ns
+     - 0.720 ns
+     - 1.786 ns
+     - 1.597 ns
+     - 1.745 ns
    * - typical
-     - 1.191 (1.061 to 1.373) ns
-     - 0.500 ns
-     - 1.190 ns
-     - 1.071 ns
-     - 1.159 ns
+     - 1.191 (1.062 to 1.382) ns
+     - 0.504 ns
+     - 1.189 ns
+     - 1.073 ns
+     - 1.158 ns
    * - fast
-     - 0.844 (0.763 to 0.975) ns
-     - 0.380 ns
-     - 0.848 ns
+     - 0.844 (0.763 to 0.978) ns
+     - 0.384 ns
+     - 0.847 ns
      - 0.769 ns
      - 0.822 ns
 
 Sign-off drove every input with sg13g2_buf_4, which makes the mean 1.960,
-1.291 and 0.902 ns at the slow, typical and fast corners (release-1.0).
+1.291 and 0.902 ns at the slow, typical and fast corners (release-1.1).
 
 The chip's clock tree must:
 
@@ -342,7 +345,7 @@ The chip's clock tree must:
 - balance the block's flip-flop mean, not its clk pin, to the converter's and
   the phase processor's flip-flops, because the port budgets count from that
   mean. The models give the span as ``min_clock_tree_path`` and
-  ``max_clock_tree_path`` on clk (0.65 to 2.09 ns at the slow corner).
+  ``max_clock_tree_path`` on clk.
 - keep jitter and its own skew to the block within the 0.24 ns (setup) and
   0.05 ns (hold) of clock uncertainty that the block was signed off with
 - run at 25 MHz in scan shift
@@ -353,12 +356,12 @@ uncertainty. Their setup and hold values already carry the block's 5% derate.
 Their clock-to-output arcs carry none, so the chip's cell and net derate of 5%
 (``set_timing_derate -early 0.95 -late 1.05``, without ``-cell_check``) must
 apply to the instance. Timed that way, every port arc of every model equals
-the block's own timing within 2.0 ps (release-1.0).
+the block's own timing within 2.0 ps (release-1.1).
 
 Note that the ``dc_`` outputs' hold is thinnest at the fast corner. Sign-off,
-with sg13g2_buf_4 on clk, gives +0.067 ns there (dc_rsp_last). The session that
-writes the fast model, with an ideal edge at clk, reports a worst hold of
-+0.032 ns, also at dc_rsp_last. The margin is smaller there because a session
+with sg13g2_buf_4 on clk, gives +0.068 ns there (dc_rsp_last). At release 1.0
+the session that wrote the fast model, with an ideal edge at clk, reported a
+worst hold of +0.032 ns, also at dc_rsp_last. The margin is smaller there because a session
 of one corner hangs the port budget on another flip-flop near the mean, whose
 clock arrives later. Both margins are small, so the chip's timing must check
 the converter's hold on the ``dc_`` outputs with its own clock edge at the pin.
@@ -373,7 +376,7 @@ timing). Every ``dc_`` input goes to a flip-flop next to its pin, and every outp
 comes from one.
 
 Seen from the clk pin, with an ideal edge there, the 0.24 ns and 0.05 ns of
-uncertainty and the 5% derate (release-1.0):
+uncertainty and the 5% derate (release-1.1):
 
 .. list-table::
    :header-rows: 1
@@ -384,29 +387,29 @@ uncertainty and the 5% derate (release-1.0):
      - ``dc_`` outputs change after the edge
      - ``ph_`` outputs change after the edge
    * - slow
-     - -0.458 ns
+     - -0.457 ns
      - 1.204 ns
-     - 1.972 to 2.316 ns
-     - 2.245 to 2.776 ns
+     - 1.973 to 2.318 ns
+     - 2.244 to 2.778 ns
    * - typical
      - -0.267 ns
      - 0.849 ns
-     - 1.299 to 1.525 ns
-     - 1.468 to 1.777 ns
+     - 1.301 to 1.526 ns
+     - 1.467 to 1.776 ns
    * - fast
-     - -0.159 ns
+     - -0.158 ns
      - 0.631 ns
-     - 0.918 to 1.070 ns
-     - 1.027 to 1.233 ns
+     - 0.919 to 1.071 ns
+     - 1.026 to 1.232 ns
 
 A negative setup means that a ``dc_`` input may arrive after the next edge at the
 clk pin, because the input flip-flops are clocked later than the pin.
 
 The converter's own clock is not balanced to this block's flip-flops, so the
 ``dc_`` outputs are also timed from the clk pin with their whole insertion delay.
-With the sign-off's driver on clk they change at most 2.490 ns after the edge
-at the slow corner (dc_ready). That is 0.070 ns inside the 2.8 ns left to the
-block less the 0.24 ns of uncertainty (release-1.0, ``dc_`` output window check).
+With the sign-off's driver on clk they change at most 2.492 ns after the edge
+at the slow corner (dc_ready). That is 0.068 ns inside the 2.8 ns left to the
+block less the 0.24 ns of uncertainty (release-1.1, ``dc_`` output window check).
 
 Reset
 =====
@@ -440,9 +443,10 @@ so the tester changes it only while clk is stopped.
 Scan
 ====
 
-Scan is full, with eight chains through all 9,846 flip-flops. Chain n runs from
-``scan_in[n]`` to ``scan_out[n]`` with no inversion. Chains 0 to 5 hold 1,231
-flip-flops and chains 6 and 7 hold 1,230 (release-1.0). ``make views`` writes the
+Scan is full, with eight chains through all 9,880 flip-flops. Chain n runs from
+``scan_in[n]`` to ``scan_out[n]`` with no inversion. Chain 4 holds 1,262
+flip-flops, chains 1 and 5 hold 1,232, chain 7 holds 1,230 and the others
+1,231 (release-1.1). The 50 spare flip-flops stand in no chain. ``make views`` writes the
 order of every chain from the layout into ``albacore_iqc_scan.txt``, together
 with the shift settings.
 
@@ -468,8 +472,8 @@ with the shift settings.
 In shift the SRAMs are disabled and the ``dc_`` inputs are free. scan_in is
 sampled at the rising edge of clk and scan_out changes after it. The shift
 constraints give the tester half the period on each side (20 ns). Shift was
-signed off with +16.22 ns of setup slack and +0.067 ns of hold slack
-(release-1.0), and a simulation shifted through all eight chains of that
+signed off with +16.18 ns of setup slack and +0.068 ns of hold slack
+(release-1.1), and a simulation shifted through all eight chains of that
 layout. In operation scan_out carries the last flip-flop of each chain and can
 be left open.
 
@@ -502,7 +506,7 @@ Not checked at block level
    * - the kit's extra rule decks
      - left out of sign-off (as at a release above 10,000 cells), because each runs on one core for over an hour at this die size
    * - inside the SRAMs in DRC and LVS
-     - they are black boxes, which sign-off compares with the kit's own GDS and checks at their edge (0 faults, release-1.0)
+     - they are black boxes, which sign-off compares with the kit's own GDS and checks at their edge (0 faults, release-1.1)
    * - SRAM timing and power
      - they rest on the kit's Liberty views of the SRAM alone (slow, typical and fast), which no run of ours tests
    * - slow and fast parasitics

@@ -12,3 +12,7 @@ route-4,595cccd,GDS (lane regions 130 um),98005,+0.207 (sign-off subset),0.000,+
 signoff-4,595cccd,whole sign-off of route-4,98005,+0.207,0.000,+0.100,,0,1797850,5490720,signoff_full4.rst
 route-5,461f54e,GDS (dc_ output registers on the register tree),98005,+0.083 (flow),0.000,"+0.138 dc_ output hold, slow","1,146 tracks, 0 edges short, 14.8% of die over 100%, peak 120%",0,1801525,5490720,route_4.rst
 release-1.0,b160571,make signoff from a clean clone: SIGNOFF PASS and every own check,98005,+0.143,0.000,+0.067,,0,1801525,5490720,release_1_0.rst
+eco-1,6374851,whole sign-off of the ECO layout: electrical failed (8 clock buffers over the fanout limit) and record (excepted endpoints),98277,+0.171,0.000,+0.068,,0,1816700,5490720,eco_1_1.rst
+eco-2,37f5d39,whole sign-off of the ECO layout: clocks failed (clock-pin slew 243.6 ps at 6 pins); stopped after that,98277,,,,,,,5490720,eco_1_1.rst
+eco-3,88a8a78,whole sign-off of the ECO layout: parasitics failed (5 new leaf nets); stopped after that,98277,,,,,,,5490720,eco_1_1.rst
+eco-4,ef500b0,"make signoff of the ECO with --record: SIGNOFF PASS, own checks passing after two fixes of theirs",98277,+0.171,0.000,+0.068,"4,539 tracks on a fresh global route (3,851 on the start by the same command)",0,1816966,5490720,eco_1_1.rst

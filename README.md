@@ -11,46 +11,57 @@ on IHP SG13G2 at 125 MHz, with twelve 512x64 SRAMs.
 
 ![Routed layout](doc/images/albacore_iqc_routed.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit b160571. One `make signoff` from a fresh clone with an
-empty build folder built every result from the RTL to GDS and the hand-off
-views, and ended `SIGNOFF PASS albacore_iqc: 29 passed` with every own check
-passing (run release-1.0, [runs/release_1_0.rst](runs/release_1_0.rst)). The
-figures below come from that run unless a row names another. No sign-off check
-stands in [signoff/pending](signoff/pending); it lists two open items of the
-project's own, the fit engine's mutant survivors and the register file's
-remaining global-route overflow. What was left unchecked is listed under Open
-items.
+Release 1.1 adds the correction-saturation counters CORR_SAT0 and CORR_SAT1
+(doc/interface.rst, Registers) to release 1.0 as an ECO on its routed layout.
+It is the commit that the run record release-1.1 names. One `make signoff` from a fresh clone with an
+empty build folder rebuilt release 1.0, made the ECO, built the GDS and the
+hand-off views, and ended `SIGNOFF PASS albacore_iqc: 29 passed` with every
+own check passing (run release-1.1, [runs/release_1_1.rst](runs/release_1_1.rst)).
+The ECO itself, its faults and its figures before and after are in
+[runs/eco_1_1.rst](runs/eco_1_1.rst). The figures below come from release-1.1
+unless a row names another run. No sign-off check stands in
+[signoff/pending](signoff/pending); it lists two open items of the project's
+own, the fit engine's mutant survivors and the register file's global-route
+overflow. What was left unchecked is listed under Open items.
+
+Release 1.0 is commit b160571 (run release-1.0,
+[runs/release_1_0.rst](runs/release_1_0.rst)). It stays buildable: `make final`
+in this checkout rebuilds its layout, with a final DEF whose SHA-256 sum is
+recorded in `eco/release_1_0.sha256`, and `git checkout b160571` followed by
+`make signoff` repeats its whole sign-off.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
-| Clock | 125 MHz, setup uncertainty 240 ps, hold 50 ps | as constrained in both modes | release-1.0 |
-| Setup, slow corner, both modes | no negative slack | +0.143 ns (func), +16.22 ns (shift) | release-1.0 |
-| Hold, fast and slow corners, both modes | no negative slack | +0.067 ns fast, +0.221 ns slow | release-1.0 |
-| Converter link, 5.2 ns input and output delay | met from the mean clock arrival | met (in the setup and hold rows) | release-1.0 |
-| `dc_` outputs from the clk pin, full insertion delay | 2.8 ns window less 0.24 ns | +0.070 ns (dc_ready) | release-1.0, link-window |
-| Phase outputs, 3.6 ns output delay | met | met (in the setup and hold rows) | release-1.0 |
-| Latency, sample in to phase out | fixed, at most 16 cycles | 15 in every bench run and at gate level | release-1.0, bench and gate-workload |
-| Lane throughput, gate level | 2 bins a cycle | 2.000 | release-1.0, gate-workload |
-| Fit interval, gate level | 12 cycles | 12.000 | release-1.0, gate-workload |
-| Refresh of 2,048 bins at the minimum gap | at most 26,500 cycles | 26,095 | release-1.0, gate-workload |
-| Register-file read with bypass from all four write ports to a multiplier operand | one cycle | every bench run matches the model bit for bit while the schedule reads results in their write cycle (6,144 bypassed reads of offset 6 in the workload run); the read paths meet at 8 ns | release-1.0, bench, fit-checks and worst-paths |
-| Modes | functional and scan shift | both signed off | release-1.0 |
-| Scan | full scan, eight chains, shift at 25 MHz | 9,846 flip-flops in 8 chains of 1,230 to 1,231, shifted through at 40 ns | release-1.0, scan-sim |
-| Size | about 110,000 cells, at most 220,000 | 98,005 cells at RF_ENTRIES = 128 (87,693 logic cells), the largest accepted register file | release-1.0 |
-| Outline | under 7 mm2, about 1.6 to 1, 62% starting utilization, fixed at RTL freeze | 2,952 um x 1,860 um, 5.49 mm2, 62.1% | release-1.0 |
-| Frozen outline against the locked goal | die area at most 5,491,000 um2 | 5,490,720 um2 | release-1.0 |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed, Metal1 for pins, none above | release-1.0 |
-| Static IR drop | at most 3% per rail | 0.32% (3.9 mV) | release-1.0 |
-| Current density | within the technology's DC limits | every segment and via of VDD and VSS within | release-1.0, current-density |
-| TopMetal2 wide-line spacing (TM2.bR) | no violation | held | release-1.0, check-floorplan |
-| SRAM clock pins ahead of the register mean, slow corner | inside the window that their own paths allow | window 0.59 to 1.37 ns, built 1.04 to 1.13 ns | release-1.0, layout-figures |
-| DRC and LVS | no marker, no waiver | pass (the kit's extra rule decks not run) | release-1.0 |
-| Mutants | within the sign-off bars | 28 of 30 and 18 of 20; four survivors argued equivalent | release-1.0, run record "mutants-2" |
-| Coverage | within the sign-off bars | 98.8% of lines, 98.4% of branches | release-1.0 |
+| Clock | 125 MHz, setup uncertainty 240 ps, hold 50 ps | as constrained in both modes | release-1.1 |
+| Setup, slow corner, both modes | no negative slack | +0.171 ns (func), +16.18 ns (shift) | release-1.1 |
+| Hold, fast and slow corners, both modes | no negative slack | +0.068 ns fast, +0.223 ns slow | release-1.1 |
+| Converter link, 5.2 ns input and output delay | met from the mean clock arrival | met (in the setup and hold rows) | release-1.1 |
+| `dc_` outputs from the clk pin, full insertion delay | 2.8 ns window less 0.24 ns | +0.068 ns (dc_ready) | release-1.1, link-window |
+| Phase outputs, 3.6 ns output delay | met | met (in the setup and hold rows) | release-1.1 |
+| Latency, sample in to phase out | fixed, at most 16 cycles | 15 in every bench run and at gate level | release-1.1, bench and gate-workload |
+| Lane throughput, gate level | 2 bins a cycle | 2.000 | release-1.1, gate-workload |
+| Fit interval, gate level | 12 cycles | 12.000 | release-1.1, gate-workload |
+| Refresh of 2,048 bins at the minimum gap | at most 26,500 cycles | 26,095 | release-1.1, gate-workload |
+| Register-file read with bypass from all four write ports to a multiplier operand | one cycle | every bench run matches the model bit for bit while the schedule reads results in their write cycle (6,144 bypassed reads of offset 6 in the workload run); the read paths meet at 8 ns | release-1.1, bench, fit-checks and worst-paths |
+| Correction-saturation counters | counted per bin as the interface specification gives | every bench run matches the model, among them a run for each case of clamping and one that fills a counter to 0xFFFF | release-1.1, bench |
+| Modes | functional and scan shift | both signed off | release-1.1 |
+| Scan | full scan, eight chains, shift at 25 MHz | 9,880 flip-flops in 8 chains of 1,230 to 1,262, shifted through at 40 ns; 50 spare flip-flops outside the chains | release-1.1, scan-sim |
+| Size | about 110,000 cells, at most 220,000 | 98,277 cells at RF_ENTRIES = 128 (87,783 logic cells) | release-1.1 |
+| Outline | under 7 mm2, about 1.6 to 1, 62% starting utilization, fixed at RTL freeze | 2,952 um x 1,860 um, 5.49 mm2, 62.1% | release-1.1 |
+| Frozen outline against the locked goal | die area at most 5,491,000 um2 | 5,490,720 um2 | release-1.1 |
+| ECO kept to release 1.0 | ports, pins, pin order, outline, placement and clock tree unchanged but for the names listed | held: 1,175 cells added (500 of them spare cells), 52 removed, none resized or moved | release-1.1, frozen |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed, Metal1 for pins, none above | release-1.1 |
+| Static IR drop | at most 3% per rail | 0.32% (3.9 mV) | release-1.1 |
+| Current density | within the technology's DC limits | every segment and via of VDD and VSS within | release-1.1, current-density |
+| TopMetal2 wide-line spacing (TM2.bR) | no violation | held | release-1.1, check-floorplan |
+| SRAM clock pins ahead of the register mean, slow corner | inside the window that their own paths allow | window 0.57 to 1.34 ns, built 1.02 to 1.12 ns | release-1.1, layout-figures |
+| DRC and LVS | no marker, no waiver | pass (the kit's extra rule decks not run) | release-1.1 |
+| Mutants | within the sign-off bars | 28 of 30 and 18 of 20; four survivors in the fit engine argued equivalent, none in the new code | release-1.1, run record "mutants-2" |
+| Coverage | within the sign-off bars | 98.8% of lines, 98.4% of branches | release-1.1 |
 
 The runs are listed in [runs/runs.csv](runs/runs.csv), with a record of each
 run that decided something in `runs/`. In that table `cell_area_um2` is the
@@ -63,59 +74,82 @@ standard-cell area without the macros and `die_area_um2` the die.
   no formal proof was made (run record "mutants-2").
 - The kit's extra DRC rule decks and its density rules were not run. The GDS
   carries no metal fill, which the chip adds (doc/integration.rst).
-- The global route of the released layout still lists 1,146 tracks of
-  overflow over the register file (7,489 before the floorplan change), with no gcell edge short of tracks; detailed
-  routing ends clean (run record "Routing headroom and setup margin of
-  route-4").
-- The rtl check rests 659 of 33,022 compare points on 20,000 random cycles
-  (release-1.0).
-- The block's views give the `dc_` outputs +0.067 ns of hold at the fast
+- The global route of release 1.0's routing stage listed 1,146 tracks of
+  overflow over the register file, with no gcell edge short of tracks
+  (run record "Routing headroom and setup margin of route-4"). A fresh global
+  route of the finished layout lists 3,851 tracks for release 1.0 and 4,539
+  for release 1.1, the increase beside the configuration block where the ECO
+  placed its cells; detailed routing ends clean (run record "eco-1.1").
+- The rtl check rests 663 of 33,124 compare points on 20,000 random cycles
+  (release-1.1).
+- The block's views give the `dc_` outputs +0.068 ns of hold at the fast
   corner against the mean clock arrival; the chip must check the converter's
   hold at its own clk edge (doc/integration.rst).
 - The slow and fast SPEF of the views are the nominal extraction scaled, and
   marked as estimates (run record "views-1").
+- Scan chain 4 holds 1,262 flip-flops against 1,230 to 1,232 in the others,
+  because 31 of the ECO's flip-flops joined it beside the configuration block.
 
 ## RTL freeze
 
 The RTL is frozen at commit 606369a, with the outline above. Later RTL changes
 need a reason from a report, a review or a failing test.
 
+Release 1.1 changes the RTL after the freeze for one change request: the
+interrogator's gain control needs to know how often each lane's correction
+clips at 12 bits, which shows a converter gain set too high or coefficients
+gone wrong, and no register showed it. The change was first committed in
+`rtl/` as 16bbf74 and moved into `eco/corr_sat.patch` at ffbd7f8. The frozen
+RTL, testbench and layout scripts in `rtl/`, `tb/` and `flow/` stay as
+released, and make applies the patch, which carries the RTL, the reference
+model and the tests, to a copy of the project in `build/eco/src`, where the
+ECO and its sign-off run.
+
 ## Using the repository
 
-The checks that every change must pass (about 25 minutes):
+The checks that every change must pass (about 30 minutes):
 
     make ci
 
-This runs the fit engine's schedule checks, the sign-off command's function
-checks (`lock`, `design`, `bench`, `mutants`, `coverage`), synthesis and the
-layout to detailed routing, `signoff run --early` on the placed DEF, the
-floorplan check, the sign-off command's layout and slack checks on the routed
-database (a miss fails unless `signoff/pending` lists it), and the equivalence
-of the routed netlist with the RTL.
+This builds release 1.0's layout with the full flow and checks its final DEF
+against the recorded sum, makes the patched copy and runs there the fit
+engine's schedule checks, the sign-off command's function checks (`lock`,
+`design`, `bench`, `mutants`, `coverage`) on the patched RTL, the ECO stage to
+a routed layout, the floorplan check on the start's floorplan, the sign-off
+command's layout, slack and `frozen` checks on the ECO's routed database (a
+miss fails unless `signoff/pending` lists it), and the equivalence of the
+routed netlist with the patched RTL. The ECO has no placement of its own, so
+`signoff run --early` is not part of it.
 
     make signoff
 
-This rebuilds every result from the RTL to GDS and the hand-off views
-(`build/views`: GDS, abstract LEF, Liberty for the slow, typical and fast
-corners, scan-inserted netlist and scan chain description, SPEF for each
-corner, SDC for both modes), draws the congestion maps, runs the whole
-sign-off and then the project's own checks: the scan shift through all eight
-chains, the four-state reset check, current density on every supply segment
-and via, the layout figures (utilization, clock skew, the SRAM clock window),
-the `dc_` output window from the clk pin, the gate-level sustained workload,
-the fit engine's schedule checks and the read-back of every view. It ends with
-the worst setup and hold paths by class. It takes about an hour. The TopMetal2
-spacing rule TM2.bR is held by the floorplan check.
+This rebuilds every result: release 1.0's layout, the ECO, the GDS and the
+hand-off views (`build/eco/src/build/views`: GDS, abstract LEF, Liberty for
+the slow, typical and fast corners, scan-inserted netlist and scan chain
+description, SPEF for each corner, SDC for both modes), the congestion maps
+and the picture of the ECO's cells. It then runs the whole sign-off with the
+ECO's configuration (`signoff/albacore_iqc_eco.toml`, with its [frozen] table)
+and the project's own checks: the scan shift through all eight chains, the
+four-state reset check, current density on every supply segment and via, the
+layout figures (utilization, clock skew, the SRAM clock window), the `dc_`
+output window from the clk pin, the gate-level sustained workload, the fit
+engine's schedule checks and the read-back of every view. It ends with the
+worst setup and hold paths by class. It takes about 45 minutes.
+`SIGNOFF_ARGS=--record` writes runs/signoff.csv again. The TopMetal2 spacing
+rule TM2.bR is held by the floorplan check.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`,
 `gds`, `views`, `views-readback`, `picture`, `congestion`, `check-floorplan`,
-`equiv`, `worst-paths`. Each layout stage saves a database and a DEF in
-`build/pnr/` and runs again only when the content of its inputs changes.
-Layout runs are pinned at six threads, at which they repeat exactly.
+`equiv`, `worst-paths` and `eco-copy`. In this checkout they build and check
+release 1.0 (`build/pnr/`); in the copy, `make -C build/eco/src LAYOUT=eco
+PNR_HOOKS=tools/eco_hooks.tcl TARGET` runs them on the ECO, whose stages are
+`eco` and `final`. Each layout stage saves a database and a DEF and runs again
+only when the content of its inputs changes. Layout runs are pinned at six
+threads, at which they repeat exactly.
 
 The project needs the installed `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), the synthesis, layout, simulation and equivalence
-tools described in [tools/README.rst](tools/README.rst), OpenROAD and OpenSTA
+tools described in [tools/README.rst](tools/README.rst), `patch`, OpenROAD and OpenSTA
 for pictures, path reports and view read-back, KLayout, Python 3 and tclsh,
 with the IHP SG13G2 PDK under `$PDK_ROOT` and the OpenROAD flow platform files
 under `$FLOW_HOME`.
@@ -132,6 +166,7 @@ The block is one flat level, so no flat timing across a hierarchy applies.
 | `flow/` | layout scripts, view scripts and their make rules |
 | `tools/` | tool set-up: make include, synthesis script, hooks, tool notes |
 | `scripts/` | the project's own checks, reports and generators |
-| `signoff/` | sign-off configuration, locked limits, feed points and open items |
+| `eco/` | release 1.1's RTL and testbench change as a patch, and the sum of release 1.0's final DEF |
+| `signoff/` | sign-off configurations of release 1.0 and of the ECO, locked limits, feed points and open items |
 | `doc/` | specification, interface specification, integration notes, design review |
 | `runs/` | table of runs and run records |
