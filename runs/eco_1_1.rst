@@ -14,7 +14,10 @@ Start
 =====
 
 The full flow rebuilt release 1.0 from the frozen RTL and scripts at six
-threads, and its final DEF had the recorded sum::
+threads, and its final DEF had the recorded sum. The RTL, testbench,
+``design.json``, constraints, synthesis script, router hooks and every layout
+stage's script are byte for byte those of commit b160571; only the make files
+gained the ECO's rules::
 
     start build/pnr/final.def: sum as recorded for release 1.0
     applied eco/corr_sat.patch

@@ -107,7 +107,7 @@ ECO and its sign-off run.
 
 ## Using the repository
 
-The checks that every change must pass (about 30 minutes):
+The checks that every change must pass (24 minutes in a clean clone):
 
     make ci
 
