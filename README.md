@@ -15,8 +15,8 @@ on IHP SG13G2 at 125 MHz, with twelve 512x64 SRAMs.
 
 Release 1.1 adds the correction-saturation counters CORR_SAT0 and CORR_SAT1
 (doc/interface.rst, Registers) to release 1.0 as an ECO on its routed layout.
-It is the commit that the run record release-1.1 names. One `make signoff` from a fresh clone with an
-empty build folder rebuilt release 1.0, made the ECO, built the GDS and the
+It is the commit that the run record release-1.1 names. One `make signoff`
+from a fresh clone with an empty build folder rebuilt release 1.0, made the ECO, built the GDS and the
 hand-off views, and ended `SIGNOFF PASS albacore_iqc: 29 passed` with every
 own check passing (run release-1.1, [runs/release_1_1.rst](runs/release_1_1.rst)).
 The ECO itself, its faults and its figures before and after are in
@@ -25,6 +25,12 @@ unless a row names another run. No sign-off check stands in
 [signoff/pending](signoff/pending); it lists two open items of the project's
 own, the fit engine's mutant survivors and the register file's global-route
 overflow. What was left unchecked is listed under Open items.
+
+The ECO also placed 50 groups of spare cells for the next fix in metal only:
+eight in each lane region, eighteen in the middle band and eight in each of
+the west and east columns, each with a two-input NAND, NOR, AND, OR, XOR and
+multiplexer, an inverter, a buffer and a scan flip-flop with reset, all tied
+low (doc/integration.rst, Spare cells).
 
 Release 1.0 is commit b160571 (run release-1.0,
 [runs/release_1_0.rst](runs/release_1_0.rst)). It stays buildable: `make final`
