@@ -10,8 +10,8 @@ on its east edge, and takes clock, reset and scan on its south edge. Its
 function and ports are specified in the interface specification, and its
 clocking, floorplan and grid in the specification.
 
-The figures below come from release-1.1, a ``make signoff`` of the release
-commit from a clean clone, and each table names it. The sign-off
+The figures below come from release-1.1, a ``make signoff`` of commit bd434ba
+from a clean clone, and each table names it. The sign-off
 command gave SIGNOFF PASS, every check of our own passed, the listing of worst
 paths by class ran through, and the run ended with exit 0 (run record
 "release-1.1"). Release 1.0's views and their read-back are described in the

@@ -16,3 +16,4 @@ eco-1,6374851,whole sign-off of the ECO layout: electrical failed (8 clock buffe
 eco-2,37f5d39,whole sign-off of the ECO layout: clocks failed (clock-pin slew 243.6 ps at 6 pins); stopped after that,98277,,,,,,,5490720,eco_1_1.rst
 eco-3,88a8a78,whole sign-off of the ECO layout: parasitics failed (5 new leaf nets); stopped after that,98277,,,,,,,5490720,eco_1_1.rst
 eco-4,ef500b0,"make signoff of the ECO with --record: SIGNOFF PASS, own checks passing after two fixes of theirs",98277,+0.171,0.000,+0.068,"4,539 tracks on a fresh global route (3,851 on the start by the same command)",0,1816966,5490720,eco_1_1.rst
+release-1.1,bd434ba,"make signoff from a clean clone: the start rebuilt, the ECO, SIGNOFF PASS and every own check",98277,+0.171,0.000,+0.068,"4,539 tracks on a fresh global route (3,851 on the start by the same command)",0,1816966,5490720,release_1_1.rst

@@ -15,9 +15,9 @@ on IHP SG13G2 at 125 MHz, with twelve 512x64 SRAMs.
 
 Release 1.1 adds the correction-saturation counters CORR_SAT0 and CORR_SAT1
 (doc/interface.rst, Registers) to release 1.0 as an ECO on its routed layout.
-It is the commit that the run record release-1.1 names. One `make signoff`
-from a fresh clone with an empty build folder rebuilt release 1.0, made the ECO, built the GDS and the
-hand-off views, and ended `SIGNOFF PASS albacore_iqc: 29 passed` with every
+It is commit bd434ba. One `make signoff` from a fresh clone with an empty
+build folder rebuilt release 1.0, made the ECO, built the GDS and the hand-off
+views in 46 minutes, and ended `SIGNOFF PASS albacore_iqc: 30 passed` with every
 own check passing (run release-1.1, [runs/release_1_1.rst](runs/release_1_1.rst)).
 The ECO itself, its faults and its figures before and after are in
 [runs/eco_1_1.rst](runs/eco_1_1.rst). The figures below come from release-1.1
