@@ -107,7 +107,7 @@ Each lane processes one bin a cycle. Lane 0 takes the even bin (i0, q0) and lane
    * - E4
      - correction products registered
    * - E5
-     - corrected I and Q registered
+     - corrected I and Q registered, with the correction-saturation flag (release 1.1)
    * - E6 to E13
      - CORDIC: quadrant fold and iterations 0 and 1 by E6, then two iterations per edge, iterations 14 and 15 by E13
    * - E11, E12

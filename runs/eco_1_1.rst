@@ -228,6 +228,13 @@ What failed or went unchecked
   the mean, SRAM window 0.571 to 1.343 ns with the pins at 1.023 to 1.119 ns;
   nine read-back sessions with no failure.
 - The kit's extra DRC rule decks and density rules were not run.
+- The bench tests a clearing write in the cycle of an event only for writes
+  that execute as soon as they arrive, not for writes that wait behind a read
+  in the queue. It compares the new counters exactly, while the other counters
+  are still compared against a range around the model's count.
+- The bench's timing of register accesses (an access that finds the queue
+  empty executes two clk edges after its word is sampled) was first seen at
+  the ports and then written into the interface specification (Queue).
 - The mutant draw gave the same four survivors in the fit engine as at
   release 1.0 (28 of 30 and 18 of 20). Its mutants on the new saturation
   compare (30) and in the counter loop, which now also builds the new counters
