@@ -1,6 +1,6 @@
-=========================
+==========================
 Albacore-IQC design review
-=========================
+==========================
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and again for the cases R7 to R11 below. Each
@@ -53,10 +53,10 @@ testbench run (``+test=NAME``) or flow run that covers it.
      - The fit engine adds 2^(k-1) to every captured mean and power; the lane update stays truncating
      - ``kvalues`` (absolute check of gain and skew for a balanced tone at k = 8)
    * - R8
-     - The plan counts the west-edge output budget from the mean register arrival, but the converter's clock is not balanced to it, so the full insertion delay of a dc_ output flip-flop counts against 2.8 ns
+     - The plan counts the west-edge output budget from the mean register arrival, but the converter's clock is not balanced to it, so the full insertion delay of a ``dc_`` output flip-flop counts against 2.8 ns
      - major
-     - The specification charges the full insertion delay; the tree keeps the west-edge port registers early, and a timing report from the clk port measures the dc_ output paths
-     - ``make link-window`` on the final layout's dc_ output report from the clk port
+     - The specification charges the full insertion delay; the tree keeps the west-edge port registers early, and a timing report from the clk port measures the ``dc_`` output paths
+     - ``make link-window`` on the final layout's ``dc_`` output report from the clk port
    * - R9
      - After a reset in mid-pulse, the rest of the pulse arrives without dc_sop and would be taken as bins from 0 on, with ph_valid
      - major

@@ -1,6 +1,6 @@
-==================================
+====================================
 Albacore-IQC interface specification
-==================================
+====================================
 
 Albacore-IQC has one clock, one reset and two data interfaces: the converter
 link on the west edge, which carries samples, configuration packets and read
@@ -93,7 +93,7 @@ Ports
      - out
      - 1
      - east
-     - a bin pair's results are on the ph_ data ports
+     - a bin pair's results are on the ``ph_`` data ports
    * - ph_phase0, ph_phase1
      - out
      - 16 each
@@ -106,8 +106,8 @@ Ports
      - amplitude of the even and of the odd bin
 
 All inputs are sampled at the rising edge of clk, and all outputs change only
-after it. Every dc_ input goes straight to a flip-flop and every output comes
-straight from one. The ph_ data ports are 0 in every cycle in which ph_valid is
+after it. Every ``dc_`` input goes straight to a flip-flop and every output comes
+straight from one. The ``ph_`` data ports are 0 in every cycle in which ph_valid is
 low, and so are dc_rsp_data and dc_rsp_last when dc_rsp_valid is low.
 
 Samples and results

@@ -72,7 +72,7 @@ Own checks
    * - layout-figures
      - layout figures on target: starting utilization 62.06%, port registers 0.214 and 0.094 ns off the mean, SRAM window 0.585 to 1.368 ns with the pins built at 1.036 to 1.132 ns
    * - link-window
-     - 19 dc_ outputs, worst dc_ready with +0.070 ns from the clk pin
+     - 19 ``dc_`` outputs, worst dc_ready with +0.070 ns from the clk pin
    * - gate-workload
      - gate-level workload passed: 2 bins a cycle, fit interval 12, refresh 26,095 cycles, latency 15
    * - fit-checks

@@ -99,7 +99,7 @@ Own checks
    * - layout-figures
      - layout figures on target: starting utilization 62.06%, port registers 0.212 and 0.096 ns off the mean, SRAM window 0.571 to 1.343 ns with the pins built at 1.023 to 1.119 ns
    * - link-window
-     - 19 dc_ outputs, worst dc_ready with +0.068 ns from the clk pin
+     - 19 ``dc_`` outputs, worst dc_ready with +0.068 ns from the clk pin
    * - gate-workload
      - gate-level workload passed: 2 bins a cycle, fit interval 12, refresh 26,095 cycles, latency 15
    * - fit-checks

@@ -1,6 +1,6 @@
-=====================================================
+===================================================================
 route-1 and route-2: first routed layouts, first and frozen outline
-=====================================================
+===================================================================
 
 Both runs took the 128-entry netlist of commit 467bef8 through the clock tree,
 routing, fill and the GDS merge (``make gds THREADS=8``, about 6 and 4 minutes
@@ -34,7 +34,7 @@ timed either layout.
    * - SRAM clock pins ahead of the register mean, slow corner
      - 1.170 ns
      - 0.817 ns
-   * - dc_ outputs from the clk port (R8), worst slack
+   * - ``dc_`` outputs from the clk port (R8), worst slack
      - -0.443 ns
      - -0.131 ns
 

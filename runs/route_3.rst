@@ -1,6 +1,6 @@
-=========================================
+=============================================
 route-3: timing closure of the frozen outline
-=========================================
+=============================================
 
 route-3 is the layout that the sign-off runs judge: the 128-entry netlist with
 the write-back register stage (98,005 cells) on the frozen outline, built by
@@ -31,7 +31,7 @@ repeats the best of five closure trials exactly.
      - +0.154 / +0.096
      - -0.496 (99 endpoints)
    * - 3
-     - LEF via resistance in extraction, dc_ output registers 0.15 ns early
+     - LEF via resistance in extraction, ``dc_`` output registers 0.15 ns early
      - -0.047 / -0.49
      - +0.013 / +0.017
      - -0.020 (2 endpoints)
@@ -65,7 +65,7 @@ Causes found
   and no register delay buffer is needed.
 
 Figures of route-3 from the flow's final report: setup +0.004 ns, hold +0.106
-ns slow and +0.063 ns fast, router DRC 0, antenna 0, dc_ outputs from the clk
+ns slow and +0.063 ns fast, router DRC 0, antenna 0, ``dc_`` outputs from the clk
 pin +0.072 ns. The global route still reports 14% of the die above what
 detailed routing can fill and 49 gcell edges short, which detailed routing
 closed with no violation. The SRAM clock pins are 1.10 to 1.16 ns ahead of the

@@ -136,13 +136,13 @@ can fill, against 137% before.
 The sign-off figures of route-4 are in the run record "signoff-4: whole
 sign-off of route-4".
 
-route-5: the dc_ output clock and the release layout
-=====================================================
+route-5: the ``dc_`` output clock and the release layout
+========================================================
 
 signoff-4 passed every design check on route-4, but the project's own check of
 the ``dc_`` outputs from the clk pin failed there: dc_ready arrived 0.109 ns
 late and eighteen other outputs up to 0.026 ns late. The register mean had
-moved 0.08 ns later with the new floorplan, the dc_ output registers' own
+moved 0.08 ns later with the new floorplan, the ``dc_`` output registers' own
 branch from the clk pin had followed it, and setup repair at placement had put
 an inverter pair on dc_ready's net. With one delay buffer less on that branch
 (trial 9), the registers came out 0.5 ns ahead and their output hold failed by
@@ -150,7 +150,7 @@ an inverter pair on dc_ready's net. With one delay buffer less on that branch
 routed delay by 0.2 ns between layouts. Half a buffer's worth less (a target
 0.20 ns ahead of the mean) left dc_ready +0.008 ns and the output hold +0.044 ns.
 
-Commit b934a9f hangs the dc_ output registers off the register tree near them,
+Commit b934a9f hangs the ``dc_`` output registers off the register tree near them,
 from the buffer whose output arrives about 0.55 ns before the register mean,
 and placement leaves their nets to the port buffers untouched (trial 10). Its
 layout had one buffer without a load, left by placement's setup repair, which

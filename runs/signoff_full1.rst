@@ -47,7 +47,7 @@ The report lines::
           at 1.635, mean 2.195
 
 What followed: the clock stage's nets got names of their own (commits 0cc704f,
-0094963); the timing closure of the frozen outline took up setup, the dc_
+0094963); the timing closure of the frozen outline took up setup, the ``dc_``
 output registers' place in the tree and the tie-off slews; the configuration
 now leaves the kit's extra DRC decks out, as a release does above 10,000
 cells.

@@ -1,6 +1,6 @@
-=================================
+====================================
 signoff-2: whole sign-off of route-3
-=================================
+====================================
 
 ``signoff run signoff/albacore_iqc.toml -j 8`` on route-3 (commit 94fca6f),
 both modes, three corners, with the supplies fed at both ends of every
@@ -50,7 +50,7 @@ does not verify it.
 Own checks on the same layout: the scan shift passed through all eight chains
 (1,230 to 1,231 flip-flops), the four-state reset check passed on the RTL and
 the synthesized netlist, current density passed on both supplies (worst
-TopMetal2 segment 0.45 of 16 mA/um), the dc_ output window from the clk pin
+TopMetal2 segment 0.45 of 16 mA/um), the ``dc_`` output window from the clk pin
 met by 0.072 ns, and the gate-level workload gave 2.000 bins a cycle, a fit
 interval of 12.000 cycles, a refresh of 26,095 cycles and a latency of 15. The
 layout figures miss one target, the SRAM clock advance (1.10 to 1.16 ns against

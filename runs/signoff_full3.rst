@@ -1,6 +1,6 @@
-======================================
+=======================================
 signoff-3: whole sign-off, SIGNOFF PASS
-======================================
+=======================================
 
 ``signoff run signoff/albacore_iqc.toml -j 12 --record`` on the same layout as
 signoff-2 (route-3, commit 94fca6f), to write runs/signoff.csv, which

@@ -1,6 +1,6 @@
-=====================================
+=======================================
 First synthesis and the RF_ENTRIES size
-=====================================
+=======================================
 
 The first full synthesis ran at the planned 96 register-file entries, on commit
 e44d62d, with the slow corner library and the technology LEF (``make synth
