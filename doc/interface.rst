@@ -229,77 +229,82 @@ listed read 0.
      - [0] initialization done, [1] fit engine idle
    * - 0x08
      - FIT_DONE
-     - rc
+     - wc
      - 0
      - bins finished by the fit engine, written or guarded
    * - 0x09
      - FIT_FLOOR_I
-     - rc
+     - wc
      - 0
      - bins guarded by the var_i floor
    * - 0x0A
      - FIT_FLOOR_RES
-     - rc
+     - wc
      - 0
      - bins guarded by the residual floor
    * - 0x0B
      - FIT_SAT_GAIN
-     - rc
+     - wc
      - 0
      - results with the gain saturated
    * - 0x0C
      - FIT_SAT_SKEW
-     - rc
+     - wc
      - 0
      - results with the skew saturated
    * - 0x0D
      - CORR_SAT0
-     - rc
+     - rc, wc
      - 0
      - bins of lane 0 (the even bin of each pair) whose corrected I or corrected Q was saturated
    * - 0x0E
      - CORR_SAT1
-     - rc
+     - rc, wc
      - 0
      - bins of lane 1 (the odd bin of each pair) whose corrected I or corrected Q was saturated
    * - 0x10
      - ERR_EARLY
-     - rc
+     - wc
      - 0
      - words dropped before dc_ready
    * - 0x11
      - ERR_CFG_IN_PULSE
-     - rc
+     - wc
      - 0
      - configuration words dropped inside a pulse
    * - 0x12
      - ERR_SHORT_GAP
-     - rc
+     - wc
      - 0
      - samples dropped from pulses that started too soon
    * - 0x13
      - ERR_LONG
-     - rc
+     - wc
      - 0
      - samples dropped beyond pair 1,023
    * - 0x14
      - ERR_NO_SOP
-     - rc
+     - wc
      - 0
      - samples dropped outside an open pulse
    * - 0x15
      - ERR_OVERFLOW
-     - rc
+     - wc
      - 0
      - packets dropped for a full queue
    * - 0x16
      - ERR_PACKET
-     - rc
+     - wc
      - 0
      - packets dropped as malformed
 
-Counters (rc) are 16 bits in [15:0], saturate at 0xFFFF, and clear on any
-write. An event in the cycle of the clearing write is not counted.
+Counters are 16 bits in [15:0] and saturate at 0xFFFF. Every counter clears
+on any write (wc), and an event in the cycle of the clearing write is not
+counted. CORR_SAT0 and CORR_SAT1 also clear when a read of them executes (rc).
+The read returns the count held before it, and an event in the cycle of that
+read is the first count of the new interval, so the register holds 1 after
+it. A read of a counter held at 0xFFFF clears it as well. Reads of the other
+counters leave them as they are.
 
 CORR_SAT0 and CORR_SAT1 count every accepted bin of their lane whose
 corrected I or corrected Q lay outside [-2048, 2047] before the clamp
@@ -308,9 +313,10 @@ value is exactly -2048 or 2047 without clamping is not counted. The
 event of a bin whose pair the port samples at edge E0 falls in the cycle that
 ends at E6, nine edges before the phase processor samples the pair's ph_valid;
 a clearing write that executes in that cycle wins, and the bin is not counted,
-while a read that executes in that cycle returns the count without the bin.
-The registers came with release 1.1; in release 1.0 indices 0x0D and 0x0E
-read 0 and ignore writes.
+while a read that executes in that cycle returns the count without the bin
+and leaves the register at 1. The registers came with release 1.1, in which
+only a write clears them. In release 1.0 indices 0x0D and 0x0E read 0 and
+ignore writes.
 
 A write to K applies from the next accepted dc_sop on, so a pulse in flight
 keeps its k. CONTROL and FLOOR act on captures after the write (the fit engine
@@ -366,8 +372,12 @@ Where rules meet:
 - Queue occupancy is taken at the start of the cycle, so a packet that
   completes in the cycle in which the head leaves is dropped as overflow.
   Software that keeps the outstanding limit never meets this.
-- A counter's clearing write acts in the cycle in which it executes at the head
-  of the queue.
+- A counter's clearing write, and a clearing read of CORR_SAT0 or CORR_SAT1,
+  act in the cycle in which the packet executes at the head of the queue,
+  which for a packet that waited behind others is later than its arrival. A
+  register access behind a register write executes in the cycle after the
+  write. One behind a read executes in the cycle in which that read's last
+  response word is on dc_rsp_data (dc_rsp_last high).
 - The K clamp reads bits [3:0] of the data and the FLOOR zero test bits [15:0],
   so writing 0x10 to K gives 2 and writing 0x10000 to FLOOR stores 1.
 - STATUS shows initialization and fit-engine state in the cycle in which the

@@ -140,13 +140,18 @@ that is, when sat12 clamps I or Q. The correction stage registers this flag at
 E5 beside I and Q, from the same values (i1 held from E4, and the rounded
 sum). The lane presents the flag, qualified by its E5 valid bit, to the
 configuration block as its correction-saturation event; the block's counter
-CORR_SAT0 (lane 0) or CORR_SAT1 (lane 1) takes it at E6, with the rules of
-every other counter: 16 bits, saturating at 0xFFFF, cleared by any write, and a
-clearing write that executes in the cycle before E6 wins. Each lane corrects one
-bin a cycle, so a counter gains at most one a cycle. The flag is a register of
+CORR_SAT0 (lane 0) or CORR_SAT1 (lane 1) takes it at E6. The counters have
+16 bits, saturate at 0xFFFF and are cleared by any write, and a clearing write
+that executes in the cycle before E6 wins, as for every other counter. From
+release 1.2 a read also clears them. The read's response carries the count
+from before its execution, and the next state is the event of that cycle
+alone (0 or 1), so no bin is lost between the read and the clear. Each lane
+corrects one bin a cycle, so a counter gains at most one a cycle. The flag is a register of
 its own, so the corrected values, the CORDIC and the ``ph_`` results are as in
-release 1.0, and the latency stays 15 cycles. The change came after the RTL
-freeze, as a functional ECO on the release 1.0 layout (see Release 1.1 ECO).
+release 1.0, and the latency stays 15 cycles. The counters came after the RTL
+freeze, as a functional ECO on the release 1.0 layout (see Release 1.1 ECO),
+and their clearing read as a metal-only ECO on release 1.1 (see Release 1.2
+ECO).
 
 CORDIC
 ------

@@ -1,18 +1,29 @@
-# RELEASE 1.1 BY ECO
-# Release 1.1 is release 1.0's layout with a functional patch. The frozen design's RTL and scripts stay as they
-# are, so that the full flow rebuilds release 1.0, and its final DEF must have the sum recorded at that release.
-# The RTL and test change is a patch in eco/, applied to a copy of the project in which the ECO runs (LAYOUT=eco).
+# RELEASES BY ECO
+# Release 1.1 is release 1.0's layout with a functional patch, and release 1.2 is release 1.1's with a metal-only
+# one. The frozen design's RTL and scripts stay as they are, so that the full flow rebuilds release 1.0. Each ECO
+# runs in a copy of the project with the RTL and test patches of eco/ applied, and checks that its start's final
+# DEF has the sum recorded at the release before: release 1.1 in build/eco/src (LAYOUT=eco, below), release 1.2
+# in build/metal/src (LAYOUT=metal, flow/metal.mk).
 ECO_COPY := build/eco/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+METAL_COPY := build/metal/src
+PATCHES_1_1 := eco/corr_sat.patch
+PATCHES_1_2 := $(PATCHES_1_1) eco/read_clear.patch
 
-ifneq ($(LAYOUT),eco)
+ifeq ($(LAYOUT),full)
 ECO_MAKE = $(MAKE) -C $(ECO_COPY) LAYOUT=eco PNR_HOOKS=tools/eco_hooks.tcl
+METAL_MAKE = $(MAKE) -C $(METAL_COPY) LAYOUT=metal
 
 eco-copy: $(PNR_DIR)/final.def
-	$(PYTHON) scripts/eco_copy.py --out $(ECO_COPY) --start $(PNR_DIR) --sums eco/release_1_0.sha256 $(ECO_PATCHES)
+	$(PYTHON) scripts/eco_copy.py --out $(ECO_COPY) --start $(PNR_DIR) --sums eco/release_1_0.sha256 --release 1.0 \
+	  $(PATCHES_1_1)
 
-.PHONY: eco-copy
-else
+metal-copy: eco-copy
+	$(ECO_MAKE) final
+	$(PYTHON) scripts/eco_copy.py --out $(METAL_COPY) --start $(ECO_COPY)/build/pnr --floorplan $(ECO_COPY)/build/start \
+	  --sums eco/release_1_1.sha256 --release 1.1 --design build/metal/design.json $(PATCHES_1_2)
+
+.PHONY: eco-copy metal-copy
+else ifeq ($(LAYOUT),eco)
 
 # START
 # The copy holds the frozen design's layout in build/start

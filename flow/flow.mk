@@ -71,8 +71,8 @@ $(PNR_DIR)/4_route.odb: $(PNR_DIR)/4_route.sha
 route: $(PNR_DIR)/4_route.odb
 
 # FINISHING
-# A layout made by ECO (LAYOUT=eco) has its own stages up to here, in flow/eco.mk
-ifneq ($(LAYOUT),eco)
+# A layout made by ECO (LAYOUT=eco or metal) has its own stages up to here, in flow/eco.mk or flow/metal.mk
+ifeq ($(LAYOUT),full)
 $(PNR_DIR)/5_final.sha: $(PNR_DIR)/4_route.odb FORCE
 	$(call stamp,$(FLOW_COMMON) flow/finish.tcl $(PNR_DIR)/4_route.sha)
 
@@ -121,7 +121,7 @@ $(PNR_DIR)/%.png: $(PNR_DIR)/%.odb flow/picture.tcl
 picture: $(patsubst %.odb,%.png,$(wildcard $(PNR_DIR)/[0-9]_*.odb))
 
 # CHECKS
-ifneq ($(LAYOUT),eco)
+ifeq ($(LAYOUT),full)
 check-floorplan: $(PNR_DIR)/2_place.odb
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(PNR_DIR)/1_floorplan.def --placed $(PNR_DIR)/2_place.def
 endif
@@ -134,6 +134,6 @@ $(PNR_DIR)/%_congestion.png: $(PNR_DIR)/%.odb scripts/congestion_map.py
 	$(PYTHON) scripts/congestion_map.py --report $(PNR_DIR)/reports/$*_congestion.rpt --def $(PNR_DIR)/$*.def \
 	  --macro-lef $(CONGESTION_MACRO_LEF) --out $@ --title $*
 
-ifneq ($(LAYOUT),eco)
+ifeq ($(LAYOUT),full)
 congestion: $(PNR_DIR)/2_place_congestion.png $(PNR_DIR)/4_route_congestion.png
 endif

@@ -56,8 +56,17 @@ $(VIEW).gds: $(PNR_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
+# RTL AND TESTBENCH
+# The sources that the netlist implements, with their file list, for the chip's own simulation
+VIEW_SOURCES := design.json $(SYNTH_RTL) $(wildcard tb/*.sv)
+
+$(VIEWS_DIR)/sources/design.json: $(VIEW_SOURCES)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp --parents $(VIEW_SOURCES) $(@D)
+
 views: $(VIEW).gds $(VIEW).lef $(VIEW_REPORTS)/abstract.txt $(VIEW).v $(VIEW)_scan.txt $(VIEW_SPEFS) $(VIEW_LIBS) \
-  $(VIEW_SDCS)
+  $(VIEW_SDCS) $(VIEWS_DIR)/sources/design.json
 
 # READ-BACK
 # Every view is read into a fresh session with the kit's files alone. Any load error or a warning that the

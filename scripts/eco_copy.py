@@ -3,6 +3,7 @@
 import argparse
 import filecmp
 import hashlib
+import json
 import os
 import shutil
 import subprocess
@@ -10,7 +11,8 @@ import sys
 import tempfile
 
 SKIP = {".git", "build"}
-START_FILES = ["5_final.odb", "5_final.def", "final.def", "1_floorplan.def", "2_place.def"]
+START_FILES = ["5_final.odb", "5_final.def", "final.def", "scan_chains.txt"]
+FLOORPLAN_FILES = ["1_floorplan.def", "2_place.def"]
 
 
 def fail(message):
@@ -18,7 +20,7 @@ def fail(message):
     sys.exit(1)
 
 
-def check_sums(start, sums):
+def check_sums(start, sums, release):
     with open(sums) as handle:
         lines = [line.split() for line in handle if line.strip()]
     if not lines:
@@ -32,8 +34,8 @@ def check_sums(start, sums):
             for block in iter(lambda: handle.read(1 << 20), b""):
                 digest.update(block)
         if digest.hexdigest() != expected:
-            fail(f"{path} has sum {digest.hexdigest()}, not {expected} as recorded for release 1.0")
-        print(f"start {path}: sum as recorded for release 1.0")
+            fail(f"{path} has sum {digest.hexdigest()}, not {expected} as recorded for release {release}")
+        print(f"start {path}: sum as recorded for release {release}")
 
 
 def sync(source, target):
@@ -63,11 +65,14 @@ def main():
     parser = argparse.ArgumentParser(description="the checkout with the ECO patches applied, and the start layout")
     parser.add_argument("--out", required=True, help="folder of the copy")
     parser.add_argument("--start", required=True, help="layout folder of the frozen design")
+    parser.add_argument("--floorplan", help="folder of the start's floorplan and placement, if not --start")
     parser.add_argument("--sums", required=True, help="SHA-256 sums of the start's files")
+    parser.add_argument("--release", required=True, help="the release that the start is")
+    parser.add_argument("--design", help="write here the copy's design.json with paths from the project's root")
     parser.add_argument("patches", nargs="+", help="patches to apply to the copy, in order")
     args = parser.parse_args()
 
-    check_sums(args.start, args.sums)
+    check_sums(args.start, args.sums, args.release)
     parent = os.path.dirname(os.path.abspath(args.out))
     os.makedirs(parent, exist_ok=True)
     with tempfile.TemporaryDirectory(dir=parent) as staging:
@@ -85,9 +90,12 @@ def main():
     # The start's files are linked, or copied where the copy is on another file system
     start = os.path.join(args.out, "build", "start")
     os.makedirs(start, exist_ok=True)
-    for name in START_FILES:
-        source = os.path.join(args.start, name)
-        target = os.path.join(start, name)
+    sources = [os.path.join(args.start, name) for name in START_FILES]
+    sources += [os.path.join(args.floorplan or args.start, name) for name in FLOORPLAN_FILES]
+    for source in sources:
+        if not os.path.exists(source):
+            fail(f"the start has no {source}")
+        target = os.path.join(start, os.path.basename(source))
         if os.path.exists(target) and os.path.samefile(source, target):
             continue
         if os.path.exists(target):
@@ -96,7 +104,24 @@ def main():
             os.link(source, target)
         except OSError:
             shutil.copy2(source, target)
-    print(f"start {start}: {len(START_FILES)} files of {args.start}")
+    print(f"start {start}: {len(sources)} files of release {args.release}")
+
+    # Sign-off runs from the project's root, so its design file names the copy's sources from there
+    if args.design:
+        with open(os.path.join(args.out, "design.json")) as handle:
+            design = json.load(handle)
+        prefix = os.path.relpath(args.out)
+        for group in (design, design["bench"]):
+            for key in ("files", "inc", "data"):
+                if key in group:
+                    group[key] = [os.path.join(prefix, path) for path in group[key]]
+        for key in ("spec", "model"):
+            design[key] = os.path.join(prefix, design[key])
+        text = json.dumps(design, indent=2) + "\n"
+        if not os.path.exists(args.design) or open(args.design).read() != text:
+            with open(args.design, "w") as handle:
+                handle.write(text)
+        print(f"design {args.design}: sources of {args.out}")
 
 
 if __name__ == "__main__":
