@@ -852,3 +852,43 @@ a buffer (drive 2) and a scan flip-flop with reset, and a tie-low cell that
 holds every input. The gates and tie cells are dont_touch. The flip-flop's
 clock, data and reset are tied low, so it is no clock sink, and it is left
 free for the tree builder of a later fix.
+
+Release 1.2 ECO
+===============
+
+Release 1.2 makes CORR_SAT0 and CORR_SAT1 clear when a read of them executes
+(interface specification, Registers). The gain control reads the counters once
+per control interval, but its clearing write reaches the block only between
+pulses, one or more pulses after the read, so every bin that clipped in
+between was lost. A counter that clears at its read loses none.
+
+Release 1.1's base layers stand as a chip would have committed them to masks,
+so the change is made in metal only, with the spare cells that release 1.1
+placed. The start is release 1.1 rebuilt from the committed files (release
+1.0's flow, then the release 1.1 ECO), and its final DEF must have the SHA-256
+sum recorded at release 1.1. The RTL and testbench change is a second patch,
+applied after release 1.1's in a copy of the project.
+
+For each counter the change needs three gates:
+
+- a NAND of the register read strobe and the counter's index decode, which is
+  the active-low read clear;
+- an AND of that and the active-low write clear, which now drives the
+  counter's clear in both polarities, so that a read zeroes bits 15 to 1 as a
+  write does;
+- a multiplexer on bit 0, which passes the counter's next bit 0 unless a read
+  clears it, and then the event of that cycle, so that an event in the read's
+  cycle counts 1.
+
+Lane 1's event exists only inside the counter's incrementer, so a fourth gate,
+an AND of the lane's E5 valid bit and its saturation flag, makes it again.
+The stage takes for each gate the unused spare of the same function nearest
+the cells that its nets join, moves the pins that the change rewires, and
+routes every net whose pins changed again whole, with an incremental global
+route and detailed routing on Metal2 to Metal5 (Metal1 for pins). No cell is
+added, removed, moved or resized, the fill stays, and every start cell keeps
+its place, so only metal and via shapes change. Sign-off compares the result
+with the start under [frozen], keeping ports, pins, pin order, outline, base
+layers and the clock tree with nothing excepted, and proves the routed netlist
+equal to the new RTL. A layer-by-layer comparison of the two GDS files lists
+the masks that the change touches, and fails on any base layer.

@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
   set x1 [expr {max($x1, [$box xMax])}]
   set y1 [expr {max($y1, [$box yMax])}]
 }
-set margin [expr {150 * $dbu}]
+set margin [expr {60 * $dbu}]
 set area [lmap value [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]] \
   {expr {$value / double($dbu)}}]
 
@@ -43,11 +43,15 @@ proc draw {} {
     select -type Inst -name $name -highlight 1
   }
   foreach name $::used {
-    select -type Inst -name $name -highlight 0
+    select -type Inst -name $name -highlight 3
   }
-  select -type Net -name metal_* -highlight 0
+  select -type Net -name metal_* -highlight 3
   gui::fit
   save_image -width 1600 $::env(IMAGE)
+
+  # The close view leaves the other cells out
+  gui::set_display_controls "Instances/StdCells/*" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
   save_image -area $::area -width 1600 $::env(ZOOM_IMAGE)
 }
 
