@@ -21,7 +21,7 @@ SIGNOFF_CONFIG := signoff/albacore_iqc$(if $(filter eco,$(LAYOUT)),_eco,_1_2).to
 SIGNOFF_CORES ?= 8
 OWN_CHECKS := scan-sim xcheck current-density layout-figures link-window gate-workload fit-checks views-readback
 
-.PHONY: function early routed ci signoff signoff-1.1 metal-final sources
+.PHONY: function early routed ci signoff signoff-1.1 release-1.1 release-1.2 metal-final sources
 ifeq ($(LAYOUT),eco)
 FUNCTION_START :=
 ROUTED_START := final
@@ -88,7 +88,13 @@ signoff: metal-copy
 	done; \
 	exit $$status
 
-# Release 1.1, signed off in its copy as at its release
+# Each release's layout, GDS and views without sign-off, and release 1.1 signed off in its copy as at its release
+release-1.1: eco-copy
+	$(ECO_MAKE) final gds views
+
+release-1.2: metal-copy
+	$(METAL_MAKE) final gds views
+
 signoff-1.1: eco-copy
 	$(ECO_MAKE) signoff
 

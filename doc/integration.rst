@@ -17,6 +17,61 @@ paths by class ran through, and the run ended with exit 0 (run record
 "release-1.1"). Release 1.0's views and their read-back are described in the
 run record "views-2: hand-off views of release-1.0".
 
+Release 1.2
+===========
+
+Release 1.2 changes what a read of CORR_SAT0 (0x0D) and CORR_SAT1 (0x0E)
+does: the read returns the count and clears the counter in the same cycle,
+and a bin that saturates in that cycle is the first count of the new interval
+(interface specification, Registers). Software no longer needs a clearing
+write after the read, and no bin is lost between the two. A write still
+clears them, and every other counter still clears only on a write. Nothing
+else changes at the ports: the pins, the latency of 15 cycles, the ``ph_``
+results and every other register behave as in release 1.1.
+
+The change was made in metal only on release 1.1's layout (specification,
+Release 1.2 ECO). No cell was added, removed, moved or resized, the fill is
+unchanged, and sign-off found release 1.1's base layers and clock tree
+unchanged. Comparing the two GDS files layer by layer gives the masks that a
+chip would cut again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers whose shapes differ from release 1.1
+     - Unchanged
+   * - Metal1, Metal2, Metal3, Metal4, Metal5, Via1, Via2, Via3, Via4
+     - every base layer (among them Activ, GatPoly, Cont, nSD, pSD and NWell), TopVia1, TopMetal1, TopVia2 and TopMetal2
+
+Metal1 changes only where Via1 lands on the pins of the spare cells that the
+change joins.
+
+The chip team must take again the GDS, the netlist, the parasitics and the
+timing models (whose values moved by at most 1.4 ps). The abstract, the scan
+chain description and both SDC files are the same as release 1.1's, byte for
+byte. A chip that simulates the block takes the RTL and testbench of the
+release from the views (``sources/``), since the RTL in the project's
+``rtl/`` is release 1.0's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Netlist and layout
+     - RTL and testbench
+   * - 1.0
+     - ``make final`` in the checkout (``build/pnr``)
+     - ``rtl/`` and ``tb/``
+   * - 1.1
+     - ``make release-1.1`` (``build/eco/src/build``)
+     - ``rtl/`` and ``tb/`` with ``eco/corr_sat.patch``
+   * - 1.2
+     - ``make signoff`` (``build/metal/src/build``)
+     - ``rtl/`` and ``tb/`` with ``eco/corr_sat.patch`` and ``eco/read_clear.patch``
+
+``make sources`` writes all three into ``build/sources``, and each release's
+views carry their own in ``sources/``.
+
 Release 1.1
 ===========
 
@@ -44,7 +99,7 @@ longer by the flip-flops that joined it.
 Spare cells
 -----------
 
-Fifty groups of spare cells are placed over the floor that holds logic, for a
+Fifty groups of spare cells were placed over the floor that holds logic, for a
 later fix in metal only: eight in each lane region, eighteen in the middle
 band and eight in each of the west and east columns. Group n holds
 ``spare_n_nand``, ``_nor``, ``_and``, ``_or``, ``_xor`` and ``_mux`` (two-input
@@ -53,6 +108,25 @@ gates and multiplexer), ``spare_n_inv``, ``spare_n_buf`` and ``spare_n_flop``
 ``spare_n_tie``. The gates and tie cells are dont_touch. The spare
 flip-flops' clocks are tied low, so they are no clock sinks and stand in no
 scan chain; a fix that uses one hangs it on the tree.
+
+Release 1.2 used seven spare cells of three groups, and left every
+flip-flop, buffer, inverter, NOR, OR and XOR:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Used
+     - Left
+   * - west column
+     - ``spare_37_nand``, ``_and``, ``_mux`` and ``spare_38_nand``, ``_and``, ``_mux``
+     - 6 groups whole, and groups 37 and 38 without NAND, AND and multiplexer
+   * - middle band
+     - ``spare_14_and``
+     - 17 groups whole, and group 14 without its AND
+   * - lane 0 region, lane 1 region, east column
+     - none
+     - 8 groups whole in each
 
 Views
 =====
