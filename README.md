@@ -11,32 +11,53 @@ on IHP SG13G2 at 125 MHz, with twelve 512x64 SRAMs.
 
 ![Routed layout](doc/images/albacore_iqc_routed.png)
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 adds the correction-saturation counters CORR_SAT0 and CORR_SAT1
-(doc/interface.rst, Registers) to release 1.0 as an ECO on its routed layout.
-It is commit bd434ba. One `make signoff` from a fresh clone with an empty
-build folder rebuilt release 1.0, made the ECO, built the GDS and the hand-off
-views in 46 minutes, and ended `SIGNOFF PASS albacore_iqc: 30 passed` with every
-own check passing (run release-1.1, [runs/release_1_1.rst](runs/release_1_1.rst)).
-The ECO itself, its faults and its figures before and after are in
-[runs/eco_1_1.rst](runs/eco_1_1.rst). The figures below come from release-1.1
-unless a row names another run. No sign-off check stands in
-[signoff/pending](signoff/pending); it lists two open items of the project's
-own, the fit engine's mutant survivors and the register file's global-route
-overflow. What was left unchecked is listed under Open items.
+Release 1.2 makes the correction-saturation counters CORR_SAT0 and CORR_SAT1
+clear when a read of them executes, so that no clipped bin is lost between a
+read and a clearing write (doc/interface.rst, Registers). It is a metal-only
+ECO on release 1.1's routed layout, made with release 1.1's spare cells. It is
+commit RELEASE_COMMIT. One `make signoff` from a fresh clone with an empty build
+folder rebuilt releases 1.0 and 1.1, made the metal-only ECO, built the GDS,
+the mask comparison and the hand-off views, ran the whole sign-off from the
+project's root with `lock` applicable, and ended `SIGNOFF_LINE` with every own
+check passing (run release-1.2, [runs/release_1_2.rst](runs/release_1_2.rst)).
+The ECO, its spare cells and its figures before and after are in
+[runs/eco_1_2.rst](runs/eco_1_2.rst). The figures below come from
+release-1.2 unless a row names another run.
 
-The ECO also placed 50 groups of spare cells for the next fix in metal only:
-eight in each lane region, eighteen in the middle band and eight in each of
-the west and east columns, each with a two-input NAND, NOR, AND, OR, XOR and
-multiplexer, an inverter, a buffer and a scan flip-flop with reset, all tied
-low (doc/integration.rst, Spare cells).
+The change used seven spare cells of three groups: `spare_37_nand`, `_and`
+and `_mux` and `spare_38_nand`, `_and` and `_mux` in the west column beside
+the configuration block, and `spare_14_and` in the middle band. No cell was
+added, removed, moved or resized. Left are 47 whole groups (8 in each lane
+region, 17 in the middle band, 6 in the west column and 8 in the east
+column), and groups 14, 37 and 38 without the cells named. The masks that a
+chip would cut again are Metal1 to Metal5 and Via1 to Via4; no base layer
+changed (doc/integration.rst, Release 1.2).
 
-Release 1.0 is commit b160571 (run release-1.0,
-[runs/release_1_0.rst](runs/release_1_0.rst)). It stays buildable: `make final`
-in this checkout rebuilds its layout, with a final DEF whose SHA-256 sum is
-recorded in `eco/release_1_0.sha256`, and `git checkout b160571` followed by
-`make signoff` repeats its whole sign-off.
+No sign-off check stands in [signoff/pending](signoff/pending); it lists two
+open items of the project's own, the fit engine's mutant survivors and the
+register file's global-route overflow. What was left unchecked is listed
+under Open items.
+
+## Releases
+
+| Release | Commit | Change | Layout | RTL and testbench |
+| --- | --- | --- | --- | --- |
+| 1.0 | b160571 | the design at RTL freeze | `make final` (`build/pnr`) | `rtl/`, `tb/` |
+| 1.1 | bd434ba | correction-saturation counters, functional ECO on 1.0 | `make release-1.1` (`build/eco/src/build`) | with `eco/corr_sat.patch` |
+| 1.2 | RELEASE_COMMIT | the counters clear on read, metal-only ECO on 1.1 | `make release-1.2` (`build/metal/src/build`) | with `eco/corr_sat.patch` and `eco/read_clear.patch` |
+
+The requirements keep the frozen design's RTL and scripts as they are, so
+`rtl/` and `tb/` hold release 1.0. `make sources` writes the RTL, testbench
+and file list of every release into `build/sources/release_1_0`, `_1_1` and
+`_1_2`, and each release's hand-off views carry their own in `sources/`.
+Every release is rebuilt from the committed files, and each ECO checks that
+its start's final DEF has the SHA-256 sum recorded at the release before
+(`eco/release_1_0.sha256`, `eco/release_1_1.sha256`). `make signoff` signs
+off release 1.2, `make signoff-1.1` repeats release 1.1's sign-off in its
+copy, and `git checkout b160571` followed by `make signoff` repeats release
+1.0's.
 
 ## Targets and results
 
@@ -105,52 +126,67 @@ Release 1.1 changes the RTL after the freeze for one change request: the
 interrogator's gain control needs to know how often each lane's correction
 clips at 12 bits, which shows a converter gain set too high or coefficients
 gone wrong, and no register showed it. The change was first committed in
-`rtl/` as 16bbf74 and moved into `eco/corr_sat.patch` at ffbd7f8. The frozen
-RTL, testbench and layout scripts in `rtl/`, `tb/` and `flow/` stay as
-released, and make applies the patch, which carries the RTL, the reference
-model and the tests, to a copy of the project in `build/eco/src`, where the
-ECO and its sign-off run.
+`rtl/` as 16bbf74 and moved into `eco/corr_sat.patch` at ffbd7f8.
+
+Release 1.2 changes it for a second change request: the gain control reads
+CORR_SAT0 and CORR_SAT1 once per control interval and then clears them with
+a write, but configuration packets reach the block only between pulses, so
+the clearing write can execute one or more pulses after the read, and every
+bin that clips in between is lost. The counters now clear at their read
+(`eco/read_clear.patch`).
+
+The frozen RTL, testbench and layout scripts in `rtl/`, `tb/` and `flow/`
+stay as released. Make applies the patches, which carry the RTL, the
+reference model and the tests, to copies of the project in `build/eco/src`
+(release 1.1) and `build/metal/src` (release 1.2), where the ECOs run.
 
 ## Using the repository
 
-The checks that every change must pass (24 minutes in a clean clone):
+The checks that every change must pass:
 
     make ci
 
 This builds release 1.0's layout with the full flow and checks its final DEF
-against the recorded sum, makes the patched copy and runs there the fit
-engine's schedule checks, the sign-off command's function checks (`lock`,
-`design`, `bench`, `mutants`, `coverage`) on the patched RTL, the ECO stage to
-a routed layout, the floorplan check on the start's floorplan, the sign-off
-command's layout, slack and `frozen` checks on the ECO's routed database (a
-miss fails unless `signoff/pending` lists it), and the equivalence of the
-routed netlist with the patched RTL. The ECO has no placement of its own, so
+against the recorded sum, makes release 1.1 by its ECO in its copy and checks
+its final DEF in turn, makes the copy of release 1.2 and its metal-only ECO,
+and then runs the fit engine's schedule checks on the release 1.2 RTL, the
+sign-off command's function checks (`lock`, `design`, `bench`, `mutants`,
+`coverage`) from the project's root on the release 1.2 RTL and testbench,
+the floorplan check on the start's floorplan, the sign-off command's layout,
+slack and `frozen` checks on the routed release 1.2 layout (a miss fails
+unless `signoff/pending` lists it), and the equivalence of the routed netlist
+with the release 1.2 RTL. The ECOs have no placement of their own, so
 `signoff run --early` is not part of it.
 
     make signoff
 
-This rebuilds every result: release 1.0's layout, the ECO, the GDS and the
-hand-off views (`build/eco/src/build/views`: GDS, abstract LEF, Liberty for
-the slow, typical and fast corners, scan-inserted netlist and scan chain
-description, SPEF for each corner, SDC for both modes), the congestion maps
-and the picture of the ECO's cells. It then runs the whole sign-off with the
-ECO's configuration (`signoff/albacore_iqc_eco.toml`, with its [frozen] table)
-and the project's own checks: the scan shift through all eight chains, the
-four-state reset check, current density on every supply segment and via, the
-layout figures (utilization, clock skew, the SRAM clock window), the `dc_`
-output window from the clk pin, the gate-level sustained workload, the fit
-engine's schedule checks and the read-back of every view. It ends with the
-worst setup and hold paths by class. It takes about 45 minutes.
+This rebuilds every result: releases 1.0 and 1.1, the metal-only ECO, the
+GDS, the comparison of each mask layer with release 1.1's GDS (failing on
+any base layer), the hand-off views (`build/metal/src/build/views`: GDS,
+abstract LEF, Liberty for the slow, typical and fast corners, scan-inserted
+netlist and scan chain description, SPEF for each corner, SDC for both modes,
+and the release's RTL and testbench in `sources/`) and the pictures of the
+change. It then runs the whole sign-off from the project's root with release
+1.2's configuration (`signoff/albacore_iqc_1_2.toml`, with its [frozen]
+table), so that `lock` is compared, and the project's own checks in the copy:
+the scan shift through all eight chains, the four-state reset check, current
+density on every supply segment and via, the layout figures (utilization,
+clock skew, the SRAM clock window), the `dc_` output window from the clk pin,
+the gate-level sustained workload, the fit engine's schedule checks and the
+read-back of every view. It ends with the worst setup and hold paths by class.
 `SIGNOFF_ARGS=--record` writes runs/signoff.csv again. The TopMetal2 spacing
 rule TM2.bR is held by the floorplan check.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`,
 `gds`, `views`, `views-readback`, `picture`, `congestion`, `check-floorplan`,
-`equiv`, `worst-paths` and `eco-copy`. In this checkout they build and check
-release 1.0 (`build/pnr/`); in the copy, `make -C build/eco/src LAYOUT=eco
-PNR_HOOKS=tools/eco_hooks.tcl TARGET` runs them on the ECO, whose stages are
-`eco` and `final`. Each layout stage saves a database and a DEF and runs again
-only when the content of its inputs changes. Layout runs are pinned at six
+`equiv`, `worst-paths`, `eco-copy`, `metal-copy`, `release-1.1`, `release-1.2`,
+`signoff-1.1` and `sources`. In this checkout the layout targets build and
+check release 1.0 (`build/pnr/`). In the copies, `make -C build/eco/src
+LAYOUT=eco PNR_HOOKS=tools/eco_hooks.tcl TARGET` runs them on release 1.1,
+whose stages are `eco` and `final`, and `make -C build/metal/src LAYOUT=metal
+TARGET` on release 1.2, whose stages are `eco` and `final` and which adds
+`masks`. Each layout stage saves a database and a DEF and runs again only
+when the content of its inputs changes. Layout runs are pinned at six
 threads, at which they repeat exactly.
 
 The project needs the installed `signoff` command (the project's sign-off; only
@@ -172,7 +208,7 @@ The block is one flat level, so no flat timing across a hierarchy applies.
 | `flow/` | layout scripts, view scripts and their make rules |
 | `tools/` | tool set-up: make include, synthesis script, hooks, tool notes |
 | `scripts/` | the project's own checks, reports and generators |
-| `eco/` | release 1.1's RTL and testbench change as a patch, and the sum of release 1.0's final DEF |
-| `signoff/` | sign-off configurations of release 1.0 and of the ECO, locked limits, feed points and open items |
+| `eco/` | the RTL and testbench changes of releases 1.1 and 1.2 as patches, and the sums of release 1.0's and 1.1's final DEFs |
+| `signoff/` | sign-off configurations of releases 1.0, 1.1 and 1.2, locked limits, feed points and open items |
 | `doc/` | specification, interface specification, integration notes, design review |
 | `runs/` | table of runs and run records |
