@@ -177,7 +177,9 @@ Accepted packets wait in a queue of four. A register access executes at once
 when it reaches the head. One that finds the queue empty executes in the cycle
 that ends at the second clk edge after the edge at which the port samples its
 word: a write takes effect at that edge, and a read returns the value that the
-register holds before it. A memory access waits at the head until the memories
+register holds before it. A read of CORR_SAT0 or CORR_SAT1 clears the counter
+in the cycle in which it executes, so a read that waited behind other packets
+clears it later than it arrived. A memory access waits at the head until the memories
 are free: the lanes hold no pair (the last pulse has been written back) and the
 fit engine is idle. One that cannot run before the next pulse arrives waits for
 the following gap.
