@@ -22,11 +22,11 @@ $(PNR_DIR)/5_final.sha: $(PNR_DIR)/4_metal.odb FORCE
 $(PNR_DIR)/5_final.odb: $(PNR_DIR)/5_final.sha
 	$(call stage,5_final,metal_finish)
 
-# No scan pin moves, so the chains are the start's
+# No scan pin moves, so the chains are the start's, and they come with the finished layout
 $(PNR_DIR)/scan_chains.txt: $(ECO_START_PNR)/scan_chains.txt
 	cp $< $@
 
-final: $(PNR_DIR)/scan_chains.txt
+$(PNR_DIR)/final.def: $(PNR_DIR)/scan_chains.txt
 
 # MASKS
 # Release 1.1's GDS is made again from its DEF, and each layer of it compared with release 1.2's
