@@ -74,13 +74,14 @@ ci: metal-copy
 	$(METAL_MAKE) equiv
 	@echo "5 passed, 0 failed"
 
-# Release 1.2: every result from the RTL to GDS through both ECOs, the mask comparison, the whole sign-off from
-# here, and in the copy the own checks and the worst paths with this run's parasitics and drop. Each runs even
+# Release 1.2: every result from the RTL to GDS through both ECOs, the synthesized new RTL that equiv compares
+# with, the mask comparison, the whole sign-off from here, and in the copy the own checks and the worst paths with
+# this run's parasitics and drop. Each runs even
 # when one before it failed, and the target fails if any did. SIGNOFF_ARGS=--record writes runs/signoff.csv again.
 COPY_SIGNOFF := SIGNOFF_OUT=../../signoff/albacore_iqc SIGNOFF_IR=../../signoff/albacore_iqc/ir
 
 signoff: metal-copy
-	$(METAL_MAKE) gds views masks eco-picture
+	$(METAL_MAKE) synth gds views masks eco-picture
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS) worst-paths; do \
