@@ -10,11 +10,11 @@ on its east edge, and takes clock, reset and scan on its south edge. Its
 function and ports are specified in the interface specification, and its
 clocking, floorplan and grid in the specification.
 
-The figures below come from release-1.1, a ``make signoff`` of commit bd434ba
+The figures below come from release-1.2, a ``make signoff`` of commit 592a69d
 from a clean clone, and each table names it. The sign-off
 command gave SIGNOFF PASS, every check of our own passed, the listing of worst
 paths by class ran through, and the run ended with exit 0 (run record
-"release-1.1"). Release 1.0's views and their read-back are described in the
+"release-1.2"). Release 1.0's views and their read-back are described in the
 run record "views-2: hand-off views of release-1.0".
 
 Release 1.2
@@ -131,8 +131,8 @@ flip-flop, buffer, inverter, NOR, OR and XOR:
 Views
 =====
 
-``make signoff`` writes every view of release 1.1 into
-``build/eco/src/build/views`` from the finished layout, and reads each one
+``make signoff`` writes every view of release 1.2 into
+``build/metal/src/build/views`` from the finished layout, and reads each one
 back into a fresh session with the kit's files alone, failing on any load
 error or unexpected warning. The spare flip-flops' tied clocks are the one
 warning that it expects.
@@ -156,6 +156,8 @@ warning that it expects.
      - parasitics of every net
    * - ``albacore_iqc_func.sdc``, ``albacore_iqc_shift.sdc``
      - the constraints of both modes as signed off, standing alone
+   * - ``sources/``
+     - the RTL and testbench of the release, with their file list (``design.json``)
 
 The GDS carries the standard-cell filler cells (147,458 of them) and no decap
 cells. It carries no density fill on any layer, so the chip's fill step covers
@@ -190,7 +192,7 @@ pitches from its own origin and:
 
 Metal1 to Metal5 are closed over the whole block, so chip signals never cross
 it. TopMetal1 is closed only at the block's straps and TopMetal2 only at its
-supply pins (release-1.1, abstract check):
+supply pins (release-1.2, abstract check):
 
 .. list-table::
    :header-rows: 1
@@ -212,7 +214,7 @@ Density
 =======
 
 The kit's density rules were run on route-3's GDS alone, without fill
-(views-1). They were not run on release-1.0 or release-1.1, whose layouts
+(views-1). They were not run on release-1.0, release-1.1 or release-1.2, whose layouts
 have 7% and 8% more standard-cell area and about 5% more wire. On route-3 the block was under the
 minimum global density of Activ and of every metal, and no layer was over its
 maximum:
@@ -264,15 +266,15 @@ maximum:
 The chip's fill must therefore reach inside the block on Activ and on Metal1
 to Metal5, as well as in the free TopMetal1 and TopMetal2 over it. Fill on
 Metal1 to Metal5 adds capacitance to the block's wires that none of the views
-holds. The block's setup margin at the slow corner is +0.171 ns
-(release-1.1), and its timing must be run again at chip level from the filled
+holds. The block's setup margin at the slow corner is +0.172 ns
+(release-1.2), and its timing must be run again at chip level from the filled
 layout.
 
 Pins
 ====
 
 Every signal pin is a 0.20 um by 0.72 um shape on the die edge. The
-positions are the pin centres of release-1.0, which release 1.1 keeps. The
+positions are the pin centres of release-1.0, which releases 1.1 and 1.2 keep. The
 abstract gives each one.
 
 .. list-table::
@@ -354,19 +356,19 @@ chip grid and package up to the strap ends.
      - Run
    * - static drop inside the block, VDD
      - 0.32% (3.80 mV), against a share of 0.5%
-     - release-1.1
+     - release-1.2
    * - static drop inside the block, VSS
      - 0.32% (3.87 mV), against a share of 0.5%
-     - release-1.1
+     - release-1.2
    * - left for the chip grid to the strap ends
      - 2.5% (30 mV)
      - from the share
    * - power on the gate-level workload, typical corner
      - 166.3 mW (76.3 mW in the SRAMs), 139 mA a rail at 1.2 V
-     - release-1.1
+     - release-1.2
    * - worst TopMetal2 current density
      - 0.49 mA/um (VSS), against the technology's 16 mA/um
-     - release-1.1, current density check
+     - release-1.2, current density check
 
 Clock
 =====
@@ -379,7 +381,7 @@ the flip-flop tree near them, about 0.2 ns ahead of the mean. The chip sees one
 clock pin, and the timing models hold both branches.
 
 The insertion delay from the clk pin to the clock pins, with an ideal edge at
-the pin, midway between early and late (release-1.1):
+the pin, midway between early and late (release-1.2):
 
 .. list-table::
    :header-rows: 1
@@ -410,7 +412,7 @@ the pin, midway between early and late (release-1.1):
      - 0.822 ns
 
 Sign-off drove every input with sg13g2_buf_4, which makes the mean 1.960,
-1.291 and 0.902 ns at the slow, typical and fast corners (release-1.1).
+1.291 and 0.902 ns at the slow, typical and fast corners (release-1.2).
 
 The chip's clock tree must:
 
@@ -450,7 +452,7 @@ timing). Every ``dc_`` input goes to a flip-flop next to its pin, and every outp
 comes from one.
 
 Seen from the clk pin, with an ideal edge there, the 0.24 ns and 0.05 ns of
-uncertainty and the 5% derate (release-1.1):
+uncertainty and the 5% derate (release-1.2):
 
 .. list-table::
    :header-rows: 1
@@ -483,7 +485,7 @@ The converter's own clock is not balanced to this block's flip-flops, so the
 ``dc_`` outputs are also timed from the clk pin with their whole insertion delay.
 With the sign-off's driver on clk they change at most 2.492 ns after the edge
 at the slow corner (dc_ready). That is 0.068 ns inside the 2.8 ns left to the
-block less the 0.24 ns of uncertainty (release-1.1, ``dc_`` output window check).
+block less the 0.24 ns of uncertainty (release-1.2, ``dc_`` output window check).
 
 Reset
 =====
@@ -520,7 +522,7 @@ Scan
 Scan is full, with eight chains through all 9,880 flip-flops. Chain n runs from
 ``scan_in[n]`` to ``scan_out[n]`` with no inversion. Chain 4 holds 1,262
 flip-flops, chains 1 and 5 hold 1,232, chain 7 holds 1,230 and the others
-1,231 (release-1.1). The 50 spare flip-flops stand in no chain. ``make views`` writes the
+1,231 (release-1.2). The 50 spare flip-flops stand in no chain. ``make views`` writes the
 order of every chain from the layout into ``albacore_iqc_scan.txt``, together
 with the shift settings.
 
@@ -547,7 +549,7 @@ In shift the SRAMs are disabled and the ``dc_`` inputs are free. scan_in is
 sampled at the rising edge of clk and scan_out changes after it. The shift
 constraints give the tester half the period on each side (20 ns). Shift was
 signed off with +16.18 ns of setup slack and +0.068 ns of hold slack
-(release-1.1), and a simulation shifted through all eight chains of that
+(release-1.2), and a simulation shifted through all eight chains of that
 layout. In operation scan_out carries the last flip-flop of each chain and can
 be left open.
 
@@ -580,7 +582,7 @@ Not checked at block level
    * - the kit's extra rule decks
      - left out of sign-off (as at a release above 10,000 cells), because each runs on one core for over an hour at this die size
    * - inside the SRAMs in DRC and LVS
-     - they are black boxes, which sign-off compares with the kit's own GDS and checks at their edge (0 faults, release-1.1)
+     - they are black boxes, which sign-off compares with the kit's own GDS and checks at their edge (0 faults, release-1.2)
    * - SRAM timing and power
      - they rest on the kit's Liberty views of the SRAM alone (slow, typical and fast), which no run of ours tests
    * - slow and fast parasitics

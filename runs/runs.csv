@@ -18,3 +18,4 @@ eco-3,88a8a78,whole sign-off of the ECO layout: parasitics failed (5 new leaf ne
 eco-4,ef500b0,"make signoff of the ECO with --record: SIGNOFF PASS, own checks passing after two fixes of theirs",98277,+0.171,0.000,+0.068,"4,539 tracks on a fresh global route (3,851 on the start by the same command)",0,1816966,5490720,eco_1_1.rst
 release-1.1,bd434ba,"make signoff from a clean clone: the start rebuilt, the ECO, SIGNOFF PASS and every own check",98277,+0.171,0.000,+0.068,"4,539 tracks on a fresh global route (3,851 on the start by the same command)",0,1816966,5490720,release_1_1.rst
 eco12-1,bc9ae3d,"make signoff of release 1.2 in the working checkout with release 1.1's bench: bench, gatesim, mutants and coverage failed on the changed counters, every other check and every own check passed",97962,+0.172,0.000,+0.068,,0,1816966,5490720,eco_1_2.rst
+release-1.2,592a69d,"make signoff from a fresh clone beside the locked limits: releases 1.0 and 1.1 rebuilt to their sums, the metal-only ECO, SIGNOFF PASS with lock, every own check",97962,+0.172,0.000,+0.068,,0,1816966,5490720,release_1_2.rst

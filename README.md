@@ -17,11 +17,12 @@ Release 1.2 makes the correction-saturation counters CORR_SAT0 and CORR_SAT1
 clear when a read of them executes, so that no clipped bin is lost between a
 read and a clearing write (doc/interface.rst, Registers). It is a metal-only
 ECO on release 1.1's routed layout, made with release 1.1's spare cells. It is
-commit RELEASE_COMMIT. One `make signoff` from a fresh clone with an empty build
+commit 592a69d. One `make signoff` from a fresh clone with an empty build
 folder rebuilt releases 1.0 and 1.1, made the metal-only ECO, built the GDS,
 the mask comparison and the hand-off views, ran the whole sign-off from the
-project's root with `lock` applicable, and ended `SIGNOFF_LINE` with every own
-check passing (run release-1.2, [runs/release_1_2.rst](runs/release_1_2.rst)).
+project's root with `lock` applicable, and ended
+`SIGNOFF PASS albacore_iqc: 31 passed` in 49 minutes with every own check
+passing (run release-1.2, [runs/release_1_2.rst](runs/release_1_2.rst)).
 The ECO, its spare cells and its figures before and after are in
 [runs/eco_1_2.rst](runs/eco_1_2.rst). The figures below come from
 release-1.2 unless a row names another run.
@@ -46,7 +47,7 @@ under Open items.
 | --- | --- | --- | --- | --- |
 | 1.0 | b160571 | the design at RTL freeze | `make final` (`build/pnr`) | `rtl/`, `tb/` |
 | 1.1 | bd434ba | correction-saturation counters, functional ECO on 1.0 | `make release-1.1` (`build/eco/src/build`) | with `eco/corr_sat.patch` |
-| 1.2 | RELEASE_COMMIT | the counters clear on read, metal-only ECO on 1.1 | `make release-1.2` (`build/metal/src/build`) | with `eco/corr_sat.patch` and `eco/read_clear.patch` |
+| 1.2 | 592a69d | the counters clear on read, metal-only ECO on 1.1 | `make release-1.2` (`build/metal/src/build`) | with `eco/corr_sat.patch` and `eco/read_clear.patch` |
 
 The requirements keep the frozen design's RTL and scripts as they are, so
 `rtl/` and `tb/` hold release 1.0. `make sources` writes the RTL, testbench
@@ -54,7 +55,8 @@ and file list of every release into `build/sources/release_1_0`, `_1_1` and
 `_1_2`, and each release's hand-off views carry their own in `sources/`.
 Every release is rebuilt from the committed files, and each ECO checks that
 its start's final DEF has the SHA-256 sum recorded at the release before
-(`eco/release_1_0.sha256`, `eco/release_1_1.sha256`). `make signoff` signs
+(`eco/release_1_0.sha256`, `eco/release_1_1.sha256`); release 1.2's is in
+`eco/release_1_2.sha256` for the next change. `make signoff` signs
 off release 1.2, `make signoff-1.1` repeats release 1.1's sign-off in its
 copy, and `git checkout b160571` followed by `make signoff` repeats release
 1.0's.
@@ -63,32 +65,33 @@ copy, and `git checkout b160571` followed by `make signoff` repeats release
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
-| Clock | 125 MHz, setup uncertainty 240 ps, hold 50 ps | as constrained in both modes | release-1.1 |
-| Setup, slow corner, both modes | no negative slack | +0.171 ns (func), +16.18 ns (shift) | release-1.1 |
-| Hold, fast and slow corners, both modes | no negative slack | +0.068 ns fast, +0.223 ns slow | release-1.1 |
-| Converter link, 5.2 ns input and output delay | met from the mean clock arrival | met (in the setup and hold rows) | release-1.1 |
-| `dc_` outputs from the clk pin, full insertion delay | 2.8 ns window less 0.24 ns | +0.068 ns (dc_ready) | release-1.1, link-window |
-| Phase outputs, 3.6 ns output delay | met | met (in the setup and hold rows) | release-1.1 |
-| Latency, sample in to phase out | fixed, at most 16 cycles | 15 in every bench run and at gate level | release-1.1, bench and gate-workload |
-| Lane throughput, gate level | 2 bins a cycle | 2.000 | release-1.1, gate-workload |
-| Fit interval, gate level | 12 cycles | 12.000 | release-1.1, gate-workload |
-| Refresh of 2,048 bins at the minimum gap | at most 26,500 cycles | 26,095 | release-1.1, gate-workload |
-| Register-file read with bypass from all four write ports to a multiplier operand | one cycle | every bench run matches the model bit for bit while the schedule reads results in their write cycle (6,144 bypassed reads of offset 6 in the workload run); the read paths meet at 8 ns | release-1.1, bench, fit-checks and worst-paths |
-| Correction-saturation counters | counted per bin as the interface specification gives | every bench run matches the model, among them a run for each case of clamping and one that fills a counter to 0xFFFF | release-1.1, bench |
-| Modes | functional and scan shift | both signed off | release-1.1 |
-| Scan | full scan, eight chains, shift at 25 MHz | 9,880 flip-flops in 8 chains of 1,230 to 1,262, shifted through at 40 ns; 50 spare flip-flops outside the chains | release-1.1, scan-sim |
-| Size | about 110,000 cells, at most 220,000 | 98,277 cells at RF_ENTRIES = 128 (87,783 logic cells) | release-1.1 |
-| Outline | under 7 mm2, about 1.6 to 1, 62% starting utilization, fixed at RTL freeze | 2,952 um x 1,860 um, 5.49 mm2, 62.1% | release-1.1 |
-| Frozen outline against the locked goal | die area at most 5,491,000 um2 | 5,490,720 um2 | release-1.1 |
-| ECO kept to release 1.0 | ports, pins, pin order, outline, placement and clock tree unchanged but for the names listed | held: 1,175 cells added (500 of them spare cells), 52 removed, none resized or moved | release-1.1, frozen |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed, Metal1 for pins, none above | release-1.1 |
-| Static IR drop | at most 3% per rail | 0.32% (3.9 mV) | release-1.1 |
-| Current density | within the technology's DC limits | every segment and via of VDD and VSS within | release-1.1, current-density |
-| TopMetal2 wide-line spacing (TM2.bR) | no violation | held | release-1.1, check-floorplan |
-| SRAM clock pins ahead of the register mean, slow corner | inside the window that their own paths allow | window 0.57 to 1.34 ns, built 1.02 to 1.12 ns | release-1.1, layout-figures |
-| DRC and LVS | no marker, no waiver | pass (the kit's extra rule decks not run) | release-1.1 |
-| Mutants | within the sign-off bars | 28 of 30 and 18 of 20; four survivors in the fit engine argued equivalent, none in the new code | release-1.1, run record "mutants-2" |
-| Coverage | within the sign-off bars | 98.8% of lines, 98.4% of branches | release-1.1 |
+| Clock | 125 MHz, setup uncertainty 240 ps, hold 50 ps | as constrained in both modes | release-1.2 |
+| Setup, slow corner, both modes | no negative slack | +0.172 ns (func), +16.18 ns (shift) | release-1.2 |
+| Hold, fast and slow corners, both modes | no negative slack | +0.068 ns fast, +0.223 ns slow | release-1.2 |
+| Converter link, 5.2 ns input and output delay | met from the mean clock arrival | met (in the setup and hold rows) | release-1.2 |
+| `dc_` outputs from the clk pin, full insertion delay | 2.8 ns window less 0.24 ns | +0.068 ns (dc_ready) | release-1.2, link-window |
+| Phase outputs, 3.6 ns output delay | met | met (in the setup and hold rows) | release-1.2 |
+| Latency, sample in to phase out | fixed, at most 16 cycles | 15 in every bench run and at gate level | release-1.2, bench and gate-workload |
+| Lane throughput, gate level | 2 bins a cycle | 2.000 | release-1.2, gate-workload |
+| Fit interval, gate level | 12 cycles | 12.000 | release-1.2, gate-workload |
+| Refresh of 2,048 bins at the minimum gap | at most 26,500 cycles | 26,095 | release-1.2, gate-workload |
+| Register-file read with bypass from all four write ports to a multiplier operand | one cycle | every bench run matches the model bit for bit while the schedule reads results in their write cycle (6,144 bypassed reads of offset 6 in the workload run); the read paths meet at 8 ns | release-1.2, bench, fit-checks and worst-paths |
+| Correction-saturation counters | counted per bin, and cleared by a read or a write, as the interface specification gives | every bench run matches the model, among them a run for each case of clamping, one that fills a counter to 0xFFFF, and reads that clear the counters in each lane and bank, with and without an event in their cycle and after waiting in the queue | release-1.2, bench |
+| Modes | functional and scan shift | both signed off | release-1.2 |
+| Scan | full scan, eight chains, shift at 25 MHz | 9,880 flip-flops in 8 chains of 1,230 to 1,262, shifted through at 40 ns; 50 spare flip-flops outside the chains | release-1.2, scan-sim |
+| Size | about 110,000 cells, at most 220,000 | 97,962 cells from synthesis of the release 1.2 RTL at RF_ENTRIES = 128 (87,638 logic cells); the layout keeps release 1.1's 133,818 placed cells | release-1.2 |
+| Outline | under 7 mm2, about 1.6 to 1, 62% starting utilization, fixed at RTL freeze | 2,952 um x 1,860 um, 5.49 mm2, 62.1% | release-1.2 |
+| Frozen outline against the locked goal | die area at most 5,491,000 um2 | 5,490,720 um2 | release-1.2 |
+| Metal-only ECO kept to release 1.1 | ports, pins, pin order, outline, base layers and clock tree unchanged, nothing excepted | held: no cell added, removed, resized or moved; 22 nets rerouted, 7 spare cells joined | release-1.2, frozen |
+| Masks that the ECO changes | metal and via layers only | Metal1 to Metal5 and Via1 to Via4; no base layer | release-1.2, masks |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed, Metal1 for pins, none above | release-1.2 |
+| Static IR drop | at most 3% per rail | 0.32% (3.9 mV) | release-1.2 |
+| Current density | within the technology's DC limits | every segment and via of VDD and VSS within | release-1.2, current-density |
+| TopMetal2 wide-line spacing (TM2.bR) | no violation | held | release-1.2, check-floorplan |
+| SRAM clock pins ahead of the register mean, slow corner | inside the window that their own paths allow | window 0.57 to 1.34 ns, built 1.02 to 1.12 ns | release-1.2, layout-figures |
+| DRC and LVS | no marker, no waiver | pass (the kit's extra rule decks not run) | release-1.2 |
+| Mutants | within the sign-off bars | 27 of 30 and 18 of 20; five survivors in the fit engine argued equivalent (0, 24, 29, 91 and 100), none in the changed counters | release-1.2; run record "mutants-2" and signoff/pending |
+| Coverage | within the sign-off bars | 98.8% of lines, 98.4% of branches | release-1.2 |
 
 The runs are listed in [runs/runs.csv](runs/runs.csv), with a record of each
 run that decided something in `runs/`. In that table `cell_area_um2` is the
@@ -98,7 +101,10 @@ standard-cell area without the macros and `die_area_um2` the die.
 
 - The four mutant survivors in the fit engine (0, 29, 91 and 100) are argued
   equivalent from the schedule, with assertions that `make fit-checks` runs;
-  no formal proof was made (run record "mutants-2").
+  no formal proof was made (run record "mutants-2"). Release 1.2's draw adds
+  survivor 24 (a sequencer slot's lane without reset), argued equivalent from
+  the RTL alone, since the lane is written when its slot starts and read only
+  while the slot is busy; no assertion or proof stands behind it.
 - The kit's extra DRC rule decks and its density rules were not run. The GDS
   carries no metal fill, which the chip adds (doc/integration.rst).
 - The global route of release 1.0's routing stage listed 1,146 tracks of
@@ -107,8 +113,9 @@ standard-cell area without the macros and `die_area_um2` the die.
   route of the finished layout lists 3,851 tracks for release 1.0 and 4,539
   for release 1.1, the increase beside the configuration block where the ECO
   placed its cells; detailed routing ends clean (run record "eco-1.1").
+  Release 1.2 reroutes 22 nets and keeps the rest of that routing.
 - The rtl check rests 663 of 33,124 compare points on 20,000 random cycles
-  (release-1.1).
+  (release-1.2).
 - The block's views give the `dc_` outputs +0.068 ns of hold at the fast
   corner against the mean clock arrival; the chip must check the converter's
   hold at its own clk edge (doc/integration.rst).
