@@ -159,6 +159,17 @@ albacore_iqc_shift.sdc, albacore_iqc_scan.txt, and ``sources/`` with the
 release's RTL, testbench and file list. The abstract, the scan description and
 both SDC files equal release 1.1's byte for byte.
 
+CI
+==
+
+``.ci/run`` in a fresh clone of commit 592a69d, with an empty HOME, ended
+with "5 passed, 0 failed" and exit 0 in 24 minutes 15 seconds: the fit
+engine's schedule checks on the release 1.2 RTL, the function checks from the
+project's root (``lock`` not applicable in that clone, which stands apart
+from the locked limits), the floorplan check of the start, the routed subset
+with ``frozen`` on release 1.2, and the equivalence of its routed netlist with
+the release 1.2 RTL.
+
 What failed or went unchecked
 =============================
 

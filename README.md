@@ -149,7 +149,7 @@ reference model and the tests, to copies of the project in `build/eco/src`
 
 ## Using the repository
 
-The checks that every change must pass:
+The checks that every change must pass (24 minutes in a clean clone):
 
     make ci
 
