@@ -140,7 +140,7 @@
        case (index)
          R_CONTROL: low = {31'b0, fit_enable};
          R_K: low = k_register;
-@@ -671,14 +688,19 @@
+@@ -671,14 +688,21 @@
        high = low;
      endfunction
  
@@ -148,8 +148,10 @@
 -    // compared exactly.
 -    function bit is_counter(int index);
 -      return (index >= R_FIT_DONE && index <= R_FIT_SAT_SKEW) || (index >= R_ERR_EARLY && index <= R_ERR_PACKET);
-+    // The fit counters are read against a window, because the specification bounds a bin's completion only
-+    // from above. Every other register is exact.
++    // FIT_DONE to FIT_SAT_SKEW are read against a window, because a bin's completion is bounded only from
++    // above, FIT_BUSY edges after its capture. The window holds the bins captured in the last FIT_BUSY edges
++    // (at most five at one capture every 12 cycles) and any that were in flight at the counter's last
++    // clearing write. Every other register is exact.
 +    function bit is_window(int index);
 +      return index >= R_FIT_DONE && index <= R_FIT_SAT_SKEW;
 +    endfunction
@@ -165,7 +167,7 @@
        case (index)
          R_CONTROL: fit_enable = data[0];
          R_K: begin
-@@ -697,10 +719,14 @@
+@@ -697,10 +721,14 @@
          R_CORR_SAT0, R_CORR_SAT1: begin
            corr_sat_count[index - R_CORR_SAT0] = 0;
            foreach (saturations[entry])
@@ -182,7 +184,7 @@
          default: ;
        endcase
      endfunction
-@@ -886,33 +912,48 @@
+@@ -886,33 +914,48 @@
      endfunction
  
      // CONFIGURATION QUEUE
@@ -237,7 +239,7 @@
              response.data = {32'b0, low};
              response.high = high;
              response.dont_care = dont_care;
-@@ -930,10 +971,15 @@
+@@ -930,10 +973,15 @@
        end
      endfunction
  
@@ -256,7 +258,7 @@
      endfunction
  
      // CLOCK EDGE
-@@ -963,7 +1009,7 @@
+@@ -963,7 +1011,7 @@
  
        run_captures(cycle);
        mature_completions(cycle);
@@ -265,7 +267,7 @@
  
        sample = valid && !cfg;
        config_word = valid && cfg;
-@@ -1004,8 +1050,8 @@
+@@ -1004,8 +1052,8 @@
      endfunction
  
      function bit busy();
@@ -381,8 +383,8 @@
 +  endfunction
 +
 +  // Sends a pulse and then the packets, and checks every CORR_SAT0 and CORR_SAT1
-+  // read against the count that the queue rules of the interface specification
-+  // give. count holds both counters before the pulse and after the packets.
++  // read against the count that the queue's execution rules give. count holds
++  // both counters before the pulse and after the packets.
 +  task automatic pulse_accesses(ref int pulse, input int pattern, input int pairs, input access_t accesses [$],
 +                                ref int count [2]);
 +    int        arrival;
@@ -435,9 +437,9 @@
 +        lanes.push_back(-1);
 +      end
 +
-+      // A register read holds the head until the converter samples its last
-+      // word, two edges after it executes. Packets behind a memory access run
-+      // after every event of the pulse, so an edge later is exact enough there.
++      // A write leaves the queue as it executes, and a register read when the
++      // converter samples its last word, two edges later. Packets behind a memory
++      // access run after every event of the pulse, so a lower bound does there.
 +      if (accesses[entry].write || accesses[entry].index == MEMORY) free = start + 1;
 +      else free = start + 2;
 +    end

@@ -170,6 +170,15 @@ from the locked limits), the floorplan check of the start, the routed subset
 with ``frozen`` on release 1.2, and the equivalence of its routed netlist with
 the release 1.2 RTL.
 
+After the release
+=================
+
+A later commit changes only comments of the testbench and reference model in
+eco/read_clear.patch: the window of the fit counters is described with its
+width, as the Bench section above gives it. The bench passed on it with
+``lock`` and ``design`` (``signoff run --only lock,design,bench`` from the
+working checkout, 72 s); nothing else was run again.
+
 What failed or went unchecked
 =============================
 
