@@ -109,6 +109,16 @@ edges (at most five, at one capture every 12 cycles) and any in flight at
 the counter's last clearing write. The error counters and the correction
 counters are exact.
 
+The release 1.2 bench was seen to fail on release 1.1's counter logic (the
+copy with rtl/iqc_config.sv of release 1.1, ``signoff run --only bench``
+after the release): the runs degenerate, corrsat and corrsat_full fail, the
+first at a read of CORR_SAT0 that still held 0x82 where the model had
+cleared it::
+
+    fail run/test=degenerate: BENCH FAIL: 2 errors, after: ERROR cycle 13886: register 0d reads 00000082, expected 00000000
+    fail run/test=corrsat: BENCH FAIL: 20 errors, stopped, after: ERROR cycle 1241: register 0d reads 0000003c, expected 0000001e
+    fail run/test=corrsat_full: BENCH FAIL: 8 errors, after: ERROR cycle 78925: register 0d reads 0000ffff, expected 00000003
+
 The mutant draw took the changed counters as it takes the rest. Its
 survivors are 0, 24 and 29 of the whole draw and 91 and 100 of the control
 draw. Four are the fit engine's survivors of the earlier draws (run record
