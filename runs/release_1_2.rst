@@ -198,3 +198,11 @@ What failed or went unchecked
   layouts were rebuilt to the recorded sums, and their sign-offs stand in the
   run records "release-1.0" and "release-1.1".
 - Mutant 24 rests on reasoning alone (above).
+- No mutant was drawn on the read-clear lines; five hand-made read-clear faults
+  in a scratch copy of rtl/iqc_config.sv were each caught by the bench.
+- The interface specification does not give the edge at which an error is
+  counted, and moving the model's error event one edge later failed no run,
+  so no test places an error-counter access within two edges of an error.
+- The reference model does not track how long the fit engine is busy, so with
+  the engine enabled a memory access may run later in the design than in the
+  model; no current case depends on it.
