@@ -44,7 +44,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 3,
+    "seconds": 4,
     "plusargs": [
       "+test=workload",
       "+test=config",
@@ -54,7 +54,9 @@
       "+test=short +seed=1",
       "+test=short +seed=2",
       "+test=reset +seed=1",
-      "+test=reset +seed=2"
+      "+test=reset +seed=2",
+      "+test=corrsat",
+      "+test=corrsat_full"
     ]
   },
   "spec": "doc/specification.rst",

@@ -64,6 +64,7 @@ module albacore_iqc #(
   logic              fit_idle;
 
   logic [1:0]        lane_busy;
+  logic [1:0]        corr_sat;
   logic [1:0]        out_valid;
   logic [1:0][15:0]  out_phase;
   logic [1:0][11:0]  out_amp;
@@ -141,6 +142,7 @@ module albacore_iqc #(
       .cfg_wdata  (cfg_wdata),
       .cfg_rdata  (cfg_rdata[lane]),
       .busy       (lane_busy[lane]),
+      .corr_sat   (corr_sat[lane]),
       .out_valid  (out_valid[lane]),
       .out_phase  (out_phase[lane]),
       .out_amp    (out_amp[lane]),
@@ -185,6 +187,7 @@ module albacore_iqc #(
     .cfg_word     (cfg_word),
     .link_errors  (link_errors),
     .fit_events   (fit_events),
+    .corr_sat     (corr_sat),
     .fit_idle     (fit_idle),
     .init_done    (init_done),
     .mem_free     (mem_free),

@@ -6,6 +6,7 @@ module iqc_config (
   input  logic [47:0]     cfg_word,
   input  logic [4:0]      link_errors,
   input  logic [4:0]      fit_events,
+  input  logic [1:0]      corr_sat,
   input  logic            fit_idle,
   input  logic            init_done,
   input  logic            mem_free,
@@ -26,7 +27,7 @@ module iqc_config (
 );
 
   localparam int DEPTH    = 4;
-  localparam int COUNTERS = 12;
+  localparam int COUNTERS = 14;
 
   typedef enum logic [1:0] {
     REG_WRITE,
@@ -42,11 +43,17 @@ module iqc_config (
     RESPOND     // remaining response words
   } step_t;
 
-  // Counter order: FIT_DONE to FIT_SAT_SKEW, ERR_EARLY to ERR_NO_SOP, ERR_OVERFLOW, ERR_PACKET
+  // Counter order: FIT_DONE to FIT_SAT_SKEW, ERR_EARLY to ERR_NO_SOP, ERR_OVERFLOW, ERR_PACKET, CORR_SAT0,
+  // CORR_SAT1. The correction counters came after release 1.0 and take the last places, so that every counter
+  // of that release keeps its register names.
   localparam logic [COUNTERS-1:0][7:0] COUNTER_INDEX = {
+    8'h0E, 8'h0D,
     8'h16, 8'h15, 8'h14, 8'h13, 8'h12, 8'h11, 8'h10,
     8'h0C, 8'h0B, 8'h0A, 8'h09, 8'h08
   };
+
+  // CORR_SAT0 and CORR_SAT1 also clear when a read of them executes
+  localparam logic [COUNTERS-1:0] CLEAR_ON_READ = {2'b11, 12'd0};
 
   logic        held;          // first word of a memory write waits for its second
   logic [3:0]  held_macro;
@@ -93,6 +100,7 @@ module iqc_config (
   logic [15:0] counter [COUNTERS];
   logic [COUNTERS-1:0] counter_event;
   logic [COUNTERS-1:0] counter_clear;
+  logic [COUNTERS-1:0] counter_read_clear;
 
   // PACKET ASSEMBLY
   assign opcode = cfg_word[47:44];
@@ -286,16 +294,19 @@ module iqc_config (
   end
 
   // EVENT COUNTERS
-  assign counter_event = {packet_error, overflow, link_errors, fit_events};
+  assign counter_event = {corr_sat, packet_error, overflow, link_errors, fit_events};
 
   for (genvar j = 0; j < COUNTERS; j++) begin : g_counter
-    assign counter_clear[j] = reg_write & (head_target == COUNTER_INDEX[j]);
+    assign counter_clear[j]      = reg_write & (head_target == COUNTER_INDEX[j]);
+    assign counter_read_clear[j] = reg_read & (head_target == COUNTER_INDEX[j]) & CLEAR_ON_READ[j];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         counter[j] <= '0;
       end else if (counter_clear[j]) begin
         counter[j] <= '0;
+      end else if (counter_read_clear[j]) begin
+        counter[j] <= {15'd0, counter_event[j]};
       end else if (counter_event[j] & ~(&counter[j])) begin
         counter[j] <= counter[j] + 16'd1;
       end

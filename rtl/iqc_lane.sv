@@ -27,6 +27,7 @@ module iqc_lane #(
   input  logic [63:0]  cfg_wdata,
   output logic [63:0]  cfg_rdata,
   output logic         busy,
+  output logic         corr_sat,    // a bin left E5 with its corrected I or Q saturated
   output logic         out_valid,
   output logic [15:0]  out_phase,
   output logic [11:0]  out_amp,
@@ -53,6 +54,7 @@ module iqc_lane #(
   logic [47:0]        coef;
   logic signed [11:0] i_corr;
   logic signed [11:0] q_corr;
+  logic               saturated;
   logic [11:0]        phase;
   logic [11:0]        amplitude;
   logic [63:0]        rec_lo_next;
@@ -125,9 +127,13 @@ module iqc_lane #(
     .i_raw  (i_raw[3]),
     .q_raw  (q_raw[3]),
     .coef   (coef),
-    .i_corr (i_corr),
-    .q_corr (q_corr)
+    .i_corr    (i_corr),
+    .q_corr    (q_corr),
+    .saturated (saturated)
   );
+
+  // CORRECTION SATURATION EVENT (E5), counted in CORR_SAT0 or CORR_SAT1
+  assign corr_sat = valid[5] & saturated;
 
   // CORDIC (E6 TO E13)
   iqc_cordic u_cordic (

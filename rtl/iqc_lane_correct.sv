@@ -5,7 +5,8 @@ module iqc_lane_correct (
   input  logic signed [11:0] q_raw,
   input  logic [47:0]        coef,
   output logic signed [11:0] i_corr,    // E5
-  output logic signed [11:0] q_corr
+  output logic signed [11:0] q_corr,
+  output logic               saturated  // E5: i_corr or q_corr was clipped
 );
 
   localparam logic signed [25:0] ROUND_HALF = 26'sd1024;
@@ -20,6 +21,10 @@ module iqc_lane_correct (
   logic signed [24:0] gain_product;
   logic signed [23:0] skew_product;
   logic signed [14:0] q_scaled;
+
+  function automatic logic clips(input logic signed [14:0] value);
+    return (value > 15'sd2047) || (value < -15'sd2048);
+  endfunction
 
   function automatic logic signed [11:0] saturate(input logic signed [14:0] value);
     if (value > 15'sd2047) begin
@@ -53,6 +58,7 @@ module iqc_lane_correct (
   always_ff @(posedge clk) begin
     i_corr <= saturate(15'(i_held));
     q_corr <= saturate(q_scaled);
+    saturated <= clips(15'(i_held)) | clips(q_scaled);
   end
 
 endmodule

@@ -6,6 +6,8 @@ package iqc_model_pkg;
   localparam int DEPTH       = 512;
   localparam int LATENCY     = 15;    // sampling edges from dc_sop to ph_valid
   localparam int WRITE_BACK  = 14;    // record write and capture, edges after E0
+  localparam int CORR_EVENT  = 6;     // correction-saturation count, edges after E0
+  localparam int ERROR_EVENT = 1;     // error count, edges after the word's sampling edge
   localparam int GAP_MIN     = 64;
   localparam int QUEUE_DEPTH = 4;
   localparam int INIT_CYCLES = 512;
@@ -13,6 +15,12 @@ package iqc_model_pkg;
   // The first two edges after rst_n rises only load the synchronizer, so words
   // sampled there are lost without being counted.
   localparam int SYNC_STAGES = 2;
+
+  // A register access that runs at once acts in the cycle that ends two edges
+  // after the port samples its word, while the model executes it at that sample
+  // edge. Every counter event is entered that much earlier, so that the model's
+  // edge numbers of events and accesses compare directly.
+  localparam int EXECUTE_DELAY = 2;
 
   // 48 residues and a capture every 24 pairs if RF_ENTRIES is below 64.
   localparam int RESIDUES = 24;
@@ -42,6 +50,8 @@ package iqc_model_pkg;
   localparam int R_FIT_FLOOR_RES    = 'h0A;
   localparam int R_FIT_SAT_GAIN     = 'h0B;
   localparam int R_FIT_SAT_SKEW     = 'h0C;
+  localparam int R_CORR_SAT0        = 'h0D;
+  localparam int R_CORR_SAT1        = 'h0E;
   localparam int R_ERR_EARLY        = 'h10;
   localparam int R_ERR_CFG_IN_PULSE = 'h11;
   localparam int R_ERR_SHORT_GAP    = 'h12;
@@ -138,21 +148,25 @@ package iqc_model_pkg;
     int amplitude;  // 12 bits
   } cordic_t;
 
-  function automatic void correct(bit [63:0] coef, int i, int q, output int corrected_i, output int corrected_q);
+  function automatic void correct(bit [63:0] coef, int i, int q, output int corrected_i, output int corrected_q,
+                                  output bit saturated);
     int offset_i;
     int offset_q;
     int skew;
     int gain;
     longint i1;
     longint q1;
+    longint sum_q;
     offset_i = field_signed(coef, 0, 12);
     offset_q = field_signed(coef, 12, 12);
     skew = field_signed(coef, 24, 12);
     gain = field_unsigned(coef, 36, 12);
     i1 = i - offset_i;
     q1 = q - offset_q;
+    sum_q = (gain * q1 + skew * i1 + 1024) >>> 11;
     corrected_i = sat12(i1);
-    corrected_q = sat12((gain * q1 + skew * i1 + 1024) >>> 11);
+    corrected_q = sat12(sum_q);
+    saturated = corrected_i != i1 || corrected_q != sum_q;
   endfunction
 
   function automatic cordic_t cordic(int corrected_i, int corrected_q);
@@ -210,7 +224,7 @@ package iqc_model_pkg;
   // One pass of a bin through its lane: the records are rewritten in place.
   function automatic void lane_pass(bit [63:0] coef, ref bit [63:0] rec_lo, ref bit [63:0] rec_hi,
                                     input int i, input int q, input int k,
-                                    output int phase, output int amplitude);
+                                    output int phase, output int amplitude, output bit saturated);
     int corrected_i;
     int corrected_q;
     cordic_t angle;
@@ -227,7 +241,7 @@ package iqc_model_pkg;
     bit [22:0] pow_qq_bits;
     bit [15:0] phase_bits;
 
-    correct(coef, i, q, corrected_i, corrected_q);
+    correct(coef, i, q, corrected_i, corrected_q, saturated);
     angle = cordic(corrected_i, corrected_q);
 
     // moment update on the raw sample
@@ -478,6 +492,16 @@ package iqc_model_pkg;
     bit [4:0] events;
   } completion_t;
 
+  typedef struct {
+    longint   cycle;
+    bit [1:0] lanes;
+  } saturation_t;
+
+  typedef struct {
+    longint cycle;
+    int     slot;
+  } error_event_t;
+
   // BLOCK MODEL
   typedef enum int {IDLE, OPEN, LONG_TAIL, SHORT_TAIL} framing_t;
 
@@ -492,6 +516,7 @@ package iqc_model_pkg;
     int        fit_count [5];
     int        fit_maybe [5];
     int        error_count [7];
+    int        corr_sat_count [2];
 
     // reset and initialization
     bit        in_reset;
@@ -499,6 +524,7 @@ package iqc_model_pkg;
     bit        ready_seen;
     longint    release_edge;
     longint    ready_edge;
+    longint    current_edge;
 
     // link framing
     framing_t  framing;
@@ -516,10 +542,13 @@ package iqc_model_pkg;
     result_t     results [$];
     capture_t    captures [$];
     completion_t completions [$];
+    saturation_t saturations [$];
+    error_event_t error_events [$];
 
     // configuration
     packet_t   queue [$];
     response_t responses [$];
+    longint    head_free;    // first edge at which the next packet may execute
 
     // statistics for the bench
     longint    accepted_pairs;
@@ -527,6 +556,7 @@ package iqc_model_pkg;
     longint    last_sop_edge;
     longint    fit_captures;
     longint    coef_writes;
+    longint    saturated_bins [2];
 
     function new();
       in_reset = 1;
@@ -535,9 +565,11 @@ package iqc_model_pkg;
       accepted_pulses = 0;
       fit_captures = 0;
       coef_writes = 0;
+      saturated_bins = '{0, 0};
       last_sop_edge = -1;
       ready_edge = -1;
       release_edge = -1;
+      current_edge = -1;
       clear_state();
     endfunction
 
@@ -556,6 +588,7 @@ package iqc_model_pkg;
       foreach (fit_count[slot]) fit_count[slot] = 0;
       foreach (fit_maybe[slot]) fit_maybe[slot] = 0;
       foreach (error_count[slot]) error_count[slot] = 0;
+      corr_sat_count = '{0, 0};
       framing = IDLE;
       previous_sample = 0;
       have_accepted = 0;
@@ -569,18 +602,37 @@ package iqc_model_pkg;
       results.delete();
       captures.delete();
       completions.delete();
+      saturations.delete();
+      error_events.delete();
       queue.delete();
       responses.delete();
+      head_free = 0;
       ready_seen = 0;
     endfunction
 
     // COUNTERS
     function void count_error(int slot);
-      if (error_count[slot] < 'hFFFF) error_count[slot]++;
+      error_events.push_back('{current_edge + ERROR_EVENT - EXECUTE_DELAY, slot});
     endfunction
 
     function int saturate16(int value);
       return (value > 'hFFFF) ? 'hFFFF : value;
+    endfunction
+
+    // An event counts at the end of its cycle: an access in that cycle does not
+    // see it, and a clearing write in that cycle wins. Each clock edge enters
+    // events only up to EXECUTE_DELAY edges back, because a packet that waited
+    // behind a read is executed that late (see response_finished).
+    function void count_events(longint cycle);
+      while (saturations.size() > 0 && saturations[0].cycle < cycle) begin
+        for (int lane = 0; lane < 2; lane++)
+          if (saturations[0].lanes[lane] && corr_sat_count[lane] < 'hFFFF) corr_sat_count[lane]++;
+        void'(saturations.pop_front());
+      end
+      while (error_events.size() > 0 && error_events[0].cycle < cycle) begin
+        if (error_count[error_events[0].slot] < 'hFFFF) error_count[error_events[0].slot]++;
+        void'(error_events.pop_front());
+      end
     endfunction
 
     // completions that may have been counted by now
@@ -608,11 +660,13 @@ package iqc_model_pkg;
     endfunction
 
     // REGISTER VIEW
-    // Value at this moment: low takes uncertain completions as not yet done, high as done.
-    function void register_value(int index, output bit [31:0] low, output bit [31:0] high, output bit [31:0] dont_care);
+    // Value at edge when: low takes uncertain completions as not yet done, high as done.
+    function void register_value(int index, longint when, output bit [31:0] low, output bit [31:0] high,
+                                 output bit [31:0] dont_care);
       low = 0;
       high = 0;
       dont_care = 0;
+      count_events(when);
       case (index)
         R_CONTROL: low = {31'b0, fit_enable};
         R_K: low = k_register;
@@ -626,6 +680,7 @@ package iqc_model_pkg;
           high = fit_possible(index - R_FIT_DONE);
           return;
         end
+        R_CORR_SAT0, R_CORR_SAT1: low = corr_sat_count[index - R_CORR_SAT0];
         R_ERR_EARLY, R_ERR_CFG_IN_PULSE, R_ERR_SHORT_GAP, R_ERR_LONG, R_ERR_NO_SOP, R_ERR_OVERFLOW, R_ERR_PACKET:
           low = error_count[index - R_ERR_EARLY];
         default: low = 0;
@@ -633,12 +688,21 @@ package iqc_model_pkg;
       high = low;
     endfunction
 
-    function bit is_counter(int index);
-      return (index >= R_FIT_DONE && index <= R_FIT_SAT_SKEW) || (index >= R_ERR_EARLY && index <= R_ERR_PACKET);
+    // FIT_DONE to FIT_SAT_SKEW are read against a window, because a bin's completion is bounded only from
+    // above, FIT_BUSY edges after its capture. The window holds the bins captured in the last FIT_BUSY edges
+    // (at most five at one capture every 12 cycles) and any that were in flight at the counter's last
+    // clearing write. Every other register is exact.
+    function bit is_window(int index);
+      return index >= R_FIT_DONE && index <= R_FIT_SAT_SKEW;
     endfunction
 
-    function void write_register(int index, bit [31:0] data);
+    function bit is_read_clear(int index);
+      return index == R_CORR_SAT0 || index == R_CORR_SAT1;
+    endfunction
+
+    function void write_register(int index, bit [31:0] data, longint when);
       int value;
+      count_events(when);
       case (index)
         R_CONTROL: fit_enable = data[0];
         R_K: begin
@@ -654,8 +718,17 @@ package iqc_model_pkg;
           foreach (completions[entry])
             if (completions[entry].events[index - R_FIT_DONE]) completions[entry].sure = 0;
         end
-        R_ERR_EARLY, R_ERR_CFG_IN_PULSE, R_ERR_SHORT_GAP, R_ERR_LONG, R_ERR_NO_SOP, R_ERR_OVERFLOW, R_ERR_PACKET:
+        R_CORR_SAT0, R_CORR_SAT1: begin
+          corr_sat_count[index - R_CORR_SAT0] = 0;
+          foreach (saturations[entry])
+            if (saturations[entry].cycle == when) saturations[entry].lanes[index - R_CORR_SAT0] = 0;
+        end
+        R_ERR_EARLY, R_ERR_CFG_IN_PULSE, R_ERR_SHORT_GAP, R_ERR_LONG, R_ERR_NO_SOP, R_ERR_OVERFLOW, R_ERR_PACKET: begin
           error_count[index - R_ERR_EARLY] = 0;
+          for (int entry = error_events.size() - 1; entry >= 0; entry--)
+            if (error_events[entry].cycle == when && error_events[entry].slot == index - R_ERR_EARLY)
+              error_events.delete(entry);
+        end
         default: ;
       endcase
     endfunction
@@ -693,16 +766,21 @@ package iqc_model_pkg;
       int q;
       bit [63:0] rec_lo;
       bit [63:0] rec_hi;
+      bit        saturated;
+      saturation_t saturation;
 
       bank = pair & 1;
       address = pair >> 1;
       result.cycle = cycle + LATENCY;
+      saturation = '{cycle + CORR_EVENT - EXECUTE_DELAY, 2'b00};
       for (int lane = 0; lane < 2; lane++) begin
         i = field_signed({16'b0, data}, 24 * lane, 12);
         q = field_signed({16'b0, data}, 24 * lane + 12, 12);
         rec_lo = memory[lane][bank][REC_LO][address];
         rec_hi = memory[lane][bank][REC_HI][address];
-        lane_pass(memory[lane][bank][COEF][address], rec_lo, rec_hi, i, q, pulse_k, phase, amplitude);
+        lane_pass(memory[lane][bank][COEF][address], rec_lo, rec_hi, i, q, pulse_k, phase, amplitude, saturated);
+        saturation.lanes[lane] = saturated;
+        if (saturated) saturated_bins[lane]++;
         memory[lane][bank][REC_LO][address] = rec_lo;
         memory[lane][bank][REC_HI][address] = rec_hi;
         if (lane == 0) begin
@@ -718,6 +796,7 @@ package iqc_model_pkg;
           captures.push_back('{cycle + WRITE_BACK, lane, bank, address, pulse_k, rec_lo, rec_hi});
       end
       results.push_back(result);
+      if (saturation.lanes != 0) saturations.push_back(saturation);
       accepted_pairs++;
       last_accepted = cycle;
       have_accepted = 1;
@@ -835,33 +914,48 @@ package iqc_model_pkg;
     endfunction
 
     // CONFIGURATION QUEUE
+    // The lanes hold no pair from the cycle after the last write-back, which ends
+    // at edge E15. The fit engine's busy time is not modelled.
     function bit memories_free(longint cycle);
-      return framing != OPEN && (!have_accepted || cycle >= last_accepted + WRITE_BACK);
+      return framing != OPEN && (!have_accepted || cycle + EXECUTE_DELAY >= last_accepted + WRITE_BACK + 1);
     endfunction
 
+    // A register access executes at its arrival edge or, when it waited, at the edge at which the head
+    // became free. A memory access executes at the edge of the call once the lanes are free. The model does
+    // not follow the fit engine's busy time, so with the engine on the design may run it later.
     function void run_queue(longint cycle);
       response_t response;
       bit [31:0] low;
       bit [31:0] high;
       bit [31:0] dont_care;
+      longint    when;
       while (queue.size() > 0 && !queue[0].executed) begin
-        if ((queue[0].opcode == OP_MEM_WRITE || queue[0].opcode == OP_MEM_READ) && !memories_free(cycle))
-          return;
+        when = (queue[0].arrival > head_free) ? queue[0].arrival : head_free;
+        if (when > cycle) return;
+        if (queue[0].opcode == OP_MEM_WRITE || queue[0].opcode == OP_MEM_READ) begin
+          if (!memories_free(cycle)) return;
+          when = cycle;
+        end
         response = '{default: 0};
-        response.executed = cycle;
+        response.executed = when;
         case (queue[0].opcode)
           OP_REG_WRITE: begin
-            write_register(queue[0].index, queue[0].data);
+            write_register(queue[0].index, queue[0].data, when);
             void'(queue.pop_front());
+            head_free = when + 1;
           end
           OP_MEM_WRITE: begin
             memory[queue[0].lane][queue[0].bank][queue[0].role][queue[0].address] = queue[0].memory_data;
             void'(queue.pop_front());
+            head_free = when + 1;
           end
           OP_REG_READ: begin
             response.words = 2;
             response.index = queue[0].index;
-            register_value(queue[0].index, low, high, dont_care);
+            register_value(queue[0].index, when, low, high, dont_care);
+
+            // An event in the read's own cycle is still queued, so it falls into the new count.
+            if (is_read_clear(queue[0].index)) corr_sat_count[queue[0].index - R_CORR_SAT0] = 0;
             response.data = {32'b0, low};
             response.high = high;
             response.dont_care = dont_care;
@@ -879,10 +973,15 @@ package iqc_model_pkg;
       end
     endfunction
 
-    // Called by the bench after the edge at which the last word of the oldest
-    // response was seen, since queue occupancy is taken at the start of a cycle.
+    // Called by the bench after the edge at which the converter samples the last
+    // word of the oldest response, since queue occupancy is taken at the start of
+    // a cycle. The next packet executes in the cycle that ends at that edge, which
+    // is EXECUTE_DELAY edges earlier in the model's numbering.
     function void response_finished();
-      if (queue.size() > 0 && queue[0].executed) void'(queue.pop_front());
+      if (queue.size() > 0 && queue[0].executed) begin
+        void'(queue.pop_front());
+        head_free = current_edge - EXECUTE_DELAY;
+      end
     endfunction
 
     // CLOCK EDGE
@@ -892,6 +991,7 @@ package iqc_model_pkg;
       bit sample;
       bit config_word;
 
+      current_edge = cycle;
       if (!rst_n) begin
         clear_state();
         in_reset = 1;
@@ -911,6 +1011,7 @@ package iqc_model_pkg;
 
       run_captures(cycle);
       mature_completions(cycle);
+      count_events(cycle - EXECUTE_DELAY);
 
       sample = valid && !cfg;
       config_word = valid && cfg;
@@ -951,7 +1052,8 @@ package iqc_model_pkg;
     endfunction
 
     function bit busy();
-      return results.size() > 0 || captures.size() > 0 || queue.size() > 0 || responses.size() > 0;
+      return results.size() > 0 || captures.size() > 0 || saturations.size() > 0 || error_events.size() > 0 ||
+             queue.size() > 0 || responses.size() > 0;
     endfunction
   endclass
 

@@ -148,9 +148,6 @@ module iqc_tb;
   task automatic check_response();
     response_t expected;
     bit [15:0] word_expected;
-    bit [31:0] low;
-    bit [31:0] high;
-    bit [31:0] dont_care;
     bit [31:0] value;
     if (dc_rsp_valid === 1'bx || dc_rsp_valid === 1'bz) begin
       fail("dc_rsp_valid is unknown");
@@ -186,11 +183,10 @@ module iqc_tb;
     // whole response
     if (!expected.memory) begin
       value = response_value[31:0];
-      if (model.is_counter(expected.index)) begin
-        model.register_value(expected.index, low, high, dont_care);
-        if (high < expected.high) high = expected.high;
-        if (value < expected.data[31:0] || value > high)
-          fail($sformatf("register %02h reads %0d, expected %0d to %0d", expected.index, value, expected.data[31:0], high));
+      if (model.is_window(expected.index)) begin
+        if (value < expected.data[31:0] || value > expected.high)
+          fail($sformatf("register %02h reads %0d, expected %0d to %0d", expected.index, value, expected.data[31:0],
+                         expected.high));
       end else if ((value & ~expected.dont_care) !== (expected.data[31:0] & ~expected.dont_care))
         fail($sformatf("register %02h reads %h, expected %h", expected.index, value, expected.data[31:0]));
     end
@@ -482,11 +478,96 @@ module iqc_tb;
     return whole;
   endfunction
 
+  // CORRECTION CASES
+  // Coefficients and a sample for each way in which sat12 may clamp, with the
+  // outcome worked out by hand: I or Q over either end, both, and the values
+  // right at the ends, where the +1024 of the rounding decides.
+  typedef struct {
+    int offset_i;
+    int offset_q;
+    int skew;
+    int gain;
+    int i;
+    int q;
+    bit saturated;
+  } clamp_case_t;
+
+  clamp_case_t clamp_cases [$];
+
+  localparam int CASE_NEITHER       = 0;
+  localparam int CASE_BOTH_POSITIVE = 7;
+
+  function automatic void make_clamp_cases();
+    clamp_cases = '{
+      '{0, 0, 0, 2048, 1000, -1000, 1'b0},        // neither
+      '{-100, 0, 0, 2048, 2000, 300, 1'b1},       // I over 2047
+      '{100, 0, 0, 2048, -2000, -300, 1'b1},      // I under -2048
+      '{0, 0, 0, 4095, 100, 1500, 1'b1},          // Q over by the gain
+      '{0, 0, 0, 4095, -100, -1500, 1'b1},        // Q under by the gain
+      '{0, 0, -2048, 2048, 1500, -1000, 1'b1},    // Q under by the skew
+      '{0, 0, 2047, 2048, 1500, 1000, 1'b1},      // Q over by the skew
+      '{-200, -200, 0, 2048, 2000, 2000, 1'b1},   // both over
+      '{200, 200, 0, 2048, -2000, -2000, 1'b1},   // both under
+      '{-300, 300, 0, 2048, 1900, -1900, 1'b1},   // I over, Q under
+      '{0, 0, 0, 2048, 2047, 5, 1'b0},            // I at 2047
+      '{-1, 0, 0, 2048, 2047, 5, 1'b1},           // I at 2048
+      '{1, 0, 0, 2048, -2047, -5, 1'b0},          // I at -2048
+      '{1, 0, 0, 2048, -2048, -5, 1'b1},          // I at -2049
+      '{0, 0, 0, 4095, 7, 1024, 1'b1},            // Q rounded up to 2048
+      '{0, 0, 0, 4094, 7, 1024, 1'b0},            // Q rounded to 2047
+      '{0, 0, 0, 2048, -7, -2048, 1'b0},          // Q at -2048
+      '{0, 1, 0, 2048, -7, -2048, 1'b1},          // Q at -2049
+      '{0, -1, 0, 2048, 7, 2047, 1'b1}            // Q at 2048 by the offset
+    };
+  endfunction
+
+  // Lane 0 runs through the cases upwards and lane 1 downwards, one address each
+  // and so in both banks. The address after the last case saturates lane 0 only.
+  function automatic int clamp_case(int lane, int address);
+    if (address < clamp_cases.size()) return (lane == 0) ? address : clamp_cases.size() - 1 - address;
+    if (address == clamp_cases.size()) return (lane == 0) ? CASE_BOTH_POSITIVE : CASE_NEITHER;
+    return -1;
+  endfunction
+
+  function automatic bit [63:0] clamp_coef(int entry);
+    if (entry < 0) return COEF_IDENTITY;
+    return pack_coef(clamp_cases[entry].offset_i, clamp_cases[entry].offset_q, clamp_cases[entry].skew,
+                     clamp_cases[entry].gain);
+  endfunction
+
+  // saturated bins of a lane among pairs first to last of a case pulse
+  function automatic int clamp_count(int lane, int first, int last);
+    int total;
+    int entry;
+    total = 0;
+    for (int pair = first; pair <= last; pair++) begin
+      entry = clamp_case(lane, pair >> 1);
+      if (entry >= 0 && clamp_cases[entry].saturated) total++;
+    end
+    return total;
+  endfunction
+
+  // Every bin of the fill run saturates, in one of four ways that change from
+  // bin to bin and between the lanes: I over, I under, Q over and Q under.
+  function automatic int fill_kind(int lane, int bank, int address);
+    return (address + bank + 2 * lane) % 4;
+  endfunction
+
+  function automatic bit [63:0] fill_coef(int lane, int bank, int address);
+    case (fill_kind(lane, bank, address))
+      0: return pack_coef(-1024, 0, 0, 2048);
+      1: return pack_coef(1024, 0, 0, 2048);
+      default: return pack_coef(0, 0, 0, 4095);
+    endcase
+  endfunction
+
   localparam int PATTERN_WORKLOAD   = 0;
   localparam int PATTERN_RANDOM     = 1;
   localparam int PATTERN_DEGENERATE = 2;
   localparam int PATTERN_TONE       = 3;
   localparam int PATTERN_EXTREME    = 4;
+  localparam int PATTERN_CLAMP      = 5;
+  localparam int PATTERN_FILL       = 6;
 
   function automatic real tone_rate(int bin);
     real golden;
@@ -499,6 +580,7 @@ module iqc_tb;
     real noise_i;
     real noise_q;
     int  sign;
+    int  entry;
     case (pattern)
       PATTERN_WORKLOAD: begin
         angle = 6.2831853 * bin_rate[bin] * real'(pulse) + bin_start[bin];
@@ -546,6 +628,26 @@ module iqc_tb;
         i = (rng.range(0, 3) == 0) ? -2048 : rng.range(-2048, 2047);
         q = (rng.range(0, 3) == 0) ? 2047 : rng.range(-2048, 2047);
       end
+      PATTERN_CLAMP: begin
+        entry = clamp_case(bin & 1, bin >> 2);
+        if (entry < 0) begin
+          i = rng.range(-2048, 2047);
+          q = rng.range(-2048, 2047);
+        end else begin
+          i = clamp_cases[entry].i;
+          q = clamp_cases[entry].q;
+        end
+      end
+      PATTERN_FILL: begin
+        i = rng.range(-2048, 2047);
+        q = rng.range(-2048, 2047);
+        case (fill_kind(bin & 1, (bin >> 1) & 1, bin >> 2))
+          0: i = rng.range(1024, 2047);
+          1: i = rng.range(-2048, -1025);
+          2: q = rng.range(1024, 2047);
+          default: q = rng.range(-2048, -1025);
+        endcase
+      end
       default: begin
         i = rng.range(-2048, 2047);
         q = rng.range(-2048, 2047);
@@ -577,8 +679,9 @@ module iqc_tb;
   // The monitor compares every response with the model; these only issue the reads.
   task automatic read_registers_all();
     int indices [$] = '{R_CONTROL, R_K, R_FLOOR, R_STATUS, 'h04, 'h07, R_FIT_DONE, R_FIT_FLOOR_I, R_FIT_FLOOR_RES,
-                       R_FIT_SAT_GAIN, R_FIT_SAT_SKEW, 'h0D, R_ERR_EARLY, R_ERR_CFG_IN_PULSE, R_ERR_SHORT_GAP,
-                       R_ERR_LONG, R_ERR_NO_SOP, R_ERR_OVERFLOW, R_ERR_PACKET, 'h17, 'h80, 'hFF};
+                       R_FIT_SAT_GAIN, R_FIT_SAT_SKEW, R_CORR_SAT0, R_CORR_SAT1, 'h0F, R_ERR_EARLY,
+                       R_ERR_CFG_IN_PULSE, R_ERR_SHORT_GAP, R_ERR_LONG, R_ERR_NO_SOP, R_ERR_OVERFLOW, R_ERR_PACKET,
+                       'h17, 'h80, 'hFF};
     foreach (indices[entry]) read_register(indices[entry]);
     settle();
   endtask
@@ -953,13 +1056,14 @@ module iqc_tb;
     bin_list = '{0, 1, 2, 3, 36, 37, 38, 39};
     read_bins(bin_list, 1'b1);
 
-    // every counter, then clear on write
+    // every counter twice, since reads leave these counters alone, then clear on write
+    read_registers_all();
     read_registers_all();
     for (int index = R_ERR_EARLY; index <= R_ERR_PACKET; index++) begin
       write_register(index, 32'hFFFF_FFFF);
       read_register(index);
     end
-    for (int index = R_FIT_DONE; index <= R_FIT_SAT_SKEW; index++) begin
+    for (int index = R_FIT_DONE; index <= R_CORR_SAT1; index++) begin
       write_register(index, 0);
       read_register(index);
     end
@@ -1014,6 +1118,7 @@ module iqc_tb;
     read_bins(bin_list, 1'b1);
     read_registers_all();
     expect_register(R_FIT_DONE, 3 * 2 * pairs);
+    read_registers_all();
     $display("NOTE degenerate: guarded by the var_i floor %0d, residual floor %0d, gain saturated %0d, skew saturated %0d",
              model.fit_count[FIT_FLOOR_I], model.fit_count[FIT_FLOOR_RES], model.fit_count[FIT_SAT_GAIN],
              model.fit_count[FIT_SAT_SKEW]);
@@ -1039,6 +1144,7 @@ module iqc_tb;
     int        k_values [$];
     bit [63:0] low;
     bit [63:0] high;
+    bit        saturated;
 
     // k changes between pulses and applies at the next dc_sop
     start_up();
@@ -1064,7 +1170,7 @@ module iqc_tb;
       high = 0;
       for (int count = 0; count < history; count++) begin
         bin_sample(PATTERN_TONE, count, bin, i, q);
-        lane_pass(COEF_IDENTITY, low, high, i, q, 8, phase, amplitude);
+        lane_pass(COEF_IDENTITY, low, high, i, q, 8, phase, amplitude, saturated);
       end
       rec_lo[bin] = low;
       rec_hi[bin] = high;
@@ -1229,6 +1335,371 @@ module iqc_tb;
     idle(GAP_MIN + 20);
   endtask
 
+  // Writes coefficient words three at a time, each three confirmed by a read.
+  task automatic load_coef(int lane, int bank, int address, bit [63:0] word);
+    write_memory(lane, bank, COEF, address, word);
+    if (outstanding.size() >= QUEUE_DEPTH - 1 && !(1'b1 inside {outstanding})) read_register(R_STATUS);
+  endtask
+
+  task automatic load_clamp_coef(int first, int last);
+    for (int address = first; address <= last; address++)
+      for (int lane = 0; lane < 2; lane++)
+        for (int bank = 0; bank < 2; bank++)
+          load_coef(lane, bank, address, clamp_coef(clamp_case(lane, address)));
+    settle();
+  endtask
+
+  // Both reads run when no event is due, so each clears its counter to 0.
+  task automatic expect_corr_sat(ref int count [2]);
+    expect_register(R_CORR_SAT0, count[0]);
+    expect_register(R_CORR_SAT1, count[1]);
+    count = '{0, 0};
+  endtask
+
+  // CORRECTION COUNTER ACCESSES
+  localparam int MEMORY = -1;                     // access index of a coef word of the last address
+  localparam int MEMORY_FREE = WRITE_BACK + 1;    // earliest memory access, edges after the last pair
+
+  typedef struct {
+    int index;
+    bit write;
+    int gap;     // edges from the previous word, or from the last pair for the first packet
+  } access_t;
+
+  typedef struct {
+    int lane;
+    bit write;
+    int pairs;
+    int gap;
+  } single_t;
+
+  // cases reached by the counter accesses, by lane, bank of the pair whose event meets the access, and that event
+  bit read_reached [2][2][2];
+  bit write_reached [2][2][2];
+  bit read_waited [2];    // behind a read, behind a write
+  bit write_waited;
+
+  function automatic int saturate16(int value);
+    return (value > 'hFFFF) ? 'hFFFF : value;
+  endfunction
+
+  // saturated bins of a lane among pairs first to last of a pulse
+  function automatic int saturated_pairs(int pattern, int lane, int first, int last, int pairs);
+    if (first < 0) first = 0;
+    if (last > pairs - 1) last = pairs - 1;
+    if (first > last) return 0;
+    if (pattern == PATTERN_FILL) return last - first + 1;
+    return clamp_count(lane, first, last);
+  endfunction
+
+  // Sends a pulse and then the packets, and checks every CORR_SAT0 and CORR_SAT1
+  // read against the count that the queue's execution rules give. count holds
+  // both counters before the pulse and after the packets.
+  task automatic pulse_accesses(ref int pulse, input int pattern, input int pairs, input access_t accesses [$],
+                                ref int count [2]);
+    int        arrival;
+    int        start;
+    int        free;
+    int        event_pair;
+    int        next_pair [2];
+    int        lane;
+    bit        saturated;
+    bit        waited;
+    int        expected [$];
+    int        lanes [$];
+    bit [63:0] word;
+    longint    edge_seen;
+
+    // execution edges after the last pair, and the counts they give
+    arrival = 0;
+    free = 0;
+    next_pair = '{0, 0};
+    foreach (accesses[entry]) begin
+      arrival += accesses[entry].gap;
+      if (accesses[entry].index == MEMORY && accesses[entry].write) arrival++;
+      start = arrival + EXECUTE_DELAY;
+      if (start < free) start = free;
+      if (accesses[entry].index == MEMORY && start < MEMORY_FREE) start = MEMORY_FREE;
+      waited = start > arrival + EXECUTE_DELAY;
+      event_pair = pairs - 1 + start - CORR_EVENT;
+      for (int side = 0; side < 2; side++) begin
+        count[side] = saturate16(count[side] + saturated_pairs(pattern, side, next_pair[side], event_pair - 1, pairs));
+        if (next_pair[side] < event_pair) next_pair[side] = event_pair;
+      end
+
+      if (accesses[entry].index == R_CORR_SAT0 || accesses[entry].index == R_CORR_SAT1) begin
+        lane = accesses[entry].index - R_CORR_SAT0;
+        saturated = saturated_pairs(pattern, lane, event_pair, event_pair, pairs) != 0;
+        if (accesses[entry].write) begin
+          count[lane] = 0;
+          next_pair[lane] = event_pair + 1;
+          if (event_pair >= 0 && event_pair < pairs) write_reached[lane][event_pair & 1][saturated] = 1;
+          if (waited) write_waited = 1;
+        end else begin
+          expected.push_back(count[lane]);
+          lanes.push_back(lane);
+          count[lane] = 0;
+          if (event_pair >= 0 && event_pair < pairs) read_reached[lane][event_pair & 1][saturated] = 1;
+          if (waited) read_waited[accesses[entry - 1].write] = 1;
+        end
+      end else if (!accesses[entry].write) begin
+        expected.push_back(0);
+        lanes.push_back(-1);
+      end
+
+      // A write leaves the queue as it executes, and a register read when the
+      // converter samples its last word, two edges later. Packets behind a memory
+      // access run after every event of the pulse, so a lower bound does there.
+      if (accesses[entry].write || accesses[entry].index == MEMORY) free = start + 1;
+      else free = start + 2;
+    end
+    for (int side = 0; side < 2; side++)
+      count[side] = saturate16(count[side] + saturated_pairs(pattern, side, next_pair[side], pairs - 1, pairs));
+
+    // pulse and packets
+    settle();
+    send_pulse(pattern, pulse++, pairs);
+    foreach (accesses[entry]) begin
+      idle(accesses[entry].gap - 1);
+      if (accesses[entry].index == MEMORY) begin
+        if (accesses[entry].write) write_memory(0, 0, COEF, DEPTH - 1, COEF_IDENTITY);
+        else read_memory(0, 0, COEF, DEPTH - 1);
+      end else if (accesses[entry].write) write_register(accesses[entry].index, 32'hFFFF_FFFF);
+      else read_register(accesses[entry].index);
+    end
+
+    foreach (expected[entry]) begin
+      fetch(word, edge_seen);
+      if (lanes[entry] >= 0 && word[31:0] != expected[entry])
+        fail($sformatf("CORR_SAT%0d read after a %0d-pair pulse returns %0d, expected %0d", lanes[entry], pairs,
+                       word[31:0], expected[entry]));
+    end
+    settle();
+    idle(GAP_MIN);
+  endtask
+
+  task automatic test_corrsat();
+    int      pulse;
+    int      pairs;
+    int      count [2];
+    int      corrected_i;
+    int      corrected_q;
+    bit      saturated;
+    single_t singles [$];
+    access_t accesses [$];
+
+    // the hand outcomes against the model's correction
+    make_clamp_cases();
+    foreach (clamp_cases[entry]) begin
+      correct(clamp_coef(entry), clamp_cases[entry].i, clamp_cases[entry].q, corrected_i, corrected_q, saturated);
+      if (saturated != clamp_cases[entry].saturated)
+        fail($sformatf("correction case %0d: the model gives saturated %b", entry, saturated));
+    end
+
+    start_up();
+    count = '{0, 0};
+    expect_corr_sat(count);
+    pulse = 0;
+    pairs = 2 * clamp_cases.size() + 2;
+
+    // identity coefficients never clamp
+    send_pulse(PATTERN_CLAMP, pulse++, pairs);
+    idle(GAP_MIN);
+    expect_corr_sat(count);
+
+    // case coefficients in both lanes and both banks
+    load_clamp_coef(0, clamp_cases.size());
+    idle(GAP_MIN);
+    send_pulse(PATTERN_CLAMP, pulse++, pairs);
+    idle(GAP_MIN);
+    for (int lane = 0; lane < 2; lane++) count[lane] = clamp_count(lane, 0, pairs - 1);
+    expect_corr_sat(count);
+
+    // reads and writes of the neighbours clear neither counter
+    send_pulse(PATTERN_CLAMP, pulse++, pairs);
+    idle(GAP_MIN);
+    for (int lane = 0; lane < 2; lane++) count[lane] = clamp_count(lane, 0, pairs - 1);
+    write_register(R_FIT_SAT_SKEW, 32'hFFFF_FFFF);
+    write_register('h0F, 32'hFFFF_FFFF);
+    write_register(R_ERR_EARLY, 32'hFFFF_FFFF);
+    read_register(R_FIT_SAT_SKEW);
+    read_register('h0F);
+    read_register(R_ERR_EARLY);
+    read_register(R_STATUS);
+    expect_corr_sat(count);
+
+    // one packet after a pulse, which executes at once: each lane and bank, with
+    // and without an event in the packet's cycle
+    singles = '{
+      '{0, 1'b1, 8, 2}, '{1, 1'b1, 4, 3}, '{1, 1'b1, 12, 2}, '{0, 1'b1, 8, 4}, '{0, 1'b1, 7, 2}, '{1, 1'b1, 7, 2},
+      '{0, 1'b0, 5, 2}, '{0, 1'b0, 5, 3}, '{0, 1'b0, 25, 4}, '{0, 1'b0, 24, 2},
+      '{1, 1'b0, 10, 3}, '{1, 1'b0, 10, 4}, '{1, 1'b0, 7, 2}, '{1, 1'b0, 9, 3}
+    };
+    foreach (singles[entry]) begin
+      accesses = '{'{R_CORR_SAT0 + singles[entry].lane, singles[entry].write, singles[entry].gap}};
+      pulse_accesses(pulse, PATTERN_CLAMP, singles[entry].pairs, accesses, count);
+      expect_corr_sat(count);
+    end
+
+    // a read behind a read of another register, and back to back
+    accesses = '{'{R_FIT_SAT_SKEW, 1'b0, 2}, '{R_CORR_SAT1, 1'b0, 1}};
+    pulse_accesses(pulse, PATTERN_CLAMP, 12, accesses, count);
+    expect_corr_sat(count);
+    accesses = '{'{R_CORR_SAT0, 1'b0, 2}, '{R_CORR_SAT0, 1'b0, 1}};
+    pulse_accesses(pulse, PATTERN_CLAMP, 8, accesses, count);
+    expect_corr_sat(count);
+    accesses = '{'{R_CORR_SAT1, 1'b0, 2}, '{R_CORR_SAT0, 1'b0, 1}, '{R_CORR_SAT1, 1'b0, 1}};
+    pulse_accesses(pulse, PATTERN_CLAMP, 10, accesses, count);
+    expect_corr_sat(count);
+
+    // a read behind a write that waited, and behind a memory write
+    accesses = '{'{'h0F, 1'b0, 2}, '{R_CORR_SAT1, 1'b1, 1}, '{R_CORR_SAT0, 1'b0, 1}};
+    pulse_accesses(pulse, PATTERN_CLAMP, 12, accesses, count);
+    expect_corr_sat(count);
+    accesses = '{'{MEMORY, 1'b1, 2}, '{R_CORR_SAT1, 1'b0, 1}, '{R_CORR_SAT0, 1'b1, 1}};
+    pulse_accesses(pulse, PATTERN_CLAMP, 10, accesses, count);
+    expect_corr_sat(count);
+    accesses = '{'{MEMORY, 1'b0, 2}, '{R_CORR_SAT0, 1'b0, 1}, '{R_CORR_SAT1, 1'b0, 1}};
+    pulse_accesses(pulse, PATTERN_CLAMP, 10, accesses, count);
+    expect_corr_sat(count);
+
+    // a write and a read of one counter right after each other, both orders
+    accesses = '{'{R_CORR_SAT0, 1'b1, 2}, '{R_CORR_SAT0, 1'b0, 1}};
+    pulse_accesses(pulse, PATTERN_CLAMP, 6, accesses, count);
+    expect_corr_sat(count);
+    accesses = '{'{R_CORR_SAT1, 1'b0, 2}, '{R_CORR_SAT1, 1'b1, 1}};
+    pulse_accesses(pulse, PATTERN_CLAMP, 12, accesses, count);
+    expect_corr_sat(count);
+
+    // a clearing write behind a read of another register
+    accesses = '{'{R_STATUS, 1'b0, 2}, '{R_CORR_SAT0, 1'b1, 1}};
+    pulse_accesses(pulse, PATTERN_CLAMP, 8, accesses, count);
+    expect_corr_sat(count);
+
+    for (int lane = 0; lane < 2; lane++)
+      for (int bank = 0; bank < 2; bank++) begin
+        for (int due = 0; due < 2; due++)
+          if (!read_reached[lane][bank][due])
+            fail($sformatf("no CORR_SAT%0d read met bank %0d with event %0d", lane, bank, due));
+        if (!write_reached[lane][bank][1]) fail($sformatf("no CORR_SAT%0d write met an event of bank %0d", lane, bank));
+      end
+    if (!read_waited[0] || !read_waited[1] || !write_waited)
+      fail("the counter accesses did not wait behind both a read and a write");
+
+    // samples dropped past pair 1,023, without dc_sop or after a short gap never count
+    send_pairs(PATTERN_CLAMP, pulse++, 0, PAIRS_MAX + 4, 1'b1);
+    idle(GAP_MIN);
+    send_pairs(PATTERN_CLAMP, pulse, 0, 6, 1'b0);
+    idle(GAP_MIN);
+    send_pulse(PATTERN_CLAMP, pulse++, 20);
+    idle(GAP_MIN - 1);
+    send_pulse(PATTERN_CLAMP, pulse++, pairs);
+    idle(GAP_MIN);
+    for (int lane = 0; lane < 2; lane++) count[lane] = clamp_count(lane, 0, PAIRS_MAX - 1) + clamp_count(lane, 0, 19);
+    expect_corr_sat(count);
+    repeat (2) begin
+      expect_register(R_ERR_LONG, 4);
+      expect_register(R_ERR_NO_SOP, 6);
+      expect_register(R_ERR_SHORT_GAP, pairs);
+    end
+
+    // a reset while a read waits behind a memory read and events are due
+    send_pulse(PATTERN_CLAMP, pulse++, pairs);
+    idle(1);
+    read_memory(0, 0, COEF, 1);
+    read_register(R_CORR_SAT0);
+    apply_reset(2);
+    outstanding.delete();
+    wait_ready();
+    expect_corr_sat(count);
+
+    // a reset in mid-pulse with events due, after which the coefficients are the identity again
+    fork
+      begin
+        repeat (pairs / 2) next_cycle();
+        reset_low(2);
+      end
+    join_none
+    send_pulse(PATTERN_CLAMP, pulse++, pairs);
+    outstanding.delete();
+    wait_ready();
+    expect_corr_sat(count);
+    send_pulse(PATTERN_CLAMP, pulse++, pairs);
+    idle(GAP_MIN);
+    expect_corr_sat(count);
+
+    // reads clear again after the reset
+    load_clamp_coef(0, 2);
+    idle(GAP_MIN);
+    accesses = '{'{R_CORR_SAT0, 1'b0, 2}, '{R_CORR_SAT1, 1'b0, 1}};
+    pulse_accesses(pulse, PATTERN_CLAMP, 5, accesses, count);
+    expect_corr_sat(count);
+    read_registers_all();
+  endtask
+
+  // 65,535 saturated bins in each lane, in the fewest cycles
+  task automatic fill_corr_sat(ref int pulse);
+    for (int number = 0; number < 64; number++) begin
+      send_pulse(PATTERN_FILL, pulse++, (number == 63) ? PAIRS_MAX - 1 : PAIRS_MAX);
+      idle(GAP_MIN);
+    end
+  endtask
+
+  // Fills both counters to 0xFFFF twice, with full pulses at the minimum gap and
+  // every bin saturated.
+  task automatic test_corrsat_full();
+    int      pulse;
+    int      count [2];
+    access_t accesses [$];
+
+    start_up();
+    for (int lane = 0; lane < 2; lane++)
+      for (int bank = 0; bank < 2; bank++)
+        for (int address = 0; address < DEPTH; address++)
+          load_coef(lane, bank, address, fill_coef(lane, bank, address));
+    settle();
+    $display("NOTE coefficients loaded at cycle %0d", cycle);
+    idle(GAP_MIN);
+    pulse = 0;
+
+    // the first pulse runs past pair 1,023 and samples without dc_sop follow it
+    send_pairs(PATTERN_FILL, pulse++, 0, PAIRS_MAX + 5, 1'b1);
+    idle(2);
+    send_pairs(PATTERN_FILL, pulse, 0, 3, 1'b0);
+    idle(GAP_MIN);
+    count = '{PAIRS_MAX, PAIRS_MAX};
+    expect_corr_sat(count);
+
+    // held at 0xFFFF, then both read back to back with an event in each read's cycle
+    fill_corr_sat(pulse);
+    count = '{'hFFFF, 'hFFFF};
+    accesses = '{'{R_CORR_SAT0, 1'b0, 2}, '{R_CORR_SAT1, 1'b0, 1}};
+    pulse_accesses(pulse, PATTERN_FILL, 16, accesses, count);
+    expect_corr_sat(count);
+
+    // at exactly 0xFFFF, a read clears one counter, and the other is held and cleared by a write
+    fill_corr_sat(pulse);
+    expect_register(R_CORR_SAT1, 'hFFFF);
+    send_pulse(PATTERN_FILL, pulse++, 16);
+    idle(GAP_MIN);
+    write_register(R_CORR_SAT0, 0);
+    count = '{0, 16};
+    expect_corr_sat(count);
+    send_pulse(PATTERN_FILL, pulse++, 5);
+    idle(GAP_MIN);
+    count = '{5, 5};
+    expect_corr_sat(count);
+
+    // back to 0 across a reset
+    send_pulse(PATTERN_FILL, pulse++, 5);
+    idle(GAP_MIN);
+    apply_reset(2);
+    outstanding.delete();
+    wait_ready();
+    expect_corr_sat(count);
+    read_registers_all();
+  endtask
+
   // RUN
   initial begin
     cycle = 0;
@@ -1269,6 +1740,8 @@ module iqc_tb;
       "kvalues": test_kvalues();
       "short": test_short();
       "reset": test_reset();
+      "corrsat": test_corrsat();
+      "corrsat_full": test_corrsat_full();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     idle(LATENCY + 2);
@@ -1279,7 +1752,8 @@ module iqc_tb;
     if (latency_max < 0) fail("no pulse reached the phase output");
     else $display("FIGURE latency_cycles %0d", latency_max);
     if (latency_min != latency_max) fail($sformatf("latency varied from %0d to %0d", latency_min, latency_max));
-    $display("NOTE %0d cycles, %0d pairs accepted, %0d pulses", cycle, model.accepted_pairs, model.accepted_pulses);
+    $display("NOTE %0d cycles, %0d pairs accepted, %0d pulses, saturated bins %0d in lane 0 and %0d in lane 1", cycle,
+             model.accepted_pairs, model.accepted_pulses, model.saturated_bins[0], model.saturated_bins[1]);
     if (failures == 0) $display("BENCH PASS");
     else begin
       $display("BENCH FAIL: %0d errors", failures);
