@@ -207,7 +207,7 @@ def judge(name, plusargs, inject, code, lines, log, seconds):
             note = " (ended before the injected cycle)"
     print(("ok    " if not reasons else "FAIL  ") + f"{name:<13} {plusargs:<22} {cycles:>7} cycles {seconds:6.1f} s"
           + (f" ({', '.join(reasons)}, log in {log})" if reasons else note))
-    for line in [line for line in lines if line.startswith(("MISMATCH", "BENCH FAIL", "ERROR"))][:6]:
+    for line in [line for line in lines if line.startswith(("MISMATCH", "BENCH FAIL", "ERROR")) or ": error:" in line][:6]:
         print(f"      {line}")
     return not reasons
 
