@@ -2,6 +2,10 @@ include = ["signoff/albacore_iqc.limits.toml", "signoff/albacore_iqc.sources.tom
 design = "design.json"
 patience = 2
 
+# make passes the DEF whose sum it has checked
+[vars]
+release_1_2_def = "build/releases/1.2/build/metal/src/build/pnr/final.def"
+
 [files]
 synth = "build/synth/albacore_iqc.v"
 def = "build/pnr/final.def"
@@ -71,3 +75,9 @@ reason = "scan shift drives the flip-flops' resets straight from the pin"
 # leaves them out above 10,000 cells as well
 [decks]
 extra_rules = false
+
+# Release 2.0 is a new layout of release 1.2's RTL that the chip takes in its place
+[frozen]
+start = "$release_1_2_def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 2.0 replaces release 1.2 in the chip, so the block's ports, pin shapes, pin order and outline stay as released"
