@@ -1,5 +1,4 @@
 # SETTINGS
-LAYOUT ?= full
 PNR_DIR ?= build/pnr
 NETLIST ?= build/synth/albacore_iqc.v
 SDC_FILE ?= constraints/albacore_iqc_func.sdc
@@ -71,14 +70,11 @@ $(PNR_DIR)/4_route.odb: $(PNR_DIR)/4_route.sha
 route: $(PNR_DIR)/4_route.odb
 
 # FINISHING
-# A layout made by ECO (LAYOUT=eco or metal) has its own stages up to here, in flow/eco.mk or flow/metal.mk
-ifeq ($(LAYOUT),full)
 $(PNR_DIR)/5_final.sha: $(PNR_DIR)/4_route.odb FORCE
 	$(call stamp,$(FLOW_COMMON) flow/finish.tcl $(PNR_DIR)/4_route.sha)
 
 $(PNR_DIR)/5_final.odb: $(PNR_DIR)/5_final.sha
 	$(call stage,5_final,finish)
-endif
 
 # Sign-off reads the finished layout under this name
 $(PNR_DIR)/final.def: $(PNR_DIR)/5_final.odb
@@ -121,10 +117,8 @@ $(PNR_DIR)/%.png: $(PNR_DIR)/%.odb flow/picture.tcl
 picture: $(patsubst %.odb,%.png,$(wildcard $(PNR_DIR)/[0-9]_*.odb))
 
 # CHECKS
-ifeq ($(LAYOUT),full)
 check-floorplan: $(PNR_DIR)/2_place.odb
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(PNR_DIR)/1_floorplan.def --placed $(PNR_DIR)/2_place.def
-endif
 
 # CONGESTION MAPS
 # Overflow of the global route at placement (the trial route) and at the routing stage, over the floorplan
@@ -134,6 +128,4 @@ $(PNR_DIR)/%_congestion.png: $(PNR_DIR)/%.odb scripts/congestion_map.py
 	$(PYTHON) scripts/congestion_map.py --report $(PNR_DIR)/reports/$*_congestion.rpt --def $(PNR_DIR)/$*.def \
 	  --macro-lef $(CONGESTION_MACRO_LEF) --out $@ --title $*
 
-ifeq ($(LAYOUT),full)
 congestion: $(PNR_DIR)/2_place_congestion.png $(PNR_DIR)/4_route_congestion.png
-endif
