@@ -1,81 +1,0 @@
-# Release 1.2, built in the patched copy build/metal/src and signed off from the project's root
-include = ["signoff/albacore_iqc.limits.toml", "signoff/albacore_iqc.sources.toml"]
-name = "albacore_iqc"
-design = "build/metal/design.json"
-patience = 2
-
-[files]
-synth = "build/metal/src/build/synth/albacore_iqc.v"
-def = "build/metal/src/build/pnr/final.def"
-gds = "build/metal/src/build/pnr/final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/albacore_iqc_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/albacore_iqc_shift.sdc"]
-
-[[timing.port]]
-name = "*"
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-[[timing.port]]
-name = "dc_*"
-modes = ["shift"]
-input_ns = [0.0, 5.2]
-output_ns = [0.0, 5.2]
-
-[[timing.port]]
-name = "ph_*"
-modes = ["shift"]
-output_ns = [0.0, 3.6]
-
-# Scan ports get half a period each way, in both modes
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = "scan_*"
-modes = ["shift"]
-input_ns = [0.0, 20.0]
-output_ns = [0.0, 20.0]
-
-# The platform's SRAM Liberty limits A_DOUT to 6.4e-14 pF, below any wire; the kit's view gives 0.064 pF
-[[timing.macro_pin]]
-name = ["*u_macro/A_DOUT*"]
-reason = "the SRAM view's A_DOUT capacitance limit of 6.4e-14 pF is met by no load; the SDC's limits hold"
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flip-flops are swapped in at the floorplan and stitched after global placement"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func"]
-reason = "asynchronous reset, released through the two-stage synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "scan shift drives the flip-flops' resets straight from the pin"
-
-# The kit's extra rule decks run on one core each and take over an hour at this die size; a release
-# leaves them out above 10,000 cells as well
-[decks]
-extra_rules = false
-
-# Release 1.2 is release 1.1's layout with a change in metal only
-[frozen]
-start = "build/metal/src/build/start/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-reason = "release 1.2 makes the correction-saturation counters clear on read with release 1.1's spare cells, in metal only"
