@@ -43,23 +43,47 @@ under Open items.
 
 ## Releases
 
-| Release | Commit | Change | Layout | RTL and testbench |
-| --- | --- | --- | --- | --- |
-| 1.0 | b160571 | the design at RTL freeze | `make final` (`build/pnr`) | `rtl/`, `tb/` |
-| 1.1 | bd434ba | correction-saturation counters, functional ECO on 1.0 | `make release-1.1` (`build/eco/src/build`) | with `eco/corr_sat.patch` |
-| 1.2 | 592a69d | the counters clear on read, metal-only ECO on 1.1 | `make release-1.2` (`build/metal/src/build`) | with `eco/corr_sat.patch` and `eco/read_clear.patch` |
+| Release | Commit | Change | Layout | Sign-off | RTL and testbench |
+| --- | --- | --- | --- | --- | --- |
+| 1.0 | b160571 | the design at RTL freeze | `make release-1.0` (`build/releases/1.0/build/pnr`) | `make signoff-1.0` | the commit's `rtl/`, `tb/` |
+| 1.1 | bd434ba | correction-saturation counters, functional ECO on 1.0 | `make release-1.1` (`build/releases/1.1/build/eco/src/build/pnr`) | `make signoff-1.1` | with the commit's `eco/corr_sat.patch` |
+| 1.2 | 592a69d | the counters clear on read, metal-only ECO on 1.1 | `make release-1.2` (`build/releases/1.2/build/metal/src/build/pnr`) | `make signoff-1.2` | with the commit's `eco/corr_sat.patch` and `eco/read_clear.patch` |
+| 2.0 | to be named at release | release 1.2's RTL with power changes, on a new layout | `make final` (`build/pnr`) | `make signoff` | `rtl/`, `tb/` |
 
-The requirements keep the frozen design's RTL and scripts as they are, so
-`rtl/` and `tb/` hold release 1.0. `make sources` writes the RTL, testbench
-and file list of every release into `build/sources/release_1_0`, `_1_1` and
-`_1_2`, and each release's hand-off views carry their own in `sources/`.
-Every release is rebuilt from the committed files, and each ECO checks that
-its start's final DEF has the SHA-256 sum recorded at the release before
-(`eco/release_1_0.sha256`, `eco/release_1_1.sha256`); release 1.2's is in
-`eco/release_1_2.sha256` for the next change. `make signoff` signs
-off release 1.2, `make signoff-1.1` repeats release 1.1's sign-off in its
-copy, and `git checkout b160571` followed by `make signoff` repeats release
-1.0's.
+The mainline holds release 2.0. It is a new full layout of release 1.2's
+RTL with changes that save power, so it cannot be made as an ECO on release
+1.2's database. It must replace release 1.2 in the chip without a change
+there, so its sign-off configuration keeps release 1.2's ports, pin shapes,
+pin order and outline in a [frozen] table.
+
+Releases 1.0 to 1.2 are no longer built in this checkout. Each is rebuilt
+from its own release commit, whose RTL, patches, scripts and make stay as
+they were released. `make release-1.x` exports that commit with
+`git archive` into `build/releases/1.x` once and runs the commit's own
+layout targets there, and `make signoff-1.x` runs its own `make signoff`
+there. The lock is compared only at the project's root, so it has nothing
+to judge in an export. The commits are set in the make variables
+`RELEASE_1_0_COMMIT`, `RELEASE_1_1_COMMIT` and `RELEASE_1_2_COMMIT`. A clone
+without them, such as a shallow one, stops with a message, and a checkout of
+the release commit followed by its own `make signoff` does the same work.
+
+The start of release 2.0's [frozen] table is release 1.2's final DEF, rebuilt
+by `make frozen-start` in `build/releases/1.2` from release 1.0 through both
+ECOs. The target fails unless the DEF's SHA-256 sum is the one recorded in
+`eco/release_1_2.sha256`. A rebuild at four threads gave that sum in 8.5
+minutes and left 6.2 GB in its export. `RELEASE_1_2_DEF=PATH` points the
+sign-off at a DEF that is already built, whose sum is checked just the
+same. `make signoff`
+builds that DEF and release 2.0's layout side by side under `make -j2`.
+`make ci` needs neither the DEF nor the release commits, but the port
+comparison with release 1.2 reads release 1.2's RTL from commit 87b7324.
+The sums of releases 1.0 and 1.1 stay in `eco/` as well.
+
+`make sources` writes the RTL, testbench and file list of every release into
+`build/sources/release_1_0`, `_1_1`, `_1_2` and `_2_0`. Those of releases
+1.0 to 1.2 come from their exports with their own patches applied, and
+release 2.0's from the checkout.
+Each release's hand-off views carry their own in `sources/`.
 
 ## Targets and results
 
