@@ -41,11 +41,15 @@ ci: $(CI_CHECKS)
 # even when one before it failed, and the target fails if any did. The pictures are made by a second make, because
 # the picture target takes the stages that exist when make starts. SIGNOFF_ARGS=--record writes runs/signoff.csv
 # again from this run.
+# The second make is named through CHECK_MAKE, because make runs any recipe line that names $(MAKE) even under
+# make -n, and this line would then start a whole sign-off.
+CHECK_MAKE = $(MAKE) --no-print-directory
+
 signoff: frozen-start synth gds views congestion
 	@status=0; \
-	$(MAKE) --no-print-directory picture || status=1; \
+	$(CHECK_MAKE) picture || status=1; \
 	$(SIGNOFF_RUN) $(SIGNOFF_ARGS) || status=1; \
-	for check in $(OWN_CHECKS) worst-paths; do $(MAKE) --no-print-directory $$check || status=1; done; \
+	for check in $(OWN_CHECKS) worst-paths; do $(CHECK_MAKE) $$check || status=1; done; \
 	exit $$status
 
 # RELEASE SOURCES
