@@ -3,6 +3,7 @@
 include tools/tools.mk
 include flow/flow.mk
 include flow/releases.mk
+include flow/power.mk
 
 .PHONY: clean
 clean:

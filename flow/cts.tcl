@@ -127,9 +127,11 @@ foreach pin [concat $sram_pins $link_pins] {
 # REGISTER TREE
 # Leaves drive at most 8 pins, the library's fanout limit. The tree is built of the strong buffers and inverters
 # with spans of up to 800 um, which took the mean insertion delay at the slow corner from 3.4 ns (all cells, 200
-# um) to 1.6 ns on this die.
+# um) to 1.6 ns on this die. The leaves drive eight pins within a short span, which small inverters do within
+# the clock slew limit: 740 leaves of sg13g2_buf_8 took 10 mW of the workload's 166 mW in release 1.2.
 clock_tree_synthesis -sink_clustering_size 8 -distance_between_buffers 800 \
-  -buf_list {sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_8 sg13g2_inv_16}
+  -buf_list {sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_8 sg13g2_inv_16} \
+  -sink_clustering_buffer {sg13g2_inv_2 sg13g2_inv_4 sg13g2_buf_2 sg13g2_buf_4}
 set register_root [lindex [$clock_net getITerms] 0]
 set register_root [[$register_root getInst] getName]/[[$register_root getMTerm] getName]
 

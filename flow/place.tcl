@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 
 load_stage 1_floorplan.odb
 
@@ -158,6 +159,9 @@ odb::dbRegion_destroy $fence
 
 # SCAN CHAINS
 scan_stitch 8 40.0 {u_reset_sync[./]stage1} $results/scan_chains.txt
+
+# SPARES
+place_spares $reports/2_place_spares.rpt
 
 # DESIGN REPAIR
 estimate_parasitics -placement

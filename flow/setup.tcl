@@ -32,6 +32,7 @@ read_lef $sram_views/lef/$sram.lef
 set corners [setting CORNERS {slow fast}]
 set corner_libraries [dict create \
   slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram_views/lib/${sram}_slow_1p08V_125C.lib] \
+  typ [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib $sram_views/lib/${sram}_typ_1p20V_25C.lib] \
   fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_views/lib/${sram}_fast_1p32V_m55C.lib]]
 define_corners {*}$corners
 foreach corner $corners {
@@ -258,11 +259,14 @@ proc clock_pins {insts} {
   lmap inst $insts {get_pins [$inst getName]/CLK}
 }
 
-# Clock pins of the flip-flops and of the SRAMs
+# Clock pins of the flip-flops and of the SRAMs. Spare flip-flops have their clock pins tied, so they are left out.
 proc register_clock_pins {} {
   set pins {registers {} srams {}}
   foreach pin [all_registers -edge_triggered -clock_pins] {
     set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {[string match spare_* [$inst getName]]} {
+      continue
+    }
     dict lappend pins [expr {[[$inst getMaster] isBlock] ? "srams" : "registers"}] $pin
   }
   return $pins

@@ -6,7 +6,6 @@ trace add variable ::corner_libraries write {apply {{args} {
     $::sram_views/lib/${::sram}_typ_1p20V_25C.lib]
 }}}
 source flow/setup.tcl
-source flow/spares.tcl
 
 set views [setting VIEWS_DIR build/views]
 set part [setting VIEW_PART ""]

@@ -50,17 +50,26 @@ def unit_of(name):
 
 
 def read_instances(path):
+    """Sign-off's table (tab-separated, watts) or report_power -instances text (watts, name last)."""
     rows = {}
     with open(path) as table:
-        header = table.readline().rstrip("\n").split("\t")
-        if header[:6] != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
-            sys.exit(f"power_breakdown: unexpected header in {path}: {header}")
-        for number, line in enumerate(table, start=2):
-            fields = line.rstrip("\n").split("\t")
+        lines = table.read().splitlines()
+    if lines and lines[0].split("\t")[:6] == ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
+        for number, line in enumerate(lines[1:], start=2):
+            fields = line.split("\t")
             if len(fields) != 6:
                 sys.exit(f"power_breakdown: {path}:{number}: cannot parse {line!r}")
             rows[fields[0]] = (fields[1], *map(float, fields[2:]))
-    return rows
+        return rows, True
+    number_re = re.compile(r"^\s*([-0-9.eE+]+)\s+([-0-9.eE+]+)\s+([-0-9.eE+]+)\s+([-0-9.eE+]+)\s+(\S+)\s*$")
+    for line in lines:
+        match = number_re.match(line)
+        if match:
+            name = match.group(5).replace("\\", "")
+            rows[name] = (None, *map(float, match.group(1, 2, 3, 4)))
+    if not rows:
+        sys.exit(f"power_breakdown: no instance lines in {path}")
+    return rows, False
 
 
 def read_netlist(path):
@@ -90,17 +99,33 @@ def read_netlist(path):
 
 
 def read_activity(path):
-    activity = {}
-    line_re = re.compile(r'^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$')
-    with open(path) as source:
-        for line in source:
+    """Time high of pins (sign-off's activity script, keyed by pin) or of nets (a SAIF file, keyed by net)."""
+    duty = {}
+    text = open(path).read()
+    if text.lstrip().startswith("(SAIFILE"):
+        for match in re.finditer(r"^\((\S+) \(T0 (\d+)\) \(T1 (\d+)\)", text, re.M):
+            name = match.group(1).replace("\\", "")
+            low, high = int(match.group(2)), int(match.group(3))
+            duty["net:" + name] = high / (low + high) if low + high else 0.0
+    else:
+        line_re = re.compile(r'^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$')
+        for line in text.splitlines():
             match = line_re.match(line.strip())
             if match:
                 name = match.group(1).replace("\\[", "[").replace("\\]", "]").replace("\\$", "$")
-                activity[name] = (float(match.group(2)), float(match.group(3)))
-    if not activity:
+                duty["pin:" + name] = float(match.group(3))
+    if not duty:
         sys.exit(f"power_breakdown: no activity read from {path}")
-    return activity
+    return duty
+
+
+def duty_of(activity, cells, inst, pin):
+    if f"pin:{inst}.{pin}" in activity:
+        return activity[f"pin:{inst}.{pin}"]
+    net = cells[inst][1].get(pin)
+    if net is not None and f"net:{net}" in activity:
+        return activity[f"net:{net}"]
+    sys.exit(f"power_breakdown: no activity for {inst}.{pin}")
 
 
 def is_output(master, pin):
@@ -109,15 +134,30 @@ def is_output(master, pin):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--signoff", required=True, help="sign-off run folder (power, layout, activity, report.json)")
-    parser.add_argument("--period", type=float, default=8.0)
+    parser.add_argument("--signoff", help="sign-off run folder (power, layout, activity, report.json)")
+    parser.add_argument("--instances", help="power by instance, sign-off's table or report_power -instances")
+    parser.add_argument("--netlist", help="the layout's netlist")
+    parser.add_argument("--activity", help="sign-off's activity script or a SAIF file")
     parser.add_argument("--json", help="write the tables as JSON")
     args = parser.parse_args()
+    if args.signoff:
+        args.instances = args.instances or f"{args.signoff}/power/instances.tsv"
+        args.netlist = args.netlist or f"{args.signoff}/layout/final.v"
+        args.activity = args.activity or f"{args.signoff}/activity/activity.tcl"
+    if not (args.instances and args.netlist and args.activity):
+        sys.exit("power_breakdown: give --signoff, or --instances, --netlist and --activity")
 
-    rows = read_instances(f"{args.signoff}/power/instances.tsv")
-    cells = read_netlist(f"{args.signoff}/layout/final.v")
-    activity = read_activity(f"{args.signoff}/activity/activity.tcl")
-    report = json.load(open(f"{args.signoff}/report.json"))
+    rows, with_cells = read_instances(args.instances)
+    cells = read_netlist(args.netlist)
+    activity = read_activity(args.activity)
+    reference = None
+    if args.signoff:
+        reference = json.load(open(f"{args.signoff}/report.json"))["figures"].get("power_mw")
+    if not with_cells:
+        unknown = [name for name in rows if name not in cells]
+        if unknown:
+            sys.exit(f"power_breakdown: {len(unknown)} instances of the power report are not in the netlist, first {unknown[0]}")
+        rows = {name: (cells[name][0], *values[1:]) for name, values in rows.items()}
     missing = [name for name in rows if name not in cells and not (SKIP_RE.match(rows[name][0]) or rows[name][0].startswith("sg13g2_tap"))]
     if missing:
         sys.exit(f"power_breakdown: {len(missing)} instances of the power table are not in the netlist, first {missing[0]}")
@@ -261,7 +301,8 @@ def main():
             repair_by_function[function][2] += 1
 
     mw = 1000.0
-    print(f"Total {totals['total'] * mw:.2f} mW (sign-off figure power_mw {report['figures']['power_mw']:.2f}); leakage {totals['leakage'] * mw:.3f} mW")
+    against = f" (sign-off figure power_mw {reference:.2f})" if reference is not None else ""
+    print(f"Total {totals['total'] * mw:.2f} mW{against}; leakage {totals['leakage'] * mw:.3f} mW")
     print()
     print("By kind (mW): internal, switching, leakage, total, instances")
     for name, (internal, switching, leakage, total, count) in sorted(by_kind.items(), key=lambda item: -item[1][3]):
@@ -289,10 +330,8 @@ def main():
     groups = collections.defaultdict(list)
     for gate, sinks in gated_sinks.items():
         label = re.sub(r"\[\d+\]", "[]", gate)
-        enable = activity.get(f"{gate}.GATE")
-        if enable is None:
-            sys.exit(f"power_breakdown: no activity for {gate}.GATE")
-        groups[label].append((enable[1], len([s for s in sinks if s in flops])))
+        enable = duty_of(activity, cells, gate, "GATE")
+        groups[label].append((enable, len([s for s in sinks if s in flops])))
     print("  gate group, gates, registers, mean enable duty")
     for label, members in sorted(groups.items()):
         registers = sum(count for _duty, count in members)
@@ -324,12 +363,8 @@ def main():
     # SRAM ACCESSES
     print("SRAM accesses per cycle (static probability of A_MEN, A_WEN, A_REN at the macro pins)")
     for name in sorted(n for n in rows if kind[n] == "SRAM"):
-        enable = activity.get(f"{name}.A_MEN")
-        write = activity.get(f"{name}.A_WEN")
-        read = activity.get(f"{name}.A_REN")
-        if None in (enable, write, read):
-            sys.exit(f"power_breakdown: no activity for the enables of {name}")
-        print(f"  {name:44s} enable {enable[1]:.4f} write {write[1]:.4f} read {read[1]:.4f} power {rows[name][4] * mw:.2f} mW")
+        enable, write, read = (duty_of(activity, cells, name, pin) for pin in ("A_MEN", "A_WEN", "A_REN"))
+        print(f"  {name:44s} enable {enable:.4f} write {write:.4f} read {read:.4f} power {rows[name][4] * mw:.2f} mW")
 
     if args.json:
         json.dump({
