@@ -53,3 +53,9 @@ EQUIV_WALL_S ?= 1200
 equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/albacore_iqc.v
 	SYNTH='$(SYNTH)' EQUIV='$(EQUIV)' RF_ENTRIES=$(RF_ENTRIES) tclsh tools/equiv.tcl netlist $(EQUIV_NETLIST) \
 	  work $(EQUIV_DIR) threads $(EQUIV_THREADS) wall $(EQUIV_WALL_S) hints $(SYNTH_DIR)/stages files '$(SYNTH_RTL)'
+
+# ACTIVITY
+# The workload at gate level with each net's time high and toggles written as SAIF; {activity} and {scope} are
+# filled in by the script.
+SIM_ACTIVITY = $(SIM) sim --threads $(SIM_THREADS) -nospecify --activity {activity} --activity-scope {scope} \
+  --top {top} -f {files}
