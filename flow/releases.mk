@@ -9,7 +9,7 @@ RELEASE_1_2_COMMIT ?= 592a69d
 release_commit = $(RELEASE_$(subst .,_,$(1))_COMMIT)
 
 # The variables that this make exports are taken out of the environment, so that an older make falls back on its
-# own defaults. The older makes were only ever run serially, so they are run with one job.
+# own defaults. The older makes run with one job, so that make -j here never runs their stages side by side.
 RELEASE_ENVIRONMENT := NETLIST SDC_FILE PLATFORM_DIR SRAM_DIR THREADS RESULTS_DIR PNR_HOOKS
 RELEASE_MAKE = env $(addprefix -u ,$(RELEASE_ENVIRONMENT)) $(MAKE) -j1 --no-print-directory
 
@@ -48,8 +48,8 @@ release-1.2: $(RELEASES_DIR)/1.2.commit
 	$(RELEASE_MAKE) -C $(RELEASES_DIR)/1.2 release-1.2
 
 # SIGN-OFF
-# Each release's own sign-off target in its export. The lock is compared with the project's root, which an export
-# is not, so the lock check has nothing to judge there.
+# Each release's own sign-off target in its export. The lock is compared only at the project's root, so in an
+# export the lock check is not applicable.
 signoff-1.0: $(RELEASES_DIR)/1.0.commit
 	$(RELEASE_MAKE) -C $(RELEASES_DIR)/1.0 signoff
 
