@@ -9,7 +9,7 @@ import sys
 from scan_shift_sim import kit_models, simulate
 
 CHECKS = "tb/iqc_fit_checks.sv"
-FORCED_FAULTS = ("mul0_offset1", "offset6_read", "skew_read")
+FORCED_FAULTS = ("mul0_offset1", "offset6_read", "skew_read", "slot_lane", "store_lane", "idle_lane_unknown")
 # Every bench run with the fit engine on; test=errors keeps it off and would judge nothing.
 RUNS = {
     "workload": ["+test=workload"],
@@ -23,6 +23,8 @@ RUNS = {
 }
 COUNTS = re.compile(r"^NOTE fit checks: (\d+) issues of multiplier 0, (\d+) cycles reading offset 6, "
                     r"(\d+) stores of offset 9$", re.M)
+LANE_COUNTS = re.compile(r"^NOTE sequencer lane checks: (\d+) busy slot cycles, (\d+) idle slot cycles, "
+                         r"(\d+) stores$", re.M)
 ERROR = re.compile(r"^%?error\b", re.I)
 
 
@@ -37,12 +39,13 @@ def check(name, sources, plusargs, top, simulator, work):
     if "BENCH PASS" not in lines:
         reasons.append("no BENCH PASS")
     counts = COUNTS.findall("\n".join(lines))
-    if not counts:
+    lane_counts = LANE_COUNTS.findall("\n".join(lines))
+    if not counts or not lane_counts:
         reasons.append("no count of judged events")
-    elif 0 in [int(count) for count in counts[-1]]:
+    elif 0 in [int(count) for count in counts[-1] + lane_counts[-1]]:
         reasons.append("a count of judged events is zero")
 
-    judged = "/".join(counts[-1]) if counts else "-"
+    judged = "/".join(counts[-1] + lane_counts[-1]) if counts and lane_counts else "-"
     print(("ok    " if not reasons else "FAIL  ") + f"{name:<11} {' '.join(plusargs):<28} judged {judged}"
           + (f" ({', '.join(reasons)}, log in {log})" if reasons else ""))
     for line in [line for line in lines if line.startswith("NOTE forced")] + errors[:4]:
@@ -72,7 +75,8 @@ def main():
     # RUNS
     forced = [f"+fit_force={args.force}"] if args.force else []
     failed = 0
-    print("judged: issues of multiplier 0 / cycles reading offset 6 / stores of offset 9")
+    print("judged: issues of multiplier 0 / cycles reading offset 6 / stores of offset 9 / busy slot cycles / "
+          "idle slot cycles / stores")
     for name, plusargs in RUNS.items():
         failed += not check(name, sources, plusargs + forced, bench["top"], args.simulator, args.work)
 

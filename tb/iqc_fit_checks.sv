@@ -95,6 +95,9 @@ module iqc_fit_checks (
   initial begin
     logic [1:0][6:0] target;
     logic [6:0]      address;
+    logic [3:0]      lanes;
+    int              wrong_slot;
+    logic            wrong_lane;
     if ($value$plusargs("fit_force=%s", forced)) begin
       case (forced)
         "mul0_offset1": begin
@@ -107,6 +110,29 @@ module iqc_fit_checks (
           do @(negedge clk); while (!(rst_n && store_enable && !store_last));
           address = {store_address[6:4], 4'd6};
           force iqc_fit.store_address = address;
+        end
+        "slot_lane": begin
+          do @(negedge clk); while (!((rst_n === 1'b1) && (iqc_fit.u_seq.busy != '0)));
+          lanes = iqc_fit.u_seq.lane;
+          for (int slot = 0; slot < 4; slot++) begin
+            if (iqc_fit.u_seq.busy[slot]) wrong_slot = slot;
+          end
+          lanes[wrong_slot] = !lanes[wrong_slot];
+          force iqc_fit.u_seq.lane = lanes;
+        end
+        "idle_lane_unknown": begin
+          do @(negedge clk); while (!((rst_n === 1'b1) && (iqc_fit.u_seq.busy != 4'b1111)));
+          lanes = iqc_fit.u_seq.lane;
+          for (int slot = 0; slot < 4; slot++) begin
+            if (!iqc_fit.u_seq.busy[slot]) lanes[slot] = 1'bx;
+          end
+          force iqc_fit.u_seq.lane = lanes;
+        end
+        "store_lane": begin
+          do @(negedge clk); while (!((rst_n === 1'b1) && iqc_fit.u_seq.merged.store));
+          @(negedge clk);
+          wrong_lane = !iqc_fit.u_seq.store_lane;
+          force iqc_fit.u_seq.store_lane = wrong_lane;
         end
         "skew_read": begin
           do @(negedge clk); while (!(rst_n && store_enable && !store_last && (skew_held != '0)));
@@ -123,11 +149,95 @@ module iqc_fit_checks (
       @(negedge clk);
       release iqc_fit.mul_target;
       release iqc_fit.store_address;
+      release iqc_fit.u_seq.lane;
+      release iqc_fit.u_seq.store_lane;
     end
   end
+
+endmodule
+
+// Checks on the lane that each sequencer slot keeps for its bin, bound into iqc_fit_seq.
+module iqc_fit_seq_checks (
+  input logic       clk,
+  input logic       rst_n,
+  input logic [3:0] starting,
+  input logic       start_lane,
+  input logic [3:0] busy,
+  input logic [3:0] lane,
+  input logic       store_enable,
+  input logic [1:0] store_slot,
+  input logic       store_lane
+);
+
+  logic [3:0] given_lane;
+  logic [3:0] busy_before = '0;
+  logic       reset_seen = 1'b0;
+  logic       busy_lane_wrong;
+  logic       store_lane_wrong;
+  logic       idle_lane_unknown;
+  longint     busy_slot_cycles = 0;
+  longint     stores = 0;
+  longint     idle_slot_cycles = 0;
+
+  // LANE GIVEN AT EACH START
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        if (starting[slot]) given_lane[slot] <= start_lane;
+      end
+    end
+    busy_before <= busy;
+  end
+
+  always @(negedge rst_n) begin
+    reset_seen <= 1'b1;
+  end
+
+  // LANE FAULTS
+  always_comb begin
+    busy_lane_wrong = 1'b0;
+    idle_lane_unknown = 1'b0;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (busy[slot] && (lane[slot] !== given_lane[slot])) busy_lane_wrong = 1'b1;
+      if (!busy[slot] && $isunknown(lane[slot])) idle_lane_unknown = 1'b1;
+    end
+    store_lane_wrong = store_enable && (!busy_before[store_slot] || (store_lane !== given_lane[store_slot]));
+  end
+
+  // EVENTS JUDGED
+  always @(posedge clk) begin
+    if (rst_n) begin
+      busy_slot_cycles <= busy_slot_cycles + longint'($countones(busy));
+      idle_slot_cycles <= idle_slot_cycles + longint'($countones(~busy));
+      stores <= stores + longint'(store_enable);
+    end
+  end
+
+  final begin
+    $display("NOTE sequencer lane checks: %0d busy slot cycles, %0d idle slot cycles, %0d stores",
+             busy_slot_cycles, idle_slot_cycles, stores);
+  end
+
+  // LANE OF A BUSY SLOT
+  // A slot's lane is read only while the slot is busy, and must then be the lane given at its start.
+  assert property (@(posedge clk) disable iff (!rst_n) !busy_lane_wrong)
+    else $error("a busy slot's lane is %b, the lanes given at the slots' starts are %b (busy %b)", lane,
+                given_lane, busy);
+
+  // The store is the only field that carries a lane out of the sequencer.
+  assert property (@(posedge clk) disable iff (!rst_n) !store_lane_wrong)
+    else $error("store of slot %0d with lane %b, slot busy before %b, lane given at its start %b", store_slot,
+                store_lane, busy_before[store_slot], given_lane[store_slot]);
+
+  // LANE KNOWN OUT OF RESET
+  // An idle slot's lane reaches no port, so the bench cannot see a lane register that has lost its
+  // reset. This check holds the reset itself.
+  assert property (@(posedge clk) disable iff (!rst_n) !(reset_seen && idle_lane_unknown))
+    else $error("an idle slot's lane is unknown after reset (lane %b, busy %b)", lane, busy);
 
 endmodule
 
 // This file is compiled with the bench's files but is not one of them, because sign-off holds the
 // bench to the design's ports.
 bind iqc_fit iqc_fit_checks u_fit_checks (.*);
+bind iqc_fit_seq iqc_fit_seq_checks u_seq_checks (.*);
