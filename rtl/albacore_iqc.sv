@@ -73,6 +73,7 @@ module albacore_iqc #(
   logic [1:0][9:0]   wb_pair;
   logic [1:0][3:0]   wb_k;
   logic [1:0][127:0] wb_rec;
+  logic [1:0]        wb_open;
   logic [1:0][63:0]  cfg_rdata;
 
   // RESET
@@ -150,7 +151,8 @@ module albacore_iqc #(
       .wb_sop     (wb_sop[lane]),
       .wb_pair    (wb_pair[lane]),
       .wb_k       (wb_k[lane]),
-      .wb_rec     (wb_rec[lane])
+      .wb_rec     (wb_rec[lane]),
+      .wb_open    (wb_open[lane])
     );
   end
 
@@ -168,6 +170,7 @@ module albacore_iqc #(
     .wb_pair    (wb_pair),
     .wb_k       (wb_k),
     .wb_rec     (wb_rec),
+    .wb_open    (wb_open),
     .fit_req    (fit_req),
     .fit_bank   (fit_bank),
     .fit_addr   (fit_addr),
@@ -183,6 +186,7 @@ module albacore_iqc #(
   iqc_config u_config (
     .clk          (clk),
     .rst_n        (rst_n_sync),
+    .scan_en      (scan_en),
     .cfg_valid    (cfg_valid),
     .cfg_word     (cfg_word),
     .link_errors  (link_errors),

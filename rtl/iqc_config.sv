@@ -2,6 +2,7 @@
 module iqc_config (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic            cfg_valid,
   input  logic [47:0]     cfg_word,
   input  logic [4:0]      link_errors,
@@ -55,6 +56,7 @@ module iqc_config (
   // CORR_SAT0 and CORR_SAT1 also clear when a read of them executes
   localparam logic [COUNTERS-1:0] CLEAR_ON_READ = {2'b11, 12'd0};
 
+  logic        held_clk;
   logic        held;          // first word of a memory write waits for its second
   logic [3:0]  held_macro;
   logic [8:0]  held_addr;
@@ -79,6 +81,7 @@ module iqc_config (
   logic [1:0]  head;
   logic [1:0]  tail;
   logic [2:0]  count;
+  logic [DEPTH-1:0] entry_clk;
 
   kind_t       head_kind;
   logic [7:0]  head_target;
@@ -87,6 +90,7 @@ module iqc_config (
 
   step_t       step;
   logic        pop;
+  logic        control_clk;
   logic        reg_write;
   logic        reg_read;
   logic        mem_go;
@@ -94,6 +98,7 @@ module iqc_config (
   logic [63:0] read_data;
   logic        load_first;
   logic [15:0] first_word;
+  logic        response_clk;
   logic [47:0] response;      // words still to send, next in [15:0]
   logic [1:0]  pending;
 
@@ -101,6 +106,7 @@ module iqc_config (
   logic [COUNTERS-1:0] counter_event;
   logic [COUNTERS-1:0] counter_clear;
   logic [COUNTERS-1:0] counter_read_clear;
+  logic [COUNTERS-1:0] counter_clk;
 
   // PACKET ASSEMBLY
   assign opcode = cfg_word[47:44];
@@ -153,12 +159,17 @@ module iqc_config (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!held && cfg_valid) begin
-      held_macro <= cfg_word[43:40];
-      held_addr  <= cfg_word[24:16];
-      held_data  <= cfg_word[15:0];
-    end
+  iqc_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (~held & cfg_valid),
+    .test_enable (scan_en),
+    .gclk        (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_macro <= cfg_word[43:40];
+    held_addr  <= cfg_word[24:16];
+    held_data  <= cfg_word[15:0];
   end
 
   // QUEUE
@@ -169,13 +180,30 @@ module iqc_config (
   assign overflow     = finished & ~malformed & full;
   assign packet_error = finished & malformed;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue_kind[tail]   <= new_kind;
-      queue_target[tail] <= new_target;
-      queue_addr[tail]   <= new_addr;
-      queue_data[tail]   <= new_data;
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    iqc_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (push & (tail == entry[1:0])),
+      .test_enable (scan_en),
+      .gclk        (entry_clk[entry])
+    );
+
+    kind_t       kind;
+    logic [7:0]  target;
+    logic [8:0]  addr;
+    logic [63:0] data;
+
+    always_ff @(posedge entry_clk[entry]) begin
+      kind   <= new_kind;
+      target <= new_target;
+      addr   <= new_addr;
+      data   <= new_data;
     end
+
+    assign queue_kind[entry]   = kind;
+    assign queue_target[entry] = target;
+    assign queue_addr[entry]   = addr;
+    assign queue_data[entry]   = data;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -269,12 +297,21 @@ module iqc_config (
   assign mem_wdata = {64{mem_go}} & head_data;
 
   // CONTROL REGISTERS
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gates in front of registers with a reset also open during reset. A simulator that starts with the
+  // synchronized reset already low sees no falling edge, and would otherwise never load the reset values.
+  iqc_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (reg_write | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       fit_enable <= 1'b0;
       k_cfg      <= 4'd4;
       floor_cfg  <= 16'd64;
-    end else if (reg_write) begin
+    end else begin
       case (head_target)
         8'h00: fit_enable <= head_data[0];
         8'h01: begin
@@ -300,17 +337,28 @@ module iqc_config (
     assign counter_clear[j]      = reg_write & (head_target == COUNTER_INDEX[j]);
     assign counter_read_clear[j] = reg_read & (head_target == COUNTER_INDEX[j]) & CLEAR_ON_READ[j];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    iqc_clock_gate u_counter_gate (
+      .clk         (clk),
+      .enable      (counter_clear[j] | counter_read_clear[j] | counter_event[j] | ~rst_n),
+      .test_enable (scan_en),
+      .gclk        (counter_clk[j])
+    );
+
+    logic [15:0] value;
+
+    always_ff @(posedge counter_clk[j] or negedge rst_n) begin
       if (!rst_n) begin
-        counter[j] <= '0;
+        value <= '0;
       end else if (counter_clear[j]) begin
-        counter[j] <= '0;
+        value <= '0;
       end else if (counter_read_clear[j]) begin
-        counter[j] <= {15'd0, counter_event[j]};
-      end else if (counter_event[j] & ~(&counter[j])) begin
-        counter[j] <= counter[j] + 16'd1;
+        value <= {15'd0, counter_event[j]};
+      end else if (counter_event[j] & ~(&value)) begin
+        value <= value + 16'd1;
       end
     end
+
+    assign counter[j] = value;
   end
 
   // REGISTER READ
@@ -336,7 +384,14 @@ module iqc_config (
   assign load_first = reg_read | (step == READ_DATA);
   assign first_word = reg_read ? read_value[15:0] : read_data[15:0];
 
-  always_ff @(posedge clk) begin
+  iqc_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (reg_read | (step == READ_DATA) | (step == RESPOND)),
+    .test_enable (scan_en),
+    .gclk        (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
     if (reg_read) begin
       response <= {32'd0, read_value[31:16]};
     end else if (step == READ_DATA) begin

@@ -14,6 +14,7 @@ module iqc_fit
   input  logic [1:0][9:0]   wb_pair,
   input  logic [1:0][3:0]   wb_k,
   input  logic [1:0][127:0] wb_rec,
+  output logic [1:0]        wb_open,
   output logic [1:0]        fit_req,
   output logic [1:0]        fit_bank,
   output logic [1:0][8:0]   fit_addr,
@@ -102,6 +103,7 @@ module iqc_fit
     .wb_pair     (wb_pair),
     .wb_k        (wb_k),
     .wb_rec      (wb_rec),
+    .wb_open     (wb_open),
     .start       (start),
     .start_lane  (start_lane),
     .start_pair  (start_pair),
@@ -120,6 +122,7 @@ module iqc_fit
   ) u_seq (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .start         (start),
     .start_lane    (start_lane),
     .start_pair    (start_pair),
@@ -209,6 +212,7 @@ module iqc_fit
   iqc_fit_mul u_mul0 (
     .clk           (datapath_clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .issue         (mul_issue[0]),
     .operation     (mul_operation[0]),
     .target        (mul_target[0]),
@@ -222,6 +226,7 @@ module iqc_fit
   iqc_fit_mul u_mul1 (
     .clk           (datapath_clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .issue         (mul_issue[1]),
     .operation     (mul_operation[1]),
     .target        (mul_target[1]),
@@ -236,6 +241,7 @@ module iqc_fit
   iqc_fit_adder u_adder (
     .clk            (datapath_clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .issue          (add_issue),
     .operation      (add_operation),
     .slot           (add_slot),
@@ -257,6 +263,7 @@ module iqc_fit
   iqc_fit_writeback u_writeback (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .store_enable   (store_enable),
     .store_last     (store_last),
     .store_lane     (store_lane),

@@ -4,6 +4,7 @@ module iqc_fit_adder
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        issue,
   input  logic [2:0]  operation,
   input  logic [1:0]  slot,
@@ -20,6 +21,9 @@ module iqc_fit_adder
   output logic [3:0]  residual_guard,    // per slot: residual variance below the floor
   output logic [3:0]  gain_saturated     // per slot
 );
+
+  logic        operand_clk;
+  logic        stage_clk;
 
   logic        issued;
   logic [2:0]  operation_q;
@@ -74,6 +78,7 @@ module iqc_fit_adder
   logic               scale_zero_s;      // a = 0, seen as FLOOR * a = 0
   logic               second_result;
   logic        [31:0] second_value;
+  logic               first_write;
 
   function automatic logic [5:0] bit_length(input logic [31:0] value);
     bit_length = 6'd0;
@@ -97,7 +102,14 @@ module iqc_fit_adder
     end
   end
 
-  always_ff @(posedge clk) begin
+  iqc_clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gclk        (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
     operation_q   <= operation;
     slot_q        <= slot;
     target_q      <= target;
@@ -213,7 +225,14 @@ module iqc_fit_adder
     end
   end
 
-  always_ff @(posedge clk) begin
+  iqc_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (issued & second_stage),
+    .test_enable (scan_en),
+    .gclk        (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
     operation_s <= operation_q;
     slot_s      <= slot_q;
     target_s    <= target_q;
@@ -273,9 +292,11 @@ module iqc_fit_adder
   // WRITE PORT
   // The schedule never issues a subtraction or scale one cycle after a two-stage operation, which
   // would meet it here.
-  assign write_enable  = (issued & first_result) | second_result;
-  assign write_address = (issued & first_result) ? target_q : target_s;
-  assign write_data    = (issued & first_result) ? first_value : second_value;
+  // The data is 0 outside a write, so the bus to every register-file entry stays still.
+  assign first_write   = issued & first_result;
+  assign write_enable  = first_write | second_result;
+  assign write_address = first_write ? target_q : target_s;
+  assign write_data    = first_write ? first_value : ({32{second_result}} & second_value);
 
   // CHECKS
   assert property (@(posedge clk) (issued & first_result & second_result) !== 1'b1);

@@ -12,6 +12,7 @@ module iqc_fit_capture #(
   input  logic [1:0][9:0]   wb_pair,
   input  logic [1:0][3:0]   wb_k,
   input  logic [1:0][127:0] wb_rec,
+  output logic [1:0]        wb_open,       // a capture can take the lane's record this cycle
   output logic              start,
   output logic              start_lane,
   output logic [9:0]        start_pair,
@@ -105,6 +106,15 @@ module iqc_fit_capture #(
   assign start      = enable & wb_valid[lane] & (pulse_start ? opening_match : match_q);
   assign start_lane = lane;
   assign start_pair = pair;
+
+  // RECORD ISOLATION
+  // Each lane passes its record only when a capture of it can follow, which is known from registers
+  // alone: the opening match goes to the lane of the next residue and a later match to the lane of
+  // the present one.
+  for (genvar index = 0; index < 2; index++) begin : g_open
+    assign wb_open[index] = (opening_match & (residue_next[0] == index[0]))
+                          | (match_q & (residue[0] == index[0]));
+  end
 
   // CAPTURE REGISTER
   // The record is taken as it arrives and biased in the next cycle, so the lanes' wires reach a

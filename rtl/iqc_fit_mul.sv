@@ -4,6 +4,7 @@ module iqc_fit_mul
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        issue,
   input  logic [3:0]  operation,
   input  logic [6:0]  target,
@@ -13,6 +14,10 @@ module iqc_fit_mul
   output logic [6:0]  write_address,
   output logic [31:0] write_data
 );
+
+  logic        operand_clk;
+  logic        product_clk;
+  logic        result_clk;
 
   logic        issued;
   logic [3:0]  operation_q;
@@ -48,6 +53,8 @@ module iqc_fit_mul
   logic [31:0] result_s;
 
   // OPERAND REGISTERS
+  // Each stage loads only behind an operation, so the products and the write bus stay still
+  // between results.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issued <= 1'b0;
@@ -56,7 +63,14 @@ module iqc_fit_mul
     end
   end
 
-  always_ff @(posedge clk) begin
+  iqc_clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gclk        (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
     operation_q <= operation;
     square_q    <= operation == MUL_SQUARE_SUB;
     target_q    <= target;
@@ -80,7 +94,14 @@ module iqc_fit_mul
     end
   end
 
-  always_ff @(posedge clk) begin
+  iqc_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (issued),
+    .test_enable (scan_en),
+    .gclk        (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     operation_m <= operation_q;
     target_m    <= target_q;
     product_ll  <= low_low;
@@ -140,7 +161,14 @@ module iqc_fit_mul
     end
   end
 
-  always_ff @(posedge clk) begin
+  iqc_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (multiplied),
+    .test_enable (scan_en),
+    .gclk        (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     target_s <= target_m;
     result_s <= result;
   end

@@ -6,6 +6,7 @@ module iqc_fit_seq
 ) (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic            start,
   input  logic            start_lane,
   input  logic [9:0]      start_pair,
@@ -100,13 +101,17 @@ module iqc_fit_seq
   logic [SLOTS-1:0][2:0] window;
   logic [SLOTS-1:0]      lane;
   logic [SLOTS-1:0][9:0] pair;
+  logic [SLOTS-1:0]      slot_clk;
   logic [1:0]            next_slot;
   logic [2:0]            next_window;
   logic [SLOTS-1:0]      continuing;
   logic [SLOTS-1:0]      starting;
   control_t [SLOTS-1:0]  placed;
   control_t              merged;
-  control_t              control;
+  logic                  load_clk;
+  logic [1:0]            mul_clk;
+  logic                  add_clk;
+  logic                  store_clk;
   logic [SLOTS-1:0]      load_users;
   logic [SLOTS-1:0]      mul0_users;
   logic [SLOTS-1:0]      mul1_users;
@@ -320,19 +325,13 @@ module iqc_fit_seq
     if (!rst_n) begin
       busy        <= '0;
       step        <= '0;
-      window      <= '0;
-      lane        <= '0;
-      pair        <= '0;
       next_slot   <= '0;
       next_window <= '0;
     end else begin
       for (int slot = 0; slot < SLOTS; slot++) begin
         if (starting[slot]) begin
-          busy[slot]   <= 1'b1;
-          step[slot]   <= 6'd0;
-          window[slot] <= next_window;
-          lane[slot]   <= start_lane;
-          pair[slot]   <= start_pair;
+          busy[slot] <= 1'b1;
+          step[slot] <= 6'd0;
         end else begin
           busy[slot] <= continuing[slot];
           step[slot] <= continuing[slot] ? step[slot] + 6'd1 : step[slot];
@@ -343,6 +342,38 @@ module iqc_fit_seq
         next_window <= (next_window == 3'(WINDOWS - 1)) ? 3'd0 : next_window + 3'd1;
       end
     end
+  end
+
+  // BIN OF EACH SLOT
+  // Gates in front of registers with a reset also open during reset, for a simulator that sees no
+  // falling reset edge.
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    iqc_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (starting[slot] | ~rst_n),
+      .test_enable (scan_en),
+      .gclk        (slot_clk[slot])
+    );
+
+    logic [2:0] bin_window;
+    logic       bin_lane;
+    logic [9:0] bin_pair;
+
+    always_ff @(posedge slot_clk[slot] or negedge rst_n) begin
+      if (!rst_n) begin
+        bin_window <= '0;
+        bin_lane   <= 1'b0;
+        bin_pair   <= '0;
+      end else begin
+        bin_window <= next_window;
+        bin_lane   <= start_lane;
+        bin_pair   <= start_pair;
+      end
+    end
+
+    assign window[slot] = bin_window;
+    assign lane[slot]   = bin_lane;
+    assign pair[slot]   = bin_pair;
   end
 
   // CONTROL FOR THE NEXT CYCLE
@@ -363,33 +394,118 @@ module iqc_fit_seq
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      control <= '0;
+      load_enable  <= 1'b0;
+      mul_issue    <= '0;
+      add_issue    <= 1'b0;
+      store_enable <= 1'b0;
     end else begin
-      control <= merged;
+      load_enable  <= merged.load;
+      mul_issue    <= merged.mul;
+      add_issue    <= merged.add;
+      store_enable <= merged.store;
     end
   end
 
-  assign active        = |busy;
-  assign load_enable   = control.load;
-  assign load_source   = control.load_source;
-  assign load_address  = control.load_address;
-  assign mul_issue     = control.mul;
-  assign mul_operation = control.mul_operation;
-  assign mul_address_a = control.mul_a;
-  assign mul_address_b = control.mul_b;
-  assign mul_target    = control.mul_target;
-  assign add_issue     = control.add;
-  assign add_operation = control.add_operation;
-  assign add_slot      = control.add_slot;
-  assign add_address_a = control.add_a;
-  assign add_address_b = control.add_b;
-  assign add_target    = control.add_target;
-  assign store_enable  = control.store;
-  assign store_last    = control.store_last;
-  assign store_address = control.store_address;
-  assign store_slot    = control.store_slot;
-  assign store_lane    = control.store_lane;
-  assign store_pair    = control.store_pair;
+  // HELD FIELDS
+  // A unit's fields change only with an operation for it, so an idle port keeps its read address
+  // and the register file's read path stays still. No unit takes a field without its valid bit.
+  iqc_clock_gate u_load_gate (
+    .clk         (clk),
+    .enable      (merged.load | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (load_clk)
+  );
+
+  always_ff @(posedge load_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_source  <= '0;
+      load_address <= '0;
+    end else begin
+      load_source  <= merged.load_source;
+      load_address <= merged.load_address;
+    end
+  end
+
+  for (genvar unit = 0; unit < 2; unit++) begin : g_mul
+    iqc_clock_gate u_mul_gate (
+      .clk         (clk),
+      .enable      (merged.mul[unit] | ~rst_n),
+      .test_enable (scan_en),
+      .gclk        (mul_clk[unit])
+    );
+
+    logic [3:0] operation;
+    logic [6:0] address_a;
+    logic [6:0] address_b;
+    logic [6:0] target;
+
+    always_ff @(posedge mul_clk[unit] or negedge rst_n) begin
+      if (!rst_n) begin
+        operation <= '0;
+        address_a <= '0;
+        address_b <= '0;
+        target    <= '0;
+      end else begin
+        operation <= merged.mul_operation[unit];
+        address_a <= merged.mul_a[unit];
+        address_b <= merged.mul_b[unit];
+        target    <= merged.mul_target[unit];
+      end
+    end
+
+    assign mul_operation[unit] = operation;
+    assign mul_address_a[unit] = address_a;
+    assign mul_address_b[unit] = address_b;
+    assign mul_target[unit]    = target;
+  end
+
+  iqc_clock_gate u_add_gate (
+    .clk         (clk),
+    .enable      (merged.add | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (add_clk)
+  );
+
+  always_ff @(posedge add_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      add_operation <= '0;
+      add_slot      <= '0;
+      add_address_a <= '0;
+      add_address_b <= '0;
+      add_target    <= '0;
+    end else begin
+      add_operation <= merged.add_operation;
+      add_slot      <= merged.add_slot;
+      add_address_a <= merged.add_a;
+      add_address_b <= merged.add_b;
+      add_target    <= merged.add_target;
+    end
+  end
+
+  iqc_clock_gate u_store_gate (
+    .clk         (clk),
+    .enable      (merged.store | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (store_clk)
+  );
+
+  always_ff @(posedge store_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_last    <= 1'b0;
+      store_address <= '0;
+      store_slot    <= '0;
+      store_lane    <= 1'b0;
+      store_pair    <= '0;
+    end else begin
+      store_last    <= merged.store_last;
+      store_address <= merged.store_address;
+      store_slot    <= merged.store_slot;
+      store_lane    <= merged.store_lane;
+      store_pair    <= merged.store_pair;
+    end
+  end
+
+  assign active = |busy;
 
   // CHECKS
   // Each unit serves at most one bin per cycle, a bin starts only in a free slot and in step with

@@ -2,6 +2,7 @@
 module iqc_fit_writeback (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              store_enable,
   input  logic              store_last,
   input  logic              store_lane,
@@ -20,6 +21,10 @@ module iqc_fit_writeback (
   output logic              staged,
   output logic [4:0]        events
 );
+
+  logic        stage_clk;
+  logic        offsets_clk;
+  logic        buffer_clk;
 
   logic        stage_enable;
   logic        stage_last;
@@ -47,7 +52,14 @@ module iqc_fit_writeback (
     end
   end
 
-  always_ff @(posedge clk) begin
+  iqc_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (store_enable),
+    .test_enable (scan_en),
+    .gclk        (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
     stage_last           <= store_last;
     stage_lane           <= store_lane;
     stage_pair           <= store_pair;
@@ -60,10 +72,15 @@ module iqc_fit_writeback (
   assign staged = stage_enable;
 
   // OFFSETS
-  always_ff @(posedge clk) begin
-    if (stage_enable && !stage_last) begin
-      offsets <= stage_data[23:0];
-    end
+  iqc_clock_gate u_offsets_gate (
+    .clk         (clk),
+    .enable      (stage_enable & ~stage_last),
+    .test_enable (scan_en),
+    .gclk        (offsets_clk)
+  );
+
+  always_ff @(posedge offsets_clk) begin
+    offsets <= stage_data[23:0];
   end
 
   // RESULT
@@ -88,24 +105,34 @@ module iqc_fit_writeback (
 
   // LANE BUFFERS
   // The lane takes the word in a cycle in which it does not read that bank. Every field is 0
-  // outside a request, so the lanes can merge their macro requesters by OR.
-  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        fit_req[lane]  <= 1'b0;
-        fit_bank[lane] <= 1'b0;
-        fit_addr[lane] <= '0;
-        fit_coef[lane] <= '0;
-      end else if (load[lane]) begin
-        fit_req[lane]  <= 1'b1;
-        fit_bank[lane] <= stage_pair[0];
-        fit_addr[lane] <= stage_pair[9:1];
-        fit_coef[lane] <= {stage_data[23:0], offsets};
-      end else if (fit_ack[lane]) begin
-        fit_req[lane]  <= 1'b0;
-        fit_bank[lane] <= 1'b0;
-        fit_addr[lane] <= '0;
-        fit_coef[lane] <= '0;
+  // outside a request, so the lanes can merge their macro requesters by OR. The gate also opens
+  // during reset, for a simulator that sees no falling reset edge.
+  iqc_clock_gate u_buffer_gate (
+    .clk         (clk),
+    .enable      ((|(load | fit_ack)) | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fit_req  <= '0;
+      fit_bank <= '0;
+      fit_addr <= '0;
+      fit_coef <= '0;
+    end else begin
+      for (int lane = 0; lane < 2; lane++) begin
+        if (load[lane]) begin
+          fit_req[lane]  <= 1'b1;
+          fit_bank[lane] <= stage_pair[0];
+          fit_addr[lane] <= stage_pair[9:1];
+          fit_coef[lane] <= {stage_data[23:0], offsets};
+        end else if (fit_ack[lane]) begin
+          fit_req[lane]  <= 1'b0;
+          fit_bank[lane] <= 1'b0;
+          fit_addr[lane] <= '0;
+          fit_coef[lane] <= '0;
+        end
       end
     end
   end

@@ -35,7 +35,8 @@ module iqc_lane #(
   output logic         wb_sop,
   output logic [9:0]   wb_pair,
   output logic [3:0]   wb_k,
-  output logic [127:0] wb_rec
+  output logic [127:0] wb_rec,
+  input  logic         wb_open       // the fit engine can capture this lane's record now
 );
 
   localparam int DEPTH = 13;             // E1 to E13
@@ -170,12 +171,14 @@ module iqc_lane #(
   assign wb_sop    = tag[DEPTH].sop;
   assign wb_pair   = tag[DEPTH].pair;
   assign wb_k      = tag[DEPTH].k;
-  assign wb_rec    = {rec_hi_next, rec_lo_next};
+  // The record wires to the fit engine carry 0 unless a capture can take them, to keep them still.
+  assign wb_rec    = {128{wb_open & valid[DEPTH]}} & {rec_hi_next, rec_lo_next};
 
   // MEMORY REQUESTS
   iqc_lane_memory u_memory (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .test_mode      (test_mode),
     .init_req       (init_req),
     .init_addr      (init_addr),
@@ -223,6 +226,7 @@ module iqc_lane #(
   // MACROS
   iqc_sram_512x64 u_coef_b0 (
     .clk       (clk),
+    .scan_en   (scan_en),
     .test_mode (test_mode),
     .req       (coef_req[0]),
     .we        (coef_we[0]),
@@ -233,6 +237,7 @@ module iqc_lane #(
 
   iqc_sram_512x64 u_coef_b1 (
     .clk       (clk),
+    .scan_en   (scan_en),
     .test_mode (test_mode),
     .req       (coef_req[1]),
     .we        (coef_we[1]),
@@ -243,6 +248,7 @@ module iqc_lane #(
 
   iqc_sram_512x64 u_reclo_b0 (
     .clk       (clk),
+    .scan_en   (scan_en),
     .test_mode (test_mode),
     .req       (reclo_req[0]),
     .we        (reclo_we[0]),
@@ -253,6 +259,7 @@ module iqc_lane #(
 
   iqc_sram_512x64 u_reclo_b1 (
     .clk       (clk),
+    .scan_en   (scan_en),
     .test_mode (test_mode),
     .req       (reclo_req[1]),
     .we        (reclo_we[1]),
@@ -263,6 +270,7 @@ module iqc_lane #(
 
   iqc_sram_512x64 u_rechi_b0 (
     .clk       (clk),
+    .scan_en   (scan_en),
     .test_mode (test_mode),
     .req       (rechi_req[0]),
     .we        (rechi_we[0]),
@@ -273,6 +281,7 @@ module iqc_lane #(
 
   iqc_sram_512x64 u_rechi_b1 (
     .clk       (clk),
+    .scan_en   (scan_en),
     .test_mode (test_mode),
     .req       (rechi_req[1]),
     .we        (rechi_we[1]),

@@ -2,6 +2,7 @@
 module iqc_lane_memory (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             test_mode,
 
   // INITIALIZATION
@@ -70,6 +71,7 @@ module iqc_lane_memory (
   logic        bank_ready;
   logic [63:0] read_word;
   logic [63:0] read_held;
+  logic        held_clk;
 
   function automatic logic at_most_one(input logic [3:0] requests);
     return (requests & (requests - 4'd1)) == 4'd0;
@@ -180,10 +182,15 @@ module iqc_lane_memory (
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (read_ready) begin
-      read_held <= read_word;
-    end
+  iqc_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (read_ready),
+    .test_enable (scan_en),
+    .gclk        (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    read_held <= read_word;
   end
 
   assign cfg_rdata = read_ready ? read_word : read_held;

@@ -1,6 +1,7 @@
 // Single-port 512x64 SRAM macro with its read data registered at the pins.
 module iqc_sram_512x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        test_mode,
   input  logic        req,
   input  logic        we,
@@ -9,6 +10,8 @@ module iqc_sram_512x64 (
   output logic [63:0] rdata
 );
 
+  logic        read_issued;   // the macro read in the previous cycle
+  logic        rdata_clk;
   logic [63:0] dout;
 
   // Scan keeps the array quiet: no access while test_mode is high
@@ -32,8 +35,22 @@ module iqc_sram_512x64 (
     .A_BIST_BM   (64'd0)
   );
 
-  // Output register at the macro pins; the 6.5 ns access leaves no room for logic
+  // OUTPUT REGISTER
+  // The register sits at the macro pins, because the 6.5 ns access leaves no room for logic. A_DOUT
+  // changes only after a read, so loading the register only in the cycle after a read keeps it equal
+  // to a register loaded every cycle.
   always_ff @(posedge clk) begin
+    read_issued <= req & ~we & ~test_mode;
+  end
+
+  iqc_clock_gate u_rdata_gate (
+    .clk         (clk),
+    .enable      (read_issued),
+    .test_enable (scan_en),
+    .gclk        (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
     rdata <= dout;
   end
 
