@@ -109,12 +109,16 @@ gds: $(PNR_DIR)/final.gds
 include flow/views.mk
 
 # PICTURES
-$(PNR_DIR)/%.png: $(PNR_DIR)/%.odb flow/picture.tcl
+# Each stage writes its DEF beside its database
+$(PNR_DIR)/%.def: $(PNR_DIR)/%.odb
+	@test -s $@
+
+$(PNR_DIR)/%.png: $(PNR_DIR)/%.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(PNR_DIR)/$*.def IMAGE=$@ \
 	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(PNR_DIR)/logs/$*_picture.log 2>&1
 	@test -s $@
 
-picture: $(patsubst %.odb,%.png,$(wildcard $(PNR_DIR)/[0-9]_*.odb))
+picture: $(patsubst %.def,%.png,$(wildcard $(PNR_DIR)/[0-9]_*.def))
 
 # CHECKS
 check-floorplan: $(PNR_DIR)/2_place.odb
@@ -124,7 +128,7 @@ check-floorplan: $(PNR_DIR)/2_place.odb
 # Overflow of the global route at placement (the trial route) and at the routing stage, over the floorplan
 CONGESTION_MACRO_LEF := $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 
-$(PNR_DIR)/%_congestion.png: $(PNR_DIR)/%.odb scripts/congestion_map.py
+$(PNR_DIR)/%_congestion.png: $(PNR_DIR)/%.def scripts/congestion_map.py
 	$(PYTHON) scripts/congestion_map.py --report $(PNR_DIR)/reports/$*_congestion.rpt --def $(PNR_DIR)/$*.def \
 	  --macro-lef $(CONGESTION_MACRO_LEF) --out $@ --title $*
 
