@@ -27,7 +27,7 @@ early: place
 	$(SIGNOFF_RUN) --early $(PNR_DIR)/2_place.def --out build/signoff/early
 
 # The routed layout's constraints, macros, supplies, wires and slack; a miss fails unless signoff/pending lists it.
-# The frozen check needs release 1.2's DEF, which only make signoff builds.
+# The frozen check is left to make signoff, because it needs release 1.2's rebuilt DEF.
 routed: final
 	$(SIGNOFF_RUN) --only sdc,constrained,exceptions,placement,macros,grid,routing,slack --out build/signoff/routed
 
