@@ -31,8 +31,9 @@ early: place
 routed: final
 	$(SIGNOFF_RUN) --only sdc,constrained,exceptions,placement,macros,grid,routing,slack --out build/signoff/routed
 
-# The checks that every change must pass, in the order of their cost
-CI_CHECKS := fit-checks port-compare function early check-floorplan routed equiv
+# The checks that every change must pass, in the order of their cost. The port comparison with release 1.2 needs
+# the release's commit in the clone's history, so it runs in make signoff and not here.
+CI_CHECKS := fit-checks function early check-floorplan routed equiv
 
 ci: $(CI_CHECKS)
 	@echo "$(words $(CI_CHECKS)) passed, 0 failed"

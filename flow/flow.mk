@@ -44,7 +44,7 @@ floorplan: $(PNR_DIR)/1_floorplan.odb
 
 # PLACEMENT
 $(PNR_DIR)/2_place.sha: $(PNR_DIR)/1_floorplan.odb FORCE
-	$(call stamp,$(FLOW_COMMON) flow/place.tcl $(PNR_DIR)/1_floorplan.sha)
+	$(call stamp,$(FLOW_COMMON) flow/place.tcl flow/spares.tcl $(PNR_DIR)/1_floorplan.sha)
 
 $(PNR_DIR)/2_place.odb: $(PNR_DIR)/2_place.sha
 	$(call stage,2_place,place)
