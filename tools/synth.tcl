@@ -1,5 +1,5 @@
 set units [expr {"units" in $argv}]   ;# a build with the units kept apart, for the count by unit
-set out build/synth
+set out [expr {[info exists env(SYNTH_DIR)] && $env(SYNTH_DIR) ne "" ? $env(SYNTH_DIR) : "build/synth"}]
 file mkdir $out
 
 # LIBRARIES

@@ -18,7 +18,7 @@ SIM_FOUR_STATE = $(SIM) sim --threads $(SIM_THREADS) -nospecify --top {top} -f {
 SYNTH_DIR ?= build/synth
 SYNTH_RTL := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.sv))
 SYNTH_INPUTS := $(sort $(SYNTH_RTL) $(wildcard rtl/* design.json)) tools/synth.tcl constraints/albacore_iqc_func.sdc
-SYNTH_RUN := RF_ENTRIES=$(RF_ENTRIES) THREADS=$(THREADS) $(SYNTH) tools/synth.tcl
+SYNTH_RUN = SYNTH_DIR=$(SYNTH_DIR) RF_ENTRIES=$(RF_ENTRIES) THREADS=$(THREADS) $(SYNTH) tools/synth.tcl
 
 .PHONY: synth FORCE
 FORCE:
