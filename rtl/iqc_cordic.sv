@@ -3,7 +3,7 @@ module iqc_cordic (
   input  logic               clk,
   input  logic signed [11:0] i_corr,     // E5
   input  logic signed [11:0] q_corr,
-  output logic [11:0]        phase,      // E13
+  output logic [11:0]        phase_next, // registered by the lane at E13
   output logic [11:0]        amplitude
 );
 
@@ -22,6 +22,7 @@ module iqc_cordic (
   logic signed [17:0] y_scaled;
   vector_t            folded;
   vector_t            stage [1:8];       // stage[s] is registered at E(5 + s)
+  vector_t            last;              // iterations 14 and 15
 
   // ANGLE TABLE
   function automatic logic [19:0] angle(input int index);
@@ -79,14 +80,20 @@ module iqc_cordic (
   end
 
   // ITERATIONS, TWO PER STAGE
+  assign last = rotate(rotate(stage[7], 14), 15);
+
   always_ff @(posedge clk) begin
     stage[1] <= rotate(rotate(folded, 0), 1);
-    for (int s = 2; s <= 8; s++) begin
+    for (int s = 2; s <= 7; s++) begin
       stage[s] <= rotate(rotate(stage[s - 1], 2 * s - 2), 2 * s - 1);
     end
+    stage[8] <= last;
   end
 
-  assign phase = stage[8].z[19:8];
+  // PHASE
+  // The phase leaves ahead of its E13 register, because the lane keeps one copy of it for each parity
+  // bank.
+  assign phase_next = last.z[19:8];
 
   // AMPLITUDE
   // X is never negative and peaks at 76,313 over all 12-bit inputs, so its low

@@ -56,14 +56,14 @@ module iqc_lane #(
   logic signed [11:0] i_corr;
   logic signed [11:0] q_corr;
   logic               saturated;
-  logic [11:0]        phase;
+  logic [11:0]        phase_next;
   logic [11:0]        amplitude;
-  logic [63:0]        rec_lo_next;
-  logic [45:0]        powers_next;
-  logic [15:0]        prev_phase;
-  logic [11:0]        phase_step;
-  logic [15:0]        unwrapped;
-  logic [63:0]        rec_hi_next;
+  logic [1:0]         record_clk;
+  logic [1:0][63:0]   rec_lo_next;
+  logic [1:0][63:0]   rec_hi_next;
+  logic [1:0][15:0]   unwrapped;
+  logic               write_bank;
+  logic [1:0]         record_taken;
 
   logic [1:0]         coef_req;
   logic [1:0]         coef_we;
@@ -138,41 +138,57 @@ module iqc_lane #(
 
   // CORDIC (E6 TO E13)
   iqc_cordic u_cordic (
-    .clk       (pipe_clk),
-    .i_corr    (i_corr),
-    .q_corr    (q_corr),
-    .phase     (phase),
-    .amplitude (amplitude)
+    .clk        (pipe_clk),
+    .i_corr     (i_corr),
+    .q_corr     (q_corr),
+    .phase_next (phase_next),
+    .amplitude  (amplitude)
   );
 
-  // MOMENT UPDATE (E12, E13)
+  // RECORD CLOCK GATES
+  // A bank's set loads only when a valid pair of that bank enters E13, so the bank's data pins change
+  // only with its own writes. Empty stages leave both sets as they are, which no port sees, because
+  // out_phase and wb_rec are used only with valid[13].
+  for (genvar bank = 0; bank < 2; bank++) begin : g_record_gate
+    iqc_clock_gate u_record_gate (
+      .clk         (clk),
+      .enable      (valid[12] & (tag[12].pair[0] == bank[0])),
+      .test_enable (scan_en),
+      .gclk        (record_clk[bank])
+    );
+  end
+
+  // MOMENT UPDATE AND UNWRAP (E12 TO E14)
   iqc_lane_moments u_moments (
     .clk         (pipe_clk),
+    .bank_clk    (record_clk),
     .i_raw       (i_raw[11]),
     .q_raw       (q_raw[11]),
     .k           (tag[12].k),
     .rec_lo      (tag[12].pair[0] ? reclo_rdata[1] : reclo_rdata[0]),
     .rec_hi      (tag[12].pair[0] ? rechi_rdata[1][61:0] : rechi_rdata[0][61:0]),
+    .phase       (phase_next),
     .rec_lo_next (rec_lo_next),
-    .powers_next (powers_next),
-    .prev_phase  (prev_phase)
+    .rec_hi_next (rec_hi_next),
+    .unwrapped   (unwrapped)
   );
 
-  // UNWRAP
-  assign phase_step  = phase - prev_phase[11:0];
-  assign unwrapped   = prev_phase + {{4{phase_step[11]}}, phase_step};
-  assign rec_hi_next = {2'b00, unwrapped, powers_next};
-
   // RESULTS AND WRITE-BACK (PRESENTED BEFORE E14)
+  assign write_bank = tag[DEPTH].pair[0];
+
   assign out_valid = valid[DEPTH];
-  assign out_phase = unwrapped;
+  assign out_phase = unwrapped[write_bank];
   assign out_amp   = amplitude;
   assign wb_valid  = valid[DEPTH];
   assign wb_sop    = tag[DEPTH].sop;
   assign wb_pair   = tag[DEPTH].pair;
   assign wb_k      = tag[DEPTH].k;
+
   // The record wires to the fit engine carry 0 unless a capture can take them, to keep them still.
-  assign wb_rec    = {128{wb_open & valid[DEPTH]}} & {rec_hi_next, rec_lo_next};
+  assign record_taken[0] = wb_open & valid[DEPTH] & ~write_bank;
+  assign record_taken[1] = wb_open & valid[DEPTH] & write_bank;
+  assign wb_rec          = ({128{record_taken[0]}} & {rec_hi_next[0], rec_lo_next[0]})
+                         | ({128{record_taken[1]}} & {rec_hi_next[1], rec_lo_next[1]});
 
   // MEMORY REQUESTS
   iqc_lane_memory u_memory (
@@ -189,7 +205,7 @@ module iqc_lane #(
     .rec_read_bank  (tag[10].pair[0]),
     .rec_read_addr  (tag[10].pair[9:1]),
     .rec_write      (valid[DEPTH]),
-    .rec_write_bank (tag[DEPTH].pair[0]),
+    .rec_write_bank (write_bank),
     .rec_write_addr (tag[DEPTH].pair[9:1]),
     .rec_write_lo   (rec_lo_next),
     .rec_write_hi   (rec_hi_next),

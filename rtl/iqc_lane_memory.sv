@@ -19,8 +19,8 @@ module iqc_lane_memory (
   input  logic             rec_write,       // E13
   input  logic             rec_write_bank,
   input  logic [8:0]       rec_write_addr,
-  input  logic [63:0]      rec_write_lo,
-  input  logic [63:0]      rec_write_hi,
+  input  logic [1:0][63:0] rec_write_lo,    // by bank, held between that bank's writes
+  input  logic [1:0][63:0] rec_write_hi,
   input  logic             lane_busy,
 
   // FIT ENGINE
@@ -92,6 +92,8 @@ module iqc_lane_memory (
     logic rec_lane_write;
     logic reclo_cfg;
     logic rechi_cfg;
+    logic reclo_lane;
+    logic rechi_lane;
 
     assign coef_lane      = coef_read & (coef_read_bank == bank[0]);
     assign coef_fit       = fit_ack & (fit_bank == bank[0]);
@@ -100,6 +102,12 @@ module iqc_lane_memory (
     assign rec_lane_write = rec_write & (rec_write_bank == bank[0]);
     assign reclo_cfg      = cfg_req & (cfg_bank == bank[0]) & (cfg_role == ROLE_REC_LO);
     assign rechi_cfg      = cfg_req & (cfg_bank == bank[0]) & (cfg_role == ROLE_REC_HI);
+
+    // LANE RECORD DATA
+    // The lane's word stays on the data pins unless initialization or configuration uses the macro, so
+    // the pins change only when the bank's next record does.
+    assign reclo_lane = rec_lane_write | ~(init_req | reclo_cfg);
+    assign rechi_lane = rec_lane_write | ~(init_req | rechi_cfg);
 
     // COEF
     assign coef_req[bank]   = init_req | coef_lane | coef_fit | coef_cfg;
@@ -119,7 +127,7 @@ module iqc_lane_memory (
                              | ({9{rec_lane_read}} & rec_read_addr)
                              | ({9{rec_lane_write}} & rec_write_addr)
                              | ({9{reclo_cfg}} & cfg_addr);
-    assign reclo_wdata[bank] = ({64{rec_lane_write}} & rec_write_lo)
+    assign reclo_wdata[bank] = ({64{reclo_lane}} & rec_write_lo[bank])
                              | ({64{reclo_cfg}} & cfg_wdata);
 
     // RECORD, HIGH WORD
@@ -129,7 +137,7 @@ module iqc_lane_memory (
                              | ({9{rec_lane_read}} & rec_read_addr)
                              | ({9{rec_lane_write}} & rec_write_addr)
                              | ({9{rechi_cfg}} & cfg_addr);
-    assign rechi_wdata[bank] = ({64{rec_lane_write}} & rec_write_hi)
+    assign rechi_wdata[bank] = ({64{rechi_lane}} & rec_write_hi[bank])
                              | ({64{rechi_cfg}} & cfg_wdata);
 
     // ONE REQUEST PER MACRO AND EDGE
