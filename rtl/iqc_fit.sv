@@ -150,7 +150,9 @@ module iqc_fit
   );
 
   // DATAPATH CLOCK
-  // The units and their pipeline registers stop while no bin is in flight.
+  // The units and their pipeline registers stop while no bin is in flight. The units' stage gates take clk and
+  // fold active into their enables instead of gating this clock again: a gate behind a gate made those
+  // registers the deepest sinks of the tree, and the tree builder took every register 0.3 ns later to match.
   iqc_clock_gate u_datapath_gate (
     .clk         (clk),
     .enable      (active),
@@ -211,6 +213,8 @@ module iqc_fit
   // MULTIPLIERS
   iqc_fit_mul u_mul0 (
     .clk           (datapath_clk),
+    .free_clk      (clk),
+    .active        (active),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .issue         (mul_issue[0]),
@@ -225,6 +229,8 @@ module iqc_fit
 
   iqc_fit_mul u_mul1 (
     .clk           (datapath_clk),
+    .free_clk      (clk),
+    .active        (active),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .issue         (mul_issue[1]),
@@ -240,6 +246,8 @@ module iqc_fit
   // ADDER
   iqc_fit_adder u_adder (
     .clk            (datapath_clk),
+    .free_clk       (clk),
+    .active         (active),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .issue          (add_issue),

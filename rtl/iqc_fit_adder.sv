@@ -3,6 +3,8 @@ module iqc_fit_adder
   import iqc_fit_pkg::*;
 (
   input  logic        clk,
+  input  logic        free_clk,          // ungated clock for the stage gates
+  input  logic        active,            // the enable of clk's own gate
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        issue,
@@ -103,8 +105,8 @@ module iqc_fit_adder
   end
 
   iqc_clock_gate u_operand_gate (
-    .clk         (clk),
-    .enable      (issue),
+    .clk         (free_clk),
+    .enable      (active & issue),
     .test_enable (scan_en),
     .gclk        (operand_clk)
   );
@@ -226,8 +228,8 @@ module iqc_fit_adder
   end
 
   iqc_clock_gate u_stage_gate (
-    .clk         (clk),
-    .enable      (issued & second_stage),
+    .clk         (free_clk),
+    .enable      (active & (issued & second_stage)),
     .test_enable (scan_en),
     .gclk        (stage_clk)
   );

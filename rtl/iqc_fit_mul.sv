@@ -3,6 +3,8 @@ module iqc_fit_mul
   import iqc_fit_pkg::*;
 (
   input  logic        clk,
+  input  logic        free_clk,          // ungated clock for the stage gates
+  input  logic        active,            // the enable of clk's own gate
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        issue,
@@ -64,8 +66,8 @@ module iqc_fit_mul
   end
 
   iqc_clock_gate u_operand_gate (
-    .clk         (clk),
-    .enable      (issue),
+    .clk         (free_clk),
+    .enable      (active & issue),
     .test_enable (scan_en),
     .gclk        (operand_clk)
   );
@@ -95,8 +97,8 @@ module iqc_fit_mul
   end
 
   iqc_clock_gate u_product_gate (
-    .clk         (clk),
-    .enable      (issued),
+    .clk         (free_clk),
+    .enable      (active & issued),
     .test_enable (scan_en),
     .gclk        (product_clk)
   );
@@ -162,8 +164,8 @@ module iqc_fit_mul
   end
 
   iqc_clock_gate u_result_gate (
-    .clk         (clk),
-    .enable      (multiplied),
+    .clk         (free_clk),
+    .enable      (active & multiplied),
     .test_enable (scan_en),
     .gclk        (result_clk)
   );
