@@ -8,3 +8,11 @@ proc hook_routed_repair {} {
   restore_cut_resistance
   repair_routed_timing -extract_args [list -ext_model_file $rules] -rounds 5 -setup_margin 0.1 -hold_margin 0.1
 }
+
+# REPAIR SETTINGS
+# Setup repair and timing-driven placement give slack above their margins to power and area. On release 2.0's
+# netlist this took the workload's power from 150.24 to 149.46 mW and the worst setup slack from +0.249 to
+# +0.188 ns (trials so_20a and so_t3), above the +0.100 ns kept for a later metal-only change.
+proc hook_repair_settings {} {
+  set_opt_config -spend_slack 1
+}
