@@ -237,12 +237,18 @@ if {[llength $delays] && 0.9 - [lindex $before 1] < $advance - 0.9} {
 set register_mean [mean_arrival $registers slow]
 puts [format "balance: %d register delay buffers, SRAMs %.3f ns ahead" [llength $delays] $advance]
 
-# The dc_ output registers take their clock from the register tree buffer near them whose output arrives about
-# 0.55 ns before the register mean, through a tap buffer and their leaves, so that they run about 0.2 ns ahead
-# of the mean. A branch of their own from the clk pin ran 2.5 mm to the west edge, and its routed delay moved by
-# 0.2 ns from one layout to the next against the tree's. Only buffers of the ungated tree (named after the clk
-# net by the tree builder) that pass the rising edge and drive fewer than 8 pins can take the tap.
-set link_target [expr {$register_mean - 0.55}]
+# The dc_ output registers take their clock from the register tree buffer near them whose output arrives at the
+# time aimed at below, through a tap buffer and their leaves. A branch of their own from the clk pin ran 2.5 mm to
+# the west edge, and its routed delay moved by 0.2 ns from one layout to the next against the tree's. Only buffers
+# of the ungated tree (named after the clk net by the tree builder) that pass the rising edge and drive fewer than
+# 8 pins can take the tap.
+# Both ends of their window move with the tree. Their output hold is counted from the register mean, and failed
+# once they ran 0.38 ns ahead of it at the slow corner; the window from the clk pin (8.0 - 5.2 - 0.24 = 2.56 ns,
+# less about 0.74 ns from clock pin to port) leaves them until about 1.82 ns. They aim 0.25 ns ahead of the mean,
+# but no later than 1.70 ns, and the tap stands about 0.31 ns ahead of them. In release 1.2 this came to 0.55 ns
+# before the mean; the clock gates of release 2.0 took the mean from 1.8 to 2.0 ns.
+set link_aim [expr {min($register_mean - 0.25, 1.70)}]
+set link_target [expr {$link_aim - 0.31}]
 set link_source ""
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match clkbuf_*_clk [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {

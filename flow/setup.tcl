@@ -163,6 +163,9 @@ proc load_stage {odb} {
 proc after_load {} {
   source $::platform/setRC.tcl
 
+  # Sizing and buffering settings of the layout tool, such as giving slack above the repair margins to power
+  hook repair_settings
+
   # Clock gates come only through their wrapper, and lgcp has no test enable
   set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 
