@@ -84,6 +84,8 @@ proc place_spares {report_file} {
           }
           incr cells
         }
+        # The repairs run after the spares are made, and would otherwise buffer the tie net
+        $low setDoNotTouch 1
         incr group
       }
     }
