@@ -42,3 +42,14 @@ close $report
 set report [open $reports/5_final_link_outputs.rpt w]
 report_link_outputs $report
 close $report
+
+# CONGESTION
+# A fresh global route of the finished layout, for its congestion map only, with the command that mapped the
+# finished layouts of releases 1.0 and 1.1 (no layer adjustments). The detailed wires are dropped in this
+# session first, or the router takes every net as routed; the stage is written before it.
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -allow_congestion -verbose -congestion_report_file $reports/5_final_congestion.rpt

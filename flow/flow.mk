@@ -125,11 +125,12 @@ check-floorplan: $(PNR_DIR)/2_place.odb
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(PNR_DIR)/1_floorplan.def --placed $(PNR_DIR)/2_place.def
 
 # CONGESTION MAPS
-# Overflow of the global route at placement (the trial route) and at the routing stage, over the floorplan
+# Overflow of the global route at placement (the trial route), at the routing stage and of a fresh global route of
+# the finished layout, over the floorplan
 CONGESTION_MACRO_LEF := $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 
 $(PNR_DIR)/%_congestion.png: $(PNR_DIR)/%.def scripts/congestion_map.py
 	$(PYTHON) scripts/congestion_map.py --report $(PNR_DIR)/reports/$*_congestion.rpt --def $(PNR_DIR)/$*.def \
 	  --macro-lef $(CONGESTION_MACRO_LEF) --out $@ --title $*
 
-congestion: $(PNR_DIR)/2_place_congestion.png $(PNR_DIR)/4_route_congestion.png
+congestion: $(PNR_DIR)/2_place_congestion.png $(PNR_DIR)/4_route_congestion.png $(PNR_DIR)/5_final_congestion.png
