@@ -3,7 +3,10 @@ Albacore-IQC design review
 ==========================
 
 The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and again for the cases R7 to R11 below. Each
+requirements and the plan, again for the cases R7 to R11 below, and once more
+for release 2.0's power changes (R12), where the gated read data, the
+per-bank record data, the gates open in reset, scan, the ``dc_`` output window
+and the SRAM clock window were worked through and held. Each
 finding is a failing case that was worked through the plan. The fix is in the
 specification or the interface specification, and the last column names the
 testbench run (``+test=NAME``) or flow run that covers it.
@@ -72,3 +75,9 @@ testbench run (``+test=NAME``) or flow run that covers it.
      - major
      - Software enables the fit engine only after 8 x 2^k full-length pulses (interface specification, Enabling the fit engine)
      - ``workload`` enables after 8 x 2^k pulses
+   * - R12
+     - The power report multiplies the SRAM enables' duties as if they were independent, but A_REN is the inverse of A_WEN and a write is always an access, so each record macro reads 1.70 mW below its own table's access energies: 13.9 mW over the twelve macros, in release 1.2 and 2.0 alike
+     - major
+     - The target stays sign-off's power_mw, as specified, and the run record "power-2.0" gives each release's SRAM power at the table's access energies beside it; the savings between releases are unaffected, since the bias is the same in both
+     - ``scripts/power_breakdown.py`` on each sign-off run
+

@@ -13,6 +13,10 @@ FLOP_RE = re.compile(r"sg13g2_(s?dfrbp|dllr|dlh|sdfbbp|dfrbpq|sdfrbpq)")
 MACRO_RE = re.compile(r"RM_IHPSG13")
 SKIP_RE = re.compile(r"sg13g2_(fill|decap|antenna|tap)")
 TIE_RE = re.compile(r"sg13g2_tie")
+# Clock pin energies of the SRAM's typical table (pJ): write, read, and both enables high
+WRITE_PJ = 80.0160
+READ_PJ = 68.8967
+BOTH_PJ = 91.4230
 REPAIR_PREFIXES = ("rebuffer", "fanout", "load_slew", "remap", "split", "hold", "input", "output", "wire", "max_length", "clone", "gate_clone")
 
 # UNITS AND FUNCTIONS
@@ -139,6 +143,7 @@ def main():
     parser.add_argument("--netlist", help="the layout's netlist")
     parser.add_argument("--activity", help="sign-off's activity script or a SAIF file")
     parser.add_argument("--json", help="write the tables as JSON")
+    parser.add_argument("--period", type=float, default=8.0, help="clock period in ns")
     args = parser.parse_args()
     if args.signoff:
         args.instances = args.instances or f"{args.signoff}/power/instances.tsv"
@@ -361,10 +366,24 @@ def main():
     print()
 
     # SRAM ACCESSES
+    # The power report weights the macro's clock energies by its enables as if they were independent. In this
+    # design a write is always an access (A_WEN only with A_MEN) and a read is every other access, so the
+    # access energies of the macro's table give the clock pin's power from the three duties alone.
     print("SRAM accesses per cycle (static probability of A_MEN, A_WEN, A_REN at the macro pins)")
+    print(f"  clock pin at the table's energies: write {WRITE_PJ} pJ, read {READ_PJ} pJ, none 0")
+    table_total = 0.0
+    report_total = 0.0
     for name in sorted(n for n in rows if kind[n] == "SRAM"):
         enable, write, read = (duty_of(activity, cells, name, pin) for pin in ("A_MEN", "A_WEN", "A_REN"))
-        print(f"  {name:44s} enable {enable:.4f} write {write:.4f} read {read:.4f} power {rows[name][4] * mw:.2f} mW")
+        independent = enable * (write * (1 - read) * WRITE_PJ + write * read * BOTH_PJ + (1 - write) * read * READ_PJ)
+        joint = write * WRITE_PJ + max(enable - write, 0.0) * READ_PJ
+        table = rows[name][4] + (joint - independent) * 1e-12 / (args.period * 1e-9)
+        table_total += table
+        report_total += rows[name][4]
+        print(f"  {name:44s} enable {enable:.4f} write {write:.4f} read {read:.4f} power {rows[name][4] * mw:.2f} mW,"
+              f" at the table's access energies {table * mw:.2f} mW")
+    print(f"  all macros: {report_total * mw:.2f} mW in the report, {table_total * mw:.2f} mW at the table's access"
+          f" energies ({(table_total - report_total) * mw:+.2f} mW)")
 
     if args.json:
         json.dump({
