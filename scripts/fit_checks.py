@@ -14,10 +14,11 @@ FORCED_FAULTS = {
     **{name: "fit_force" for name in ("mul0_offset1", "offset6_read", "skew_read", "slot_lane", "store_lane",
                                        "idle_lane_unknown")},
     **{name: "power_force" for name in ("seq_load", "seq_mul", "seq_add", "seq_store", "mul_operand",
-                                         "mul_product", "mul_result", "adder_operand", "adder_stage", "adder_data",
-                                         "writeback_stage", "writeback_offsets", "writeback_buffer", "config_held",
-                                         "config_counter", "config_response", "memory_held", "sram_rdata",
-                                         "sram_dout", "lane_record", "capture_open")},
+                                         "mul_product", "mul_result", "mul_idle", "adder_operand", "adder_stage",
+                                         "adder_idle", "adder_data", "writeback_stage", "writeback_offsets",
+                                         "writeback_buffer", "config_held", "config_counter", "config_response",
+                                         "memory_held", "memory_data", "sram_rdata", "sram_dout", "lane_record",
+                                         "record_set", "capture_open")},
 }
 # Every bench run with the fit engine on; test=errors keeps it off and would judge nothing.
 RUNS = {
@@ -34,9 +35,9 @@ COUNTS = re.compile(r"^NOTE fit checks: (\d+) issues of multiplier 0, (\d+) cycl
                     r"(\d+) stores of offset 9$", re.M)
 LANE_COUNTS = re.compile(r"^NOTE sequencer lane checks: (\d+) busy slot cycles, (\d+) idle slot cycles, "
                          r"(\d+) stores$", re.M)
-POWER_COUNTS = re.compile(r"^NOTE power checks ([\w -]+): (\d+) (?:gate pulses|open cycles) in ", re.M)
+POWER_COUNTS = re.compile(r"^NOTE power checks ([\w -]+): (\d+) (?:gate pulses|open cycles)\b", re.M)
 POWER_KINDS = ("sequencer", "multiplier", "adder", "write-back", "configuration", "lane memory", "SRAM",
-               "lane record", "capture")
+               "lane record", "record sets", "capture")
 ERROR = re.compile(r"^%?error\b", re.I)
 
 

@@ -85,19 +85,24 @@ module iqc_seq_power_checks (
 endmodule
 
 module iqc_mul_power_checks (
-  input logic clk,
+  input logic free_clk,
+  input logic active,
   input logic issue,
+  input logic issued,
+  input logic multiplied,
   input logic operand_clk,
   input logic product_clk,
   input logic result_clk
 );
 
   logic [2:0] issue_edges = '0;   // issue at the last three rising edges, latest in bit 0
+  logic       active_edge = 1'b0;
   longint     pulses = 0;
   string      forced;
 
-  always @(posedge clk) begin
+  always @(posedge free_clk) begin
     issue_edges <= {issue_edges[1:0], issue === 1'b1};
+    active_edge <= active === 1'b1;
   end
 
   always @(posedge operand_clk) pulses <= pulses + 1;
@@ -107,42 +112,56 @@ module iqc_mul_power_checks (
   final $display("NOTE power checks multiplier: %0d gate pulses in %m", pulses);
 
   // PIPELINE STAGES
-  // The operands load with an issue, the products one cycle later and the result two cycles later.
-  assert property (@(negedge clk) operand_clk |-> issue_edges[0])
+  // The stage gates run from the free clock, so they are sampled on it and must stay shut while the
+  // datapath clock is stopped. The operands load with an issue, the products one cycle later and the
+  // result two cycles later.
+  assert property (@(negedge free_clk) operand_clk |-> (active_edge && issue_edges[0]))
     else $error("multiplier operands clocked without an issue");
 
-  assert property (@(negedge clk) product_clk |-> issue_edges[1])
+  assert property (@(negedge free_clk) product_clk |-> (active_edge && issue_edges[1]))
     else $error("multiplier products clocked one cycle after no issue");
 
-  assert property (@(negedge clk) result_clk |-> issue_edges[2])
+  assert property (@(negedge free_clk) result_clk |-> (active_edge && issue_edges[2]))
     else $error("multiplier result clocked two cycles after no issue");
+
+  // STOPPED DATAPATH
+  // No operation is in flight while the datapath clock is stopped, which is why the active term of the
+  // stage enables never removes a pulse. No port and no gate shows a loss of that term.
+  assert property (@(posedge free_clk) (active === 1'b0) |-> !(issue || issued || multiplied))
+    else $error("multiplier operation in flight with the datapath clock stopped");
 
   // FORCED FAULTS
   initial begin
     if ($value$plusargs("power_force=%s", forced)) begin
       case (forced)
         "mul_operand": begin
-          do @(negedge clk); while (iqc_fit_mul.u_operand_gate.enable !== 1'b0);
-          force iqc_fit_mul.operand_clk = clk;
+          do @(negedge free_clk); while (iqc_fit_mul.u_operand_gate.enable !== 1'b0);
+          force iqc_fit_mul.operand_clk = free_clk;
           $display("NOTE forced fault %s in %m, held for one cycle", forced);
         end
         "mul_product": begin
-          do @(negedge clk); while (iqc_fit_mul.u_product_gate.enable !== 1'b0);
-          force iqc_fit_mul.product_clk = clk;
+          do @(negedge free_clk); while (iqc_fit_mul.u_product_gate.enable !== 1'b0);
+          force iqc_fit_mul.product_clk = free_clk;
           $display("NOTE forced fault %s in %m, held for one cycle", forced);
         end
         "mul_result": begin
-          do @(negedge clk); while (iqc_fit_mul.u_result_gate.enable !== 1'b0);
-          force iqc_fit_mul.result_clk = clk;
+          do @(negedge free_clk); while (iqc_fit_mul.u_result_gate.enable !== 1'b0);
+          force iqc_fit_mul.result_clk = free_clk;
+          $display("NOTE forced fault %s in %m, held for one cycle", forced);
+        end
+        "mul_idle": begin
+          do @(negedge free_clk); while (active !== 1'b0);
+          force iqc_fit_mul.multiplied = 1'b1;
           $display("NOTE forced fault %s in %m, held for one cycle", forced);
         end
         default: begin
         end
       endcase
-      @(negedge clk);
+      @(negedge free_clk);
       release iqc_fit_mul.operand_clk;
       release iqc_fit_mul.product_clk;
       release iqc_fit_mul.result_clk;
+      release iqc_fit_mul.multiplied;
     end
   end
 
@@ -151,8 +170,10 @@ endmodule
 module iqc_adder_power_checks
   import iqc_fit_pkg::*;
 (
-  input logic        clk,
+  input logic        free_clk,
+  input logic        active,
   input logic        issue,
+  input logic        issued,
   input logic [2:0]  operation,
   input logic        operand_clk,
   input logic        stage_clk,
@@ -162,18 +183,18 @@ module iqc_adder_power_checks
 
   logic [1:0] issue_edges = '0;       // issue at the last two rising edges, latest in bit 0
   logic [1:0] two_stage_edges = '0;   // the same for operations that pass the second stage
+  logic       active_edge = 1'b0;
   logic       two_stage;
   longint     pulses = 0;
-  longint     idle_cycles = 0;
   string      forced;
 
   assign two_stage = (operation == ADD_DET_NORM) || (operation == ADD_VAR_NORM) || (operation == ADD_FLOOR)
                    || (operation == ADD_GAIN) || (operation == ADD_SKEW);
 
-  always @(posedge clk) begin
+  always @(posedge free_clk) begin
     issue_edges     <= {issue_edges[0], issue === 1'b1};
     two_stage_edges <= {two_stage_edges[0], (issue === 1'b1) && two_stage};
-    idle_cycles     <= idle_cycles + longint'(write_enable === 1'b0);
+    active_edge     <= active === 1'b1;
   end
 
   always @(posedge operand_clk) pulses <= pulses + 1;
@@ -182,15 +203,18 @@ module iqc_adder_power_checks
   final $display("NOTE power checks adder: %0d gate pulses in %m", pulses);
 
   // PIPELINE STAGES
-  assert property (@(negedge clk) operand_clk |-> issue_edges[0])
+  assert property (@(negedge free_clk) operand_clk |-> (active_edge && issue_edges[0]))
     else $error("adder operands clocked without an issue");
 
-  assert property (@(negedge clk) stage_clk |-> two_stage_edges[1])
+  assert property (@(negedge free_clk) stage_clk |-> (active_edge && two_stage_edges[1]))
     else $error("adder second stage clocked one cycle after no two-stage issue");
+
+  assert property (@(posedge free_clk) (active === 1'b0) |-> !(issue || issued))
+    else $error("adder operation in flight with the datapath clock stopped");
 
   // WRITE BUS
   // The bus runs to every register-file entry, so it must stay at 0 between writes.
-  assert property (@(posedge clk) (write_enable === 1'b0) |-> (write_data === '0))
+  assert property (@(posedge free_clk) (write_enable === 1'b0) |-> (write_data === '0))
     else $error("adder write data %h without a write", write_data);
 
   // FORCED FAULTS
@@ -199,17 +223,22 @@ module iqc_adder_power_checks
     if ($value$plusargs("power_force=%s", forced)) begin
       case (forced)
         "adder_operand": begin
-          do @(negedge clk); while (iqc_fit_adder.u_operand_gate.enable !== 1'b0);
-          force iqc_fit_adder.operand_clk = clk;
+          do @(negedge free_clk); while (iqc_fit_adder.u_operand_gate.enable !== 1'b0);
+          force iqc_fit_adder.operand_clk = free_clk;
           $display("NOTE forced fault %s in %m, held for one cycle", forced);
         end
         "adder_stage": begin
-          do @(negedge clk); while (iqc_fit_adder.u_stage_gate.enable !== 1'b0);
-          force iqc_fit_adder.stage_clk = clk;
+          do @(negedge free_clk); while (iqc_fit_adder.u_stage_gate.enable !== 1'b0);
+          force iqc_fit_adder.stage_clk = free_clk;
+          $display("NOTE forced fault %s in %m, held for one cycle", forced);
+        end
+        "adder_idle": begin
+          do @(negedge free_clk); while (active !== 1'b0);
+          force iqc_fit_adder.issued = 1'b1;
           $display("NOTE forced fault %s in %m, held for one cycle", forced);
         end
         "adder_data": begin
-          do @(negedge clk); while (iqc_fit_adder.write_enable !== 1'b0);
+          do @(negedge free_clk); while (iqc_fit_adder.write_enable !== 1'b0);
           data = 32'h1;
           force iqc_fit_adder.write_data = data;
           $display("NOTE forced fault %s in %m, held for one cycle", forced);
@@ -217,10 +246,11 @@ module iqc_adder_power_checks
         default: begin
         end
       endcase
-      @(negedge clk);
+      @(negedge free_clk);
       release iqc_fit_adder.operand_clk;
       release iqc_fit_adder.stage_clk;
       release iqc_fit_adder.write_data;
+      release iqc_fit_adder.issued;
     end
   end
 
@@ -388,15 +418,30 @@ module iqc_config_power_checks #(
 endmodule
 
 module iqc_memory_power_checks (
-  input logic clk,
-  input logic rst_n,
-  input logic read_ready,
-  input logic held_clk
+  input logic             clk,
+  input logic             rst_n,
+  input logic             read_ready,
+  input logic             held_clk,
+  input logic             init_req,
+  input logic             rec_write,
+  input logic             rec_write_bank,
+  input logic [1:0][63:0] reclo_wdata,
+  input logic [1:0][63:0] rechi_wdata
 );
 
-  logic   ready_edge = 1'b0;
-  longint pulses = 0;
-  string  forced;
+  logic             ready_edge = 1'b0;
+  logic [1:0]       lane_write;
+  logic [1:0]       reclo_other;   // initialization or configuration on the macro
+  logic [1:0]       rechi_other;
+  logic [1:0]       reclo_other_before = '0;
+  logic [1:0]       rechi_other_before = '0;
+  logic [1:0][63:0] reclo_before;
+  logic [1:0][63:0] rechi_before;
+  logic [1:0]       reclo_moved;
+  logic [1:0]       rechi_moved;
+  longint           pulses = 0;
+  longint           data_changes = 0;
+  string            forced;
 
   always @(posedge clk) begin
     ready_edge <= read_ready === 1'b1;
@@ -404,20 +449,67 @@ module iqc_memory_power_checks (
 
   always @(posedge held_clk) pulses <= pulses + 1;
 
-  final $display("NOTE power checks lane memory: %0d gate pulses in %m", pulses);
+  final $display("NOTE power checks lane memory: %0d gate pulses, %0d record data changes in %m", pulses,
+                 data_changes);
 
   // CONFIGURATION READ WORD
   assert property (@(negedge clk) disable iff (!rst_n) held_clk |-> ready_edge)
     else $error("configuration read word clocked without a read");
 
+  // RECORD DATA PINS
+  // A record macro's data pins change only in a cycle that writes that bank's record, or while
+  // initialization or configuration uses the macro and in the cycle after.
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      lane_write[bank] = rec_write && (rec_write_bank == bank[0]);
+    end
+    reclo_other = {iqc_lane_memory.g_bank[1].reclo_cfg, iqc_lane_memory.g_bank[0].reclo_cfg} | {2{init_req}};
+    rechi_other = {iqc_lane_memory.g_bank[1].rechi_cfg, iqc_lane_memory.g_bank[0].rechi_cfg} | {2{init_req}};
+    for (int bank = 0; bank < 2; bank++) begin
+      reclo_moved[bank] = (reclo_wdata[bank] !== reclo_before[bank])
+                          && !(lane_write[bank] || reclo_other[bank] || reclo_other_before[bank]);
+      rechi_moved[bank] = (rechi_wdata[bank] !== rechi_before[bank])
+                          && !(lane_write[bank] || rechi_other[bank] || rechi_other_before[bank]);
+    end
+  end
+
+  always @(posedge clk) begin
+    reclo_before       <= reclo_wdata;
+    rechi_before       <= rechi_wdata;
+    reclo_other_before <= reclo_other;
+    rechi_other_before <= rechi_other;
+    for (int bank = 0; bank < 2; bank++) begin
+      data_changes <= data_changes + longint'(reclo_wdata[bank] !== reclo_before[bank])
+                                   + longint'(rechi_wdata[bank] !== rechi_before[bank]);
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) (reclo_moved | rechi_moved) == '0)
+    else $error("record data pins changed without a write, initialization or configuration");
+
   // FORCED FAULTS
   initial begin
-    if ($value$plusargs("power_force=%s", forced) && (forced == "memory_held")) begin
-      do @(negedge clk); while (!((rst_n === 1'b1) && (iqc_lane_memory.u_held_gate.enable === 1'b0)));
-      force iqc_lane_memory.held_clk = clk;
-      $display("NOTE forced fault %s in %m, held for one cycle", forced);
+    logic [1:0][63:0] wrong;
+    if ($value$plusargs("power_force=%s", forced)) begin
+      case (forced)
+        "memory_held": begin
+          do @(negedge clk); while (!((rst_n === 1'b1) && (iqc_lane_memory.u_held_gate.enable === 1'b0)));
+          force iqc_lane_memory.held_clk = clk;
+          $display("NOTE forced fault %s in %m, held for one cycle", forced);
+        end
+        "memory_data": begin
+          do @(negedge clk); while (!((rst_n === 1'b1) && !$isunknown(reclo_wdata) && (rec_write === 1'b0)
+                                      && (reclo_other === 2'b00) && (reclo_other_before === 2'b00)));
+          wrong = ~reclo_wdata;
+          force iqc_lane_memory.reclo_wdata = wrong;
+          $display("NOTE forced fault %s in %m, held for one cycle", forced);
+        end
+        default: begin
+        end
+      endcase
       @(negedge clk);
       release iqc_lane_memory.held_clk;
+      release iqc_lane_memory.reclo_wdata;
     end
   end
 
@@ -488,11 +580,26 @@ module iqc_record_power_checks (
   input logic         rst_n,
   input logic         wb_open,
   input logic         wb_valid,
-  input logic [127:0] wb_rec
+  input logic [127:0] wb_rec,
+  input logic [1:0]   record_clk,
+  input logic         write_bank
 );
 
   longint open_cycles = 0;
+  longint pulses = 0;
   string  forced;
+
+  always @(posedge record_clk[0]) pulses <= pulses + 1;
+  always @(posedge record_clk[1]) pulses <= pulses + 1;
+
+  final $display("NOTE power checks record sets: %0d gate pulses in %m", pulses);
+
+  // NEXT RECORD SETS
+  // A bank's set loads only at the edge after which that bank's record is written.
+  for (genvar bank = 0; bank < 2; bank++) begin : g_set
+    assert property (@(negedge clk) disable iff (!rst_n) record_clk[bank] |-> (wb_valid && (write_bank == bank[0])))
+      else $error("record set of bank %0d clocked without a write of that bank", bank);
+  end
 
   always @(posedge clk) begin
     open_cycles <= open_cycles + longint'((wb_open === 1'b1) && (wb_valid === 1'b1));
@@ -507,13 +614,27 @@ module iqc_record_power_checks (
   // FORCED FAULTS
   initial begin
     logic [127:0] record;
-    if ($value$plusargs("power_force=%s", forced) && (forced == "lane_record")) begin
-      do @(negedge clk); while (!((rst_n === 1'b1) && !(wb_open && wb_valid)));
-      record = 128'h1;
-      force iqc_lane.wb_rec = record;
-      $display("NOTE forced fault %s in %m, held for one cycle", forced);
+    if ($value$plusargs("power_force=%s", forced)) begin
+      case (forced)
+        "lane_record": begin
+          do @(negedge clk); while (!((rst_n === 1'b1) && !(wb_open && wb_valid)));
+          record = 128'h1;
+          force iqc_lane.wb_rec = record;
+          $display("NOTE forced fault %s in %m, held for one cycle", forced);
+        end
+        "record_set": begin
+          do @(negedge clk);
+          while (!((rst_n === 1'b1) && (iqc_lane.g_record_gate[0].u_record_gate.enable === 1'b0)
+                   && (iqc_lane.g_record_gate[1].u_record_gate.enable === 1'b0)));
+          force iqc_lane.record_clk = {2{clk}};
+          $display("NOTE forced fault %s in %m, held for one cycle", forced);
+        end
+        default: begin
+        end
+      endcase
       @(negedge clk);
       release iqc_lane.wb_rec;
+      release iqc_lane.record_clk;
     end
   end
 
