@@ -10,132 +10,160 @@ on its east edge, and takes clock, reset and scan on its south edge. Its
 function and ports are specified in the interface specification, and its
 clocking, floorplan and grid in the specification.
 
-The figures below come from release-1.2, a ``make signoff`` of commit 592a69d
-from a clean clone, and each table names it. The sign-off
-command gave SIGNOFF PASS, every check of our own passed, the listing of worst
-paths by class ran through, and the run ended with exit 0 (run record
-"release-1.2"). Release 1.0's views and their read-back are described in the
-run record "views-2: hand-off views of release-1.0".
+These notes are for release 2.0. Their figures come from signoff-2.0a, a
+``make signoff`` of the mainline checkout, and each table names the run. The
+sign-off command gave SIGNOFF FAIL on one check, record, which holds the
+figures to those recorded for release 1.2 and failed on power, wire length and
+the counts of timed and excepted endpoints, all of which a new layout changes.
+Every check of our own passed but the layout figures check (see Clock).
 
-Release 1.2
+Release 2.0
 ===========
 
-Release 1.2 changes what a read of CORR_SAT0 (0x0D) and CORR_SAT1 (0x0E)
-does: the read returns the count and clears the counter in the same cycle,
-and a bin that saturates in that cycle is the first count of the new interval
-(interface specification, Registers). Software no longer needs a clearing
-write after the read, and no bin is lost between the two. A write still
-clears them, and every other counter still clears only on a write. Nothing
-else changes at the ports: the pins, the latency of 15 cycles, the ``ph_``
-results and every other register behave as in release 1.1.
+Release 2.0 is a new full layout of release 1.2's RTL with lower power, and it
+replaces release 1.2 in the chip without a change there. Nothing changes at
+the ports or in the registers. Every port must carry the same value as in
+release 1.2 in every cycle, and the port comparison found them equal at
+every output port in all eleven runs of the testbench (signoff-2.0a). The
+latency stays 15 cycles, and CORR_SAT0 and CORR_SAT1 clear on a read as in
+release 1.2. The outline, the
+pins, their order and their shapes are release 1.2's, and sign-off holds them
+to release 1.2's final layout (signoff-2.0a, frozen check).
 
-The change was made in metal only on release 1.1's layout (specification,
-Release 1.2 ECO). No cell was added, removed, moved or resized, the fill is
-unchanged, and sign-off found release 1.1's base layers and clock tree
-unchanged. Comparing the two GDS files layer by layer gives the masks that a
-chip would cut again:
+The placement, the clock tree and the routing are new, so every mask of the
+block changes and the chip must take every layer again. Every view must be
+taken again as well:
 
 .. list-table::
    :header-rows: 1
 
-   * - Layers whose shapes differ from release 1.1
-     - Unchanged
-   * - Metal1, Metal2, Metal3, Metal4, Metal5, Via1, Via2, Via3, Via4
-     - every base layer (among them Activ, GatPoly, Cont, nSD, pSD and NWell), TopVia1, TopMetal1, TopVia2 and TopMetal2
+   * - View
+     - Against release 1.2
+   * - GDS
+     - new on every layer
+   * - abstract
+     - size, symmetry, pins, supply pins and obstructions the same, shape for
+       shape, with new antenna figures on the signal pins (signoff-2.0a)
+   * - timing models
+     - new timing (see Clock and Link timing)
+   * - netlist
+     - new, with 192 clock gates (133 in release 1.2) and 10,168 flip-flops in
+       the chains (9,880)
+   * - parasitics
+     - new
+   * - constraints
+     - the same but for the register that the port budgets hang on, now
+       ``u_fit.u_mul0.product_ll[6]$_DFF_P_/CLK`` (signoff-2.0a)
+   * - scan description
+     - new chains, eight of 1,271 flip-flops (see Scan)
 
-Metal1 changes only where Via1 lands on the pins of the spare cells that the
-change joins.
+The chip's antenna check must read the new abstract, since a pin's antenna
+figures follow the wire that the router drew behind it.
 
-The chip team must take again the GDS, the netlist, the parasitics and the
-timing models (whose values moved by at most 1.4 ps). The abstract, the scan
-chain description and both SDC files are the same as release 1.1's, byte for
-byte. A chip that simulates the block takes the RTL and testbench of the
-release from the views (``sources/``), since the RTL in the project's
-``rtl/`` is release 1.0's:
+Release 1.2 drew 166.3 mW on the testbench's workload at the typical corner
+(release-1.2), and release 2.0 draws 148.1 mW (signoff-2.0a). The saving comes
+from clock gates on every group of eight or more flip-flops with an exact load
+condition, operand and write buses that are held while unused, record write
+data held per parity bank, and clock tree leaves of small inverters and buffers
+(specification, Power).
+
+Each release's netlist goes with one RTL. Releases 1.0 to 1.2 are built from
+their own commits, whose RTL, patches and scripts stay as they were released:
 
 .. list-table::
    :header-rows: 1
 
    * - Release
-     - Netlist and layout
      - RTL and testbench
+     - Netlist and layout
+     - Built by
    * - 1.0
-     - ``make final`` in the checkout (``build/pnr``)
-     - ``rtl/`` and ``tb/``
+     - ``rtl/`` and ``tb/`` of release 1.0's commit
+     - full flow
+     - ``make release-1.0`` (``build/releases/1.0/build``)
    * - 1.1
-     - ``make release-1.1`` (``build/eco/src/build``)
-     - ``rtl/`` and ``tb/`` with ``eco/corr_sat.patch``
+     - the same with ``eco/corr_sat.patch``, from release 1.1's commit
+     - ECO on release 1.0
+     - ``make release-1.1`` (``build/releases/1.1/build/eco/src/build``)
    * - 1.2
-     - ``make signoff`` (``build/metal/src/build``)
-     - ``rtl/`` and ``tb/`` with ``eco/corr_sat.patch`` and ``eco/read_clear.patch``
+     - the same with ``eco/corr_sat.patch`` and ``eco/read_clear.patch``, from
+       release 1.2's commit
+     - metal-only ECO on release 1.1
+     - ``make release-1.2`` (``build/releases/1.2/build/metal/src/build``)
+   * - 2.0
+     - ``rtl/`` and ``tb/`` of the mainline
+     - full flow
+     - ``make final`` in the checkout (``build/pnr``)
 
-``make sources`` writes all three into ``build/sources``, and each release's
-views carry their own in ``sources/``.
+``make signoff-1.x`` signs off release 1.x in its export. ``make sources``
+writes the RTL, testbench and file list of every release into
+``build/sources/release_1_0`` to ``release_2_0``, and each release's views
+carry their own in ``sources/``.
 
-Release 1.1
-===========
+Earlier releases
+================
 
-Release 1.1 adds two counters, CORR_SAT0 (0x0D) and CORR_SAT1 (0x0E), which
-count the bins of each lane whose corrected I or Q was clamped (interface
-specification, Registers). Software that reads them learns how often the
-correction clips, which points at a converter gain set too high or at
-coefficients gone wrong. Nothing else changes at the ports: the pins, the
-latency of 15 cycles, the ``ph_`` results and every other register behave as
-in release 1.0.
+Release 1.2 made a read of CORR_SAT0 (0x0D) and CORR_SAT1 (0x0E) return the
+count and clear the counter in the same cycle. A bin that saturates in that
+cycle is the first count of the new interval, so software needs no clearing
+write after the read and loses no bin (interface specification, Registers). A
+write still clears them, and every other counter still clears only on a
+write. Release 1.2 was a metal-only change of release 1.1's layout, made with
+seven spare cells of release 1.1's groups 14, 37 and 38. In release 2.0 the
+read clear is ordinary logic of the RTL.
 
-The change was made as an ECO on release 1.0's routed layout (specification,
-Release 1.1 ECO). The outline, the pins, the floorplan, the power grid, the
-placement of every release 1.0 cell and the clock tree above its leaves are
-unchanged, which sign-off checked against the release 1.0 layout. The new
-logic sits mostly in the west column beside the configuration block, and the
-new flip-flops hang on existing leaves of the clock tree.
+Release 1.1 added CORR_SAT0 and CORR_SAT1, which count the bins of each lane
+whose corrected I or Q was clamped (interface specification, Registers). A
+high count points at a converter gain set too high or at coefficients gone
+wrong. It was an ECO on release 1.0's routed layout, with the same outline,
+pins and constraints.
 
-The chip team must take every view again (GDS, abstract, timing models,
-netlist, parasitics and scan description). The abstract's pins and
-obstructions are those of release 1.0, and the constraints are unchanged.
-The netlist holds the new cells and the spare cells below, and scan chain 4 is
-longer by the flip-flops that joined it.
+A chip that still carries release 1.0 or 1.1 must not expect the read clear.
 
 Spare cells
------------
+===========
 
-Fifty groups of spare cells were placed over the floor that holds logic, for a
-later fix in metal only: eight in each lane region, eighteen in the middle
-band and eight in each of the west and east columns. Group n holds
-``spare_n_nand``, ``_nor``, ``_and``, ``_or``, ``_xor`` and ``_mux`` (two-input
-gates and multiplexer), ``spare_n_inv``, ``spare_n_buf`` and ``spare_n_flop``
-(a scan flip-flop with reset), and every input is tied to the tie-low cell
-``spare_n_tie``. The gates and tie cells are dont_touch. The spare
-flip-flops' clocks are tied low, so they are no clock sinks and stand in no
-scan chain; a fix that uses one hangs it on the tree.
-
-Release 1.2 used seven spare cells of three groups, and left every
-flip-flop, buffer, inverter, NOR, OR and XOR:
+Release 2.0 places fifty new groups of spare cells over the floor that holds
+logic, for a later fix in metal only. None is used. Group n holds
+``spare_n_nand``, ``_nor``, ``_and``, ``_or``, ``_xor`` and ``_mux``
+(two-input gates and multiplexer), ``spare_n_inv``, ``spare_n_buf`` and
+``spare_n_flop`` (a scan flip-flop with reset), and the tie-low cell
+``spare_n_tie``, whose net ``spare_n_low`` holds every input of the group.
+The gates, the tie cells and their nets are dont_touch. The spare flip-flops'
+clocks are tied low, so they are no clock sinks and stand in no scan chain. A
+fix that uses one hangs it on the tree.
 
 .. list-table::
    :header-rows: 1
 
    * - Region
-     - Used
-     - Left
-   * - west column
-     - ``spare_37_nand``, ``_and``, ``_mux`` and ``spare_38_nand``, ``_and``, ``_mux``
-     - 6 groups whole, and groups 37 and 38 without NAND, AND and multiplexer
+     - Groups
+     - Arrangement
+   * - lane 1 region
+     - 0 to 7
+     - one row across
    * - middle band
-     - ``spare_14_and``
-     - 17 groups whole, and group 14 without its AND
-   * - lane 0 region, lane 1 region, east column
-     - none
-     - 8 groups whole in each
+     - 8 to 25
+     - six across, three deep
+   * - lane 0 region
+     - 26 to 33
+     - one row across
+   * - west column
+     - 34 to 41
+     - one column
+   * - east column
+     - 42 to 49
+     - one column
+
+That is 450 spare cells and 50 tie cells (signoff-2.0a).
 
 Views
 =====
 
-``make signoff`` writes every view of release 1.2 into
-``build/metal/src/build/views`` from the finished layout, and reads each one
-back into a fresh session with the kit's files alone, failing on any load
-error or unexpected warning. The spare flip-flops' tied clocks are the one
-warning that it expects.
+``make signoff`` writes every view of release 2.0 into ``build/views`` from
+the finished layout, and reads each one back into a fresh session with the
+kit's files alone, failing on any load error or unexpected warning. The spare
+flip-flops' tied clocks are the one warning that it expects.
 
 .. list-table::
    :header-rows: 1
@@ -159,9 +187,10 @@ warning that it expects.
    * - ``sources/``
      - the RTL and testbench of the release, with their file list (``design.json``)
 
-The GDS carries the standard-cell filler cells (147,458 of them) and no decap
-cells. It carries no density fill on any layer, so the chip's fill step covers
-the block as well (see Density).
+The GDS carries the standard-cell filler cells (145,540 of them, signoff-2.0a)
+and no decap cells. It carries no density fill on any layer, so the chip's fill
+step covers the block as well (see Density). All nine read-back sessions
+loaded their views without a failure (signoff-2.0a).
 
 The typical parasitics are extracted with the kit's nominal rules. The slow and
 fast files are that extraction with the capacitance scaled by 1.12 and 0.88,
@@ -192,7 +221,7 @@ pitches from its own origin and:
 
 Metal1 to Metal5 are closed over the whole block, so chip signals never cross
 it. TopMetal1 is closed only at the block's straps and TopMetal2 only at its
-supply pins (release-1.2, abstract check):
+supply pins (signoff-2.0a, abstract check):
 
 .. list-table::
    :header-rows: 1
@@ -214,10 +243,11 @@ Density
 =======
 
 The kit's density rules were run on route-3's GDS alone, without fill
-(views-1). They were not run on release-1.0, release-1.1 or release-1.2, whose layouts
-have 7% and 8% more standard-cell area and about 5% more wire. On route-3 the block was under the
-minimum global density of Activ and of every metal, and no layer was over its
-maximum:
+(views-1). They were not run on any release. Releases 1.0 to 1.2 have 7% and
+8% more standard-cell area than route-3 and about 5% more wire, and release 2.0
+was not compared. On route-3 the
+block was under the minimum global density of Activ and of every metal, and no
+layer was over its maximum:
 
 .. list-table::
    :header-rows: 1
@@ -266,15 +296,15 @@ maximum:
 The chip's fill must therefore reach inside the block on Activ and on Metal1
 to Metal5, as well as in the free TopMetal1 and TopMetal2 over it. Fill on
 Metal1 to Metal5 adds capacitance to the block's wires that none of the views
-holds. The block's setup margin at the slow corner is +0.172 ns
-(release-1.2), and its timing must be run again at chip level from the filled
-layout.
+holds. The block's setup margin at the slow corner is +0.242 ns
+(signoff-2.0a), and
+its timing must be run again at chip level from the filled layout.
 
 Pins
 ====
 
-Every signal pin is a 0.20 um by 0.72 um shape on the die edge. The
-positions are the pin centres of release-1.0, which releases 1.1 and 1.2 keep. The
+Every signal pin is a 0.20 um by 0.72 um shape on the die edge. The positions
+are the pin centres of release 1.0, which every later release keeps, and the
 abstract gives each one.
 
 .. list-table::
@@ -321,7 +351,7 @@ Power
 
 VDD and VSS are the block's only supplies. The SRAMs' array supply is joined to
 VDD inside. The supply pins are the TopMetal2 straps, 10 um wide, and each
-strap ends at both the west and the east edge.
+strap ends at both the west and the east edge. The grid is release 1.2's.
 
 .. list-table::
    :header-rows: 1
@@ -354,34 +384,42 @@ chip grid and package up to the strap ends.
    * - Figure
      - Value
      - Run
+   * - power on the gate-level workload, typical corner
+     - 148.1 mW (74.1 mW in the SRAMs), 166.3 mW in release 1.2
+     - signoff-2.0a
+   * - current per rail at 1.2 V
+     - 123 mA (139 mA in release 1.2)
+     - signoff-2.0a
    * - static drop inside the block, VDD
-     - 0.32% (3.80 mV), against a share of 0.5%
-     - release-1.2
+     - 0.30% (3.65 mV), against a share of 0.5%
+     - signoff-2.0a
    * - static drop inside the block, VSS
-     - 0.32% (3.87 mV), against a share of 0.5%
-     - release-1.2
+     - 0.31% (3.72 mV), against a share of 0.5%
+     - signoff-2.0a
    * - left for the chip grid to the strap ends
      - 2.5% (30 mV)
      - from the share
-   * - power on the gate-level workload, typical corner
-     - 166.3 mW (76.3 mW in the SRAMs), 139 mA a rail at 1.2 V
-     - release-1.2
    * - worst TopMetal2 current density
-     - 0.49 mA/um (VSS), against the technology's 16 mA/um
-     - release-1.2, current density check
+     - 0.46 mA/um (VSS), against the technology's 16 mA/um
+     - signoff-2.0a, current density check
 
 Clock
 =====
 
 ``clk`` is the block's only clock. Inside, one tree clocks the flip-flops and
-a second, hand-built branch from the clk pin clocks the twelve SRAMs, 1.02 to
-1.12 ns ahead of the flip-flop mean at the slow corner (inside its window of
-0.57 to 1.34 ns). The ``dc_`` output flip-flops take their clock from a buffer of
-the flip-flop tree near them, about 0.2 ns ahead of the mean. The chip sees one
-clock pin, and the timing models hold both branches.
+a second, hand-built branch from the clk pin clocks the twelve SRAMs, 1.04 to
+1.30 ns ahead of the flip-flop mean at the slow corner (inside its window of
+0.57 to 1.52 ns). The ``dc_`` output flip-flops take their clock from a buffer
+of the flip-flop tree near them. The clock tree stage aims them 0.25 ns ahead
+of the mean at the slow corner, but no later than 1.70 ns from the clk pin. In
+the routed layout they arrive up to 0.33 ns ahead of the mean, beyond the
+0.3 ns that the specification allows a port register, so the layout figures
+check fails on them (signoff-2.0a). The chip sees one clock pin, and the
+timing models hold both branches.
 
 The insertion delay from the clk pin to the clock pins, with an ideal edge at
-the pin, midway between early and late (release-1.2):
+the pin, midway between early and late (signoff-2.0a, timing sessions of the
+views):
 
 .. list-table::
    :header-rows: 1
@@ -393,31 +431,33 @@ the pin, midway between early and late (release-1.2):
      - ``dc_`` output flip-flops
      - ``ph_`` output flip-flops
    * - slow
-     - 1.792 (1.579 to 2.108) ns
-     - 0.720 ns
-     - 1.786 ns
-     - 1.597 ns
-     - 1.745 ns
+     - 1.911 (1.583 to 2.497) ns
+     - 0.789 ns
+     - 1.803 ns
+     - 1.598 ns
+     - 1.928 ns
    * - typical
-     - 1.191 (1.062 to 1.382) ns
-     - 0.504 ns
-     - 1.189 ns
-     - 1.073 ns
-     - 1.158 ns
+     - 1.250 (1.045 to 1.646) ns
+     - 0.561 ns
+     - 1.186 ns
+     - 1.053 ns
+     - 1.265 ns
    * - fast
-     - 0.844 (0.763 to 0.978) ns
-     - 0.384 ns
-     - 0.847 ns
-     - 0.769 ns
-     - 0.822 ns
+     - 0.873 (0.743 to 1.144) ns
+     - 0.428 ns
+     - 0.838 ns
+     - 0.748 ns
+     - 0.888 ns
 
-Sign-off drove every input with sg13g2_buf_4, which makes the mean 1.960,
-1.291 and 0.902 ns at the slow, typical and fast corners (release-1.2).
+In release 1.2 the same sessions gave a flip-flop mean of 1.792, 1.191 and
+0.844 ns, with a span of 1.579 to 2.108 ns at the slow corner. Sign-off drove
+every input with sg13g2_buf_4, which makes the mean 2.136, 1.378 and 0.945 ns
+at the slow, typical and fast corners (signoff-2.0a).
 
 The chip's clock tree must:
 
 - drive clk at least as strongly as sg13g2_buf_4 close to the pin, whose load is
-  0.089 pF at the slow corner
+  0.111 pF at the slow corner (0.089 pF in release 1.2)
 - balance the block's flip-flop mean, not its clk pin, to the converter's and
   the phase processor's flip-flops, because the port budgets count from that
   mean. The models give the span as ``min_clock_tree_path`` and
@@ -431,16 +471,18 @@ takes the model's insertion delay off its checks. The models hold no clock
 uncertainty. Their setup and hold values already carry the block's 5% derate.
 Their clock-to-output arcs carry none, so the chip's cell and net derate of 5%
 (``set_timing_derate -early 0.95 -late 1.05``, without ``-cell_check``) must
-apply to the instance. Timed that way, every port arc of every model equals
-the block's own timing within 2.0 ps (release-1.1).
+apply to the instance. Timed that way, every port arc of every model equals the
+block's own timing within 2.8 ps (signoff-2.0a, read-back).
 
-Note that the ``dc_`` outputs' hold is thinnest at the fast corner. Sign-off,
-with sg13g2_buf_4 on clk, gives +0.068 ns there (dc_rsp_last). At release 1.0
-the session that wrote the fast model, with an ideal edge at clk, reported a
-worst hold of +0.032 ns, also at dc_rsp_last. The margin is smaller there because a session
-of one corner hangs the port budget on another flip-flop near the mean, whose
-clock arrives later. Both margins are small, so the chip's timing must check
-the converter's hold on the ``dc_`` outputs with its own clock edge at the pin.
+Note that the ``dc_`` outputs' hold is thinnest at the fast corner, because
+they launch ahead of the mean that the converter's hold counts from. Sign-off,
+with sg13g2_buf_4 on clk, gives +0.018 ns there (dc_rsp_last), and +0.043 ns
+and +0.105 ns at the typical and slow corners. The sessions that wrote the
+models, with an ideal edge at clk, reported a worst hold of -0.022, -0.052 and
+-0.048 ns at the slow, typical and fast corners (signoff-2.0a), and the final
+layout stage's own timing puts its worst hold on the ``dc_`` outputs. The
+chip's timing must therefore check the converter's hold on the ``dc_``
+outputs with its own clock edge at the pin.
 
 Link timing
 ===========
@@ -452,7 +494,7 @@ timing). Every ``dc_`` input goes to a flip-flop next to its pin, and every outp
 comes from one.
 
 Seen from the clk pin, with an ideal edge there, the 0.24 ns and 0.05 ns of
-uncertainty and the 5% derate (release-1.2):
+uncertainty and the 5% derate (signoff-2.0a, read-back of the models):
 
 .. list-table::
    :header-rows: 1
@@ -463,29 +505,30 @@ uncertainty and the 5% derate (release-1.2):
      - ``dc_`` outputs change after the edge
      - ``ph_`` outputs change after the edge
    * - slow
-     - -0.457 ns
-     - 1.204 ns
-     - 1.973 to 2.318 ns
-     - 2.244 to 2.778 ns
+     - -0.490 ns
+     - 1.283 ns
+     - 1.975 to 2.231 ns
+     - 2.356 to 3.059 ns
    * - typical
-     - -0.267 ns
-     - 0.849 ns
-     - 1.301 to 1.526 ns
-     - 1.467 to 1.776 ns
+     - -0.273 ns
+     - 0.877 ns
+     - 1.283 to 1.450 ns
+     - 1.512 to 1.958 ns
    * - fast
-     - -0.158 ns
-     - 0.631 ns
-     - 0.919 to 1.071 ns
-     - 1.026 to 1.232 ns
+     - -0.157 ns
+     - 0.645 ns
+     - 0.899 to 1.010 ns
+     - 1.037 to 1.339 ns
 
 A negative setup means that a ``dc_`` input may arrive after the next edge at the
 clk pin, because the input flip-flops are clocked later than the pin.
 
 The converter's own clock is not balanced to this block's flip-flops, so the
 ``dc_`` outputs are also timed from the clk pin with their whole insertion delay.
-With the sign-off's driver on clk they change at most 2.492 ns after the edge
-at the slow corner (dc_ready). That is 0.068 ns inside the 2.8 ns left to the
-block less the 0.24 ns of uncertainty (release-1.2, ``dc_`` output window check).
+With sg13g2_buf_4 on clk they change at most 2.468 ns after the edge at the
+slow corner (dc_rsp_data[12]). That is 0.092 ns inside the 2.8 ns left to the
+block less the 0.24 ns of uncertainty (signoff-2.0a, ``dc_`` output window
+check).
 
 Reset
 =====
@@ -519,12 +562,12 @@ so the tester changes it only while clk is stopped.
 Scan
 ====
 
-Scan is full, with eight chains through all 9,880 flip-flops. Chain n runs from
-``scan_in[n]`` to ``scan_out[n]`` with no inversion. Chain 4 holds 1,262
-flip-flops, chains 1 and 5 hold 1,232, chain 7 holds 1,230 and the others
-1,231 (release-1.2). The 50 spare flip-flops stand in no chain. ``make views`` writes the
-order of every chain from the layout into ``albacore_iqc_scan.txt``, together
-with the shift settings.
+Scan is full, with eight chains through all 10,168 flip-flops. Chain n runs from
+``scan_in[n]`` to ``scan_out[n]`` with no inversion, and every chain holds 1,271
+flip-flops (signoff-2.0a). The chains are stitched anew by location, so their
+order shares nothing with release 1.2's. The 50 spare flip-flops stand in no
+chain. ``make views`` writes the order of every chain from the layout into
+``albacore_iqc_scan.txt``, together with the shift settings.
 
 .. list-table::
    :header-rows: 1
@@ -548,10 +591,10 @@ with the shift settings.
 In shift the SRAMs are disabled and the ``dc_`` inputs are free. scan_in is
 sampled at the rising edge of clk and scan_out changes after it. The shift
 constraints give the tester half the period on each side (20 ns). Shift was
-signed off with +16.18 ns of setup slack and +0.068 ns of hold slack
-(release-1.2), and a simulation shifted through all eight chains of that
-layout. In operation scan_out carries the last flip-flop of each chain and can
-be left open.
+signed off with +16.53 ns of setup slack and +0.018 ns of hold slack, and a
+simulation shifted through all eight chains of that layout (signoff-2.0a). In
+operation scan_out carries the last flip-flop
+of each chain and can be left open.
 
 Software rules
 ==============
@@ -582,7 +625,7 @@ Not checked at block level
    * - the kit's extra rule decks
      - left out of sign-off (as at a release above 10,000 cells), because each runs on one core for over an hour at this die size
    * - inside the SRAMs in DRC and LVS
-     - they are black boxes, which sign-off compares with the kit's own GDS and checks at their edge (0 faults, release-1.2)
+     - they are black boxes, which sign-off compares with the kit's own GDS and checks at their edge (0 faults, signoff-2.0a)
    * - SRAM timing and power
      - they rest on the kit's Liberty views of the SRAM alone (slow, typical and fast), which no run of ours tests
    * - slow and fast parasitics
