@@ -546,7 +546,9 @@ Clocks, clock gating and scan
 ``clk`` is the only functional clock. The clock gates are ``iqc_clock_gate``
 around sg13g2_slgcp_1, with scan_en on the test enable. We gate each register
 file entry on its write enable, each lane pipeline when no pair is in it, and
-the fit datapath when the engine is idle.
+the fit datapath when the engine is idle. From release 2.0 every group of eight
+or more flip-flops with an exact load condition has a gate of its own (see
+Power), and no gate is driven by another gate's clock.
 
 Clock tree targets, at the slow corner:
 
@@ -563,9 +565,12 @@ since no wire crosses a macro row on Metal1 to Metal4. Every clock net is
 routed on Metal4 and Metal5, which have a quarter to two fifths of the
 resistance of Metal2 and Metal3. The ``dc_`` output registers take their clock
 from a buffer of the register tree near them, through a tap and a buffer for
-each eight, about 0.2 ns ahead of the register mean at the slow corner. The
-``dc_`` window from the clk pin bounds them from late, and their output hold,
-counted from the mean, from early. A branch of their own from the clk pin ran
+each eight, and drive their pins with no port buffer. The ``dc_`` window from
+the clk pin bounds them from late, and their output hold and the 300 ps target
+above, both counted from the mean, from early. The tree stage aims them
+0.155 ns ahead of the register mean at the slow corner, but no later than
+1.90 ns, because the routed tree comes later than the stage's estimate and not
+evenly (run record "power-2.0"). A branch of their own from the clk pin ran
 2.5 mm to the west edge and moved by up to 0.3 ns against the register tree
 from one layout to the next, so it is no longer used.
 
@@ -799,6 +804,104 @@ density stays within the technology LEF's DC limits, and TopMetal2 lines over
 5 um wide keep 5 um to any neighbour that runs beside them for over 50 um
 (TM2.bR).
 
+Power
+=====
+
+Release 1.2 was signed off at 166.3 mW on the testbench's workload at the
+typical corner, and release 2.0 must reach 150.0 mW with the same function at
+every port in every cycle. The run record "power-1.2" takes release 1.2's
+power apart by kind, unit and function; the run record "power-2.0" gives each
+change's predicted and measured saving and the breakdown after.
+
+Where the power goes
+--------------------
+
+The twelve SRAMs take 76.3 mW, and their enables equal the accesses that the
+function needs: a read and a write of each record a bin, a read of its
+coefficients, and the initialization and fit writes. The clock network took
+17.0 mW, the flip-flops 35.4 mW and the rest of the logic 37.6 mW. Three
+patterns stood out:
+
+- flip-flops loaded every cycle whose value seldom changes: the configuration
+  block (684), the SRAMs' read-data registers (768, of which each bank reads
+  every other cycle), the sequencer and the write-back;
+- wide buses that toggle in cycles when nobody uses them: the register file's
+  four write buses, which fan out to all 128 entries, the multiplier and
+  adder operands, the record bus toward the fit capture, and each record
+  macro's data inputs, which followed the bus of both banks;
+- leaves of the clock tree built of sg13g2_buf_8 for eight pins each.
+
+The repair buffers' 20 mW is mostly the switching of the long wires that they
+drive, which removing them would move to their drivers, so the buffers
+themselves were not a target.
+
+Budget
+------
+
+=================================================  =========  ==========
+Change                                             Predicted  Measured
+=================================================  =========  ==========
+Configuration registers gated by group             4.3        see below
+SRAM read-data registers load only after a read    3.4
+Register-file write buses still without a write    3.0
+Multiplier and adder operands held when unused     1.8
+Capture's record bus still outside captures        1.8
+Write-back and sequencer registers gated           1.0
+Clock tree leaves of small cells                   3.0
+=================================================  =========  ==========
+
+The predictions sum to 18.3 mW (148.0 mW). The measured column and the
+changes added after the first trial are in the run record "power-2.0".
+
+Changes
+-------
+
+Every change keeps each register's value in every cycle in which anything
+reads it, so the ports see the same values in every cycle. The port
+comparison runs the testbench's eleven runs on release 1.2's RTL and release
+2.0's side by side and compares every output port at both clock edges of
+every cycle.
+
+- Clock gates (``iqc_clock_gate``, test enable on scan_en) on every group of
+  eight or more flip-flops whose load condition is exact: configuration queue
+  entries by their push, counters by their clear, read clear or event, held
+  words, control and response registers by their load; the SRAMs' read-data
+  registers by a registered read strobe, because A_DOUT changes only after a
+  read; the sequencer's per-unit fields by their valid bits and per-slot
+  fields by the slot's start; the multiplier and adder stages by their issue;
+  the write-back stage, offsets and lane buffers by their loads. Gates whose
+  registers have a reset also open while rst_n is low.
+- No register sits behind two gates. The multipliers' and adder's stage gates
+  take the free clock with the datapath's enable folded into theirs. Cascaded,
+  they were the deepest sinks of the tree, and the tree builder took every
+  register 0.3 ns later to match, which moved the ``dc_`` outputs' window.
+- The adder's write bus is 0 outside its writes, the multipliers' write buses
+  change only with a result, and an idle unit keeps its read addresses, so the
+  register file's write decode and read multiplexers see no change in cycles
+  that do not use them.
+- Each lane's record bus toward the fit capture is 0 except in the cycles in
+  which the capture can take that lane's record, decided from the capture's
+  residue and match registers.
+- Each parity bank of a lane has its own record write-data registers (the
+  next moments and the unwrapped phase), loaded only before that bank's
+  write, so a record macro's A_DIN changes only when it writes. The record
+  bus to the capture and the phase output take the set of the bank being
+  written.
+- The register tree's leaves are small inverters and buffers
+  (sg13g2_inv_2, inv_4, buf_2, buf_4) under the strong cells of the upper
+  levels, within the clock slew limit.
+- The layout tool gives setup slack above its repair margins to power. The
+  worst setup at the slow corner must stay at +0.100 ns or more, for the next
+  metal-only change.
+
+Not made: holding A_REN low outside reads would lower sign-off's estimate of
+the coefficient macros by about 2 mW each while the macro's own table gives
+0.35 pJ for a cycle with A_REN high and no access, so that saving would be
+the estimate's alone. The lane pipeline's registers take a new bin in every
+cycle of a pulse, and the lanes are busy 93% of the workload, so they stay
+behind their one gate each. The ``dc_`` and ``ph_`` port registers launch at
+the pins, and stay ungated.
+
 Release 1.1 ECO
 ===============
 
@@ -807,9 +910,9 @@ Registers) after the RTL freeze. We make it as a functional ECO on release
 1.0's routed layout, so that the floorplan, the clock tree, the placement of
 every cell of release 1.0 and most of its wiring stay as signed off.
 
-The frozen design's RTL and scripts stay as they are, so the full flow
-rebuilds release 1.0, and its final DEF must have the SHA-256 sum recorded at
-that release. The layout flow repeats exactly at a fixed thread count, so any
+The frozen design's RTL and scripts stay as they are in release 1.1's commit,
+so its full flow rebuilds release 1.0, and its final DEF must have the SHA-256
+sum recorded at that release. The layout flow repeats exactly at a fixed thread count, so any
 difference stops the build. The RTL and testbench change is a patch, which
 make applies to a copy of the project, and the ECO runs in that copy with a
 sign-off configuration of its own. The ECO stage then:
@@ -892,3 +995,32 @@ with the start under [frozen], keeping ports, pins, pin order, outline, base
 layers and the clock tree with nothing excepted, and proves the routed netlist
 equal to the new RTL. A layer-by-layer comparison of the two GDS files lists
 the masks that the change touches, and fails on any base layer.
+
+Release 2.0
+===========
+
+Release 2.0 is a new full layout of release 1.2's RTL with the changes of
+Power, which need new cells and a new clock tree and so cannot be made as an
+ECO on release 1.2's database. It replaces release 1.2 in the chip without a
+change there: its sign-off keeps release 1.2's ports, pin shapes, pin order
+and outline under [frozen], against release 1.2's final DEF rebuilt from its
+release commit. The floorplan, the power grid and the clock plan are release
+1.2's, but for the leaves of the register tree and the aim of the ``dc_``
+output registers (Clocks, clock gating and scan). Fifty spare groups are
+placed again by region, after the scan chains are stitched, and the eight
+chains hold 1,271 flip-flops each.
+
+Each release's netlist goes with one RTL:
+
+=======  ===================================================  ==========================
+Release  RTL                                                  Netlist
+=======  ===================================================  ==========================
+1.0      release 1.0's commit, ``rtl/``                       release 1.0's full flow
+1.1      release 1.1's commit, ``rtl/`` with its first patch  ECO on release 1.0
+1.2      release 1.2's commit, ``rtl/`` with both patches     metal-only ECO on 1.1
+2.0      the mainline ``rtl/``                                release 2.0's full flow
+=======  ===================================================  ==========================
+
+Releases 1.0 to 1.2 are built from their own release commits, whose RTL,
+patches and scripts stay as they were released.
+
