@@ -112,8 +112,9 @@ gate-workload: $(LAYOUT_DEF)
 	$(PYTHON) scripts/gate_workload.py --def $(LAYOUT_DEF) --simulator '$(SIM_FOUR_STATE)' \
 	  --work $(CHECK_DIR)/gate_workload
 
-# The schedule checks are bound into the fit engine beside the RTL bench, because sign-off holds the bench to the
-# design's ports. FIT_FORCE=NAME puts one forced fault into every run, and the target must then fail.
+# The fit engine's schedule checks and the power checks of the clock gates and held buses are bound into the
+# design beside the RTL bench, because sign-off holds the bench to the design's ports. FIT_FORCE=NAME puts one
+# forced fault into every run, and the target must then fail.
 fit-checks:
 	$(PYTHON) scripts/fit_checks.py --simulator '$(SIM_FOUR_STATE)' --work $(CHECK_DIR)/fit_checks \
 	  $(if $(FIT_FORCE),--force $(FIT_FORCE))
