@@ -63,16 +63,17 @@ detailed_placement
 # LINK OUTPUT PATHS
 # The dc_ outputs pay for the whole insertion delay of their flip-flops, which the repairs do not see because
 # sign-off counts the budget from the mean arrival. So the buffers that placement put between these flip-flops
-# and their pins go, the port buffers too, the flip-flops drive their pins alone, other loads get a buffer of
-# their own, the flip-flops take the stronger drive, and repairs leave these cells as they are once the tree is
-# built. The port buffer took 0.17 ns of the window in release 2.0's first layouts, where the clock gates had
-# made the register tree later. Placement held their nets untouched, which these edits undo first.
+# and their port buffers go, the flip-flops drive their port buffers alone, other loads get a buffer of their
+# own, the flip-flops and the port buffers take a stronger drive, and repairs leave these cells as they are once
+# the tree is built. The port buffer of drive 1 took 0.17 ns of the window in release 2.0's first layouts, where
+# the clock gates had made the register tree later. Placement held their nets untouched, which these edits undo
+# first.
 foreach path [port_paths dc_* OUTPUT] {
   unset_dont_touch [get_nets [[[[lindex $path 1 0] findITerm Q] getNet] getName]]
 }
 set between {}
 foreach path [port_paths dc_* OUTPUT] {
-  foreach cell [lrange [lindex $path 1] 1 end] {
+  foreach cell [lrange [lindex $path 1] 1 end-1] {
     if {[string match sg13g2_buf_* [[$cell getMaster] getName]]} {
       lappend between [$cell getName]
     }
@@ -102,6 +103,11 @@ foreach path [port_paths dc_* OUTPUT] {
   set flop [lindex $cells 0]
   regsub {_1$} [[$flop getMaster] getName] _2 stronger
   $flop swapMaster [[ord::get_db] findMaster $stronger]
+  set port_buffer [lindex $cells end]
+  if {[llength $cells] < 2 || ![string match sg13g2_buf_* [[$port_buffer getMaster] getName]]} {
+    error "[[lindex $path 0] getName] has no port buffer after its flip-flop"
+  }
+  $port_buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
   foreach cell $cells {
     lappend link_cells [$cell getName]
     lappend link_nets [[output_pin $cell] getNet]
@@ -245,13 +251,13 @@ puts [format "balance: %d register delay buffers, SRAMs %.3f ns ahead" [llength 
 # 8 pins can take the tap.
 # Both ends of their window move with the tree. Their output hold is counted from the register mean, which they
 # must also lead by no more than 0.3 ns (specification, Clocks); the window from the clk pin (8.0 - 5.2 - 0.24 =
-# 2.56 ns, less about 0.43 ns from clock pin to pin with no port buffer) bounds them from late. Both figures are
-# read on the finished layout, whose tree comes later than these estimates and not evenly: registers aimed
-# 0.25 ns ahead here were 0.31 ns ahead when finished, with 0.17 ns left in the window. So they aim 0.155 ns
-# ahead of the mean, which splits what is left between the two, but no later than 1.90 ns, and the tap stands
-# about 0.31 ns ahead of them. In release 1.2 this came to 0.55 ns before the mean; the clock gates of release
-# 2.0 took the mean from 1.8 to 2.0 ns here.
-set link_aim [expr {min($register_mean - 0.155, 1.90)}]
+# 2.56 ns, less about 0.5 ns from clock pin to port) bounds them from late. Both figures are read on the finished
+# layout, whose tree comes about 0.2 ns later than these estimates and not evenly: registers aimed 0.22 ns ahead
+# here were 0.30 ns ahead when finished, with 0.08 ns left in the window. They aim 0.22 ns ahead of the mean, but
+# no later than 1.90 ns, and the tap stands about 0.31 ns ahead of them; the finish moves them a little later on
+# the routed layout (flow/finish.tcl), because any change here moves the routed tree by more than that. In release 1.2 this came to 0.55 ns before the mean; the clock gates of release 2.0 took the
+# mean from 1.8 to 2.0 ns here.
+set link_aim [expr {min($register_mean - 0.22, 1.90)}]
 set link_target [expr {$link_aim - 0.31}]
 set link_source ""
 foreach inst [[ord::get_db_block] getInsts] {
