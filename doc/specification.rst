@@ -565,12 +565,15 @@ since no wire crosses a macro row on Metal1 to Metal4. Every clock net is
 routed on Metal4 and Metal5, which have a quarter to two fifths of the
 resistance of Metal2 and Metal3. The ``dc_`` output registers take their clock
 from a buffer of the register tree near them, through a tap and a buffer for
-each eight, and drive their pins with no port buffer. The ``dc_`` window from
-the clk pin bounds them from late, and their output hold and the 300 ps target
-above, both counted from the mean, from early. The tree stage aims them
-0.155 ns ahead of the register mean at the slow corner, but no later than
-1.90 ns, because the routed tree comes later than the stage's estimate and not
-evenly (run record "power-2.0"). A branch of their own from the clk pin ran
+each eight, and drive their port buffers (drive 8) alone. The ``dc_`` window
+from the clk pin bounds them from late, and their output hold and the 300 ps
+target above, both counted from the mean, from early. The tree stage aims them
+0.22 ns ahead of the register mean at the slow corner, but no later than
+1.90 ns, and the finish gives their tap a weaker drive on the routed layout,
+which moves them about 0.04 ns later with only the tap's two nets routed
+again. The routed tree comes about 0.2 ns later than the tree stage's estimate
+and not evenly, so a change at the tree stage moves both ends by more than
+that (run record "power-2.0"). A branch of their own from the clk pin ran
 2.5 mm to the west edge and moved by up to 0.3 ns against the register tree
 from one layout to the next, so it is no longer used.
 
