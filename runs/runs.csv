@@ -1,21 +1,28 @@
-run,commit,stage,cells,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,die_area_um2,record
-synth-rf96,e44d62d,synthesis,85641,0.15 (estimate),,,,,1178706,,synthesis_rf_entries.rst
-synth-rf128,467bef8,synthesis,97559,0.07 (estimate),,,,,1340290,,synthesis_rf_entries.rst
-place-1,e7a9b29,placement,97559,0.518,0.000,,"trial global route: 11% of die over 100%, peak 139%, no edge short",,1607070,6205500,place_1.rst
-route-1,2e8bb75,GDS (first floorplan 3150x1970),97559,-1.573,-157.755,"+0.261 slow, +0.088 fast","peak 138%, no edge short",0,,6205500,route_1_2.rst
-route-2,2e8bb75 + outline,GDS (frozen outline 2952x1860),97559,-2.141,-277.428,"+0.165 slow, -0.098 fast","12% of die over 100%, peak 137%",0,,5490720,route_1_2.rst
-route-3,94fca6f,GDS (frozen outline),98005,+0.048 (sign-off),0.000,"+0.297 slow, +0.084 fast (sign-off)","7,489 tracks, 14% of die over 100%, peak 137%",0,1683150,5490720,route_3.rst
-signoff-2,94fca6f,whole sign-off,98005,+0.048,0.000,+0.084,,0,1683150,5490720,signoff_full2.rst
-signoff-3,94fca6f,whole sign-off with --record,98005,+0.048,0.000,+0.084,,0,1683150,5490720,signoff_full3.rst
-mutants-2,db7b30c,"RTL mutants: 28 of 30 and 18 of 20 caught, survivors 0, 29, 91 and 100 argued equivalent",,,,,,,,,mutants_2.rst
-route-4,595cccd,GDS (lane regions 130 um),98005,+0.207 (sign-off subset),0.000,+0.100 (sign-off subset),"943 tracks, 0 edges short, 14.5% of die over 100%, peak 121%",0,1797900,5490720,route_4.rst
-signoff-4,595cccd,whole sign-off of route-4,98005,+0.207,0.000,+0.100,,0,1797850,5490720,signoff_full4.rst
-route-5,461f54e,GDS (dc_ output registers on the register tree),98005,+0.083 (flow),0.000,"+0.138 dc_ output hold, slow","1,146 tracks, 0 edges short, 14.8% of die over 100%, peak 120%",0,1801525,5490720,route_4.rst
-release-1.0,b160571,make signoff from a clean clone: SIGNOFF PASS and every own check,98005,+0.143,0.000,+0.067,,0,1801525,5490720,release_1_0.rst
-eco-1,6374851,whole sign-off of the ECO layout: electrical failed (8 clock buffers over the fanout limit) and record (excepted endpoints),98277,+0.171,0.000,+0.068,,0,1816700,5490720,eco_1_1.rst
-eco-2,37f5d39,whole sign-off of the ECO layout: clocks failed (clock-pin slew 243.6 ps at 6 pins); stopped after that,98277,,,,,,,5490720,eco_1_1.rst
-eco-3,88a8a78,whole sign-off of the ECO layout: parasitics failed (5 new leaf nets); stopped after that,98277,,,,,,,5490720,eco_1_1.rst
-eco-4,ef500b0,"make signoff of the ECO with --record: SIGNOFF PASS, own checks passing after two fixes of theirs",98277,+0.171,0.000,+0.068,"4,539 tracks on a fresh global route (3,851 on the start by the same command)",0,1816966,5490720,eco_1_1.rst
-release-1.1,bd434ba,"make signoff from a clean clone: the start rebuilt, the ECO, SIGNOFF PASS and every own check",98277,+0.171,0.000,+0.068,"4,539 tracks on a fresh global route (3,851 on the start by the same command)",0,1816966,5490720,release_1_1.rst
-eco12-1,bc9ae3d,"make signoff of release 1.2 in the working checkout with release 1.1's bench: bench, gatesim, mutants and coverage failed on the changed counters, every other check and every own check passed",97962,+0.172,0.000,+0.068,,0,1816966,5490720,eco_1_2.rst
-release-1.2,592a69d,"make signoff from a fresh clone beside the locked limits: releases 1.0 and 1.1 rebuilt to their sums, the metal-only ECO, SIGNOFF PASS with lock, every own check",97962,+0.172,0.000,+0.068,,0,1816966,5490720,release_1_2.rst
+run,commit,stage,cells,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,die_area_um2,record,power_mw
+synth-rf96,e44d62d,synthesis,85641,0.15 (estimate),,,,,1178706,,synthesis_rf_entries.rst,
+synth-rf128,467bef8,synthesis,97559,0.07 (estimate),,,,,1340290,,synthesis_rf_entries.rst,
+place-1,e7a9b29,placement,97559,0.518,0.000,,"trial global route: 11% of die over 100%, peak 139%, no edge short",,1607070,6205500,place_1.rst,
+route-1,2e8bb75,GDS (first floorplan 3150x1970),97559,-1.573,-157.755,"+0.261 slow, +0.088 fast","peak 138%, no edge short",0,,6205500,route_1_2.rst,
+route-2,2e8bb75 + outline,GDS (frozen outline 2952x1860),97559,-2.141,-277.428,"+0.165 slow, -0.098 fast","12% of die over 100%, peak 137%",0,,5490720,route_1_2.rst,
+route-3,94fca6f,GDS (frozen outline),98005,+0.048 (sign-off),0.000,"+0.297 slow, +0.084 fast (sign-off)","7,489 tracks, 14% of die over 100%, peak 137%",0,1683150,5490720,route_3.rst,
+signoff-2,94fca6f,whole sign-off,98005,+0.048,0.000,+0.084,,0,1683150,5490720,signoff_full2.rst,
+signoff-3,94fca6f,whole sign-off with --record,98005,+0.048,0.000,+0.084,,0,1683150,5490720,signoff_full3.rst,
+mutants-2,db7b30c,"RTL mutants: 28 of 30 and 18 of 20 caught, survivors 0, 29, 91 and 100 argued equivalent",,,,,,,,,mutants_2.rst,
+route-4,595cccd,GDS (lane regions 130 um),98005,+0.207 (sign-off subset),0.000,+0.100 (sign-off subset),"943 tracks, 0 edges short, 14.5% of die over 100%, peak 121%",0,1797900,5490720,route_4.rst,
+signoff-4,595cccd,whole sign-off of route-4,98005,+0.207,0.000,+0.100,,0,1797850,5490720,signoff_full4.rst,
+route-5,461f54e,GDS (dc_ output registers on the register tree),98005,+0.083 (flow),0.000,"+0.138 dc_ output hold, slow","1,146 tracks, 0 edges short, 14.8% of die over 100%, peak 120%",0,1801525,5490720,route_4.rst,
+release-1.0,b160571,make signoff from a clean clone: SIGNOFF PASS and every own check,98005,+0.143,0.000,+0.067,,0,1801525,5490720,release_1_0.rst,
+eco-1,6374851,whole sign-off of the ECO layout: electrical failed (8 clock buffers over the fanout limit) and record (excepted endpoints),98277,+0.171,0.000,+0.068,,0,1816700,5490720,eco_1_1.rst,
+eco-2,37f5d39,whole sign-off of the ECO layout: clocks failed (clock-pin slew 243.6 ps at 6 pins); stopped after that,98277,,,,,,,5490720,eco_1_1.rst,
+eco-3,88a8a78,whole sign-off of the ECO layout: parasitics failed (5 new leaf nets); stopped after that,98277,,,,,,,5490720,eco_1_1.rst,
+eco-4,ef500b0,"make signoff of the ECO with --record: SIGNOFF PASS, own checks passing after two fixes of theirs",98277,+0.171,0.000,+0.068,"4,539 tracks on a fresh global route (3,851 on the start by the same command)",0,1816966,5490720,eco_1_1.rst,166.3
+release-1.1,bd434ba,"make signoff from a clean clone: the start rebuilt, the ECO, SIGNOFF PASS and every own check",98277,+0.171,0.000,+0.068,"4,539 tracks on a fresh global route (3,851 on the start by the same command)",0,1816966,5490720,release_1_1.rst,166.3
+eco12-1,bc9ae3d,"make signoff of release 1.2 in the working checkout with release 1.1's bench: bench, gatesim, mutants and coverage failed on the changed counters, every other check and every own check passed",97962,+0.172,0.000,+0.068,,0,1816966,5490720,eco_1_2.rst,166.3
+release-1.2,592a69d,"make signoff from a fresh clone beside the locked limits: releases 1.0 and 1.1 rebuilt to their sums, the metal-only ECO, SIGNOFF PASS with lock, every own check",97962,+0.172,0.000,+0.068,,0,1816966,5490720,release_1_2.rst,166.3
+base-1.2,45462d2,signoff run --only power with release 1.2's configuration on its rebuilt layout (DEF sum fa3e725e...); slack not run,97962,,,,,,1816966,5490720,power_1_2.rst,166.34
+t1,ae8e26b,"release 1.2 netlist, small clock-tree leaves and spares by region, full flow; signoff --only slack,power",,+0.166,,+0.047,,,,5490720,power_2_0.rst,160.76
+so_20a,c869b03,"power RTL, full flow; signoff --only slack,power,frozen,clocks,electrical; dc_ window own check -0.082 ns",97866,+0.249,,+0.009,,,,5490720,power_2_0.rst,150.24
+so_20b,c869b03,so_20a with the dc_ tap at an absolute aim; output hold and port skew failed,97866,+0.262,,-0.179,,,,5490720,power_2_0.rst,149.66
+so_t3,c869b03,so_20a with slack above the repair margins given to power,97866,+0.188,,+0.018,,,,5490720,power_2_0.rst,149.46
+so_20c,e7cadf3,per-bank record data and no gate behind a gate; output hold failed,98634,+0.196,,-0.046,,,,5490720,power_2_0.rst,148.95
+signoff-2.0a,b23b74b,"make signoff in the checkout: 30 passed, record failed (not run with --record); own layout-figures failed (dc_ registers 0.328 ns off the mean)",98438,+0.242,0.000,+0.018,"1,083 tracks on a fresh global route",0,1828300,5490720,power_2_0.rst,148.12
