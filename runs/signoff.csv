@@ -3,17 +3,17 @@ albacore_iqc,bench_fit_interval_cycles,12
 albacore_iqc,bench_lane_bins_per_cycle,2
 albacore_iqc,bench_latency_cycles,15
 albacore_iqc,bench_refresh_cycles,26095
-albacore_iqc,cell_area_um2,1.81697e+06
+albacore_iqc,cell_area_um2,1.82683e+06
 albacore_iqc,core_area_um2,5.30496e+06
 albacore_iqc,die_area_um2,5.49072e+06
-albacore_iqc,excepted_endpoints,1498
+albacore_iqc,excepted_endpoints,1548
 albacore_iqc,exceptions,8
-albacore_iqc,hold_slack_ns,0.067826
+albacore_iqc,hold_slack_ns,0.040753
 albacore_iqc,latency_spread_cycles,0
 albacore_iqc,max_delays_ns,24
 albacore_iqc,period_ns,8
-albacore_iqc,power_mw,166.337
-albacore_iqc,setup_slack_ns,0.171497
-albacore_iqc,synth_cells,98265
-albacore_iqc,timed_endpoints,42283
-albacore_iqc,wire_length_um,1.14067e+07
+albacore_iqc,power_mw,148.253
+albacore_iqc,setup_slack_ns,0.179355
+albacore_iqc,synth_cells,98438
+albacore_iqc,timed_endpoints,43541
+albacore_iqc,wire_length_um,1.10974e+07
