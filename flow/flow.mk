@@ -109,9 +109,12 @@ gds: $(PNR_DIR)/final.gds
 include flow/views.mk
 
 # PICTURES
-# Each stage writes its DEF beside its database
+# Each stage writes its DEF beside its database. Make would take the DEFs for intermediate files of this rule
+# and delete them when it ends.
 $(PNR_DIR)/%.def: $(PNR_DIR)/%.odb
 	@test -s $@
+
+.PRECIOUS: $(PNR_DIR)/%.def
 
 $(PNR_DIR)/%.png: $(PNR_DIR)/%.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(PNR_DIR)/$*.def IMAGE=$@ \
