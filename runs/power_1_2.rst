@@ -1,6 +1,6 @@
-=====================================================
+=======================================================
 power-1.2: where release 1.2's power goes, and a budget
-=====================================================
+=======================================================
 
 Release 1.2 is signed off at 166.3 mW on the workload (typical corner). Release
 2.0 must reach 150.0 mW or less with the same function at every port. Before
@@ -156,8 +156,8 @@ Budget
 Each change goes after a line of the breakdown. The predictions were made
 from the tables above before the changes were built; the clock tree's was
 measured at the clock tree stage with release 1.2's netlist (trials t0 and
-t1, ``make stage-power STAGE=3_cts``: 16.47 mW of clock network with the
-stock leaves, 13.50 mW with the small ones).
+t1, by the steps that ``make stage-power STAGE=3_cts`` runs: 16.47 mW of
+clock network with the stock leaves, 13.50 mW with the small ones).
 
 ==  ============================================  ==================================  =========
 #   Change                                        Breakdown line it goes after        Predicted

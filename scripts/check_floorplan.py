@@ -252,6 +252,14 @@ def check_scan(layout):
         for instance, pin in connections:
             net_of[(instance, pin)] = net
 
+    # A spare flip-flop's clock comes from a tie cell, so it stands outside the chains
+    def clock_tied(name):
+        net = net_of.get((name, "CLK"))
+        return net is not None and any(instance != "PIN" and re.match(r"^sg13g2_tie(lo|hi)$", components[instance]["master"])
+                                  for instance, _pin in nets.get(net, []) if instance in components)
+    spares = {name for name in scan_flops if clock_tied(name)}
+    scan_flops -= spares
+
     def next_stage(net):
         found, seen, queue = [], set(), [net]
         while queue:
@@ -301,7 +309,8 @@ def check_scan(layout):
         lengths.append(length)
     if lengths:
         check(max(lengths) - min(lengths) <= 1, f"chains balanced, {min(lengths)} to {max(lengths)} flip-flops")
-    check(chained == scan_flops, f"{len(chained)} of {len(scan_flops)} scan flip-flops on a chain")
+    check(chained == scan_flops, f"{len(chained)} of {len(scan_flops)} scan flip-flops on a chain, and "
+          f"{len(spares)} spare flip-flops with tied clocks outside the chains")
 
 
 def check_layers(setup):
