@@ -64,7 +64,9 @@ about 12,900 cells each against the plan's estimate of 18,000, and 128 entries
 is the top of the accepted range, so the register file cannot make up the
 difference. No logic was added to reach the size. The counts by unit at 96 and
 128 entries are in the run record "First synthesis and the RF_ENTRIES
-size".
+size". Release 2.0's RTL synthesizes to 98,438 cells (88,508 logic cells);
+its clock gates and per-bank record registers added 288 flip-flops
+(run record "release-2.0").
 
 Bin mapping
 -----------
