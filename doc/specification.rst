@@ -846,17 +846,24 @@ Budget
 =================================================  =========  ==========
 Change                                             Predicted  Measured
 =================================================  =========  ==========
-Configuration registers gated by group             4.3        see below
-SRAM read-data registers load only after a read    3.4
-Register-file write buses still without a write    3.0
-Multiplier and adder operands held when unused     1.8
-Capture's record bus still outside captures        1.8
-Write-back and sequencer registers gated           1.0
-Clock tree leaves of small cells                   3.0
+Configuration registers gated by group             4.3        2.8
+SRAM read-data registers load only after a read    3.4        2.3
+Register-file write buses still without a write    3.0        1.2
+Multiplier and adder operands held when unused     1.8        1.7
+Capture's record bus still outside captures        1.8        1.5
+Write-back and sequencer registers gated           1.0        1.5
+Clock tree leaves of small cells                   3.0        3.9
+Per-bank record write data (added)                 4.0        2.2
+Slack above the margins given to power (added)     --         0.8
 =================================================  =========  ==========
 
-The predictions sum to 18.3 mW (148.0 mW). The measured column and the
-changes added after the first trial are in the run record "power-2.0".
+All figures in mW. The predictions of the first seven sum to 18.3 mW
+(148.0 mW). Each measured figure is the change of the breakdown line that the
+change goes after, from release 1.2 to release 2.0, except the clock tree
+leaves (trial t1, on release 1.2's RTL) and the slack given to power (trial
+so_t3 against so_20a); the gates' leaves fall into the clock tree's line,
+which went from 16.8 to 10.3 mW. Release 2.0 measured 148.25 mW, 18.1 mW
+less than release 1.2 (run record "power-2.0").
 
 Changes
 -------
