@@ -159,28 +159,45 @@ measured at the clock tree stage with release 1.2's netlist (trials t0 and
 t1, by the steps that ``make stage-power STAGE=3_cts`` runs: 16.47 mW of
 clock network with the stock leaves, 13.50 mW with the small ones).
 
-==  ============================================  ==================================  =========
-#   Change                                        Breakdown line it goes after        Predicted
-==  ============================================  ==================================  =========
-1   Clock gates for the configuration registers   configuration flip-flops 3.65 mW,   4.3
-    by group (queue entries, counters, held       their leaves
-    and response registers)
-2   SRAM read-data registers load only after a    memory interface flip-flops,        3.4
-    read (gate on a registered read strobe)       4.85 mW, about 54% of their cycles
-                                                  carry no read
-3   Register-file write buses still unless their  register-file storage combinational  3.0
-    port writes                                   5.07 mW, written about 0.3 cycles in
-                                                  each port's cycle
-4   Multiplier and adder operands and read        multipliers 3.64, adder 0.93, read  1.8
-    addresses held in unused slots                multiplexers 1.59 mW combinational
-5   Fit capture's record bus still outside its    fit capture combinational 2.20 mW   1.8
-    capture cycles
-6   Exact enables for write-back and sequencer    write-back 1.03, sequencer 1.14 mW  1.0
-    registers                                     sequential
-7   Clock tree leaves of small inverters and      leaves of 740 sg13g2_buf_8,         3.0
-    buffers instead of sg13g2_buf_8               9.95 mW
-   Total                                                                              18.3
-==  ============================================  ==================================  =========
+.. list-table::
+   :header-rows: 1
+
+   * - #
+     - Change
+     - Breakdown line it goes after
+     - Predicted (mW)
+   * - 1
+     - Clock gates for the configuration registers by group (queue entries, counters, held and response registers)
+     - configuration flip-flops 3.65 mW, their leaves
+     - 4.3
+   * - 2
+     - SRAM read-data registers load only after a read (gate on a registered read strobe)
+     - memory interface flip-flops, 4.85 mW, about 54% of their cycles carry no read
+     - 3.4
+   * - 3
+     - Register-file write buses still unless their port writes
+     - register-file storage combinational 5.07 mW, each port writes in about 0.3 of the cycles
+     - 3.0
+   * - 4
+     - Multiplier and adder operands and read addresses held in unused slots
+     - multipliers 3.64, adder 0.93, read multiplexers 1.59 mW combinational
+     - 1.8
+   * - 5
+     - Fit capture's record bus still outside its capture cycles
+     - fit capture combinational 2.20 mW
+     - 1.8
+   * - 6
+     - Exact enables for write-back and sequencer registers
+     - write-back 1.03, sequencer 1.14 mW sequential
+     - 1.0
+   * - 7
+     - Clock tree leaves of small inverters and buffers instead of sg13g2_buf_8
+     - leaves of 740 sg13g2_buf_8, 9.95 mW
+     - 3.0
+   * -
+     - Total
+     -
+     - 18.3
 
 166.3 - 18.3 = 148.0 mW, 2 mW under the target. Items 1 and 2 are given
 after item 7, since a gated leaf saves less once the leaves are small.

@@ -218,7 +218,7 @@ worst-paths`` in release 1.2's release run and in release-2.0. The guard of
 register-file reads to the adder and multiplier operands keep least above it
 (0.079 and 0.093 ns), as in release 1.2, where they were the worst classes
 too. The ``dc_`` link ports are the worst hold class at the fast corner,
-+0.041 ns against +0.068 in release 1.2 (The dc_ output window, below).
++0.041 ns against +0.068 in release 1.2 (see The link output window, below).
 
 .. list-table::
    :header-rows: 1
@@ -313,7 +313,7 @@ too. The ``dc_`` link ports are the worst hold class at the fast corner,
      - +0.789
      - +0.095
      - +0.092
-   * - link ports (dc_)
+   * - link ports (``dc_``)
      - +1.339
      - +1.192
      - +1.092
@@ -337,7 +337,7 @@ too. The ``dc_`` link ports are the worst hold class at the fast corner,
      - +3.048
      - --
      - --
-   * - phase outputs (ph_)
+   * - phase outputs (``ph_``)
      - +3.279
      - +3.170
      - +3.070
@@ -357,8 +357,8 @@ too. The ``dc_`` link ports are the worst hold class at the fast corner,
      - +0.237
 
 
-The dc_ output window
-=====================
+The link output window
+======================
 
 The clock gates took the register tree's mean arrival at the slow corner from
 1.8 to 2.0 ns at the clock tree stage, and about 0.2 ns later again once
