@@ -10,12 +10,10 @@ on its east edge, and takes clock, reset and scan on its south edge. Its
 function and ports are specified in the interface specification, and its
 clocking, floorplan and grid in the specification.
 
-These notes are for release 2.0. Their figures come from signoff-2.0a, a
-``make signoff`` of the mainline checkout, and each table names the run. The
-sign-off command gave SIGNOFF FAIL on one check, record, which holds the
-figures to those recorded for release 1.2 and failed on power, wire length and
-the counts of timed and excepted endpoints, all of which a new layout changes.
-Every check of our own passed but the layout figures check (see Clock).
+These notes are for release 2.0. Their figures come from release-2.0, the
+release run: ``make signoff`` of commit 76ae5ae in a fresh clone. The sign-off
+command gave SIGNOFF PASS with the lock check applicable, and every check of
+our own passed. Each table names the run.
 
 Release 2.0
 ===========
@@ -24,11 +22,11 @@ Release 2.0 is a new full layout of release 1.2's RTL with lower power, and it
 replaces release 1.2 in the chip without a change there. Nothing changes at
 the ports or in the registers. Every port must carry the same value as in
 release 1.2 in every cycle, and the port comparison found them equal at
-every output port in all eleven runs of the testbench (signoff-2.0a). The
+every output port in all eleven runs of the testbench (release-2.0). The
 latency stays 15 cycles, and CORR_SAT0 and CORR_SAT1 clear on a read as in
 release 1.2. The outline, the
 pins, their order and their shapes are release 1.2's, and sign-off holds them
-to release 1.2's final layout (signoff-2.0a, frozen check).
+to release 1.2's final layout (release-2.0, frozen check).
 
 The placement, the clock tree and the routing are new, so every mask of the
 block changes and the chip must take every layer again. Every view must be
@@ -43,7 +41,7 @@ taken again as well:
      - new on every layer
    * - abstract
      - size, symmetry, pins, supply pins and obstructions the same, shape for
-       shape, with new antenna figures on the signal pins (signoff-2.0a)
+       shape, with new antenna figures on the signal pins (release-2.0)
    * - timing models
      - new timing (see Clock and Link timing)
    * - netlist
@@ -53,7 +51,7 @@ taken again as well:
      - new
    * - constraints
      - the same but for the register that the port budgets hang on, now
-       ``u_fit.u_mul0.product_ll[6]$_DFF_P_/CLK`` (signoff-2.0a)
+       ``u_fit.u_mul1.b_q[24]$_DFF_P_/CLK`` (release-2.0)
    * - scan description
      - new chains, eight of 1,271 flip-flops (see Scan)
 
@@ -61,7 +59,7 @@ The chip's antenna check must read the new abstract, since a pin's antenna
 figures follow the wire that the router drew behind it.
 
 Release 1.2 drew 166.3 mW on the testbench's workload at the typical corner
-(release-1.2), and release 2.0 draws 148.1 mW (signoff-2.0a). The saving comes
+(release-1.2), and release 2.0 draws 148.3 mW (release-2.0). The saving comes
 from clock gates on every group of eight or more flip-flops with an exact load
 condition, operand and write buses that are held while unused, record write
 data held per parity bank, and clock tree leaves of small inverters and buffers
@@ -155,7 +153,7 @@ fix that uses one hangs it on the tree.
      - 42 to 49
      - one column
 
-That is 450 spare cells and 50 tie cells (signoff-2.0a).
+That is 450 spare cells and 50 tie cells (release-2.0).
 
 Views
 =====
@@ -187,10 +185,10 @@ flip-flops' tied clocks are the one warning that it expects.
    * - ``sources/``
      - the RTL and testbench of the release, with their file list (``design.json``)
 
-The GDS carries the standard-cell filler cells (145,540 of them, signoff-2.0a)
+The GDS carries the standard-cell filler cells (145,348 of them, release-2.0)
 and no decap cells. It carries no density fill on any layer, so the chip's fill
 step covers the block as well (see Density). All nine read-back sessions
-loaded their views without a failure (signoff-2.0a).
+loaded their views without a failure (release-2.0).
 
 The typical parasitics are extracted with the kit's nominal rules. The slow and
 fast files are that extraction with the capacitance scaled by 1.12 and 0.88,
@@ -221,7 +219,7 @@ pitches from its own origin and:
 
 Metal1 to Metal5 are closed over the whole block, so chip signals never cross
 it. TopMetal1 is closed only at the block's straps and TopMetal2 only at its
-supply pins (signoff-2.0a, abstract check):
+supply pins (release-2.0, abstract check):
 
 .. list-table::
    :header-rows: 1
@@ -296,8 +294,8 @@ layer was over its maximum:
 The chip's fill must therefore reach inside the block on Activ and on Metal1
 to Metal5, as well as in the free TopMetal1 and TopMetal2 over it. Fill on
 Metal1 to Metal5 adds capacitance to the block's wires that none of the views
-holds. The block's setup margin at the slow corner is +0.242 ns
-(signoff-2.0a), and
+holds. The block's setup margin at the slow corner is +0.179 ns
+(release-2.0), and
 its timing must be run again at chip level from the filled layout.
 
 Pins
@@ -385,40 +383,41 @@ chip grid and package up to the strap ends.
      - Value
      - Run
    * - power on the gate-level workload, typical corner
-     - 148.1 mW (74.1 mW in the SRAMs), 166.3 mW in release 1.2
-     - signoff-2.0a
+     - 148.3 mW (74.1 mW in the SRAMs), 166.3 mW in release 1.2
+     - release-2.0
    * - current per rail at 1.2 V
-     - 123 mA (139 mA in release 1.2)
-     - signoff-2.0a
+     - 124 mA, the power over 1.2 V (139 mA in release 1.2)
+     - release-2.0
    * - static drop inside the block, VDD
-     - 0.30% (3.65 mV), against a share of 0.5%
-     - signoff-2.0a
+     - 0.30% (3.62 mV), against a share of 0.5%
+     - release-2.0
    * - static drop inside the block, VSS
-     - 0.31% (3.72 mV), against a share of 0.5%
-     - signoff-2.0a
+     - 0.30% (3.60 mV), against a share of 0.5%
+     - release-2.0
    * - left for the chip grid to the strap ends
      - 2.5% (30 mV)
      - from the share
    * - worst TopMetal2 current density
      - 0.46 mA/um (VSS), against the technology's 16 mA/um
-     - signoff-2.0a, current density check
+     - release-2.0, current density check
 
 Clock
 =====
 
 ``clk`` is the block's only clock. Inside, one tree clocks the flip-flops and
-a second, hand-built branch from the clk pin clocks the twelve SRAMs, 1.04 to
-1.30 ns ahead of the flip-flop mean at the slow corner (inside its window of
-0.57 to 1.52 ns). The ``dc_`` output flip-flops take their clock from a buffer
-of the flip-flop tree near them. The clock tree stage aims them 0.25 ns ahead
-of the mean at the slow corner, but no later than 1.70 ns from the clk pin. In
-the routed layout they arrive up to 0.33 ns ahead of the mean, beyond the
-0.3 ns that the specification allows a port register, so the layout figures
-check fails on them (signoff-2.0a). The chip sees one clock pin, and the
-timing models hold both branches.
+a second, hand-built branch from the clk pin clocks the twelve SRAMs, 1.011 to
+1.293 ns ahead of the flip-flop mean at the slow corner (inside its window of
+0.628 to 1.497 ns). The ``dc_`` output flip-flops take their clock from a
+buffer of the flip-flop tree near them, through a tap. The clock tree stage
+aims them 0.22 ns ahead of the mean at the slow corner, but no later than
+1.90 ns from the clk pin, and the finish sets the tap to drive 8 on the routed
+layout, routing only its two nets again. In the routed layout they arrive up
+to 0.260 ns ahead of the mean, inside the 0.3 ns that the specification allows
+a port register (release-2.0, layout figures check). The chip sees one clock
+pin, and the timing models hold both branches.
 
 The insertion delay from the clk pin to the clock pins, with an ideal edge at
-the pin, midway between early and late (signoff-2.0a, timing sessions of the
+the pin, midway between early and late (release-2.0, timing sessions of the
 views):
 
 .. list-table::
@@ -431,33 +430,33 @@ views):
      - ``dc_`` output flip-flops
      - ``ph_`` output flip-flops
    * - slow
-     - 1.911 (1.583 to 2.497) ns
-     - 0.789 ns
-     - 1.803 ns
-     - 1.598 ns
-     - 1.928 ns
+     - 1.895 (1.635 to 2.325) ns
+     - 0.821 ns
+     - 1.795 ns
+     - 1.650 ns
+     - 1.879 ns
    * - typical
-     - 1.250 (1.045 to 1.646) ns
-     - 0.561 ns
-     - 1.186 ns
-     - 1.053 ns
-     - 1.265 ns
+     - 1.238 (1.074 to 1.500) ns
+     - 0.579 ns
+     - 1.180 ns
+     - 1.083 ns
+     - 1.235 ns
    * - fast
-     - 0.873 (0.743 to 1.144) ns
-     - 0.428 ns
-     - 0.838 ns
-     - 0.748 ns
-     - 0.888 ns
+     - 0.865 (0.756 to 1.055) ns
+     - 0.446 ns
+     - 0.830 ns
+     - 0.761 ns
+     - 0.864 ns
 
 In release 1.2 the same sessions gave a flip-flop mean of 1.792, 1.191 and
 0.844 ns, with a span of 1.579 to 2.108 ns at the slow corner. Sign-off drove
-every input with sg13g2_buf_4, which makes the mean 2.136, 1.378 and 0.945 ns
-at the slow, typical and fast corners (signoff-2.0a).
+every input with sg13g2_buf_4, which makes the mean 2.122, 1.367 and 0.937 ns
+at the slow, typical and fast corners (release-2.0).
 
 The chip's clock tree must:
 
 - drive clk at least as strongly as sg13g2_buf_4 close to the pin, whose load is
-  0.111 pF at the slow corner (0.089 pF in release 1.2)
+  0.112 pF at the slow corner (0.089 pF in release 1.2)
 - balance the block's flip-flop mean, not its clk pin, to the converter's and
   the phase processor's flip-flops, because the port budgets count from that
   mean. The models give the span as ``min_clock_tree_path`` and
@@ -472,15 +471,16 @@ uncertainty. Their setup and hold values already carry the block's 5% derate.
 Their clock-to-output arcs carry none, so the chip's cell and net derate of 5%
 (``set_timing_derate -early 0.95 -late 1.05``, without ``-cell_check``) must
 apply to the instance. Timed that way, every port arc of every model equals the
-block's own timing within 2.8 ps (signoff-2.0a, read-back).
+block's own timing within 2.7 ps (release-2.0, read-back).
 
 Note that the ``dc_`` outputs' hold is thinnest at the fast corner, because
 they launch ahead of the mean that the converter's hold counts from. Sign-off,
-with sg13g2_buf_4 on clk, gives +0.018 ns there (dc_rsp_last), and +0.043 ns
-and +0.105 ns at the typical and slow corners. The sessions that wrote the
-models, with an ideal edge at clk, reported a worst hold of -0.022, -0.052 and
--0.048 ns at the slow, typical and fast corners (signoff-2.0a), and the final
-layout stage's own timing puts its worst hold on the ``dc_`` outputs. The
+with sg13g2_buf_4 on clk, gives +0.041 ns there (dc_rsp_data[15]), and
++0.085 ns and +0.174 ns at the typical and slow corners. The sessions that
+wrote the models, with an ideal edge at clk, reported a worst hold of +0.044,
+-0.011 and -0.025 ns at the slow, typical and fast corners (release-2.0), and
+the final layout stage's own timing puts its worst hold on the ``dc_`` outputs
+(-0.028 ns at the fast corner, dc_rsp_data[15]). The
 chip's timing must therefore check the converter's hold on the ``dc_``
 outputs with its own clock edge at the pin.
 
@@ -494,7 +494,7 @@ timing). Every ``dc_`` input goes to a flip-flop next to its pin, and every outp
 comes from one.
 
 Seen from the clk pin, with an ideal edge there, the 0.24 ns and 0.05 ns of
-uncertainty and the 5% derate (signoff-2.0a, read-back of the models):
+uncertainty and the 5% derate (release-2.0, read-back of the models):
 
 .. list-table::
    :header-rows: 1
@@ -505,29 +505,29 @@ uncertainty and the 5% derate (signoff-2.0a, read-back of the models):
      - ``dc_`` outputs change after the edge
      - ``ph_`` outputs change after the edge
    * - slow
-     - -0.490 ns
-     - 1.283 ns
-     - 1.975 to 2.231 ns
-     - 2.356 to 3.059 ns
+     - -0.426 ns
+     - 1.238 ns
+     - 2.023 to 2.285 ns
+     - 2.228 to 2.990 ns
    * - typical
-     - -0.273 ns
-     - 0.877 ns
-     - 1.283 to 1.450 ns
-     - 1.512 to 1.958 ns
+     - -0.226 ns
+     - 0.849 ns
+     - 1.311 to 1.483 ns
+     - 1.436 to 1.914 ns
    * - fast
-     - -0.157 ns
-     - 0.645 ns
-     - 0.899 to 1.010 ns
-     - 1.037 to 1.339 ns
+     - -0.118 ns
+     - 0.617 ns
+     - 0.913 to 1.026 ns
+     - 0.988 to 1.301 ns
 
 A negative setup means that a ``dc_`` input may arrive after the next edge at the
 clk pin, because the input flip-flops are clocked later than the pin.
 
 The converter's own clock is not balanced to this block's flip-flops, so the
 ``dc_`` outputs are also timed from the clk pin with their whole insertion delay.
-With sg13g2_buf_4 on clk they change at most 2.468 ns after the edge at the
-slow corner (dc_rsp_data[12]). That is 0.092 ns inside the 2.8 ns left to the
-block less the 0.24 ns of uncertainty (signoff-2.0a, ``dc_`` output window
+With sg13g2_buf_4 on clk they change at most 2.524 ns after the edge at the
+slow corner (dc_rsp_data[2]). That is 0.036 ns inside the 2.8 ns left to the
+block less the 0.24 ns of uncertainty (release-2.0, ``dc_`` output window
 check).
 
 Reset
@@ -564,7 +564,7 @@ Scan
 
 Scan is full, with eight chains through all 10,168 flip-flops. Chain n runs from
 ``scan_in[n]`` to ``scan_out[n]`` with no inversion, and every chain holds 1,271
-flip-flops (signoff-2.0a). The chains are stitched anew by location, so their
+flip-flops (release-2.0). The chains are stitched anew by location, so their
 order shares nothing with release 1.2's. The 50 spare flip-flops stand in no
 chain. ``make views`` writes the order of every chain from the layout into
 ``albacore_iqc_scan.txt``, together with the shift settings.
@@ -591,8 +591,8 @@ chain. ``make views`` writes the order of every chain from the layout into
 In shift the SRAMs are disabled and the ``dc_`` inputs are free. scan_in is
 sampled at the rising edge of clk and scan_out changes after it. The shift
 constraints give the tester half the period on each side (20 ns). Shift was
-signed off with +16.53 ns of setup slack and +0.018 ns of hold slack, and a
-simulation shifted through all eight chains of that layout (signoff-2.0a). In
+signed off with +16.71 ns of setup slack and +0.041 ns of hold slack, and a
+simulation shifted through all eight chains of that layout (release-2.0). In
 operation scan_out carries the last flip-flop
 of each chain and can be left open.
 
@@ -625,7 +625,7 @@ Not checked at block level
    * - the kit's extra rule decks
      - left out of sign-off (as at a release above 10,000 cells), because each runs on one core for over an hour at this die size
    * - inside the SRAMs in DRC and LVS
-     - they are black boxes, which sign-off compares with the kit's own GDS and checks at their edge (0 faults, signoff-2.0a)
+     - they are black boxes, which sign-off compares with the kit's own GDS and checks at their edge (0 faults, release-2.0)
    * - SRAM timing and power
      - they rest on the kit's Liberty views of the SRAM alone (slow, typical and fast), which no run of ours tests
    * - slow and fast parasitics
