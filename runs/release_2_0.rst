@@ -146,3 +146,16 @@ false``), and metal fill. After the release commit, later commits changed
 documents, run records, the floorplan check of ``make ci`` (which counts the
 spare flip-flops apart) and make's keeping of stage DEFs; none of them
 changes a layout or an input of the sign-off.
+
+CI
+==
+
+``.ci/run`` in a fresh clone of commit cec4144, with an empty HOME, ended
+with "6 passed, 0 failed" and exit 0 in 24 minutes 22 seconds: the fit and
+power checks, the function checks with mutants and coverage, the full flow
+through detailed routing, ``signoff run --early`` on the placed layout, the
+floorplan check, the routed checks (slack among them) and the equivalence of
+the routed netlist with the RTL (126 s). A first clean clone of commit
+a0db041 failed the floorplan check, which counted the 50 spare flip-flops as
+scan flip-flops off the chains; the check now counts them apart (commit
+cec4144), and was seen to fail with one spare's clock cut.

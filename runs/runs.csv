@@ -27,3 +27,4 @@ so_t3,c869b03,so_20a with slack above the repair margins given to power,97866,+0
 so_20c,e7cadf3,per-bank record data and no gate behind a gate; output hold failed,98634,+0.196,,-0.046,,,,5490720,power_2_0.rst,148.95
 signoff-2.0a,b23b74b,"make signoff in the checkout: 30 passed, record failed (not run with --record); own layout-figures failed (dc_ registers 0.328 ns off the mean)",98438,+0.242,0.000,+0.018,"1,083 tracks on a fresh global route",0,1828300,5490720,power_2_0.rst,148.12
 release-2.0,76ae5ae,"make signoff from a fresh clone beside the locked limits and testbench: release 1.2 rebuilt to its sum for [frozen], SIGNOFF PASS with lock, every own check, --record",98438,+0.179,0.000,+0.041,"1,100 tracks on a fresh global route (4,539 on release 1.1 by the same command)",0,1826834,5490720,release_2_0.rst,148.25
+ci-2.0,cec4144,".ci/run in a clean clone with an empty HOME: fit and power checks, function, full flow through detailed routing, early, floorplan check, routed checks, equivalence: 6 passed, 0 failed in 24 min 22 s",,,,,,0,,5490720,release_2_0.rst,

@@ -9,32 +9,37 @@ unwraps the phase, with a fixed latency of 15 cycles. A fit engine with a
 up to date from running moments of the raw samples. The block is one flat level
 on IHP SG13G2 at 125 MHz, with twelve 512x64 SRAMs.
 
-![Routed layout](doc/images/albacore_iqc_routed.png)
+![Routed layout of release 2.0](doc/images/albacore_iqc_routed.png)
 
-## Release 1.2
+## Release 2.0
 
-Release 1.2 makes the correction-saturation counters CORR_SAT0 and CORR_SAT1
-clear when a read of them executes, so that no clipped bin is lost between a
-read and a clearing write (doc/interface.rst, Registers). It is a metal-only
-ECO on release 1.1's routed layout, made with release 1.1's spare cells. It is
-commit 592a69d. One `make signoff` from a fresh clone with an empty build
-folder rebuilt releases 1.0 and 1.1, made the metal-only ECO, built the GDS,
-the mask comparison and the hand-off views, ran the whole sign-off from the
-project's root with `lock` applicable, and ended
-`SIGNOFF PASS albacore_iqc: 31 passed` in 49 minutes with every own check
-passing (run release-1.2, [runs/release_1_2.rst](runs/release_1_2.rst)).
-The ECO, its spare cells and its figures before and after are in
-[runs/eco_1_2.rst](runs/eco_1_2.rst). The figures below come from
-release-1.2 unless a row names another run.
+Release 2.0 cuts the power on the testbench's workload from 166.3 mW to
+148.25 mW at 125 MHz, and replaces release 1.2 in the chip without a change
+there: the same function at every port in every cycle, the same outline, pins,
+pin shapes and pin order, and every target of release 1.2 held. It is a new
+full layout of release 1.2's RTL with power changes, commit 76ae5ae. One
+`make signoff` from a fresh clone with an empty build folder, cloned beside
+the locked limits and testbench, rebuilt release 1.2 from its commit to its
+recorded final DEF for the [frozen] start, built release 2.0 from synthesis to
+GDS and its views, ran the whole sign-off from the project's root with `lock`
+applicable and ended `SIGNOFF PASS albacore_iqc: 30 passed` with every own
+check passing and the worst paths listed, in 49 minutes (run release-2.0,
+[runs/release_2_0.rst](runs/release_2_0.rst)). The run wrote runs/signoff.csv
+again (`--record`), since power and timing moved. Its final DEF is byte for
+byte that of the last layout in the working checkout. Later commits change
+documents, run records, make's keeping of stage DEFs and the floorplan check
+of `make ci`, which counts the spare flip-flops apart; none changes a layout
+or an input of the sign-off.
 
-The change used seven spare cells of three groups: `spare_37_nand`, `_and`
-and `_mux` and `spare_38_nand`, `_and` and `_mux` in the west column beside
-the configuration block, and `spare_14_and` in the middle band. No cell was
-added, removed, moved or resized. Left are 47 whole groups (8 in each lane
-region, 17 in the middle band, 6 in the west column and 8 in the east
-column), and groups 14, 37 and 38 without the cells named. The masks that a
-chip would cut again are Metal1 to Metal5 and Via1 to Via4; no base layer
-changed (doc/integration.rst, Release 1.2).
+The power work is recorded in [runs/power_1_2.rst](runs/power_1_2.rst) (where
+release 1.2's power went, and the budget made from it) and
+[runs/power_2_0.rst](runs/power_2_0.rst) (each change with its predicted and
+measured saving, the breakdown after, and the worst paths by class), and the
+specification's Power section says what changed and why. The SRAMs' power in
+sign-off's report is 13.9 mW below their own table's access energies in both
+releases, because the report takes the macros' enables as independent
+(design review R12); the target is sign-off's figure, and the saving between
+the releases is the same either way.
 
 No sign-off check stands in [signoff/pending](signoff/pending); it lists two
 open items of the project's own, the fit engine's mutant survivors and the
@@ -48,7 +53,7 @@ under Open items.
 | 1.0 | b160571 | the design at RTL freeze | `make release-1.0` (`build/releases/1.0/build/pnr`) | `make signoff-1.0` | the commit's `rtl/`, `tb/` |
 | 1.1 | bd434ba | correction-saturation counters, functional ECO on 1.0 | `make release-1.1` (`build/releases/1.1/build/eco/src/build/pnr`) | `make signoff-1.1` | with the commit's `eco/corr_sat.patch` |
 | 1.2 | 592a69d | the counters clear on read, metal-only ECO on 1.1 | `make release-1.2` (`build/releases/1.2/build/metal/src/build/pnr`) | `make signoff-1.2` | with the commit's `eco/corr_sat.patch` and `eco/read_clear.patch` |
-| 2.0 | to be named at release | release 1.2's RTL with power changes, on a new layout | `make final` (`build/pnr`) | `make signoff` | `rtl/`, `tb/` |
+| 2.0 | 76ae5ae | release 1.2's RTL with power changes, on a new layout | `make final` (`build/pnr`) | `make signoff` | `rtl/`, `tb/` |
 
 The mainline holds release 2.0. It is a new full layout of release 1.2's
 RTL with changes that save power, so it cannot be made as an ECO on release
@@ -73,11 +78,10 @@ ECOs. The target fails unless the DEF's SHA-256 sum is the one recorded in
 `eco/release_1_2.sha256`. A rebuild at four threads gave that sum in 8.5
 minutes and left 6.2 GB in its export. `RELEASE_1_2_DEF=PATH` points the
 sign-off at a DEF that is already built, whose sum is checked just the
-same. `make signoff`
-builds that DEF and release 2.0's layout side by side under `make -j2`.
-`make ci` needs neither the DEF nor the release commits, but the port
-comparison with release 1.2 reads release 1.2's RTL from commit 87b7324.
-The sums of releases 1.0 and 1.1 stay in `eco/` as well.
+same. `make -j2 signoff` builds that DEF and release 2.0's layout side by
+side. The port comparison with release 1.2, which `make signoff` runs, reads
+release 1.2's RTL from commit 87b7324; `make ci` needs neither the DEF nor
+the release commits. The sums of releases 1.0 and 1.1 stay in `eco/` as well.
 
 `make sources` writes the RTL, testbench and file list of every release into
 `build/sources/release_1_0`, `_1_1`, `_1_2` and `_2_0`. Those of releases
@@ -89,33 +93,38 @@ Each release's hand-off views carry their own in `sources/`.
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
-| Clock | 125 MHz, setup uncertainty 240 ps, hold 50 ps | as constrained in both modes | release-1.2 |
-| Setup, slow corner, both modes | no negative slack | +0.172 ns (func), +16.18 ns (shift) | release-1.2 |
-| Hold, fast and slow corners, both modes | no negative slack | +0.068 ns fast, +0.223 ns slow | release-1.2 |
-| Converter link, 5.2 ns input and output delay | met from the mean clock arrival | met (in the setup and hold rows) | release-1.2 |
-| `dc_` outputs from the clk pin, full insertion delay | 2.8 ns window less 0.24 ns | +0.068 ns (dc_ready) | release-1.2, link-window |
-| Phase outputs, 3.6 ns output delay | met | met (in the setup and hold rows) | release-1.2 |
-| Latency, sample in to phase out | fixed, at most 16 cycles | 15 in every bench run and at gate level | release-1.2, bench and gate-workload |
-| Lane throughput, gate level | 2 bins a cycle | 2.000 | release-1.2, gate-workload |
-| Fit interval, gate level | 12 cycles | 12.000 | release-1.2, gate-workload |
-| Refresh of 2,048 bins at the minimum gap | at most 26,500 cycles | 26,095 | release-1.2, gate-workload |
-| Register-file read with bypass from all four write ports to a multiplier operand | one cycle | every bench run matches the model bit for bit while the schedule reads results in their write cycle (6,144 bypassed reads of offset 6 in the workload run); the read paths meet at 8 ns | release-1.2, bench, fit-checks and worst-paths |
-| Correction-saturation counters | counted per bin, and cleared by a read or a write, as the interface specification gives | every bench run matches the model, among them a run for each case of clamping, one that fills a counter to 0xFFFF, and reads that clear the counters in each lane and bank, with and without an event in their cycle and after waiting in the queue | release-1.2, bench |
-| Modes | functional and scan shift | both signed off | release-1.2 |
-| Scan | full scan, eight chains, shift at 25 MHz | 9,880 flip-flops in 8 chains of 1,230 to 1,262, shifted through at 40 ns; 50 spare flip-flops outside the chains | release-1.2, scan-sim |
-| Size | about 110,000 cells, at most 220,000 | 97,962 cells from synthesis of the release 1.2 RTL at RF_ENTRIES = 128 (87,638 logic cells); the layout keeps release 1.1's 133,818 placed cells | release-1.2 |
-| Outline | under 7 mm2, about 1.6 to 1, 62% starting utilization, fixed at RTL freeze | 2,952 um x 1,860 um, 5.49 mm2, 62.1% | release-1.2 |
-| Frozen outline against the locked goal | die area at most 5,491,000 um2 | 5,490,720 um2 | release-1.2 |
-| Metal-only ECO kept to release 1.1 | ports, pins, pin order, outline, base layers and clock tree unchanged, nothing excepted | held: no cell added, removed, resized or moved; 22 nets rerouted, 7 spare cells joined | release-1.2, frozen |
-| Masks that the ECO changes | metal and via layers only | Metal1 to Metal5 and Via1 to Via4; no base layer | release-1.2, masks |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed, Metal1 for pins, none above | release-1.2 |
-| Static IR drop | at most 3% per rail | 0.32% (3.9 mV) | release-1.2 |
-| Current density | within the technology's DC limits | every segment and via of VDD and VSS within | release-1.2, current-density |
-| TopMetal2 wide-line spacing (TM2.bR) | no violation | held | release-1.2, check-floorplan |
-| SRAM clock pins ahead of the register mean, slow corner | inside the window that their own paths allow | window 0.57 to 1.34 ns, built 1.02 to 1.12 ns | release-1.2, layout-figures |
-| DRC and LVS | no marker, no waiver | pass (the kit's extra rule decks not run) | release-1.2 |
-| Mutants | within the sign-off bars | 27 of 30 and 18 of 20; five survivors in the fit engine argued equivalent (0, 24, 29, 91 and 100), none in the changed counters | release-1.2; run record "mutants-2" and signoff/pending |
-| Coverage | within the sign-off bars | 98.8% of lines, 98.4% of branches | release-1.2 |
+| Power on the workload, typical corner | at most 150.0 mW (release 1.2: 166.3 mW) | 148.25 mW (SRAMs 74.09 mW) | release-2.0 |
+| Setup guard for a later metal-only change | worst func setup at the slow corner at least +0.100 ns | +0.179 ns | release-2.0 |
+| Clock | 125 MHz, setup uncertainty 240 ps, hold 50 ps | as constrained in both modes | release-2.0 |
+| Setup, slow corner, both modes | no negative slack | +0.179 ns (func), +16.71 ns (shift) | release-2.0 |
+| Hold, fast and slow corners, both modes | no negative slack | +0.041 ns fast, +0.174 ns slow | release-2.0 |
+| Converter link, 5.2 ns input and output delay | met from the mean clock arrival | met (in the setup and hold rows) | release-2.0 |
+| `dc_` outputs from the clk pin, full insertion delay | 2.8 ns window less 0.24 ns | +0.036 ns (dc_rsp_data[2]) | release-2.0, link-window |
+| Phase outputs, 3.6 ns output delay | met | met (in the setup and hold rows) | release-2.0 |
+| Latency, sample in to phase out | fixed, at most 16 cycles | 15 in every bench run and at gate level | release-2.0, bench and gate-workload |
+| Lane throughput, gate level | 2 bins a cycle | 2.000 | release-2.0, gate-workload |
+| Fit interval, gate level | 12 cycles | 12.000 | release-2.0, gate-workload |
+| Refresh of 2,048 bins at the minimum gap | at most 26,500 cycles | 26,095 | release-2.0, gate-workload |
+| Register-file read with bypass from all four write ports to a multiplier operand | one cycle | every bench run matches the model bit for bit while the schedule reads results in their write cycle (6,144 bypassed reads of offset 6 in the workload run); the read paths meet at 8 ns | release-2.0, bench, fit-checks and worst-paths |
+| Same function as release 1.2 at every port in every cycle | bit for bit, valid or not | every output port equal at both clock edges of every cycle of the eleven bench runs | release-2.0, port-compare |
+| Register map, CORR_SAT0/1 cleared on read | as the interface specification gives | every bench run matches the model, among them the runs corrsat and corrsat_full | release-2.0, bench |
+| Drop-in for release 1.2 | ports, pins, pin order and outline kept | held | release-2.0, frozen |
+| Modes | functional and scan shift | both signed off | release-2.0 |
+| Scan | full scan, eight chains, shift at 25 MHz, chains within 1% | 10,168 flip-flops in 8 chains of 1,271, shifted through at 40 ns; 50 spare flip-flops outside the chains | release-2.0, scan-sim |
+| Clock gating | gates placed by their sinks, test enable on scan_en | 192 gates; 97.5% of flip-flop clock pins behind a gate (release 1.2: 78.3%) | release-2.0, power breakdown |
+| Size | about 110,000 cells, at most 220,000 | 98,438 cells from synthesis at RF_ENTRIES = 128 (88,508 logic cells); 134,347 placed | release-2.0 |
+| Outline | under 7 mm2, about 1.6 to 1, 62% starting utilization, fixed at RTL freeze | 2,952 um x 1,860 um, 5.49 mm2, 62.5% | release-2.0 |
+| Frozen outline against the locked goal | die area at most 5,491,000 um2 | 5,490,720 um2 | release-2.0 |
+| Spare cells for the next metal-only change | 50 groups, by region | 50 groups: 8 in each lane region, 18 in the middle band, 8 in each side column | release-2.0 |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed, Metal1 for pins, none above | release-2.0 |
+| Static IR drop | at most 3% per rail | 0.30% (3.6 mV) | release-2.0 |
+| Current density | within the technology's DC limits | every segment and via of VDD and VSS within | release-2.0, current-density |
+| TopMetal2 wide-line spacing (TM2.bR) | no violation | held | release-2.0, check-floorplan |
+| SRAM clock pins ahead of the register mean, slow corner | inside the window that their own paths allow | window 0.63 to 1.50 ns, built 1.01 to 1.29 ns | release-2.0, layout-figures |
+| Global-route overflow of the finished layout | no more than release 1.1's 4,539 tracks | 1,100 (690 gcell edges) on a fresh global route, against 4,539 on release 1.1 by the same command tracks | release-2.0 |
+| DRC and LVS | no marker, no waiver | pass (the kit's extra rule decks not run) | release-2.0 |
+| Mutants | within the sign-off bars | 28 of 30 and 18 of 20; four survivors in the fit engine (1, 29, 91 and 104), at the statements of release 1.2's 0, 29, 91 and 100 | release-2.0 and signoff/pending |
+| Coverage | within the sign-off bars | 98.9% of lines, 98.2% of branches | release-2.0 |
 
 The runs are listed in [runs/runs.csv](runs/runs.csv), with a record of each
 run that decided something in `runs/`. In that table `cell_area_um2` is the
@@ -123,109 +132,99 @@ standard-cell area without the macros and `die_area_um2` the die.
 
 ## Open items
 
-- The four mutant survivors in the fit engine (0, 29, 91 and 100) are argued
-  equivalent from the schedule, with assertions that `make fit-checks` runs;
-  no formal proof was made (run record "mutants-2"). Release 1.2's draw adds
-  survivor 24 (a sequencer slot's lane without reset), argued equivalent from
-  the RTL alone, since the lane is written when its slot starts and read only
-  while the slot is busy; no assertion or proof stands behind it.
+- The SRAMs' power in sign-off's report rests on its treatment of the three
+  enables as independent; at the macro table's access energies the twelve
+  macros take 13.9 mW more, in release 1.2 and 2.0 alike (design review R12,
+  run record "power-2.0"). The target is sign-off's figure.
+- The mutant survivors in the fit engine are argued equivalent from the
+  schedule, with assertions that `make fit-checks` runs, each seen to fire on
+  a forced fault; no formal proof was made (signoff/pending). Release 1.2's survivor 24 (a slot's lane without reset) is now held by an assertion that fires on the mutant itself; release 2.0's draw leaves 1, 29, 91 and 104, and the report does not name the entry of 104, so whether the assertion behind 100 holds it is not known.
+- Glitch power is not counted by sign-off, and no change claims it.
+- The `dc_` outputs' window from the clk pin keeps +0.036 ns, and their
+  registers run 0.260 ns ahead of the register mean against a target of
+  0.3 ns: the clock gates made the register tree about 0.2 ns later, which
+  narrows the room between the two (run record "power-2.0").
+- Each lane's `read_held` register (64 flip-flops) holds a configuration read
+  word that the configuration block takes in the same cycle; the bench passes
+  with its gate stuck shut. It was left, as removing it changes the function's
+  structure outside the power work.
 - The kit's extra DRC rule decks and its density rules were not run. The GDS
   carries no metal fill, which the chip adds (doc/integration.rst).
-- The global route of release 1.0's routing stage listed 1,146 tracks of
-  overflow over the register file, with no gcell edge short of tracks
-  (run record "Routing headroom and setup margin of route-4"). A fresh global
-  route of the finished layout lists 3,851 tracks for release 1.0 and 4,539
-  for release 1.1, the increase beside the configuration block where the ECO
-  placed its cells; detailed routing ends clean (run record "eco-1.1").
-  Release 1.2 reroutes 22 nets and keeps the rest of that routing.
-- The rtl check rests 663 of 33,124 compare points on 20,000 random cycles
-  (release-1.2).
-- The block's views give the `dc_` outputs +0.068 ns of hold at the fast
-  corner against the mean clock arrival; the chip must check the converter's
-  hold at its own clk edge (doc/integration.rst).
+- The rtl check rests 641 of 33,988 compare points on 20,000 random cycles
+  (release-2.0).
 - The slow and fast SPEF of the views are the nominal extraction scaled, and
   marked as estimates (run record "views-1").
-- Scan chain 4 holds 1,262 flip-flops against 1,230 to 1,232 in the others,
-  because 31 of the ECO's flip-flops joined it beside the configuration block.
 
 ## RTL freeze
 
 The RTL is frozen at commit 606369a, with the outline above. Later RTL changes
 need a reason from a report, a review or a failing test.
 
-Release 1.1 changes the RTL after the freeze for one change request: the
-interrogator's gain control needs to know how often each lane's correction
-clips at 12 bits, which shows a converter gain set too high or coefficients
-gone wrong, and no register showed it. The change was first committed in
-`rtl/` as 16bbf74 and moved into `eco/corr_sat.patch` at ffbd7f8.
+Release 1.1 changed the RTL for a change request: the interrogator's gain
+control needs to know how often each lane's correction clips at 12 bits.
+Release 1.2 changed it for a second one: the correction-saturation counters
+clear when read, so that no clipped bin is lost between a read and a clearing
+write. Both were ECOs and are kept as patches in their release commits.
 
-Release 1.2 changes it for a second change request: the gain control reads
-CORR_SAT0 and CORR_SAT1 once per control interval and then clears them with
-a write, but configuration packets reach the block only between pulses, so
-the clearing write can execute one or more pulses after the read, and every
-bin that clips in between is lost. The counters now clear at their read
-(`eco/read_clear.patch`).
-
-The frozen RTL, testbench and layout scripts in `rtl/`, `tb/` and `flow/`
-stay as released. Make applies the patches, which carry the RTL, the
-reference model and the tests, to copies of the project in `build/eco/src`
-(release 1.1) and `build/metal/src` (release 1.2), where the ECOs run.
+Release 2.0 changes the RTL for power: release 1.2 was signed off at 166.3 mW
+on the workload, and the next tape-out needs at most 150 mW from this block
+with the same function at every port in every cycle. The breakdown of release
+1.2's power (run record "power-1.2") named the changes: clock gates on
+registers that seldom change, the SRAMs' read data loaded only after a read,
+write buses, operands and the capture's record bus held still when nobody
+uses them, and each SRAM bank's own record write data. The mainline `rtl/`
+and `tb/` hold release 2.0, which is release 1.2's RTL with these changes and
+release 1.2's testbench unchanged.
 
 ## Using the repository
 
-The checks that every change must pass (24 minutes in a clean clone):
+The checks that every change must pass:
 
     make ci
 
-This builds release 1.0's layout with the full flow and checks its final DEF
-against the recorded sum, makes release 1.1 by its ECO in its copy and checks
-its final DEF in turn, makes the copy of release 1.2 and its metal-only ECO,
-and then runs the fit engine's schedule checks on the release 1.2 RTL, the
-sign-off command's function checks (`lock`, `design`, `bench`, `mutants`,
-`coverage`) from the project's root on the release 1.2 RTL and testbench,
-the floorplan check on the start's floorplan, the sign-off command's layout,
-slack and `frozen` checks on the routed release 1.2 layout (a miss fails
-unless `signoff/pending` lists it), and the equivalence of the routed netlist
-with the release 1.2 RTL. The ECOs have no placement of their own, so
-`signoff run --early` is not part of it.
+This runs the fit engine's schedule and power checks, the sign-off command's
+function checks (`lock`, `design`, `bench`, `mutants`, `coverage`) from the
+project's root, the full flow from synthesis through detailed routing,
+`signoff run --early` on the placed layout, the floorplan check, the sign-off
+command's layout and slack checks on the routed layout (a miss fails unless
+`signoff/pending` lists it), and the equivalence of the routed netlist with
+the RTL. A clean clone of commit cec4144 with an empty HOME ran `.ci/run` in 24
+minutes 22 seconds: "6 passed, 0 failed".
 
     make signoff
 
-This rebuilds every result: releases 1.0 and 1.1, the metal-only ECO, the
-GDS, the comparison of each mask layer with release 1.1's GDS (failing on
-any base layer), the hand-off views (`build/metal/src/build/views`: GDS,
-abstract LEF, Liberty for the slow, typical and fast corners, scan-inserted
-netlist and scan chain description, SPEF for each corner, SDC for both modes,
-and the release's RTL and testbench in `sources/`) and the pictures of the
-change. It then runs the whole sign-off from the project's root with release
-1.2's configuration (`signoff/albacore_iqc_1_2.toml`, with its [frozen]
-table), so that `lock` is compared, and the project's own checks in the copy:
-the scan shift through all eight chains, the four-state reset check, current
-density on every supply segment and via, the layout figures (utilization,
-clock skew, the SRAM clock window), the `dc_` output window from the clk pin,
-the gate-level sustained workload, the fit engine's schedule checks and the
-read-back of every view. It ends with the worst setup and hold paths by class.
-`SIGNOFF_ARGS=--record` writes runs/signoff.csv again. The TopMetal2 spacing
-rule TM2.bR is held by the floorplan check.
+This rebuilds every result: release 1.2's final DEF from its release commit
+for the [frozen] start (checked against its recorded sum), release 2.0 from
+synthesis to GDS, the hand-off views (`build/views`: GDS, abstract LEF,
+Liberty for the slow, typical and fast corners, scan-inserted netlist and scan
+chain description, SPEF for each corner, SDC for both modes, and the RTL and
+testbench in `sources/`), the pictures and congestion maps. It then runs the
+whole sign-off from the project's root, so that `lock` is compared, and the
+project's own checks: the scan shift through all eight chains, the
+four-state reset check, current density on every supply segment and via, the
+layout figures (utilization, port registers against the mean, the SRAM clock
+window), the `dc_` output window from the clk pin, the gate-level sustained
+workload, the fit engine's schedule and power checks, the read-back of every
+view and the port comparison with release 1.2. It ends with the worst setup
+and hold paths by class. `SIGNOFF_ARGS=--record` writes runs/signoff.csv
+again. The TopMetal2 spacing rule TM2.bR is held by the floorplan check.
+`RELEASE_1_2_DEF=PATH` takes an already built release 1.2 DEF, whose sum is
+checked all the same.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`,
 `gds`, `views`, `views-readback`, `picture`, `congestion`, `check-floorplan`,
-`equiv`, `worst-paths`, `eco-copy`, `metal-copy`, `release-1.1`, `release-1.2`,
-`signoff-1.1` and `sources`. In this checkout the layout targets build and
-check release 1.0 (`build/pnr/`). In the copies, `make -C build/eco/src
-LAYOUT=eco PNR_HOOKS=tools/eco_hooks.tcl TARGET` runs them on release 1.1,
-whose stages are `eco` and `final`, and `make -C build/metal/src LAYOUT=metal
-TARGET` on release 1.2, whose stages are `eco` and `final` and which adds
-`masks`. Each layout stage saves a database and a DEF and runs again only
-when the content of its inputs changes. Layout runs are pinned at six
-threads, at which they repeat exactly.
+`equiv`, `worst-paths`, `stage-power` (the workload's power on a layout stage,
+`STAGE=3_cts`), `frozen-start`, `release-1.0` to `release-1.2`,
+`signoff-1.0` to `signoff-1.2` and `sources`. Each layout stage saves a
+database and a DEF and runs again only when the content of its inputs
+changes. Layout runs are pinned at six threads, at which they repeat exactly.
 
 The project needs the installed `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), the synthesis, layout, simulation and equivalence
-tools described in [tools/README.rst](tools/README.rst), `patch`, OpenROAD and OpenSTA
-for pictures, path reports and view read-back, KLayout, Python 3 and tclsh,
-with the IHP SG13G2 PDK under `$PDK_ROOT` and the OpenROAD flow platform files
-under `$FLOW_HOME`.
+tools described in [tools/README.rst](tools/README.rst), git (for the
+release commits), OpenROAD and OpenSTA for pictures, path reports and view
+read-back, KLayout, Python 3 and tclsh, with the IHP SG13G2 PDK under
+`$PDK_ROOT` and the OpenROAD flow platform files under `$FLOW_HOME`.
 
 The block is one flat level, so no flat timing across a hierarchy applies.
 
@@ -234,12 +233,12 @@ The block is one flat level, so no flat timing across a hierarchy applies.
 | Folder | Contents |
 | --- | --- |
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | reference model package, top-level testbench and the fit engine's schedule checks |
+| `tb/` | reference model package and top-level testbench (locked), the fit engine's schedule checks and the power checks |
 | `constraints/` | one SDC per mode (`func`, `shift`) |
-| `flow/` | layout scripts, view scripts and their make rules |
+| `flow/` | layout scripts, view scripts, stage power and their make rules, and the make rules of the earlier releases |
 | `tools/` | tool set-up: make include, synthesis script, hooks, tool notes |
 | `scripts/` | the project's own checks, reports and generators |
-| `eco/` | the RTL and testbench changes of releases 1.1 and 1.2 as patches, and the sums of release 1.0's and 1.1's final DEFs |
-| `signoff/` | sign-off configurations of releases 1.0, 1.1 and 1.2, locked limits, feed points and open items |
+| `eco/` | the SHA-256 sums of releases 1.0, 1.1 and 1.2's final DEFs |
+| `signoff/` | sign-off configuration, locked limits, feed points and open items |
 | `doc/` | specification, interface specification, integration notes, design review |
 | `runs/` | table of runs and run records |
