@@ -78,6 +78,10 @@ The stage estimate (``make stage-power``) compared the clock-tree leaves at
 the clock tree stage on release 1.2's netlist: 150.39 mW with sg13g2_buf_8
 leaves (t0) and 147.40 with small ones (t1); power recovery by
 ``repair_timing -recover_power 100 -setup_margin 0.3`` (t2) changed no cell.
+On the first power RTL (c869b03) with t1's flow it gave 139.75 mW at the
+clock tree stage, 7.65 mW below t1, against 10.5 mW that sign-off then
+measured between t1 and so_20a: the estimate's sequential power runs low
+(run record "power-1.2"), so it ranked the changes and sign-off measured them.
 
 Each change, predicted and measured
 ===================================
