@@ -12,7 +12,7 @@ CHECKS = ["tb/iqc_fit_checks.sv", "tb/iqc_power_checks.sv"]
 # Each forced fault goes to the checks that hold it, through their own plusarg.
 FORCED_FAULTS = {
     **{name: "fit_force" for name in ("mul0_offset1", "offset6_read", "skew_read", "slot_lane", "store_lane",
-                                       "idle_lane_unknown")},
+                                       "idle_lane_unknown", "skew_lost")},
     **{name: "power_force" for name in ("seq_load", "seq_mul", "seq_add", "seq_store", "mul_operand",
                                          "mul_product", "mul_result", "mul_idle", "adder_operand", "adder_stage",
                                          "adder_idle", "adder_data", "writeback_stage", "writeback_offsets",
@@ -35,6 +35,7 @@ COUNTS = re.compile(r"^NOTE fit checks: (\d+) issues of multiplier 0, (\d+) cycl
                     r"(\d+) stores of offset 9$", re.M)
 LANE_COUNTS = re.compile(r"^NOTE sequencer lane checks: (\d+) busy slot cycles, (\d+) idle slot cycles, "
                          r"(\d+) stores$", re.M)
+REGFILE_COUNTS = re.compile(r"^NOTE register file checks: (\d+) writes, (\d+) adder writes at offset 9$", re.M)
 POWER_COUNTS = re.compile(r"^NOTE power checks ([\w -]+): (\d+) (?:gate pulses|open cycles)\b", re.M)
 POWER_KINDS = ("sequencer", "multiplier", "adder", "write-back", "configuration", "lane memory", "SRAM",
                "lane record", "record sets", "capture")
@@ -53,9 +54,10 @@ def check(name, sources, plusargs, top, simulator, work):
         reasons.append("no BENCH PASS")
     counts = COUNTS.findall("\n".join(lines))
     lane_counts = LANE_COUNTS.findall("\n".join(lines))
-    if not counts or not lane_counts:
+    regfile_counts = REGFILE_COUNTS.findall("\n".join(lines))
+    if not counts or not lane_counts or not regfile_counts:
         reasons.append("no count of judged events")
-    elif 0 in [int(count) for count in counts[-1] + lane_counts[-1]]:
+    elif 0 in [int(count) for count in counts[-1] + lane_counts[-1] + regfile_counts[-1]]:
         reasons.append("a count of judged events is zero")
 
     power = {kind: 0 for kind in POWER_KINDS}
@@ -68,7 +70,8 @@ def check(name, sources, plusargs, top, simulator, work):
     elif 0 in power.values():
         reasons.append("a power check judged nothing")
 
-    judged = "/".join(counts[-1] + lane_counts[-1]) if counts and lane_counts else "-"
+    judged = "/".join(counts[-1] + lane_counts[-1] + regfile_counts[-1]) if counts and lane_counts and regfile_counts \
+        else "-"
     print(("ok    " if not reasons else "FAIL  ") + f"{name:<11} {' '.join(plusargs):<28} judged {judged}"
           + (f" ({', '.join(reasons)}, log in {log})" if reasons else ""))
     print("      power: " + ", ".join(f"{kind} {count}" for kind, count in power.items()))
@@ -100,7 +103,8 @@ def main():
     forced = [f"+{FORCED_FAULTS[args.force]}={args.force}"] if args.force else []
     failed = 0
     print("judged: issues of multiplier 0 / cycles reading offset 6 / stores of offset 9 / busy slot cycles / "
-          "idle slot cycles / stores; power: gate pulses or open cycles by unit")
+          "idle slot cycles / stores / register file writes / adder writes at offset 9; power: gate pulses or open "
+          "cycles by unit")
     for name, plusargs in RUNS.items():
         failed += not check(name, sources, plusargs + forced, bench["top"], args.simulator, args.work)
 

@@ -1,16 +1,17 @@
 // Checks on the fit engine's schedule, bound into iqc_fit beside the RTL bench.
 module iqc_fit_checks (
-  input logic            clk,
-  input logic            rst_n,
-  input logic [1:0]      mul_issue,
-  input logic [1:0][6:0] mul_target,
-  input logic            add_issue,
-  input logic            store_enable,
-  input logic            store_last,
-  input logic [6:0]      store_address,
-  input logic [3:0]      write_enable,
-  input logic [3:0][6:0] write_address,
-  input logic [6:0][6:0] read_address
+  input logic             clk,
+  input logic             rst_n,
+  input logic [1:0]       mul_issue,
+  input logic [1:0][6:0]  mul_target,
+  input logic             add_issue,
+  input logic             store_enable,
+  input logic             store_last,
+  input logic [6:0]       store_address,
+  input logic [3:0]       write_enable,
+  input logic [3:0][6:0]  write_address,
+  input logic [3:0][31:0] write_data,
+  input logic [6:0][6:0]  read_address
 );
 
   localparam int WRITE_ADD = 2;
@@ -141,6 +142,13 @@ module iqc_fit_checks (
           end
           force iqc_fit.store_address = address;
         end
+        "skew_lost": begin
+          // Entry 25 is offset 9 of window 1, which every size of the register file has. The write must
+          // change the entry, or losing it would show nowhere.
+          do @(negedge clk); while (!(rst_n && write_enable[WRITE_ADD] && (write_address[WRITE_ADD] == 7'd25)
+                                      && (write_data[WRITE_ADD] != iqc_fit.u_regfile.entry[25])));
+          force iqc_fit.u_regfile.g_entry[25].u_gate.enable = 1'b0;
+        end
         default: begin
           $error("no forced fault named %s", forced);
         end
@@ -151,6 +159,7 @@ module iqc_fit_checks (
       release iqc_fit.store_address;
       release iqc_fit.u_seq.lane;
       release iqc_fit.u_seq.store_lane;
+      release iqc_fit.u_regfile.g_entry[25].u_gate.enable;
     end
   end
 
@@ -237,7 +246,86 @@ module iqc_fit_seq_checks (
 
 endmodule
 
+// Checks that every write of the fit engine's register file lands in its entry, bound into iqc_fit_regfile.
+module iqc_fit_regfile_checks #(
+  parameter int RF_ENTRIES = 96
+) (
+  input logic                        clk,
+  input logic                        scan_en,
+  input logic [3:0]                  write_enable,
+  input logic [3:0][6:0]             write_address,
+  input logic [3:0][31:0]            write_data,
+  input logic [RF_ENTRIES-1:0][31:0] entry
+);
+
+  localparam int WRITE_ADD = 2;
+
+  logic [3:0]       written = '0;          // ports that wrote an entry at the last rising edge
+  logic [3:0][6:0]  written_address;
+  logic [3:0][31:0] written_data;
+  logic [31:0]      expected;
+  logic             write_lost;
+  int               lost_port;
+  logic [6:0]       lost_address;
+  logic [31:0]      lost_held;
+  logic [31:0]      lost_expected;
+  longint           writes = 0;
+  longint           skew_writes = 0;
+
+  // WRITES OF THE LAST EDGE
+  always @(posedge clk) begin
+    for (int port = 0; port < 4; port++) begin
+      written[port] <= (write_enable[port] === 1'b1) && (scan_en === 1'b0) && (write_address[port] < RF_ENTRIES);
+    end
+    written_address <= write_address;
+    written_data <= write_data;
+  end
+
+  // ENTRY AGAINST ITS WRITE
+  // Ports that meet on one entry are merged by OR, as in the register file.
+  always_comb begin
+    write_lost = 1'b0;
+    lost_port = 0;
+    lost_address = '0;
+    lost_held = '0;
+    lost_expected = '0;
+    for (int port = 0; port < 4; port++) begin
+      expected = '0;
+      for (int source = 0; source < 4; source++) begin
+        if (written[source] && (written_address[source] == written_address[port])) begin
+          expected = expected | written_data[source];
+        end
+      end
+      if (written[port] && (entry[written_address[port]] !== expected) && !write_lost) begin
+        write_lost = 1'b1;
+        lost_port = port;
+        lost_address = written_address[port];
+        lost_held = entry[written_address[port]];
+        lost_expected = expected;
+      end
+    end
+  end
+
+  // EVENTS JUDGED
+  always @(posedge clk) begin
+    writes <= writes + longint'($countones(written));
+    skew_writes <= skew_writes + longint'(written[WRITE_ADD] && (written_address[WRITE_ADD][3:0] == 4'd9));
+  end
+
+  final begin
+    $display("NOTE register file checks: %0d writes, %0d adder writes at offset 9", writes, skew_writes);
+  end
+
+  // WRITE LANDED
+  // The adder's result at offset 9 is never read from its entry, so the bench cannot see it lost.
+  assert property (@(posedge clk) !write_lost)
+    else $error("write of port %0d into entry %0d did not land: entry holds %h, written %h", $sampled(lost_port),
+                $sampled(lost_address), $sampled(lost_held), $sampled(lost_expected));
+
+endmodule
+
 // This file is compiled with the bench's files but is not one of them, because sign-off holds the
 // bench to the design's ports.
 bind iqc_fit iqc_fit_checks u_fit_checks (.*);
 bind iqc_fit_seq iqc_fit_seq_checks u_seq_checks (.*);
+bind iqc_fit_regfile iqc_fit_regfile_checks #(.RF_ENTRIES(RF_ENTRIES)) u_regfile_checks (.*);
