@@ -4,6 +4,8 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/releases.mk
 include flow/power.mk
+include flow/grid_current.mk
+include flow/derivative.mk
 
 .PHONY: clean
 clean:

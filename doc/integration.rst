@@ -376,30 +376,53 @@ block's cells, so it is shared between the chip grid and the block. We take
 0.5% (6 mV of 1.2 V) as the block's share, which leaves 2.5% (30 mV) for the
 chip grid and package up to the strap ends.
 
+Sign-off's power weights each SRAM's clock energies as if the macro's enables
+were independent. In this design a write is always an access, so at the access
+energies of the SRAM's own table the twelve macros draw 13.9 mW more on the
+workload (design review R12). The chip's grid and package must be sized for
+that current, 135 mA a rail, rather than for sign-off's 124 mA. Sign-off's
+figure is still the one that the power target is judged on. At 135 mA the
+chip's 30 mV allows 0.22 ohm a rail from its supply to the strap ends.
+
+Two runs of sign-off's power and static drop checks on release 2.0's layout,
+each followed by our current density check, give the figures below:
+
+- r20-power, at sign-off's own power, which repeats the power, drop and
+  current density of the release run (release-2.0).
+- r20-grid, with 1.16 mW added at every SRAM (``make grid-current``, run record
+  "grid-current-2.0"). That is the 13.9 mW shared evenly, since sign-off takes
+  one figure for every instance of a macro. At the table's energies each of the
+  eight record macros draws 1.70 mW more and each of the four coefficient macros
+  0.07 mW more, so r20-grid places about 4.4 mW at the coefficient macros that
+  belongs to the record macros.
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
-     - Run
+     - Sign-off's power (r20-power)
+     - SRAMs at their table's energies (r20-grid)
    * - power on the gate-level workload, typical corner
-     - 148.3 mW (74.1 mW in the SRAMs), 166.3 mW in release 1.2
-     - release-2.0
-   * - current per rail at 1.2 V
-     - 124 mA, the power over 1.2 V (139 mA in release 1.2)
-     - release-2.0
-   * - static drop inside the block, VDD
-     - 0.30% (3.62 mV), against a share of 0.5%
-     - release-2.0
-   * - static drop inside the block, VSS
-     - 0.30% (3.60 mV), against a share of 0.5%
-     - release-2.0
-   * - left for the chip grid to the strap ends
-     - 2.5% (30 mV)
-     - from the share
-   * - worst TopMetal2 current density
-     - 0.46 mA/um (VSS), against the technology's 16 mA/um
-     - release-2.0, current density check
+     - 148.3 mW (74.1 mW in the SRAMs)
+     - 162.1 mW (88.0 mW in the SRAMs)
+   * - current per rail at 1.2 V, the power over 1.2 V
+     - 124 mA
+     - 135 mA, to size the chip grid and package for
+   * - static drop inside the block, VDD, against a share of 0.5%
+     - 0.30% (3.62 mV)
+     - 0.33% (3.94 mV)
+   * - static drop inside the block, VSS, against a share of 0.5%
+     - 0.30% (3.60 mV)
+     - 0.33% (3.94 mV)
+   * - worst current density over the technology's limit, any layer or cut
+     - 0.28 (Metal1, VSS)
+     - 0.31 (Metal1, VSS)
+   * - worst TopMetal2 current density, against the technology's 16 mA/um
+     - 0.46 mA/um (VSS)
+     - 0.51 mA/um (VSS)
+
+Release 1.2 drew 139 mA a rail at sign-off's power (release-1.2), and its SRAMs
+drew the same 13.9 mW more at their table's energies (run record "power-2.0").
 
 Clock
 =====

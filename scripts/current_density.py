@@ -2,6 +2,7 @@
 
 import argparse
 import csv
+import json
 import os
 import re
 import sys
@@ -204,6 +205,30 @@ def read_layout(path, cells, layers, lef_vias):
     return nets, vias
 
 
+# RAILS
+# Each rail carries the whole power at the supply voltage. The report gives that voltage only as the worst drop
+# in mV over the same drop in percent.
+def read_rails(path, nets):
+    try:
+        report = json.loads(read_text(path))
+        figures = report["figures"]
+        power, drop_mv, drop_pct = (float(figures[key]) for key in ("power_mw", "ir_drop_mv", "ir_drop_pct"))
+        items = {item["name"]: item["text"] for item in report["checks"]["ir"]["items"]}
+    except (ValueError, KeyError, TypeError) as error:
+        fail(f"{path} gives no power and drop: {error}")
+    if drop_pct <= 0:
+        fail(f"{path} gives no drop")
+    supply = drop_mv / drop_pct * 100.0
+    rails = {}
+    for net in nets:
+        drop = re.match(r"([\d.]+) %", items.get(f"drop/{net}", ""))
+        if not drop:
+            fail(f"{path} gives no drop for {net}")
+        percent = float(drop.group(1))
+        rails[net] = (power / supply * 1000.0, percent, percent * supply / 100.0)
+    return rails
+
+
 # CHECK OF ONE NET
 def check_net(net, path, layout, vias, layers, limits):
     order = {name: index for index, (name, _) in enumerate(layers)}
@@ -303,6 +328,7 @@ def main():
     parser.add_argument("--tech-lef", default=f"{platform}/lef/sg13g2_tech.lef")
     parser.add_argument("--cell-lef", nargs="*", default=[f"{platform}/lef/sg13g2_stdcell.lef",
                                                           f"{sram}/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef"])
+    parser.add_argument("--report", help="the run's report.json, for the current and drop of each rail")
     args = parser.parse_args()
 
     layers, limits, lef_vias = read_technology(args.tech_lef)
@@ -312,7 +338,10 @@ def main():
     if not nets:
         fail(f"{args.def_path} has no supply net")
 
+    rails = read_rails(args.report, sorted(nets)) if args.report else None
+
     failures = 0
+    worst_ratio = {}
     for net in sorted(nets):
         path = os.path.join(args.ir, f"{net}.current.csv")
         if not os.path.isfile(path):
@@ -325,6 +354,8 @@ def main():
                 density, limit, where = worst[layer]
                 unit = "mA/cut" if dict(layers)[layer] == "CUT" else "mA/um"
                 print(f"      {layer:<10} {density:>10.4f} {limit:>8.2f}  {unit:<8} {where}")
+        ratios = [(worst[layer][0] / worst[layer][1], layer) for layer, _ in layers if layer in worst]
+        worst_ratio[net] = max(ratios, default=(0.0, "no layer"))
         for layer, _ in layers:
             excess = worst.get(("excess", layer))
             if excess:
@@ -338,6 +369,15 @@ def main():
                   f"{first['Node1 Layer']} ({first['Node1 X location']}, {first['Node1 Y location']})")
         if not unmatched and not any(("excess", layer) in worst for layer, _ in layers):
             print(f"ok    {net}: every segment and via within the technology's DC current limits")
+
+    print(f"      {'rail':<6} {'current':>10} {'drop':>9} {'drop':>9}  worst density over its limit")
+    for net in sorted(nets):
+        ratio, layer = worst_ratio[net]
+        if rails:
+            current, percent, millivolts = rails[net]
+            print(f"      {net:<6} {current:>7.1f} mA {percent:>7.4f} % {millivolts:>6.3f} mV  {ratio:.3f} on {layer}")
+        else:
+            print(f"      {net:<6} {'':>10} {'':>9} {'':>9}  {ratio:.3f} on {layer}")
     return 1 if failures else 0
 
 
