@@ -10,14 +10,14 @@ load_stage 4_route.odb
 # clock edge at the registers, which took twice their delay off the window. A change at the clock tree stage
 # would route the whole tree differently and move both ends by more than that.
 set block [ord::get_db_block]
-set link_nets {}
-foreach {pattern master} {link_clock_tap sg13g2_buf_8} {
+if {$link_tap_finish_master ne ""} {
+  set link_nets {}
   foreach inst [$block getInsts] {
-    if {![string match $pattern [$inst getName]]} {
+    if {![string match link_clock_tap [$inst getName]]} {
       continue
     }
     $inst setDoNotTouch 0
-    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst swapMaster [[ord::get_db] findMaster $link_tap_finish_master]
     $inst setDoNotTouch 1
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
@@ -25,26 +25,26 @@ foreach {pattern master} {link_clock_tap sg13g2_buf_8} {
       }
     }
   }
-}
-set link_nets [lsort -unique $link_nets]
-if {[llength $link_nets] != 2} {
-  error "the dc_ output clock tap has [llength $link_nets] clock nets, expected its input and output"
-}
-global_route -start_incremental
-foreach net $link_nets {
-  $net setDoNotTouch 0
-  odb::dbWire_destroy [$net getWire]
-}
-global_route -end_incremental
-set bottom [lindex [split $signal_layers -] 0]
-set top [lindex [split $signal_layers -] 1]
-detailed_route -bottom_routing_layer $bottom -top_routing_layer $top
-set violations [detailed_route_num_drvs]
-if {$violations} {
-  error "the dc_ output clock branch routed with $violations violations"
-}
-foreach net $link_nets {
-  $net setDoNotTouch 1
+  set link_nets [lsort -unique $link_nets]
+  if {[llength $link_nets] != 2} {
+    error "the dc_ output clock tap has [llength $link_nets] clock nets, expected its input and output"
+  }
+  global_route -start_incremental
+  foreach net $link_nets {
+    $net setDoNotTouch 0
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  set bottom [lindex [split $signal_layers -] 0]
+  set top [lindex [split $signal_layers -] 1]
+  detailed_route -bottom_routing_layer $bottom -top_routing_layer $top
+  set violations [detailed_route_num_drvs]
+  if {$violations} {
+    error "the dc_ output clock branch routed with $violations violations"
+  }
+  foreach net $link_nets {
+    $net setDoNotTouch 1
+  }
 }
 
 # FILL

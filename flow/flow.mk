@@ -8,10 +8,13 @@ THREADS ?= 6
 OPENROAD ?= openroad
 PYTHON ?= python3
 
-export NETLIST SDC_FILE PLATFORM_DIR SRAM_DIR THREADS
+# A block's own setup, floorplan, grid and clock files stand in BLOCK_FLOW; the other stages are shared
+BLOCK_FLOW ?= flow
+
+export NETLIST SDC_FILE PLATFORM_DIR SRAM_DIR THREADS BLOCK_FLOW
 export RESULTS_DIR := $(PNR_DIR)
 
-FLOW_COMMON := flow/setup.tcl flow/scan.tcl $(PNR_HOOKS)
+FLOW_COMMON := flow/setup.tcl flow/scan.tcl $(PNR_HOOKS) $(filter-out flow/setup.tcl,$(BLOCK_FLOW)/setup.tcl)
 
 # STAMPS
 # A stamp holds the sha256 of a stage's inputs and is rewritten only when that changes, so a
@@ -26,7 +29,7 @@ endef
 define stage
 	@mkdir -p $(PNR_DIR)/logs
 	@echo "$(1): log in $(PNR_DIR)/logs/$(1).log"
-	@$(PNR) flow/$(2).tcl > $(PNR_DIR)/logs/$(1).log 2>&1 || \
+	@$(PNR) $(2).tcl > $(PNR_DIR)/logs/$(1).log 2>&1 || \
 	  { tail -20 $(PNR_DIR)/logs/$(1).log; rm -f $(PNR_DIR)/$(1).odb $(PNR_DIR)/$(1).def; exit 1; }
 endef
 
@@ -35,10 +38,10 @@ FORCE:
 
 # FLOORPLAN
 $(PNR_DIR)/1_floorplan.sha: $(NETLIST) FORCE
-	$(call stamp,$(FLOW_COMMON) flow/floorplan.tcl flow/grid.tcl $(NETLIST) $(SDC_FILE))
+	$(call stamp,$(FLOW_COMMON) $(BLOCK_FLOW)/floorplan.tcl $(BLOCK_FLOW)/grid.tcl $(NETLIST) $(SDC_FILE))
 
 $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/1_floorplan.sha
-	$(call stage,1_floorplan,floorplan)
+	$(call stage,1_floorplan,$(BLOCK_FLOW)/floorplan)
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 
@@ -47,16 +50,16 @@ $(PNR_DIR)/2_place.sha: $(PNR_DIR)/1_floorplan.odb FORCE
 	$(call stamp,$(FLOW_COMMON) flow/place.tcl flow/spares.tcl $(PNR_DIR)/1_floorplan.sha)
 
 $(PNR_DIR)/2_place.odb: $(PNR_DIR)/2_place.sha
-	$(call stage,2_place,place)
+	$(call stage,2_place,flow/place)
 
 place: $(PNR_DIR)/2_place.odb $(PNR_DIR)/2_place.png
 
 # CLOCK TREE
 $(PNR_DIR)/3_cts.sha: $(PNR_DIR)/2_place.odb FORCE
-	$(call stamp,$(FLOW_COMMON) flow/cts.tcl $(PNR_DIR)/2_place.sha)
+	$(call stamp,$(FLOW_COMMON) $(BLOCK_FLOW)/cts.tcl $(PNR_DIR)/2_place.sha)
 
 $(PNR_DIR)/3_cts.odb: $(PNR_DIR)/3_cts.sha
-	$(call stage,3_cts,cts)
+	$(call stage,3_cts,$(BLOCK_FLOW)/cts)
 
 cts: $(PNR_DIR)/3_cts.odb
 
@@ -65,7 +68,7 @@ $(PNR_DIR)/4_route.sha: $(PNR_DIR)/3_cts.odb FORCE
 	$(call stamp,$(FLOW_COMMON) flow/route.tcl $(PNR_DIR)/3_cts.sha)
 
 $(PNR_DIR)/4_route.odb: $(PNR_DIR)/4_route.sha
-	$(call stage,4_route,route)
+	$(call stage,4_route,flow/route)
 
 route: $(PNR_DIR)/4_route.odb
 
@@ -74,7 +77,7 @@ $(PNR_DIR)/5_final.sha: $(PNR_DIR)/4_route.odb FORCE
 	$(call stamp,$(FLOW_COMMON) flow/finish.tcl $(PNR_DIR)/4_route.sha)
 
 $(PNR_DIR)/5_final.odb: $(PNR_DIR)/5_final.sha
-	$(call stage,5_final,finish)
+	$(call stage,5_final,flow/finish)
 
 # Sign-off reads the finished layout under this name
 $(PNR_DIR)/final.def: $(PNR_DIR)/5_final.odb
@@ -125,7 +128,8 @@ picture: $(patsubst %.def,%.png,$(wildcard $(PNR_DIR)/[0-9]_*.def))
 
 # CHECKS
 check-floorplan: $(PNR_DIR)/2_place.odb
-	$(PYTHON) scripts/check_floorplan.py --floorplan $(PNR_DIR)/1_floorplan.def --placed $(PNR_DIR)/2_place.def
+	$(PYTHON) scripts/check_floorplan.py --floorplan $(PNR_DIR)/1_floorplan.def --placed $(PNR_DIR)/2_place.def \
+	  --setup $(BLOCK_FLOW)/setup.tcl --floorplan-script $(BLOCK_FLOW)/floorplan.tcl
 
 # CONGESTION MAPS
 # Overflow of the global route at placement (the trial route), at the routing stage and of a fresh global route of

@@ -60,6 +60,8 @@ repair_tie_fanout sg13g2_tielo/L_LO
 # in the band, so that every register-file read crossed a macro row through a 50 um channel.
 # Unnamed cells join the fence when every register, macro and port that they feed belongs to
 # the fit engine. The write-back's lane buffers stay free, because they stand by the coef macros.
+# Where the plan says so, logic fed by a lane stays free too, such as the choice of a lane's
+# bank for the capture, which would otherwise take both banks' records across a macro row.
 proc register_unit {name} {
   if {[regexp {^u_fit[./]u_writeback[./]fit_(req|bank|addr|coef)} $name]} {
     return writeback
@@ -108,12 +110,46 @@ proc fed_units {inst} {
   set ::fed_units($name) [lsort -unique $units]
 }
 
+# The units of every register, macro and port that reach a cell's inputs through logic
+proc driver_units {inst} {
+  set name [$inst getName]
+  if {[info exists ::driver_units($name)]} {
+    return $::driver_units($name)
+  }
+  set ::driver_units($name) {}
+  set units {}
+  foreach input [$inst getITerms] {
+    set net [$input getNet]
+    if {![$input isInputSignal] || $net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getBTerms]]} {
+      lappend units other
+    }
+    foreach output [$net getITerms] {
+      set driver [$output getInst]
+      if {![$output isOutputSignal] || $driver eq $inst} {
+        continue
+      }
+      if {[[$driver getMaster] isBlock] || [is_register $driver]} {
+        lappend units [register_unit [$driver getName]]
+      } elseif {![string match sg13g2_tie* [[$driver getMaster] getName]]} {
+        lappend units {*}[driver_units $driver]
+      }
+    }
+  }
+  set ::driver_units($name) [lsort -unique $units]
+}
+
 set macro_boxes [lmap macro [$block getInsts] {
   expr {[[$macro getMaster] isBlock] ? [$macro getBBox] : [continue]}
 }]
 set row_bottoms [lsort -integer -unique [lmap box $macro_boxes {$box yMin}]]
-set band_x0 [tcl::mathfunc::min {*}[lmap box $macro_boxes {$box xMin}]]
-set band_x1 [tcl::mathfunc::max {*}[lmap box $macro_boxes {$box xMax}]]
+lassign [lmap inset [lrange [concat $fit_fence_inset $fit_fence_inset] 0 1] {
+  expr {round($inset * [$block getDbUnitsPerMicron])}
+}] west_inset east_inset
+set band_x0 [expr {[tcl::mathfunc::min {*}[lmap box $macro_boxes {$box xMin}]] + $west_inset}]
+set band_x1 [expr {[tcl::mathfunc::max {*}[lmap box $macro_boxes {$box xMax}]] - $east_inset}]
 set band_y0 [lindex $row_bottoms 1]
 set band_y0 [tcl::mathfunc::max {*}[lmap box $macro_boxes {expr {[$box yMin] == $band_y0 ? [$box yMax] : [continue]}}]]
 set band_y1 [lindex $row_bottoms 2]
@@ -127,6 +163,10 @@ foreach inst [$block getInsts] {
     continue
   }
   set unit [expr {[is_register $inst] ? [register_unit [$inst getName]] : [fed_units $inst]}]
+  if {$unit eq "fit" && $fit_fence_free_lane_logic && ![is_register $inst]
+      && [llength [lsearch -all -inline -regexp [driver_units $inst] {^lane}]]} {
+    continue
+  }
   if {$unit eq "fit"} {
     $fit_group addInst $inst
     set fit_area [expr {$fit_area + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight])}]
@@ -140,13 +180,43 @@ if {[llength $row_bottoms] != 4 || [llength [$fit_group getInsts]] < 1000 || $ba
     between [llength $row_bottoms] macro rows"
 }
 
+# LANE FENCES
+# Where the plan asks for them, each lane's own cells are fenced into its region between its two rows
+set lane_groups {}
+if {$lane_fences} {
+  set core [$block getCoreArea]
+  foreach lane {1 0} {low high} {0 1 2 3} {
+    set y0 [tcl::mathfunc::max {*}[lmap box $macro_boxes {expr {[$box yMin] == [lindex $row_bottoms $low] ? [$box yMax] : [continue]}}]]
+    set y1 [lindex $row_bottoms $high]
+    set region [odb::dbRegion_create $block lane${lane}_region]
+    odb::dbBox_create $region [$core xMin] $y0 [$core xMax] $y1
+    set group [odb::dbGroup_create $region lane${lane}_region]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] || [$inst isFixed] || [$inst getGroup] ne "NULL"} {
+        continue
+      }
+      set unit [expr {[is_register $inst] ? [register_unit [$inst getName]] : [fed_units $inst]}]
+      if {$unit eq "lane$lane"} {
+        $group addInst $inst
+      }
+    }
+    puts "lane $lane fence: [llength [$group getInsts]] cells"
+    lappend lane_groups [list $group $region]
+  }
+}
+
 # GLOBAL PLACEMENT
-# A target density of 0.55 spreads the register file over the whole band. At 0.65 the placer
-# packed it into the band's middle and left the ends of the band empty.
-set place_density 0.55
 global_placement -timing_driven -routability_driven -density $place_density
 foreach flop $pin_registers {
   $flop setPlacementStatus PLACED
+}
+foreach entry $lane_groups {
+  lassign $entry group region
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
 }
 
 # The fence served global placement only. Repair buffers, the clock tree and legalisation
@@ -171,6 +241,21 @@ buffer_ports
 # gives any other load a buffer of its own and times these paths from the clk pin. An inverter pair that
 # setup repair had put there cost dc_ready 0.1 ns of its 2.8 ns window.
 set link_output_nets [lmap path [port_paths dc_* OUTPUT] {[[[lindex $path 1 0] findITerm Q] getNet] getName}]
+if {$link_rebuffers_removed} {
+  set rebuffers {}
+  foreach net [lsort -unique $link_output_nets] {
+    foreach iterm [[[ord::get_db_block] findNet $net] getITerms] {
+      if {[$iterm isInputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
+        lappend rebuffers [[$iterm getInst] getName]
+      }
+    }
+  }
+  if {[llength $rebuffers]} {
+    remove_buffers [get_cells $rebuffers]
+  }
+  puts "link output rebuffers removed: [llength $rebuffers]"
+  set link_output_nets [lmap path [port_paths dc_* OUTPUT] {[[[lindex $path 1 0] findITerm Q] getNet] getName}]
+}
 set_dont_touch [get_nets [lsort -unique $link_output_nets]]
 
 repair_design

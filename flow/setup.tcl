@@ -123,6 +123,38 @@ proc scale_spef {source target factor} {
 set signal_layers Metal2-Metal5
 set clock_layers Metal4-Metal5
 
+# PLAN
+# Settings of the shared stages that follow the floorplan. A derivative block sets its own in
+# BLOCK_FLOW/setup.tcl, which is read at the end of this file.
+# A target density of 0.55 spreads the register file over the whole band. At 0.65 the placer
+# packed it into the band's middle and left the ends of the band empty.
+set place_density 0.55
+
+# The fit engine's fence spans the band between the macro rows, less this inset at each end (one
+# figure, or one for the west end and one for the east end)
+set fit_fence_inset 0.0
+
+# Logic that a lane drives stays out of the fit engine's fence (0: fenced by its loads)
+set fit_fence_free_lane_logic 0
+
+# The lanes' own cells are fenced into their regions for global placement (0: free)
+set lane_fences 0
+
+# Spare groups per region, on a grid of columns x rows
+set spare_grid {
+  "lane 1 region" {8 1}
+  "middle band" {6 3}
+  "lane 0 region" {8 1}
+  "west column" {1 8}
+  "east column" {1 8}
+}
+
+# Buffers that timing-driven placement put on the dc_ output flip-flops' nets go before those nets are held
+set link_rebuffers_removed 0
+
+# The finish gives the dc_ output clock tap this drive on the routed layout (none: no change)
+set link_tap_finish_master sg13g2_buf_8
+
 # CONSTRAINTS
 # The flow reads the functional constraints with scan_en and test_mode free, so that repairs
 # see the shift paths and give scan_en a buffer tree. Sign-off holds both by case analysis.
@@ -344,4 +376,10 @@ proc report_link_outputs {channel} {
     }
     puts $channel $text
   }
+}
+
+# BLOCK
+set block_flow [setting BLOCK_FLOW flow]
+if {$block_flow ne "flow"} {
+  source $block_flow/setup.tcl
 }

@@ -7,15 +7,6 @@ set spare_kinds {
   inv sg13g2_inv_1 mux sg13g2_mux2_1 buf sg13g2_buf_2 flop sg13g2_sdfrbpq_1
 }
 
-# Groups per region, on a grid of columns x rows
-set spare_grid {
-  "lane 1 region" {8 1}
-  "middle band" {6 3}
-  "lane 0 region" {8 1}
-  "west column" {1 8}
-  "east column" {1 8}
-}
-
 # The floor's regions from the macro rows: the lane regions lie between the rows of one lane, the middle band
 # between the two lanes, and the side columns west and east of the rows
 proc floor_regions {} {
@@ -55,6 +46,9 @@ proc place_spares {report_file} {
   set cells 0
   set report [open $report_file w]
   dict for {region box} [floor_regions] {
+    if {![dict exists $::spare_grid $region]} {
+      continue
+    }
     lassign $box rx0 ry0 rx1 ry1
     lassign [dict get $::spare_grid $region] columns rows
     set first $group

@@ -57,9 +57,9 @@ def run_session(args, mode, corner, side):
     name = f"{mode}_{corner}"
     endpoints = os.path.join(args.work, f"{name}.tsv")
     log = os.path.join(args.work, f"{name}.log")
-    spef = os.path.join(args.parasitics, f"{CORNERS[corner]}.spef")
+    spef = os.path.join(args.parasitics, f"{CORNERS[corner]}.spef") if args.parasitics else ""
     sdc = os.path.join(args.constraints, f"albacore_iqc_{mode}.sdc")
-    for path in (args.def_path, spef, sdc):
+    for path in (args.def_path, sdc) + ((spef,) if spef else ()):
         if not os.path.isfile(path):
             sys.exit(f"FAIL  no {path}")
 
@@ -265,7 +265,10 @@ def table(mode, corner, check, classes, modules):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True, help="routed layout")
-    parser.add_argument("--parasitics", required=True, help="the sign-off run's parasitics folder (CORNER.spef)")
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--parasitics", help="the sign-off run's parasitics folder (CORNER.spef)")
+    source.add_argument("--estimate", action="store_true",
+                        help="time an unrouted stage with wires estimated from placement, as the layout stages do")
     parser.add_argument("--constraints", default="constraints")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--work", required=True)

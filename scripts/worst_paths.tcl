@@ -15,33 +15,48 @@ read_def $::env(DEF)
 # CONSTRAINTS AND PARASITICS
 # The SDC takes its port budgets from the mean register clock arrival, so the parasitics go in before it. They are
 # read again after it, as in the sign-off session, so that no net keeps a model reduced before the SDC's port loads.
-read_spef $::env(SPEF)
+# An unrouted stage (SPEF empty) gets the placement estimate of the platform's wire RC instead.
+proc read_parasitics {} {
+  if {$::env(SPEF) eq ""} {
+    source $::platform/setRC.tcl
+    estimate_parasitics -placement
+  } else {
+    read_spef $::env(SPEF)
+  }
+}
+
+read_parasitics
 set ::clock_tree_built 1
 source $::env(SDC)
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
-read_spef $::env(SPEF)
+read_parasitics
 
 # Spare cells' outputs have no net until a fix uses them, so they are the only drivers allowed to go without
 # parasitics
-with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-  error "cannot read the parasitic annotation of $::env(SPEF)"
-}
-set listed [regexp -all -inline {\n (\S+)/(\S+)(?=\n)} $annotation]
-if {[llength $listed] / 3 < $unannotated} {
-  error "cannot read the list of unannotated drivers of $::env(SPEF)"
-}
-foreach {line cell pin} $listed {
-  if {[string match spare_* $cell]} {
-    incr unannotated -1
+if {$::env(SPEF) ne ""} {
+  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+      || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    error "cannot read the parasitic annotation of $::env(SPEF)"
   }
-}
-if {$unannotated > 0 || $partial > 0} {
-  error "$unannotated drivers have no parasitics and $partial have part of them in $::env(SPEF)"
+  set listed [regexp -all -inline {\n (\S+)/(\S+)(?=\n)} $annotation]
+  if {[llength $listed] / 3 < $unannotated} {
+    error "cannot read the list of unannotated drivers of $::env(SPEF)"
+  }
+  foreach {line cell pin} $listed {
+    if {[string match spare_* $cell]} {
+      incr unannotated -1
+    }
+  }
+  if {$unannotated > 0 || $partial > 0} {
+    error "$unannotated drivers have no parasitics and $partial have part of them in $::env(SPEF)"
+  }
+} else {
+  set unannotated 0
+  set partial 0
 }
 puts "ANNOTATION $unannotated $partial"
 
