@@ -12,7 +12,7 @@ C_MAKE = $(MAKE) --no-print-directory $(C_SETTINGS)
 
 C_TARGETS := floorplan place cts route final netlist gds views views-readback picture congestion check-floorplan \
   equiv stage-power scan-sim layout-figures link-window gate-workload current-density worst-paths
-.PHONY: $(addprefix c-,$(C_TARGETS)) c-layout c-early c-routed c-ci c-signoff release-2.0c
+.PHONY: $(addprefix c-,$(C_TARGETS)) c-layout c-early c-routed c-extra-drc c-ci c-signoff release-2.0c
 
 $(addprefix c-,$(C_TARGETS)):
 	$(C_MAKE) $(patsubst c-%,%,$@)
@@ -52,6 +52,10 @@ c-early: c-place
 
 c-routed: c-final
 	$(C_SIGNOFF_RUN) --only sdc,constrained,exceptions,placement,macros,grid,routing,slack --out build/signoff/c_routed
+
+# The kit's extra rule decks on the finished GDS, once for a release, in a folder of their own
+c-extra-drc:
+	$(SIGNOFF) run signoff/albacore_iqc_c_drc.toml -j $(SIGNOFF_CORES) --only drc --out build/signoff/c_extra_drc
 
 # The derivative's part of make ci: its layout through placement, the floorplan check and the early sign-off
 C_CI_CHECKS := c-check-floorplan c-early

@@ -129,7 +129,8 @@ picture: $(patsubst %.def,%.png,$(wildcard $(PNR_DIR)/[0-9]_*.def))
 # CHECKS
 check-floorplan: $(PNR_DIR)/2_place.odb
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(PNR_DIR)/1_floorplan.def --placed $(PNR_DIR)/2_place.def \
-	  --setup $(BLOCK_FLOW)/setup.tcl --floorplan-script $(BLOCK_FLOW)/floorplan.tcl
+	  --floorplan-script $(BLOCK_FLOW)/floorplan.tcl \
+	  $(if $(filter-out flow,$(BLOCK_FLOW)),--block $(notdir $(BLOCK_FLOW)) --block-setup $(BLOCK_FLOW)/setup.tcl)
 
 # CONGESTION MAPS
 # Overflow of the global route at placement (the trial route), at the routing stage and of a fresh global route of

@@ -11,7 +11,8 @@ set stage [file rootname [file tail $::env(IMAGE)]]
 set title [expr {[info exists ::env(TITLE)] ? $::env(TITLE) : "[$block getName] $stage"}]
 
 # REGIONS
-# Rows and columns come from the macros, as the spare cells found them
+# Rows and columns come from the macros that lie flat, as the spare cells found them. A macro stood
+# on end is labelled alone.
 proc to_microns {box} {
   lmap value $box {expr {$value / double($::dbu)}}
 }
@@ -26,9 +27,11 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  lappend rows [list [$box yMin] [$box yMax]]
-  set west [expr {min($west, [$box xMin])}]
-  set east [expr {max($east, [$box xMax])}]
+  if {[$inst getOrient] ni {R90 R270}} {
+    lappend rows [list [$box yMin] [$box yMax]]
+    set west [expr {min($west, [$box xMin])}]
+    set east [expr {max($east, [$box xMax])}]
+  }
   lappend macros [$inst getName] [to_microns [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
 }
 set rows [lsort -unique -integer -index 0 $rows]
@@ -39,9 +42,12 @@ lassign $rows s1 s2 n2 n1
 set regions [list \
   "lane 1 region" [to_microns [list $west [lindex $s1 1] $east [lindex $s2 0]]] \
   "middle band (fit engine)" [to_microns [list $west [lindex $s2 1] $east [lindex $n2 0]]] \
-  "lane 0 region" [to_microns [list $west [lindex $n2 1] $east [lindex $n1 0]]] \
-  "west column|link,|configuration" [to_microns [list [$core xMin] [$core yMin] $west [$core yMax]]] \
-  "east column|phase|outputs" [to_microns [list $east [$core yMin] [$core xMax] [$core yMax]]]]
+  "lane 0 region" [to_microns [list $west [lindex $n2 1] $east [lindex $n1 0]]]]
+if {[$core xMax] - $east > 100 * $dbu} {
+  lappend regions \
+    "west column|link,|configuration" [to_microns [list [$core xMin] [$core yMin] $west [$core yMax]]] \
+    "east column|phase|outputs" [to_microns [list $east [$core yMin] [$core xMax] [$core yMax]]]
+}
 
 # Each macro is named by its lane, record or coefficient role and bank
 foreach {name box} $macros {

@@ -11,11 +11,54 @@ load_stage 1_floorplan.odb
 set block [ord::get_db_block]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set pin_registers {}
+
+# A macro stood on end has its pins on a side: its registers stand in the first site beyond the
+# halo on that side, each in the row at its pin's height
+proc place_side_registers {macro} {
+  set block [ord::get_db_block]
+  set box [$macro getBBox]
+  set east [expr {[$macro getOrient] eq "R90"}]
+  foreach iterm [$macro getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin_y [lindex [$iterm getAvgXY] 2]
+    set row ""
+    set gap ""
+    foreach candidate [$block getRows] {
+      set row_box [$candidate getBBox]
+      if {[$row_box yMin] > $pin_y || [$row_box yMax] <= $pin_y} {
+        continue
+      }
+      set distance [expr {$east ? [$row_box xMin] - [$box xMax] : [$box xMin] - [$row_box xMax]}]
+      if {$distance >= 0 && ($gap eq "" || $distance < $gap)} {
+        lassign [list $candidate $distance] row gap
+      }
+    }
+    if {$row eq ""} {
+      error "no row beside [$macro getName] at the height of [[$iterm getMTerm] getName]"
+    }
+    set row_box [$row getBBox]
+    foreach load [[$iterm getNet] getITerms] {
+      set flop [$load getInst]
+      if {[$load isInputSignal] && [regexp {^sg13g2_sdfrbpq?_} [[$flop getMaster] getName]]} {
+        set x [expr {$east ? [$row_box xMin] : [$row_box xMax] - [[$flop getMaster] getWidth]}]
+        $flop setLocation $x [$row_box yMin]
+        $flop setPlacementStatus FIRM
+        lappend ::pin_registers $flop
+      }
+    }
+  }
+}
 foreach macro [$block getInsts] {
   if {[[$macro getMaster] getName] ne $sram} {
     continue
   }
   set box [$macro getBBox]
+  if {[$macro getOrient] in {R90 R270}} {
+    place_side_registers $macro
+    continue
+  }
   set middle [expr {([$box xMin] + [$box xMax]) / 2}]
   set row_ys {}
   foreach row [$block getRows] {
@@ -141,8 +184,9 @@ proc driver_units {inst} {
   set ::driver_units($name) [lsort -unique $units]
 }
 
+# The band lies between the rows of macros that lie flat; a macro stood on end only takes floor
 set macro_boxes [lmap macro [$block getInsts] {
-  expr {[[$macro getMaster] isBlock] ? [$macro getBBox] : [continue]}
+  expr {[[$macro getMaster] isBlock] && [$macro getOrient] ni {R90 R270} ? [$macro getBBox] : [continue]}
 }]
 set row_bottoms [lsort -integer -unique [lmap box $macro_boxes {$box yMin}]]
 lassign [lmap inset [lrange [concat $fit_fence_inset $fit_fence_inset] 0 1] {
@@ -154,12 +198,10 @@ set band_y0 [lindex $row_bottoms 1]
 set band_y0 [tcl::mathfunc::max {*}[lmap box $macro_boxes {expr {[$box yMin] == $band_y0 ? [$box yMax] : [continue]}}]]
 set band_y1 [lindex $row_bottoms 2]
 
-set fence [odb::dbRegion_create $block fit_band]
-odb::dbBox_create $fence $band_x0 $band_y0 $band_x1 $band_y1
-set fit_group [odb::dbGroup_create $fence fit_band]
 set fit_area 0.0
+set fit_cells {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
+  if {!$fit_fence || [[$inst getMaster] isBlock] || [$inst isFixed]} {
     continue
   }
   set unit [expr {[is_register $inst] ? [register_unit [$inst getName]] : [fed_units $inst]}]
@@ -168,22 +210,33 @@ foreach inst [$block getInsts] {
     continue
   }
   if {$unit eq "fit"} {
-    $fit_group addInst $inst
+    lappend fit_cells $inst
     set fit_area [expr {$fit_area + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight])}]
   }
 }
 set band_area [expr {($band_x1 - $band_x0) * double($band_y1 - $band_y0)}]
 set band_fill [expr {100.0 * $fit_area / $band_area}]
-puts [format "fit fence: %d cells fill %.0f%% of the middle band" [llength [$fit_group getInsts]] $band_fill]
-if {[llength $row_bottoms] != 4 || [llength [$fit_group getInsts]] < 1000 || $band_fill > 80} {
-  error "the fit fence does not fit the plan: [llength [$fit_group getInsts]] cells at [format %.0f $band_fill]% of a band\
+puts [format "fit fence: %d cells fill %.0f%% of the middle band" [llength $fit_cells] $band_fill]
+if {[llength $row_bottoms] != 4 || ($fit_fence && [llength $fit_cells] < 1000) || $band_fill > 80} {
+  error "the fit fence does not fit the plan: [llength $fit_cells] cells at [format %.0f $band_fill]% of a band\
     between [llength $row_bottoms] macro rows"
 }
 
+# A region closes its floor to every cell outside it, even when empty, so it is made only for a fence
+if {$fit_fence} {
+  set fence [odb::dbRegion_create $block fit_band]
+  odb::dbBox_create $fence $band_x0 $band_y0 $band_x1 $band_y1
+  set fit_group [odb::dbGroup_create $fence fit_band]
+  foreach inst $fit_cells {
+    $fit_group addInst $inst
+  }
+}
+
 # LANE FENCES
-# Where the plan asks for them, each lane's own cells are fenced into its region between its two rows
+# Where the plan asks for them, each lane's own cells (or its registers alone) are fenced into its
+# region between its two rows
 set lane_groups {}
-if {$lane_fences} {
+if {$lane_fences ne "0"} {
   set core [$block getCoreArea]
   foreach lane {1 0} {low high} {0 1 2 3} {
     set y0 [tcl::mathfunc::max {*}[lmap box $macro_boxes {expr {[$box yMin] == [lindex $row_bottoms $low] ? [$box yMax] : [continue]}}]]
@@ -193,6 +246,9 @@ if {$lane_fences} {
     set group [odb::dbGroup_create $region lane${lane}_region]
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] isBlock] || [$inst isFixed] || [$inst getGroup] ne "NULL"} {
+        continue
+      }
+      if {$lane_fences eq "registers" && ![is_register $inst]} {
         continue
       }
       set unit [expr {[is_register $inst] ? [register_unit [$inst getName]] : [fed_units $inst]}]
@@ -221,11 +277,13 @@ foreach entry $lane_groups {
 
 # The fence served global placement only. Repair buffers, the clock tree and legalisation
 # may then use the whole core.
-foreach inst [$fit_group getInsts] {
-  $fit_group removeInst $inst
+if {$fit_fence} {
+  foreach inst [$fit_group getInsts] {
+    $fit_group removeInst $inst
+  }
+  odb::dbGroup_destroy $fit_group
+  odb::dbRegion_destroy $fence
 }
-odb::dbGroup_destroy $fit_group
-odb::dbRegion_destroy $fence
 
 # SCAN CHAINS
 scan_stitch 8 40.0 {u_reset_sync[./]stage1} $results/scan_chains.txt

@@ -130,6 +130,9 @@ set clock_layers Metal4-Metal5
 # packed it into the band's middle and left the ends of the band empty.
 set place_density 0.55
 
+# The fit engine is fenced into the band for global placement (0: no fence)
+set fit_fence 1
+
 # The fit engine's fence spans the band between the macro rows, less this inset at each end (one
 # figure, or one for the west end and one for the east end)
 set fit_fence_inset 0.0
@@ -137,7 +140,8 @@ set fit_fence_inset 0.0
 # Logic that a lane drives stays out of the fit engine's fence (0: fenced by its loads)
 set fit_fence_free_lane_logic 0
 
-# The lanes' own cells are fenced into their regions for global placement (0: free)
+# The lanes' own cells are fenced into their regions for global placement (0: free, 1: all, registers: only
+# their registers)
 set lane_fences 0
 
 # Spare groups per region, on a grid of columns x rows

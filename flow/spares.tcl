@@ -17,7 +17,7 @@ proc floor_regions {} {
   set west $x1
   set east $x0
   foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+    if {![[$inst getMaster] isBlock] || [$inst getOrient] in {R90 R270}} {
       continue
     }
     set box [$inst getBBox]

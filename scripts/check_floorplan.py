@@ -7,6 +7,7 @@ import sys
 from collections import defaultdict
 
 # PLAN
+# The mainline block's figures; a derivative's come from its own setup file (--block)
 DIE = (2952.0, 1860.0)
 START_UTILIZATION_PCT = 62.0
 SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -95,6 +96,14 @@ def read_def(path, sizes):
                             "box": (location[0], location[1], location[0] + width, location[1] + height) if placed else None}
     layout["components"] = components
 
+    # Rows are cut round the macros, and a derivative's macros stand against the core's edges, so the core is
+    # the box of the rows and the macros together
+    for component in components.values():
+        if component["master"] == SRAM and component["box"]:
+            box = component["box"]
+            core = layout["core"]
+            layout["core"] = [min(core[0], box[0]), min(core[1], box[1]), max(core[2], box[2]), max(core[3], box[3])]
+
     pins = {}
     for name, body in re.findall(r"^\s*- (\S+) \+ NET \S+(.*?);", section(text, "PINS", path), re.M | re.S):
         if "+ USE POWER" in body or "+ USE GROUND" in body:
@@ -153,6 +162,48 @@ def cell_area(layout):
     return cells, macros
 
 
+# DERIVATIVE PLANS
+# Release 2.0-C: the die is the chip's slot, the rows span the core, and the plan that PLAN names (or the setup
+# file's default) gives the lane regions, the inner rows' channels and the side margins. The band and the start
+# utilization follow from them, with release 2.0's standard cells after the scan swap.
+INNER_CHANNEL = CHANNEL
+LANE_REGION_SETTING = None
+DERIVATIVES = {"albacore_iqc_c": {"die": (2500.0, 2000.0), "cells_mm2": 1.514, "macros_mm2": 1.801}}
+
+
+def derivative_plan(block, setup_path):
+    global DIE, START_UTILIZATION_PCT, LANE_REGION, MIDDLE_BAND, SIDE_COLUMN, INNER_CHANNEL, LANE_REGION_SETTING
+    global PLAN_STANDING
+    if block not in DERIVATIVES:
+        sys.exit(f"FAIL  no plan for block {block}")
+    text = read_text(setup_path)
+    default = re.search(r"^set plan \[setting PLAN (\w+)\]", text, re.M)
+    plans = dict(re.findall(r"^\s+(\w) \{(.*)\}\s*$", text, re.M))
+    name = os.environ.get("PLAN") or (default.group(1) if default else None)
+    if name not in plans:
+        sys.exit(f"FAIL  {setup_path} has no plan {name}")
+    values = dict(re.findall(r"(\w+) ([\d.]+)", plans[name]))
+    for key in ("lane_region", "side_margin", "inner_channel"):
+        if key not in values:
+            sys.exit(f"FAIL  plan {name} of {setup_path} gives no {key}")
+    figures = DERIVATIVES[block]
+    DIE = figures["die"]
+    LANE_REGION = float(values["lane_region"])
+    INNER_CHANNEL = float(values["inner_channel"])
+    LANE_REGION_SETTING = {"lane_region": values["lane_region"]}
+    PLAN_STANDING = values.get("standing_coef") == "1"
+    SIDE_COLUMN = None
+    margin = float(values["side_margin"])
+    core_x0 = round(margin / 0.48) * 0.48
+    core_width = int((DIE[0] - 2 * core_x0) / 0.48) * 0.48
+    core_y0 = round(20.0 / 3.78) * 3.78
+    core_height = int((DIE[1] - 2 * core_y0) / 3.78) * 3.78
+    MIDDLE_BAND = core_height - 4 * 191.34 - 2 * LANE_REGION
+    START_UTILIZATION_PCT = round(100.0 * (figures["cells_mm2"] + figures["macros_mm2"]) * 1e6 / (core_width * core_height), 1)
+    print(f"      plan {name} of {block}: lane regions {LANE_REGION} um, band {MIDDLE_BAND:.1f} um, inner channels "
+          f"{INNER_CHANNEL} um, core {core_width:.2f} x {core_height:.2f} um, start {START_UTILIZATION_PCT}%")
+
+
 def check_utilization(start, placed):
     for layout, label in ((start, "starting"), (placed, "placed")):
         x1, y1, x2, y2 = layout["core"]
@@ -164,8 +215,93 @@ def check_utilization(start, placed):
             check(abs(percent - START_UTILIZATION_PCT) <= 0.5, f"starting utilization {percent:.1f}% at {START_UTILIZATION_PCT}% within 0.5 points")
 
 
+# STANDING PLAN
+# Release 2.0-C's plan s: rows N1 (lane 0 bank 0: coef, reclo, rechi) and S1 (lane 1 bank 0: rechi, reclo, coef)
+# span the core, the inner rows hold the lanes' bank 1 record macros in line with the outer rows, and each bank 1
+# coefficient macro stands on end at the band's side (lane 0 west, pins east; lane 1 east, pins west), leaving
+# each lane a door into the band. Keys are (lane, role, bank), values the row and the DEF orientation.
+STANDING = {
+    (0, "coef", 0): ("N1", "N"), (0, "reclo", 0): ("N1", "N"), (0, "rechi", 0): ("N1", "N"),
+    (0, "reclo", 1): ("N2", "FS"), (0, "rechi", 1): ("N2", "FS"), (0, "coef", 1): ("west", "W"),
+    (1, "rechi", 0): ("S1", "FS"), (1, "reclo", 0): ("S1", "FS"), (1, "coef", 0): ("S1", "FS"),
+    (1, "rechi", 1): ("S2", "N"), (1, "reclo", 1): ("S2", "N"), (1, "coef", 1): ("east", "E"),
+}
+STANDING_ORDER = {"N1": ["coef", "reclo", "rechi"], "N2": ["reclo", "rechi"], "S2": ["rechi", "reclo"],
+                  "S1": ["rechi", "reclo", "coef"]}
+DOOR_MIN = 400.0
+PLAN_STANDING = False
+
+
+def check_standing(layout, settings):
+    core = layout["core"]
+    halo_x, halo_y = float(settings["halo_x"]), float(settings["halo_y"])
+    macros = {name: c for name, c in layout["components"].items() if c["master"] == SRAM}
+    check(len(macros) == 12, f"{len(macros)} macros of {SRAM}, 12 planned")
+    boxes, turned = {}, []
+    for name, macro in macros.items():
+        match = re.search(r"g_lane\\?\[(\d)\\?\][./]u_lane[./]u_(coef|reclo|rechi)_b(\d)[./]u_macro$", name)
+        if not match or macro["at"] is None:
+            check(False, f"macro {name} is placed and named by lane, role and bank")
+            continue
+        key = (int(match.group(1)), match.group(2), int(match.group(3)))
+        place, orient = STANDING[key]
+        if macro["orient"] != orient:
+            turned.append(f"{name} {macro['orient']}")
+        boxes[key] = macro["box"]
+    check(not turned, "macros face their pins to their lane's logic" + (f": {turned}" if turned else ""))
+    if len(boxes) != 12:
+        return None
+
+    rows = {}
+    for row, roles in STANDING_ORDER.items():
+        lane = 0 if row.startswith("N") else 1
+        bank = 0 if row.endswith("1") else 1
+        rows[row] = [boxes[(lane, role, bank)] for role in roles]
+        check(len({box[1] for box in rows[row]}) == 1, f"row {row} macros share one y")
+        check(all(west[2] < east[0] for west, east in zip(rows[row], rows[row][1:])),
+              f"row {row} runs {', '.join(roles)} from west to east")
+        for west, east in zip(rows[row], rows[row][1:]):
+            check(near(east[0] - west[2], CHANNEL, 1.0), f"row {row} channel {east[0] - west[2]:.2f} um, {CHANNEL} planned")
+    check(near(rows["N1"][0][3], core[3], 0.01), f"row N1 against the north core edge ({rows['N1'][0][3]:.2f})")
+    check(near(rows["S1"][0][1], core[1], 0.01), f"row S1 against the south core edge ({rows['S1'][0][1]:.2f})")
+    check(all(near(a[0], b[0], 0.01) for a, b in zip(rows["N2"], rows["N1"][1:])), "row N2 in line with row N1's record macros")
+    check(all(near(a[0], b[0], 0.01) for a, b in zip(rows["S2"], rows["S1"][:2])), "row S2 in line with row S1's record macros")
+
+    west_coef, east_coef = boxes[(0, "coef", 1)], boxes[(1, "coef", 1)]
+    check(near(west_coef[3], rows["N2"][0][3], 0.5), f"lane 0's standing coefficient macro ends at row N2's top ({west_coef[3]:.2f})")
+    check(near(east_coef[1], rows["S2"][0][1], 0.5), f"lane 1's standing coefficient macro starts at row S2's foot ({east_coef[1]:.2f})")
+    west_door = rows["N2"][0][0] - west_coef[2]
+    east_door = east_coef[0] - rows["S2"][-1][2]
+    check(west_door >= DOOR_MIN, f"lane 0's door {west_door:.0f} um wide, at least {DOOR_MIN:.0f}")
+    check(east_door >= DOOR_MIN, f"lane 1's door {east_door:.0f} um wide, at least {DOOR_MIN:.0f}")
+
+    gaps = {"lane 0 region": (rows["N1"][0][1] - rows["N2"][0][3], LANE_REGION),
+            "middle band": (rows["N2"][0][1] - rows["S2"][0][3], MIDDLE_BAND),
+            "lane 1 region": (rows["S2"][0][1] - rows["S1"][0][3], LANE_REGION)}
+    for label, (gap, planned) in gaps.items():
+        check(near(gap, planned, 0.05 * planned), f"{label} {gap:.1f} um, about {planned:.1f} planned")
+
+    keepouts = [(f"halo of {key[1]} lane {key[0]} bank {key[2]}", (b[0] - halo_x, b[1] - halo_y, b[2] + halo_x, b[3] + halo_y))
+                for key, b in boxes.items()]
+    for row, row_boxes in rows.items():
+        for west, east in zip(row_boxes, row_boxes[1:]):
+            keepouts.append((f"channel of {row}", (west[2], west[1] - halo_y, east[0], west[3] + halo_y)))
+    intruders = defaultdict(int)
+    for name, component in layout["components"].items():
+        if component["master"] == SRAM or component["box"] is None:
+            continue
+        for label, box in keepouts:
+            if overlaps(component["box"], box):
+                intruders[label] += 1
+    check(not intruders, "halos and channels free of cells" + (f": {dict(intruders)}" if intruders else ""))
+    # The pin check takes row S1's macros by column from west to east
+    return {"S1": dict(zip(COLUMNS, rows["S1"]))}
+
+
 def check_macros(layout, settings):
     check(layout["die"] == [0.0, 0.0, *DIE], f"die {layout['die'][2]} x {layout['die'][3]} um")
+    if PLAN_STANDING:
+        return check_standing(layout, settings)
     macros = {name: c for name, c in layout["components"].items() if c["master"] == SRAM}
     check(len(macros) == 12, f"{len(macros)} macros of {SRAM}, 12 planned")
     rows, turned = defaultdict(dict), []
@@ -191,10 +327,12 @@ def check_macros(layout, settings):
     for row in ROW_ORDER:
         boxes = [rows[row][role] for role in COLUMNS]
         check(len({box[1] for box in boxes}) == 1, f"row {row} macros share one y")
+        channel = INNER_CHANNEL if row in ("N2", "S2") else CHANNEL
         for west, east in zip(boxes, boxes[1:]):
-            check(near(east[0] - west[2], CHANNEL, 1.0), f"row {row} channel {east[0] - west[2]:.2f} um, {CHANNEL} planned")
+            check(near(east[0] - west[2], channel, 1.0), f"row {row} channel {east[0] - west[2]:.2f} um, {channel} planned")
         west_gap, east_gap = boxes[0][0], layout["die"][2] - boxes[2][2]
-        check(near(west_gap, east_gap, 2.0) and near(west_gap, SIDE_COLUMN, 5.0),
+        side = (layout["die"][2] - 3 * (boxes[0][2] - boxes[0][0]) - 2 * channel) / 2 if SIDE_COLUMN is None else SIDE_COLUMN
+        check(near(west_gap, east_gap, 2.0) and near(west_gap, side, 5.0),
               f"row {row} centred, side columns {west_gap:.1f} and {east_gap:.1f} um")
     gaps = {"lane 0 region": (rows["N1"]["coef"][1] - rows["N2"]["coef"][3], LANE_REGION),
             "middle band": (rows["N2"]["coef"][1] - rows["S2"]["coef"][3], MIDDLE_BAND),
@@ -344,6 +482,8 @@ def main():
     parser.add_argument("--lef", nargs="+", default=[f"{platform}/lef/sg13g2_stdcell.lef", f"{sram}/lef/{SRAM}.lef"])
     parser.add_argument("--setup", default="flow/setup.tcl")
     parser.add_argument("--floorplan-script", default="flow/floorplan.tcl")
+    parser.add_argument("--block", default="albacore_iqc", help="albacore_iqc, or a derivative with its own setup file")
+    parser.add_argument("--block-setup", help="the derivative's setup file, which holds its plans")
     args = parser.parse_args()
 
     sizes = read_lef_sizes(args.lef)
@@ -352,7 +492,10 @@ def main():
         sys.exit("FAIL  the LEF files lack the SRAM or the site CoreSite")
     sizes["row_height"] = float(site.group(2))
 
-    plan = read_settings(args.floorplan_script, ["die_width", "die_height", "channel", "lane_region", "halo_x", "halo_y"])
+    if args.block != "albacore_iqc":
+        derivative_plan(args.block, args.block_setup)
+    plan = read_settings(args.floorplan_script, ["die_width", "die_height", "channel", "halo_x", "halo_y"])
+    plan.update(LANE_REGION_SETTING or read_settings(args.floorplan_script, ["lane_region"]))
     check((float(plan["die_width"]), float(plan["die_height"])) == DIE, f"flow die {plan['die_width']} x {plan['die_height']} um")
     check(float(plan["channel"]) == CHANNEL and float(plan["lane_region"]) == LANE_REGION,
           f"flow channel {plan['channel']} um and lane region {plan['lane_region']} um")

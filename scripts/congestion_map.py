@@ -61,7 +61,7 @@ def read_macros(def_text, sizes, dbu):
         if not match or match.group(1) not in sizes:
             continue
         width, height = sizes[match.group(1)]
-        if match.group(4) in ("R90", "R270", "MXR90", "MYR90"):
+        if match.group(4) in ("W", "E", "FW", "FE"):
             width, height = height, width
         x = int(match.group(2)) / dbu
         y = int(match.group(3)) / dbu

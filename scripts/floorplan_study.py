@@ -38,14 +38,16 @@ def lef_sizes(paths):
 
 
 # FLOOR
-# Regions between the macro rows, the inner rows' gaps (channels and doors at the core's sides), and the rows
+# Regions between the rows of macros that lie flat, the inner rows' gaps (channels, and doors at the core's sides
+# or beside a macro stood on end), and the rows
 def floor(cells, core):
     macros = [cell for cell in cells.values() if cell["master"] == SRAM]
     if len(macros) != 12:
         sys.exit(f"FAIL  {len(macros)} macros, 12 planned")
     rows = collections.defaultdict(list)
     for macro in macros:
-        rows[macro["box"][1]].append(macro["box"])
+        if not macro["standing"]:
+            rows[macro["box"][1]].append(macro["box"])
     bottoms = sorted(rows)
     if len(bottoms) != 4:
         sys.exit(f"FAIL  {len(bottoms)} macro rows, 4 planned")
@@ -97,7 +99,8 @@ def main():
         if _orient in ("W", "E", "FW", "FE"):
             width, height = height, width
         x, y = int(x) / dbu, int(y) / dbu
-        cells[name] = {"master": master, "box": (x, y, x + width, y + height), "area": width * height}
+        cells[name] = {"master": master, "box": (x, y, x + width, y + height), "area": width * height,
+                       "standing": _orient in ("W", "E", "FW", "FE")}
     pins = {name: (int(x) / dbu, int(y) / dbu) for name, x, y in PIN.findall(section(text, "PINS", args.def_path))}
     regions, gaps, s2, n2 = floor(cells, core)
 

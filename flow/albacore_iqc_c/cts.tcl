@@ -83,6 +83,23 @@ if {[llength $between]} {
   remove_buffers [get_cells $between]
 }
 
+# Inverter pairs that placement's repairs put there stay behind for the flip-flop's other loads, and the port
+# buffer takes the flip-flop's output itself. Two such pairs cost dc_rsp_data 0.17 ns of the window (plan t).
+foreach path [port_paths dc_* OUTPUT] {
+  set cells [lindex $path 1]
+  set inverters [lsearch -all -inline -regexp [lmap cell [lrange $cells 1 end-1] {[$cell getMaster] getName}] {^sg13g2_inv_}]
+  if {![llength $inverters]} {
+    continue
+  }
+  if {[llength $inverters] % 2} {
+    error "[[lindex $path 0] getName] leaves its flip-flop through an odd number of inverters"
+  }
+  set port_input [lindex [lmap iterm [[lindex $cells end] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+  $port_input disconnect
+  $port_input connect [[[lindex $cells 0] findITerm Q] getNet]
+  puts "link output [[lindex $path 0] getName]: port buffer taken off [llength $inverters] inverters"
+}
+
 set link_cells {}
 set link_nets {}
 foreach path [port_paths dc_* OUTPUT] {
@@ -245,19 +262,15 @@ set register_mean [mean_arrival $registers slow]
 puts [format "balance: %d register delay buffers, SRAMs %.3f ns ahead" [llength $delays] $advance]
 
 # The dc_ output registers take their clock from the register tree buffer near them whose output arrives at the
-# time aimed at below, through a tap buffer and their leaves. A branch of their own from the clk pin ran 2.5 mm to
-# the west edge, and its routed delay moved by 0.2 ns from one layout to the next against the tree's. Only buffers
-# of the ungated tree (named after the clk net by the tree builder) that pass the rising edge and drive fewer than
-# 8 pins can take the tap.
-# Both ends of their window move with the tree. Their output hold is counted from the register mean, which they
-# must also lead by no more than 0.3 ns (specification, Clocks); the window from the clk pin (8.0 - 5.2 - 0.24 =
-# 2.56 ns, less about 0.5 ns from clock pin to port) bounds them from late. Both figures are read on the finished
-# layout, whose tree comes about 0.2 ns later than these estimates and not evenly: registers aimed 0.22 ns ahead
-# here were 0.30 ns ahead when finished, with 0.08 ns left in the window. They aim 0.22 ns ahead of the mean, but
-# no later than 1.90 ns, and the tap stands about 0.31 ns ahead of them; the finish moves them a little later on
-# the routed layout (flow/finish.tcl), because any change here moves the routed tree by more than that. In release 1.2 this came to 0.55 ns before the mean; the clock gates of release 2.0 took the
-# mean from 1.8 to 2.0 ns here.
-set link_aim [expr {min($register_mean - 0.22, 1.90)}]
+# time aimed at below, through a tap buffer and their leaves. Only buffers of the ungated tree (named after the
+# clk net by the tree builder) that pass the rising edge and drive fewer than 8 pins can take the tap.
+# Both ends of their window move with the tree. The window from the clk pin (8.0 - 5.2 - 0.24 = 2.56 ns, less
+# about 0.5 ns from clock pin to port) bounds them from late, and their place within 0.3 ns of the register mean
+# (specification, Clocks) and their output hold at the fast corner from early. In this outline the routed tree
+# came 0.07 ns later than this estimate and the registers 0.04 ns earlier (plan t): aimed 0.22 ns ahead here,
+# they ended 0.27 ns ahead with 0.08 ns left in the window. They aim 0.19 ns ahead here, but no later than
+# 1.90 ns, and the tap stands about 0.31 ns ahead of them; the finish leaves them as they are.
+set link_aim [expr {min($register_mean - 0.19, 1.90)}]
 set link_target [expr {$link_aim - 0.31}]
 set link_source ""
 foreach inst [[ord::get_db_block] getInsts] {

@@ -62,6 +62,37 @@ foreach row {N1 N2 S2 S1} {
   }
 }
 
+# STANDING COEFFICIENT MACROS
+# In the standing plan each inner row keeps its lane's two record macros, and the lane's bank 1
+# coefficient macro stands on end at the band's side, its pins facing the door that this leaves
+# between it and the row. Row N2 is in line with row N1's record macros; row S2 stands south_shift
+# east of row S1's, which opens a second door for lane 1 at the west end of the band. Lane 0's stands at the west end, under its region, facing east. Lane 1's
+# row S1 runs rechi, reclo, coef from west to east, so that both of its coefficient macros are at
+# the east end, where its bank 1 coefficient macro stands, facing west.
+set site_of {}
+if {$standing_coef} {
+  set row_x1 [expr {$core_x1 - $side_column}]
+  set row_x0 [expr {$core_x0 + $side_column}]
+  foreach column {1 2} {
+    set column_x(N2,$column) $column_x(N1,$column)
+  }
+  foreach column {0 1} {
+    set column_x(S2,$column) [on_grid [expr {$column_x(S1,$column) + $south_shift}] $core_x0 $site_width]
+  }
+  set stand_west [on_grid $row_x0 $core_x0 $site_width]
+  set stand_east [format %.3f [expr {$core_x0 + floor(($row_x1 - $macro_height - $core_x0) / $site_width) * $site_width}]]
+  set stand_low [on_grid [expr {$row_y(N2) + $macro_height - $macro_width}] $core_y0 $row_height]
+  set site_of [dict create \
+    0,coef,0 [list $column_x(N1,0) $row_y(N1) R0] 0,reclo,0 [list $column_x(N1,1) $row_y(N1) R0] \
+    0,rechi,0 [list $column_x(N1,2) $row_y(N1) R0] \
+    0,coef,1 [list $stand_west $stand_low R90] 0,reclo,1 [list $column_x(N2,1) $row_y(N2) MX] \
+    0,rechi,1 [list $column_x(N2,2) $row_y(N2) MX] \
+    1,rechi,0 [list $column_x(S1,0) $row_y(S1) MX] 1,reclo,0 [list $column_x(S1,1) $row_y(S1) MX] \
+    1,coef,0 [list $column_x(S1,2) $row_y(S1) MX] \
+    1,rechi,1 [list $column_x(S2,0) $row_y(S2) R0] 1,reclo,1 [list $column_x(S2,1) $row_y(S2) R0] \
+    1,coef,1 [list $stand_east $row_y(S2) R270]]
+}
+
 set placed 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram} {
@@ -72,8 +103,12 @@ foreach inst [$block getInsts] {
     error "macro $name is not a lane's coef, reclo or rechi memory"
   }
   set row [dict get $row_of $lane,$bank]
-  place_macro -macro_name $name -orientation [dict get $orient_of $row] -exact \
-    -location [list $column_x($row,[dict get $column_of $role]) $row_y($row)]
+  if {[dict exists $site_of $lane,$role,$bank]} {
+    lassign [dict get $site_of $lane,$role,$bank] x y orient
+  } else {
+    lassign [list $column_x($row,[dict get $column_of $role]) $row_y($row) [dict get $orient_of $row]] x y orient
+  }
+  place_macro -macro_name $name -orientation $orient -exact -location [list $x $y]
   $inst setPlacementStatus LOCKED
   incr placed
 }
@@ -94,18 +129,27 @@ cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 foreach row {N1 N2 S2 S1} {
   set bottom [expr {max($core_y0, $row_y($row) - $halo_y)}]
   set top [expr {min($core_y1, $row_y($row) + $macro_height + $halo_y)}]
+  set spans {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] getName] eq $sram && [$inst getOrient] ni {R90 R270}
+        && abs([$box yMin] / double($dbu) - $row_y($row)) < 0.01} {
+      lappend spans [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+    }
+  }
+  set spans [lsort -real -index 0 $spans]
   set gaps {}
-  for {set column 0} {$column < 2} {incr column} {
-    set left [expr {$column_x($row,$column) + $macro_width}]
-    set right $column_x($row,[expr {$column + 1}])
-    set channel_x($row,$column) [list $left $right]
+  foreach west [lrange $spans 0 end-1] east [lrange $spans 1 end] {
+    set left [lindex $west 1]
+    set right [lindex $east 0]
+    lappend channel_x($row) [list $left $right]
     if {$right - $left > 1.0} {
       lappend gaps [list $left $right]
     }
   }
-  if {$row in {N2 S2}} {
-    set west_door [list $core_x0 $column_x($row,0)]
-    set east_door [list [expr {$column_x($row,2) + $macro_width}] $core_x1]
+  if {$row in {N2 S2} && !$standing_coef} {
+    set west_door [list $core_x0 [lindex $spans 0 0]]
+    set east_door [list [lindex $spans end 1] $core_x1]
     foreach door [list $west_door $east_door] {
       if {[lindex $door 1] - [lindex $door 0] > 10.0} {
         lappend gaps $door
@@ -154,17 +198,24 @@ set lane_phase [list \
 
 set lane0_span [list [expr {$row_y(N2) + $macro_height}] $row_y(N1)]
 set middle_span [list [expr {$row_y(S2) + $macro_height}] $row_y(N2)]
+set west_span $middle_span
+set east_span $middle_span
+if {$standing_coef} {
+  # The controls enter below lane 0's standing macro, and ph_valid leaves above lane 1's
+  set west_span [list [lindex $middle_span 0] [expr {$stand_low - $halo_y}]]
+  set east_span [list [expr {$row_y(S2) + $macro_width + $halo_y}] [lindex $middle_span 1]]
+}
 set lane1_span [list [expr {$row_y(S1) + $macro_height}] $row_y(S2)]
 
 spread_pins [lindex $lane_link 0] Metal3 left {*}$lane0_span
-spread_pins $link_control Metal3 left {*}$middle_span
+spread_pins $link_control Metal3 left {*}$west_span
 spread_pins [lindex $lane_link 1] Metal3 left {*}$lane1_span
 spread_pins [lindex $lane_phase 0] Metal3 right {*}$lane0_span
-spread_pins ph_valid Metal3 right {*}$middle_span
+spread_pins ph_valid Metal3 right {*}$east_span
 spread_pins [lindex $lane_phase 1] Metal3 right {*}$lane1_span
 
-set south_channel [lindex [lsort -real -index 0 [lmap column {0 1} {
-  lassign $channel_x(S1,$column) left right
+set south_channel [lindex [lsort -real -index 0 [lmap span $channel_x(S1) {
+  lassign $span left right
   list [expr {abs(($left + $right) / 2 - $die_width / 2)}] $left $right
 }]] 0]
 set south_ports [concat \
