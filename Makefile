@@ -34,8 +34,9 @@ routed: final
 	$(SIGNOFF_RUN) --only sdc,constrained,exceptions,placement,macros,grid,routing,slack --out build/signoff/routed
 
 # The checks that every change must pass, in the order of their cost. The port comparison with release 1.2 needs
-# the release's commit in the clone's history, so it runs in make signoff and not here.
-CI_CHECKS := fit-checks function early check-floorplan routed equiv
+# the release's commit in the clone's history, so it runs in make signoff and not here. Release 2.0-C is placed,
+# held to its floorplan and judged early (c-ci).
+CI_CHECKS := fit-checks function early check-floorplan c-ci routed equiv
 
 ci: $(CI_CHECKS)
 	@echo "$(words $(CI_CHECKS)) passed, 0 failed"
@@ -104,7 +105,7 @@ current-density:
 
 layout-figures: $(LAYOUT_DEF)
 	$(PYTHON) scripts/layout_figures.py --def $(LAYOUT_DEF) $(if $(LAYOUT_SPEF),--spef $(LAYOUT_SPEF)) \
-	  --work $(CHECK_DIR)/layout_figures
+	  --work $(CHECK_DIR)/layout_figures $(LAYOUT_FIGURE_ARGS)
 
 # The dc_ outputs' window from the clk pin with the full insertion delay (design review R8)
 link-window: $(PNR_DIR)/final.def

@@ -7,12 +7,13 @@ C_FLOW := flow/albacore_iqc_c
 C_SIGNOFF_CONFIG := signoff/albacore_iqc_c.toml
 C_SIGNOFF_OUT := build/signoff/albacore_iqc_c
 C_SETTINGS := PNR_DIR=$(C_DIR)/pnr BLOCK_FLOW=$(C_FLOW) VIEWS_DIR=$(C_DIR)/views CHECK_DIR=$(C_DIR)/checks \
-  EQUIV_DIR=$(C_DIR)/equiv SIGNOFF_OUT=$(C_SIGNOFF_OUT) SIGNOFF_IR=$(C_SIGNOFF_OUT)/ir
+  EQUIV_DIR=$(C_DIR)/equiv SIGNOFF_OUT=$(C_SIGNOFF_OUT) SIGNOFF_IR=$(C_SIGNOFF_OUT)/ir \
+  LAYOUT_FIGURE_ARGS='--start-utilization 68.2 69.2'
 C_MAKE = $(MAKE) --no-print-directory $(C_SETTINGS)
 
 C_TARGETS := floorplan place cts route final netlist gds views views-readback picture congestion check-floorplan \
   equiv stage-power scan-sim layout-figures link-window gate-workload current-density worst-paths
-.PHONY: $(addprefix c-,$(C_TARGETS)) c-layout c-early c-routed c-extra-drc c-ci c-signoff release-2.0c
+.PHONY: $(addprefix c-,$(C_TARGETS)) c-layout c-early c-routed c-grid-current c-extra-drc c-ci c-signoff release-2.0c
 
 $(addprefix c-,$(C_TARGETS)):
 	$(C_MAKE) $(patsubst c-%,%,$@)
@@ -52,6 +53,11 @@ c-early: c-place
 
 c-routed: c-final
 	$(C_SIGNOFF_RUN) --only sdc,constrained,exceptions,placement,macros,grid,routing,slack --out build/signoff/c_routed
+
+# Power, drop and current density with the SRAMs at their table's access energies (flow/grid_current.mk)
+c-grid-current:
+	$(MAKE) --no-print-directory grid-current PNR_DIR=$(C_DIR)/pnr GRID_CONFIG=signoff/albacore_iqc_c_grid.toml \
+	  GRID_OUT=build/signoff/c_grid_current
 
 # The kit's extra rule decks on the finished GDS, once for a release, in a folder of their own
 c-extra-drc:

@@ -52,7 +52,8 @@ if {[$core xMax] - $east > 100 * $dbu} {
 # Each macro is named by its lane, record or coefficient role and bank
 foreach {name box} $macros {
   if {[regexp {g_lane\\?\[(\d+)\\?\].*u_(rec\w*|coef\w*)_b(\d+)} $name -> lane role bank]} {
-    lappend regions "lane $lane $role bank $bank" $box
+    set separator [expr {[lindex $box 3] - [lindex $box 1] > [lindex $box 2] - [lindex $box 0] ? "|" : " "}]
+    lappend regions [join [list "lane $lane" $role "bank $bank"] $separator] $box
   } else {
     lappend regions [lindex [split $name .] end-1] $box
   }

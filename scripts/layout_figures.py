@@ -133,6 +133,8 @@ def main():
     parser.add_argument("--least-margin", type=float, default=0.0,
                         help="margin that each end of the SRAM clock window must leave, in ns at the slow corner")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--start-utilization", type=float, nargs=2, default=START_UTILIZATION_PCT,
+                        metavar=("LOW", "HIGH"), help="the plan's starting utilization, in percent")
     args = parser.parse_args()
 
     os.makedirs(args.work, exist_ok=True)
@@ -158,8 +160,8 @@ def main():
 
     # FIGURES AND TARGETS
     rows = [
-        ("starting utilization", "%", start, "utilization_pct", f"{START_UTILIZATION_PCT[0]} to {START_UTILIZATION_PCT[1]}",
-         lambda value: START_UTILIZATION_PCT[0] <= value <= START_UTILIZATION_PCT[1]),
+        ("starting utilization", "%", start, "utilization_pct", f"{args.start_utilization[0]} to {args.start_utilization[1]}",
+         lambda value: args.start_utilization[0] <= value <= args.start_utilization[1]),
         ("utilization of this layout", "%", layout, "utilization_pct", "", None),
         ("register arrival, mean", "ns", layout, "register_mean_ns", "", None),
         ("register arrival, min", "ns", layout, "register_min_ns", "", None),

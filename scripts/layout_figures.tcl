@@ -34,8 +34,17 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+# The rows are cut round the macros, so the core is the box of the rows and the macros together
 set core [$block getCoreArea]
-set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+lassign [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] x0 y0 x1 y1
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lassign [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+      [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]] x0 y0 x1 y1
+  }
+}
+set core_area [expr {double($x1 - $x0) * ($y1 - $y0) / $dbu / $dbu}]
 if {$core_area <= 0 || $macro_area <= 0 || $cell_area <= 0} {
   error "no core, macro or cell area in $::env(DEF)"
 }

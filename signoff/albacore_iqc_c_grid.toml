@@ -1,0 +1,1 @@
+include = ["signoff/albacore_iqc_c.toml", "signoff/sram_table_power.toml"]
