@@ -84,6 +84,10 @@ def place(box, x, y, orient, width, height):
         corners = (width - x2, height - y2, width - x1, height - y1)
     elif orient == "FN":
         corners = (width - x2, y1, width - x1, y2)
+    elif orient == "W":
+        corners = (height - y2, x1, height - y1, x2)
+    elif orient == "E":
+        corners = (y1, width - x2, y2, width - x1)
     else:
         fail(f"macro orientation {orient} is not handled")
     return (x + corners[0], y + corners[1], x + corners[2], y + corners[3])

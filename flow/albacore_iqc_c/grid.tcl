@@ -13,9 +13,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The supply pins are the TopMetal2 straps' ends on the west and east edges. The chip stacks four
 # instances north to south, abutting there, and feeds each from busbars along the west and east
 # sides of the stack, which the link and phase wires pass under on Metal3. The straps are sized as
-# in release 2.0 for 300 mA a rail. 39 straps at a 50 um step stand centred in the core, VDD at both
-# ends, so that an instance mirrored north to south has the same strap heights, and the straps of
-# abutting instances stay over 30 um apart (TM2.bR wants 5 um beside lines over 5 um wide).
+# in release 2.0 for 300 mA a rail, 39 of them at a 50 um step with VDD at both ends. The outer
+# straps stand 40 um and 50 um inside the die's south and north edges, so the straps of abutting
+# instances stay far apart (TM2.bR wants 5 um beside lines over 5 um wide).
 # TopMetal1 comes every 25 um because each Metal1 via stack up to it has about 14 ohm.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2 -starts_with POWER
 
