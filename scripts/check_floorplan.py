@@ -173,7 +173,7 @@ DERIVATIVES = {"albacore_iqc_c": {"die": (2500.0, 2000.0), "cells_mm2": 1.514, "
 
 def derivative_plan(block, setup_path):
     global DIE, START_UTILIZATION_PCT, LANE_REGION, MIDDLE_BAND, SIDE_COLUMN, INNER_CHANNEL, LANE_REGION_SETTING
-    global PLAN_STANDING
+    global PLAN_STANDING, SOUTH_SHIFT
     if block not in DERIVATIVES:
         sys.exit(f"FAIL  no plan for block {block}")
     text = read_text(setup_path)
@@ -192,6 +192,7 @@ def derivative_plan(block, setup_path):
     INNER_CHANNEL = float(values["inner_channel"])
     LANE_REGION_SETTING = {"lane_region": values["lane_region"]}
     PLAN_STANDING = values.get("standing_coef") == "1"
+    SOUTH_SHIFT = float(values.get("south_shift", 0.0))
     SIDE_COLUMN = None
     margin = float(values["side_margin"])
     core_x0 = round(margin / 0.48) * 0.48
@@ -230,6 +231,7 @@ STANDING_ORDER = {"N1": ["coef", "reclo", "rechi"], "N2": ["reclo", "rechi"], "S
                   "S1": ["rechi", "reclo", "coef"]}
 DOOR_MIN = 400.0
 PLAN_STANDING = False
+SOUTH_SHIFT = 0.0
 
 
 def check_standing(layout, settings):
@@ -265,7 +267,8 @@ def check_standing(layout, settings):
     check(near(rows["N1"][0][3], core[3], 0.01), f"row N1 against the north core edge ({rows['N1'][0][3]:.2f})")
     check(near(rows["S1"][0][1], core[1], 0.01), f"row S1 against the south core edge ({rows['S1'][0][1]:.2f})")
     check(all(near(a[0], b[0], 0.01) for a, b in zip(rows["N2"], rows["N1"][1:])), "row N2 in line with row N1's record macros")
-    check(all(near(a[0], b[0], 0.01) for a, b in zip(rows["S2"], rows["S1"][:2])), "row S2 in line with row S1's record macros")
+    check(all(near(a[0], b[0] + SOUTH_SHIFT, 0.5) for a, b in zip(rows["S2"], rows["S1"][:2])),
+          f"row S2 {SOUTH_SHIFT} um east of row S1's record macros")
 
     west_coef, east_coef = boxes[(0, "coef", 1)], boxes[(1, "coef", 1)]
     check(near(west_coef[3], rows["N2"][0][3], 0.5), f"lane 0's standing coefficient macro ends at row N2's top ({west_coef[3]:.2f})")
