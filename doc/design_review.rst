@@ -6,8 +6,9 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, again for the cases R7 to R11 below, and once more
 for release 2.0's power changes (R12), where the gated read data, the
 per-bank record data, the gates open in reset, scan, the ``dc_`` output window
-and the SRAM clock window were worked through and held. Each
-finding is a failing case that was worked through the plan. The fix is in the
+and the SRAM clock window were worked through and held. R13 to R15 come
+from release 2.0-C's floorplan study and trial layouts, each worked through
+as the others were. Each finding is a failing case that was worked through the plan. The fix is in the
 specification or the interface specification, and the last column names the
 testbench run (``+test=NAME``) or flow run that covers it.
 
@@ -80,4 +81,18 @@ testbench run (``+test=NAME``) or flow run that covers it.
      - major
      - The target stays sign-off's power_mw, as specified, and the run record "power-2.0" gives each release's SRAM power at the table's access energies beside it; the savings between releases are unaffected, since the bias is the same in both
      - ``scripts/power_breakdown.py`` on each sign-off run
-
+   * - R13
+     - In the 2,500 um x 2,000 um slot a row of three macros spans the core, so each lane region meets the band only through 106 um of gaps in its inner row, 442 tracks on Metal2 and Metal4, while each lane exchanges about 400 signals with the band (capture 146, configuration 142, write-back 60, link 40); with rows of three the routed layouts missed setup by about 4 ns on wires routed round the rows
+     - critical
+     - Each lane's bank 1 coefficient macro stands on end at the band's side, which leaves each lane a door of 400 um or more into the band (specification, Release 2.0-C)
+     - run record "floorplan-c"; the derivative's floorplan check holds each door to at least 400 um
+   * - R14
+     - The integration notes gave the current per rail at sign-off's power, but the chip's grid and package are sized from them, and at the SRAMs' table energies each rail carries about 11 mA more (R12)
+     - major
+     - The notes give the current at the table energies as the figure to size for, beside sign-off's, with the block's drop and current density at that current, for release 2.0 and 2.0-C
+     - ``make grid-current`` and ``make c-grid-current``
+   * - R15
+     - Four instances of release 2.0-C side by side that abut at their west or east edges cannot be fed, since the supply pins are the TopMetal2 straps' ends on those edges
+     - major
+     - The integration notes require a channel with a TopMetal2 busbar along each instance's west and east edges, which the link and phase wires need as well; the north and south edges may abut
+     - integration notes, Release 2.0-C

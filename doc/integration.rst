@@ -10,8 +10,10 @@ on its east edge, and takes clock, reset and scan on its south edge. Its
 function and ports are specified in the interface specification, and its
 clocking, floorplan and grid in the specification.
 
-These notes are for release 2.0. Their figures come from release-2.0, the
-release run: ``make signoff`` of commit 76ae5ae in a fresh clone. The sign-off
+These notes are for release 2.0, and their part Release 2.0-C for the
+derivative of the four-instance chip, 2,500 um by 2,000 um. Release 2.0's
+figures come from release-2.0, the release run: ``make signoff`` of commit
+76ae5ae in a fresh clone. The sign-off
 command gave SIGNOFF PASS with the lock check applicable, and every check of
 our own passed. Each table names the run.
 
@@ -97,6 +99,141 @@ their own commits, whose RTL, patches and scripts stay as they were released:
 writes the RTL, testbench and file list of every release into
 ``build/sources/release_1_0`` to ``release_2_0``, and each release's views
 carry their own in ``sources/``.
+
+Release 2.0-C
+=============
+
+Release 2.0-C is release 2.0 in the slot that the four-instance interrogator
+chip leaves each instance: a die of exactly 2,500 um by 2,000 um (5.00 mm2),
+against release 2.0's 2,952 um by 1,860 um. The RTL, the testbench and the
+function at every port are release 2.0's, and so are the ports, the edge of
+each and the order along it, which sign-off holds to release 2.0's final
+layout (release-2.0c, frozen check). The layout is new: the macros stand in a
+new arrangement (specification, Release 2.0-C), so every pin position, every
+view and every figure below is the derivative's own. Release 2.0 stays the
+block of the two-instance chip. The figures come from release-2.0c, the
+release run of the derivative (run record "release-2.0c").
+
+Outline, placement and pins
+---------------------------
+
+The abstract's origin is the die's lower left corner and its size the die.
+Every signal pin is a 0.20 um by 0.72 um shape on the die edge, Metal3 on the
+west and east edges and Metal2 on the south edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports, in order from south to north or west to east
+     - Centres along the edge (um)
+   * - west
+     - ``dc_data[47:24]`` (lane 1)
+     - y 214.62 to 407.82
+   * - west
+     - ``dc_cfg``, ``dc_ready``, ``dc_rsp_data[15:0]``, ``dc_rsp_last``, ``dc_rsp_valid``, ``dc_sop``, ``dc_valid``
+     - y 607.32 to 781.20
+   * - west
+     - ``dc_data[23:0]`` (lane 0)
+     - y 1,593.90 to 1,785.42
+   * - east
+     - ``ph_amp1``, ``ph_phase1``
+     - y 213.78 to 408.24
+   * - east
+     - ``ph_valid``
+     - y 1,307.46
+   * - east
+     - ``ph_amp0``, ``ph_phase0``
+     - y 1,593.48 to 1,785.84
+   * - south
+     - ``scan_in[7:0]``, ``scan_en``, ``clk``, ``rst_n``, ``test_mode``, ``scan_out[7:0]``
+     - x 808.80 to 856.32
+
+The block may take R0, MX, MY or R180 (``SYMMETRY X Y``). R0 and MX keep the
+link on the west and the phase on the east, MX moves clock, reset and scan to
+the north edge, and MY and R180 put the link on the east. A quarter turn is not
+allowed, as for release 2.0. The width is 5,208.33 pitches of 0.48 um and the
+height 4,761.90 pitches of 0.42 um, so the pins lie on the chip's tracks when
+x of the placement is a multiple of 0.48 um for R0 and MX (0.32 um above one
+for MY and R180), and y a multiple of 0.42 um for R0 and MY (0.04 um above one
+for MX and R180).
+
+Supplies
+--------
+
+The supply pins are the ends of the block's 39 TopMetal2 straps on the west
+and east edges: 20 VDD straps with centres from y 44.9 um to 1,944.9 um every
+100 um, and 19 VSS straps from 94.9 um to 1,894.9 um between them, each 10 um
+wide. Feeding from the west and east edges serves four instances side by side
+in a row, or two rows of two, because those edges face the channels that carry
+each instance's link and phase wires, and a chip busbar on TopMetal2 along a
+channel, over those wires, joins the strap ends of the instances on both sides
+of it. The north and south edges carry no supply pins, so instances may stand
+close there. The block's static drop was computed fed at both ends of every
+strap; an instance fed from one side only was not analysed. A chip TopMetal2
+line that runs beside a strap for more than 50 um must keep 5 um from it
+(TM2.bR); the outer straps stand 40 um and 50 um inside the die's south and
+north edges.
+
+The chip's grid and package must be sized for the current at the SRAMs' table
+energies, 130 mA a rail, as for release 2.0 (Power). Run c-grid is ``make
+c-grid-current`` on release 2.0-C's layout, which adds 1.16 mW at every SRAM
+(signoff/sram_table_power.toml):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sign-off's power (release-2.0c)
+     - SRAMs at their table's energies (c-grid)
+   * - power on the gate-level workload, typical corner
+     - 141.8 mW (74.1 mW in the SRAMs)
+     - 155.7 mW (88.0 mW in the SRAMs)
+   * - current per rail at 1.2 V, the power over 1.2 V
+     - 118 mA
+     - 130 mA, to size the chip grid and package for
+   * - static drop inside the block, VDD, against a share of 0.5%
+     - 0.22% (2.66 mV)
+     - 0.24% (2.87 mV)
+   * - static drop inside the block, VSS, against a share of 0.5%
+     - 0.26% (3.08 mV)
+     - 0.27% (3.29 mV)
+   * - worst current density over the technology's limit, any layer or cut
+     - 0.37 (Metal1, VDD)
+     - 0.39 (Metal1, VDD)
+   * - worst TopMetal2 current density, against the technology's 16 mA/um
+     - 0.50 mA/um (VSS)
+     - 0.56 mA/um (VSS)
+
+Clock
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, slow corner
+     - Value
+   * - mean clock arrival at the registers from the clk pin
+     - 2.11 ns
+   * - port registers, farthest from the register mean
+     - 0.28 ns (``dc_`` outputs ahead of it)
+   * - ``dc_`` outputs from the clk pin, worst against the 2.56 ns window
+     - +0.073 ns
+   * - SRAM clock pins ahead of the register mean
+     - 1.02 to 1.12 ns, inside 0.79 to 1.35 ns
+
+What differs from release 2.0
+-----------------------------
+
+- The outline, every pin position (not the order), the supply straps' heights
+  and count (39 against 37), the GDS on every layer, the abstract, the timing
+  models, the netlist, the parasitics and the scan chains.
+- The constraints are release 2.0's, but for the register that the port
+  budgets hang on, now ``g_lane[1].u_lane.u_moments.g_bank[0].mean_q_next[2]$_DFF_P_/CLK``
+  (release-2.0c).
+- The power on the workload is 141.8 mW against 148.3 mW, since the die is
+  smaller and its wires shorter.
+- The spare groups stand ten in each lane region and thirty in the band.
 
 Earlier releases
 ================

@@ -1036,3 +1036,108 @@ Release  RTL                                                  Netlist
 Releases 1.0 to 1.2 are built from their own release commits, whose RTL,
 patches and scripts stay as they were released.
 
+
+Release 2.0-C
+=============
+
+Release 2.0-C is release 2.0's RTL, netlist function and targets in the slot
+that the four-instance chip leaves each instance, 2,500 um x 2,000 um
+(5.00 mm2). The mainline keeps release 2.0 for the two-instance chip. The
+derivative's own setup, floorplan, grid and clock files stand in
+``flow/albacore_iqc_c``, and it shares every other stage with the mainline.
+Its sign-off configuration ``albacore_iqc_c`` keeps release 2.0's ports and
+their order on every edge under [frozen], against release 2.0's final DEF
+rebuilt from its release commit.
+
+Derivative floorplan
+--------------------
+
+The core is 2,459.52 um x 1,961.82 um, 20 um inside the die on every side, and
+starts at 68.7% (1.514 mm2 of cells after the scan swap and 1.801 mm2 of
+macros). A row of three macros with its channels is 2,453 um, so release 2.0's
+rows would span the core and close each lane region off from the band but for
+two 50 um channels. Each lane exchanges about 400 signals with the rest of the
+block, more than those channels carry, and plans with rows of three ended with
+setup slack near -4 ns from wires routed round the rows (run record
+"floorplan-c"). The plan therefore stands one macro of each lane on end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place, north to south
+     - Macros, west to east
+     - Pins face
+   * - row N1, against the north core edge
+     - lane 0 bank 0: coef, rec_lo, rec_hi (R0)
+     - south, lane 0 region
+   * - lane 0 region, 200 um
+     - --
+     - --
+   * - row N2
+     - lane 0 bank 1: rec_lo, rec_hi, under row N1's (MX)
+     - north, lane 0 region
+   * - west side, 40 um from the core edge
+     - lane 0 bank 1 coef, on end (R90), its top at row N2's top
+     - east, lane 0's door
+   * - middle band, 796.5 um
+     - the fit engine
+     - --
+   * - east side, 40 um from the core edge
+     - lane 1 bank 1 coef, on end (R270), its foot at row S2's foot
+     - west, lane 1's door
+   * - row S2
+     - lane 1 bank 1: rec_hi, rec_lo, 200 um east of row S1's (R0)
+     - south, lane 1 region
+   * - lane 1 region, 200 um
+     - --
+     - --
+   * - row S1, against the south core edge
+     - lane 1 bank 0: rec_hi, rec_lo, coef (MX)
+     - north, lane 1 region
+
+Lane 0 meets the band through a door of 606 um between its standing macro
+and row N2, and lane 1 through one of 406 um between row S2 and its standing
+macro and a second of 200 um at the band's west end. Both coefficient macros
+of a lane stand at one end of its region, by its correction stage, so lane 1
+runs from east to west in its region and row S1 is in the reverse order. The
+rows keep 50 um channels, closed to cells, with soft blockages at their
+mouths. The link pins of each lane enter beside its region and the controls
+between rows S2 and lane 0's standing macro, ph_valid leaves between lane 1's
+standing macro and row N2, and clock, reset and scan share row S1's channel
+nearest the die centre.
+
+The fit engine is fenced into the band for global placement as in release
+2.0, except for logic that a lane drives, such as the lane's choice of bank
+for the capture, which would otherwise take both banks' 128-bit records
+through a door. The A_DOUT registers of a standing macro stand in the first
+sites beyond its halo at the height of their pins. Fifty spare groups stand
+by region, ten in each lane region and thirty in the band (ten across, three
+deep).
+
+The grid is release 2.0's: Metal1 rails, TopMetal1 straps upright every
+50.4 um and TopMetal2 straps across, 10 um wide on a 100 um pitch, with Metal5
+over the macros. The 39 TopMetal2 straps alternate VDD and VSS every 50 um
+with VDD at both ends, their centres from 44.9 um to 1,944.9 um above the die's
+south edge. The supply pins are the straps' ends on the west and east edges
+(integration notes, Release 2.0-C).
+
+Derivative clock plan
+---------------------
+
+The clock plan is release 2.0's (Clocks, clock gating and scan), with these
+differences in the derivative's clock file:
+
+- The SRAM tree's trunk stands in the band above the clk pin, and its wires
+  reach the lanes through the doors and the rows' channels. Each standing
+  macro has a column driver of its own. The register tree is delayed only if
+  the SRAMs are less than 0.9 ns ahead at the tree stage, which they were
+  not, and the routed SRAM pins stand 1.02 to 1.12 ns ahead of the mean,
+  inside their window of 0.79 to 1.35 ns.
+- The ``dc_`` output registers aim 0.19 ns ahead of the register mean at the
+  tree stage, no later than 1.90 ns. The routed tree came 0.06 ns later than
+  the tree stage's estimate and these registers about 0.05 ns earlier, which
+  places them about 0.28 ns ahead of the mean, inside the 0.3 ns target, with
+  their window from the clk pin met. The finish leaves their tap as it is.
+- A ``dc_`` output flip-flop's port buffer is taken off any inverter pair that
+  placement's repair put between them, which cost two outputs 0.17 ns of the
+  window.

@@ -390,9 +390,12 @@ Not done, or not measured
   not counted, and no change claims them.
 * Each change was not built alone, so the measured column comes from the
   breakdown's lines, not from a layout for each change.
-* The stage estimate prices sequential power about a third below sign-off
-  (24.0 against 35.4 mW on release 1.2's netlist); the cause was not found,
-  and the estimate served only to compare two ideas on one stage.
+* The stage estimate priced sequential power about a third below sign-off
+  (24.0 against 35.4 mW on release 1.2's netlist), and served only to compare
+  two ideas on one stage. The cause was found later: the layout tool's power
+  report counts the flip-flops' unconditional clock-pin power group only where
+  no condition holds. The estimate is now priced by OpenROAD as sign-off's is
+  (run record "stage-power-bias").
 * ``read_held`` in each lane's memory interface (64 flip-flops, gated by its
   load, 0.1% duty) holds a configuration read word that the configuration
   block takes in the same cycle; with its gate stuck shut the bench still

@@ -28,3 +28,14 @@ so_20c,e7cadf3,per-bank record data and no gate behind a gate; output hold faile
 signoff-2.0a,b23b74b,"make signoff in the checkout: 30 passed, record failed (not run with --record); own layout-figures failed (dc_ registers 0.328 ns off the mean)",98438,+0.242,0.000,+0.018,"1,083 tracks on a fresh global route",0,1828300,5490720,power_2_0.rst,148.12
 release-2.0,76ae5ae,"make signoff from a fresh clone beside the locked limits and testbench: release 1.2 rebuilt to its sum for [frozen], SIGNOFF PASS with lock, every own check, --record",98438,+0.179,0.000,+0.041,"1,100 tracks on a fresh global route (4,539 on release 1.1 by the same command)",0,1826834,5490720,release_2_0.rst,148.25
 ci-2.0,cec4144,".ci/run in a clean clone with an empty HOME: fit and power checks, function, full flow through detailed routing, early, floorplan check, routed checks, equivalence: 6 passed, 0 failed in 24 min 22 s",,,,,,0,,5490720,release_2_0.rst,
+floorplan-c-a,e6d0e1e,"2.0-C plan a, rows of three, placement: trial global route overflow by the inner rows' channels; detailed routing stopped at 19,511 violations after the second pass",98438,,,,"8,272 tracks",,,5000000,floorplan_c.rst,
+floorplan-c-b,e6d0e1e,"2.0-C plan b, lane regions of 130 um, placement",98438,,,,"24,564 tracks",,,5000000,floorplan_c.rst,
+floorplan-c-d,e6d0e1e,"2.0-C plan d, doors at the core's sides, placement",98438,,,,"10,758 tracks",,,5000000,floorplan_c.rst,
+floorplan-c-g,e6d0e1e,"2.0-C plan g, lane-fed logic outside the fit fence, to the finished layout: routed clean, flow's setup -4.259 ns from wires routed round the rows",98438,-4.259,-2033.369,-0.026,"6,523 tracks at placement",0,,5000000,floorplan_c.rst,138.35 (stage estimate at the tree)
+floorplan-c-h,e6d0e1e,"2.0-C plan h, wider channels: detailed routing stopped at 121,716 violations after the first pass",98438,,,,"9,400 tracks at placement",,,5000000,floorplan_c.rst,
+floorplan-c-s,cd66f1b,"2.0-C plan s, standing coefficient macros, to the finished layout: routed clean, flow's setup -4.247 ns, registers at the band's south-west corner clocked up to 1.7 ns late",98438,-4.247,-1514.727,-0.531,"2,212 tracks at placement",0,,5000000,floorplan_c.rst,140.90 (stage estimate at the tree)
+floorplan-c-t,cd66f1b,"2.0-C plan t, a second door for lane 1, to the finished layout: sign-off slack +0.227 ns setup, +0.024 ns hold; dc_ window -0.035 ns (two outputs through inverter pairs)",98438,+0.227,0.000,+0.024,"1 track at placement",0,,5000000,floorplan_c.rst,140.01 (stage estimate at the tree)
+c-trial1,cd66f1b,"2.0-C plan t with the dc_ clock aim and port buffers off inverter pairs, six threads: sign-off slack, clocks, electrical and power pass; every own layout check passes; final DEF 37801313",98438,+0.158,0.000,+0.032,"276 tracks on a fresh global route",0,,5000000,floorplan_c.rst,141.83
+c-grid,34630df,"make c-grid-current on release 2.0-C's layout: sign-off's power and drop with 1.16 mW added at every SRAM (table energies), current-density check on that run",98438,,,,,,,5000000,release_2_0c.rst,155.72
+c-extra-drc,34630df,"make c-extra-drc on the trial GDS, geometry equal to the release's: the kit's extra rule decks, 862 rules, 0 markers, 3,025 s; density not checked",98438,,,,,0,,5000000,release_2_0c.rst,
+release-2.0c,34630df,"make -j2 release-2.0c from a fresh clone beside the locked limits and testbench: release 2.0 rebuilt to its sum for [frozen], SIGNOFF PASS albacore_iqc_c with lock, every own check, --record; 46 min 9 s",98438,+0.158,0.000,+0.032,"276 tracks on a fresh global route",0,1816594,5000000,release_2_0c.rst,141.83

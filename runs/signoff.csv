@@ -17,3 +17,21 @@ albacore_iqc,setup_slack_ns,0.179355
 albacore_iqc,synth_cells,98438
 albacore_iqc,timed_endpoints,43541
 albacore_iqc,wire_length_um,1.10974e+07
+albacore_iqc_c,bench_fit_interval_cycles,12
+albacore_iqc_c,bench_lane_bins_per_cycle,2
+albacore_iqc_c,bench_latency_cycles,15
+albacore_iqc_c,bench_refresh_cycles,26095
+albacore_iqc_c,cell_area_um2,1.81659e+06
+albacore_iqc_c,core_area_um2,3.78387e+06
+albacore_iqc_c,die_area_um2,5e+06
+albacore_iqc_c,excepted_endpoints,1548
+albacore_iqc_c,exceptions,8
+albacore_iqc_c,hold_slack_ns,0.031659
+albacore_iqc_c,latency_spread_cycles,0
+albacore_iqc_c,max_delays_ns,24
+albacore_iqc_c,period_ns,8
+albacore_iqc_c,power_mw,141.834
+albacore_iqc_c,setup_slack_ns,0.157701
+albacore_iqc_c,synth_cells,98438
+albacore_iqc_c,timed_endpoints,43541
+albacore_iqc_c,wire_length_um,9.96581e+06

@@ -7,7 +7,10 @@ bin's offsets, skew and gain, extracts phase and amplitude with a CORDIC and
 unwraps the phase, with a fixed latency of 15 cycles. A fit engine with a
 128 x 32 register file and two 32x32 multipliers keeps every bin's coefficients
 up to date from running moments of the raw samples. The block is one flat level
-on IHP SG13G2 at 125 MHz, with twelve 512x64 SRAMs.
+on IHP SG13G2 at 125 MHz, with twelve 512x64 SRAMs. Two blocks are kept:
+release 2.0 in its 2,952 um x 1,860 um outline for the two-instance chip, and
+release 2.0-C, the same RTL and function in the 2,500 um x 2,000 um slot of the
+four-instance chip.
 
 ![Routed layout of release 2.0](doc/images/albacore_iqc_routed.png)
 
@@ -46,6 +49,55 @@ open items of the project's own, the fit engine's mutant survivors and the
 register file's global-route overflow. What was left unchecked is listed
 under Open items.
 
+## Release 2.0-C
+
+Release 2.0-C is release 2.0's RTL, testbench and function in the slot that
+the four-instance chip leaves each instance, exactly 2,500 um x 2,000 um,
+with every target of release 2.0 held, the same ports on the same edges in the
+same order, power at most 150 mW and the +0.100 ns setup guard. In that
+outline a row of three macros spans the core, so the macro arrangement is
+new: each lane's bank 1 coefficient macro stands on end at the band's side,
+which gives each lane a door into the band (specification, Release 2.0-C).
+The arrangement was chosen from a study of thirteen plans at placement and
+global route and five through routing
+([runs/floorplan_c.rst](runs/floorplan_c.rst)).
+
+The release commit is 34630df. One `make -j2 release-2.0c
+SIGNOFF_ARGS=--record` from a fresh clone with no build folder, cloned beside
+the locked limits and testbench, rebuilt release 2.0's final DEF from its
+commit to its recorded sum for the [frozen] start, built release 2.0-C from
+synthesis to GDS with its views (`build/c/views`), pictures and congestion
+maps, ran the whole sign-off of `albacore_iqc_c` from the project's root with
+`lock` applicable, every own check and the worst paths by class (run
+release-2.0c, [runs/release_2_0c.rst](runs/release_2_0c.rst)). It ran 46 minutes and ended
+`SIGNOFF PASS albacore_iqc_c: 30 passed` with every own check passing. Its
+final DEF is byte for byte the trial layout's (sum in `eco/release_2_0c.sha256`).
+Later commits change documents and run records only.
+The run wrote its own rows (name `albacore_iqc_c`) into runs/signoff.csv.
+
+The routed layout is [doc/images/albacore_iqc_c_routed.png](doc/images/albacore_iqc_c_routed.png),
+with its congestion maps beside it.
+
+| Target | Limit | Result | Run |
+| --- | --- | --- | --- |
+| Die | exactly 2,500 um x 2,000 um, at most 5,000,000 um2 | 2,500 um x 2,000 um, 5,000,000 um2 | release-2.0c |
+| Power on the workload, typical corner | at most 150.0 mW | 141.83 mW (SRAMs 74.08 mW) | release-2.0c |
+| Setup guard | worst func setup at the slow corner at least +0.100 ns | +0.158 ns | release-2.0c |
+| Setup and hold, both modes, every corner | no negative slack | setup +0.158 ns (func), +16.21 ns (shift); hold +0.032 ns fast, +0.164 ns slow | release-2.0c |
+| `dc_` outputs from the clk pin | 2.56 ns window | +0.073 ns | release-2.0c, link-window |
+| Port registers from the register mean | at most 0.3 ns | 0.281 ns (`dc_` outputs) | release-2.0c |
+| SRAM clock pins ahead of the register mean | inside their window | window 0.79 to 1.35 ns, built 1.02 to 1.12 ns | release-2.0c, layout-figures |
+| Interface against release 2.0 | same ports, edges and order | held | release-2.0c, frozen |
+| Latency, throughput, fit interval, refresh at gate level | 15 fixed, 2 bins a cycle, 12, at most 26,500 | 15, 2.000, 12.000, 26,095 | release-2.0c, gate-workload |
+| Locked bench on RTL and both netlists; equivalence | pass | pass | release-2.0c |
+| Scan | eight chains within 1% | 8 chains of 1,271 | release-2.0c, scan-sim |
+| Spare cells | 50 groups by region | 10 in each lane region, 30 in the band | release-2.0c |
+| Static drop; current density | at most 3% a rail; DC limits | 0.26% (VSS); within, worst 0.37 of a limit | release-2.0c, current-density |
+| Current per rail to size the chip for | at the SRAMs' table energies | 129.8 mA (118.2 mA at sign-off's power), drop 0.27%, density 0.39 of a limit | c-grid |
+| Global-route overflow of the finished layout; detailed routing | at most 4,539 tracks; clean | 276 tracks; 0 violations | release-2.0c |
+| DRC and LVS | no marker | pass; the kit's extra rule decks: 0 markers in 862 rules | release-2.0c, c-extra-drc |
+| Mutants, coverage | sign-off's bars | 28 of 30, 18 of 20; 98.9% lines, 98.2% branches | release-2.0c |
+
 ## Releases
 
 | Release | Commit | Change | Layout | Sign-off | RTL and testbench |
@@ -53,9 +105,16 @@ under Open items.
 | 1.0 | b160571 | the design at RTL freeze | `make release-1.0` (`build/releases/1.0/build/pnr`) | `make signoff-1.0` | the commit's `rtl/`, `tb/` |
 | 1.1 | bd434ba | correction-saturation counters, functional ECO on 1.0 | `make release-1.1` (`build/releases/1.1/build/eco/src/build/pnr`) | `make signoff-1.1` | with the commit's `eco/corr_sat.patch` |
 | 1.2 | 592a69d | the counters clear on read, metal-only ECO on 1.1 | `make release-1.2` (`build/releases/1.2/build/metal/src/build/pnr`) | `make signoff-1.2` | with the commit's `eco/corr_sat.patch` and `eco/read_clear.patch` |
-| 2.0 | 76ae5ae | release 1.2's RTL with power changes, on a new layout | `make final` (`build/pnr`) | `make signoff` | `rtl/`, `tb/` |
+| 2.0 | 76ae5ae | release 1.2's RTL with power changes, on a new layout | `make final` (`build/pnr`), or `make release-2.0` from its commit (`build/releases/2.0/build/pnr`) | `make signoff` | `rtl/`, `tb/` |
+| 2.0-C | 34630df | release 2.0 in the 2,500 um x 2,000 um slot of the four-instance chip | `make c-final` (`build/c/pnr`) | `make release-2.0c` | `rtl/`, `tb/` |
 
-The mainline holds release 2.0. It is a new full layout of release 1.2's
+The mainline holds release 2.0 and, beside it, release 2.0-C, whose own
+setup, floorplan, grid and clock files stand in `flow/albacore_iqc_c` and
+which shares every other stage. The mainline's `make final` still ends on
+release 2.0's recorded sum (checked in a copy of the checkout with the
+derivative's changes to the shared stages), and `make release-2.0` builds it
+from its release commit, which the derivative's [frozen] start uses. Release
+2.0 is a new full layout of release 1.2's
 RTL with changes that save power, so it cannot be made as an ECO on release
 1.2's database. It must replace release 1.2 in the chip without a change
 there, so its sign-off configuration keeps release 1.2's ports, pin shapes,
@@ -134,26 +193,37 @@ standard-cell area without the macros and `die_area_um2` the die.
 
 - The SRAMs' power in sign-off's report rests on its treatment of the three
   enables as independent; at the macro table's access energies the twelve
-  macros take 13.9 mW more, in release 1.2 and 2.0 alike (design review R12,
-  run record "power-2.0"). The target is sign-off's figure.
-- The mutant survivors in the fit engine are argued equivalent from the
-  schedule, with assertions that `make fit-checks` runs, each seen to fire on
-  a forced fault; no formal proof was made (signoff/pending). Release 1.2's survivor 24 (a slot's lane without reset) is now held by an assertion that fires on the mutant itself; release 2.0's draw leaves 1, 29, 91 and 104, and the report does not name the entry of 104, so whether the assertion behind 100 holds it is not known.
+  macros take 13.9 mW more, in release 1.2, 2.0 and 2.0-C alike (design review
+  R12). The target is sign-off's figure; the integration notes give the
+  current at the table's energies (135 mA a rail for release 2.0, 130 mA for
+  2.0-C) as the figure to size the chip's grid for (runs r20-grid, c-grid).
+- The mutant survivors in the fit engine (1, 29, 91 and 104 in release 2.0's
+  and 2.0-C's draw) are argued equivalent from the schedule, with assertions
+  that `make fit-checks` runs, each seen to fire on a forced fault; mutant 104
+  (the adder's lost write of entry 89) now fires the register-file write check
+  in all eight runs (run record "mutant-104"). Sign-off's mutant check still
+  counts them as survivors, and no formal proof was made (signoff/pending).
 - Glitch power is not counted by sign-off, and no change claims it.
-- The `dc_` outputs' window from the clk pin keeps +0.036 ns, and their
-  registers run 0.260 ns ahead of the register mean against a target of
-  0.3 ns: the clock gates made the register tree about 0.2 ns later, which
-  narrows the room between the two (run record "power-2.0").
+- The `dc_` outputs keep thin margins on both sides in both blocks: release
+  2.0 +0.036 ns of window with its registers 0.260 ns from the mean, release
+  2.0-C +0.073 ns of window, 0.281 ns from the mean and +0.032 ns of hold at
+  the fast corner.
+- Release 2.0-C's drop was computed with every strap fed at both ends; an
+  instance fed from one side only was not analysed.
 - Each lane's `read_held` register (64 flip-flops) holds a configuration read
   word that the configuration block takes in the same cycle; the bench passes
   with its gate stuck shut. It was left, as removing it changes the function's
   structure outside the power work.
-- The kit's extra DRC rule decks and its density rules were not run. The GDS
-  carries no metal fill, which the chip adds (doc/integration.rst).
-- The rtl check rests 641 of 33,988 compare points on 20,000 random cycles
-  (release-2.0).
+- The kit's extra DRC rule decks ran once, on release 2.0-C's GDS (0 markers,
+  run c-extra-drc); not on release 2.0's. The density rules were not run, and
+  neither GDS carries metal fill, which the chip adds (doc/integration.rst).
+- The rtl check rests part of its compare points on random cycles (641 of
+  33,988 in release-2.0).
 - The slow and fast SPEF of the views are the nominal extraction scaled, and
   marked as estimates (run record "views-1").
+- The stage power estimate now reads sign-off's sequential power (run record
+  "stage-power-bias"); about 3,400 fit-engine flip-flops still read 5 to 15%
+  low there, since the simulation starts them unknown.
 
 ## RTL freeze
 
@@ -188,8 +258,8 @@ project's root, the full flow from synthesis through detailed routing,
 `signoff run --early` on the placed layout, the floorplan check, the sign-off
 command's layout and slack checks on the routed layout (a miss fails unless
 `signoff/pending` lists it), and the equivalence of the routed netlist with
-the RTL. A clean clone of commit cec4144 with an empty HOME ran `.ci/run` in 24
-minutes 22 seconds: "6 passed, 0 failed".
+the RTL. It also places release 2.0-C, holds it to its floorplan and runs
+`signoff run --early` on it (`make c-ci`). CI_RESULT
 
     make signoff
 
@@ -211,10 +281,25 @@ again. The TopMetal2 spacing rule TM2.bR is held by the floorplan check.
 `RELEASE_1_2_DEF=PATH` takes an already built release 1.2 DEF, whose sum is
 checked all the same.
 
+    make -j2 release-2.0c
+
+This does the same for release 2.0-C: release 2.0's final DEF from its commit
+for the [frozen] start (checked against `eco/release_2_0.sha256`), release
+2.0-C from synthesis to GDS in `build/c`, its views in `build/c/views`, the
+whole sign-off of `signoff/albacore_iqc_c.toml`, every own check on its
+layout and the worst paths. `RELEASE_2_0_DEF=PATH` takes an already built
+release 2.0 DEF. `make c-TARGET` runs a layout or check target for the
+derivative (`c-place`, `c-final`, `c-check-floorplan`, `c-early`,
+`c-stage-power` and the others); `PLAN=x make c-place C_DIR=build/c_x` places
+one of the arrangements of the floorplan study. `make c-grid-current` and
+`make grid-current` give the supply current at the SRAMs' table energies, and
+`make c-extra-drc` runs the kit's extra rule decks on release 2.0-C's GDS
+(about 50 minutes).
+
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`,
 `gds`, `views`, `views-readback`, `picture`, `congestion`, `check-floorplan`,
 `equiv`, `worst-paths`, `stage-power` (the workload's power on a layout stage,
-`STAGE=3_cts`), `frozen-start`, `release-1.0` to `release-1.2`,
+`STAGE=3_cts` or `5_final`), `frozen-start`, `release-1.0` to `release-2.0`,
 `signoff-1.0` to `signoff-1.2` and `sources`. Each layout stage saves a
 database and a DEF and runs again only when the content of its inputs
 changes. Layout runs are pinned at six threads, at which they repeat exactly.
@@ -235,10 +320,10 @@ The block is one flat level, so no flat timing across a hierarchy applies.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | reference model package and top-level testbench (locked), the fit engine's schedule checks and the power checks |
 | `constraints/` | one SDC per mode (`func`, `shift`) |
-| `flow/` | layout scripts, view scripts, stage power and their make rules, and the make rules of the earlier releases |
+| `flow/` | layout scripts, view scripts, stage power and their make rules, the make rules of the earlier releases; `flow/albacore_iqc_c/` holds release 2.0-C's setup, floorplan, grid and clock files |
 | `tools/` | tool set-up: make include, synthesis script, hooks, tool notes |
 | `scripts/` | the project's own checks, reports and generators |
-| `eco/` | the SHA-256 sums of releases 1.0, 1.1 and 1.2's final DEFs |
+| `eco/` | the SHA-256 sums of the releases' final DEFs |
 | `signoff/` | sign-off configuration, locked limits, feed points and open items |
 | `doc/` | specification, interface specification, integration notes, design review |
 | `runs/` | table of runs and run records |
