@@ -18,7 +18,10 @@ differs from the trial's only in its time stamps: KLayout's layout comparison
 found the two identical, so the run of the extra rule decks on the trial's GDS
 stands for this one (below). A first run of commit 15562fb was stopped during
 its sign-off, because the current-density check could not place a macro stood
-on end; commit 34630df mends that.
+on end; commit 34630df mends that. The derivative's floorplan check, which ``make ci``
+runs and this target does not, held row S2 in line with row S1 as in plan s;
+commit 3d816fd takes plan t's 200 um shift, after a clean-clone CI of c24ffb5
+failed there.
 
 Sign-off
 ========

@@ -72,7 +72,9 @@ maps, ran the whole sign-off of `albacore_iqc_c` from the project's root with
 release-2.0c, [runs/release_2_0c.rst](runs/release_2_0c.rst)). It ran 46 minutes and ended
 `SIGNOFF PASS albacore_iqc_c: 30 passed` with every own check passing. Its
 final DEF is byte for byte the trial layout's (sum in `eco/release_2_0c.sha256`).
-Later commits change documents and run records only.
+Later commits change documents, run records and the derivative's floorplan
+check in `make ci`, which had held row S2 in line with row S1 as in an
+earlier plan; none changes a layout or an input of the sign-off.
 The run wrote its own rows (name `albacore_iqc_c`) into runs/signoff.csv.
 
 The routed layout is [doc/images/albacore_iqc_c_routed.png](doc/images/albacore_iqc_c_routed.png),
@@ -90,6 +92,9 @@ with its congestion maps beside it.
 | Interface against release 2.0 | same ports, edges and order | held | release-2.0c, frozen |
 | Latency, throughput, fit interval, refresh at gate level | 15 fixed, 2 bins a cycle, 12, at most 26,500 | 15, 2.000, 12.000, 26,095 | release-2.0c, gate-workload |
 | Locked bench on RTL and both netlists; equivalence | pass | pass | release-2.0c |
+| Register-file read with four-port bypass to a multiplier operand | one cycle | the bench and fit checks pass; the read paths meet at 8 ns with +0.177 ns | release-2.0c, worst-paths |
+| Register map, CORR_SAT0/1 cleared on read | as the interface specification gives | every bench run matches the model | release-2.0c, bench |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed, Metal1 for pins | release-2.0c |
 | Scan | eight chains within 1% | 8 chains of 1,271 | release-2.0c, scan-sim |
 | Spare cells | 50 groups by region | 10 in each lane region, 30 in the band | release-2.0c |
 | Static drop; current density | at most 3% a rail; DC limits | 0.26% (VSS); within, worst 0.37 of a limit | release-2.0c, current-density |
