@@ -39,3 +39,4 @@ c-trial1,cd66f1b,"2.0-C plan t with the dc_ clock aim and port buffers off inver
 c-grid,34630df,"make c-grid-current on release 2.0-C's layout: sign-off's power and drop with 1.16 mW added at every SRAM (table energies), current-density check on that run",98438,,,,,,,5000000,release_2_0c.rst,155.72
 c-extra-drc,34630df,"make c-extra-drc on the trial GDS, geometry equal to the release's: the kit's extra rule decks, 862 rules, 0 markers, 3,025 s; density not checked",98438,,,,,0,,5000000,release_2_0c.rst,
 release-2.0c,34630df,"make -j2 release-2.0c from a fresh clone beside the locked limits and testbench: release 2.0 rebuilt to its sum for [frozen], SIGNOFF PASS albacore_iqc_c with lock, every own check, --record; 46 min 9 s",98438,+0.158,0.000,+0.032,"276 tracks on a fresh global route",0,1816594,5000000,release_2_0c.rst,141.83
+ci-2.0c,3d816fd,".ci/run in a clean clone with an empty HOME: fit and power checks, function, full flow through detailed routing, early, floorplan check, 2.0-C placement with its floorplan check and early sign-off, routed checks, equivalence: 7 passed, 0 failed in 25 min 21 s (a first run of c24ffb5 failed the 2.0-C floorplan check)",,,,,,0,,5000000,release_2_0c.rst,

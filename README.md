@@ -264,7 +264,9 @@ project's root, the full flow from synthesis through detailed routing,
 command's layout and slack checks on the routed layout (a miss fails unless
 `signoff/pending` lists it), and the equivalence of the routed netlist with
 the RTL. It also places release 2.0-C, holds it to its floorplan and runs
-`signoff run --early` on it (`make c-ci`). CI_RESULT
+`signoff run --early` on it (`make c-ci`). A clean clone of commit 3d816fd
+with an empty HOME ran `.ci/run` in 25 minutes 21 seconds: "7 passed, 0
+failed".
 
     make signoff
 
