@@ -1,5 +1,19 @@
+# PERIOD
+# PERIOD (a Tcl or environment variable) sets the grade's period; the port budgets are shares of it. A delay is
+# rounded up to the picosecond, so that it is never below its share.
+if {[info exists ::PERIOD]} {
+  set period $::PERIOD
+} elseif {[info exists ::env(PERIOD)] && $::env(PERIOD) ne ""} {
+  set period $::env(PERIOD)
+} else {
+  set period 8.0
+}
+proc period_share {percent} {
+  expr {ceil($::period * $percent * 10.0 - 1e-6) / 1000.0}
+}
+
 # CLOCK
-create_clock -name clk -period 8.0 [get_ports clk]
+create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 0.24 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -36,26 +50,26 @@ set outside [at_mean_arrival clk]
 # CONVERTER LINK, WEST EDGE
 set link_inputs [get_ports -filter "direction == input" dc_*]
 set link_outputs [get_ports -filter "direction == output" dc_*]
-set_input_delay {*}$outside -max 5.2 $link_inputs
+set_input_delay {*}$outside -max [period_share 65] $link_inputs
 set_input_delay {*}$outside -min 0.0 $link_inputs
-set_output_delay {*}$outside -max 5.2 $link_outputs
+set_output_delay {*}$outside -max [period_share 65] $link_outputs
 set_output_delay {*}$outside -min 0.0 $link_outputs
 
 # PHASE OUTPUT, EAST EDGE
 set phase_outputs [get_ports ph_*]
-set_output_delay {*}$outside -max 3.6 $phase_outputs
+set_output_delay {*}$outside -max [period_share 45] $phase_outputs
 set_output_delay {*}$outside -min 0.0 $phase_outputs
 
 # RESET AND TEST, SOUTH EDGE
 # rst_n is asynchronous and reaches only the reset synchronizer in this mode, so its path is bounded at half a
 # period instead of being timed to a clock edge
-set_max_delay 4.0 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay [period_share 50] -ignore_clock_latency -from [get_ports rst_n]
 # Removal is not checked, because the first synchronizer stage may resolve either way on release and the
 # second stage still loads a 0 in that cycle
 set_false_path -hold -from [get_ports rst_n]
 
 set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$outside -max 4.0 $test_inputs
+set_input_delay {*}$outside -max [period_share 50] $test_inputs
 set_input_delay {*}$outside -min 0.0 $test_inputs
-set_output_delay {*}$outside -max 4.0 [get_ports scan_out[*]]
+set_output_delay {*}$outside -max [period_share 50] [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out[*]]

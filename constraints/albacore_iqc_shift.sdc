@@ -1,3 +1,17 @@
+# PERIOD
+# PERIOD (a Tcl or environment variable) is the functional period of the grade. Shift runs at 40 ns and keeps the
+# functional link and phase budgets, shares of that period rounded up to the picosecond.
+if {[info exists ::PERIOD]} {
+  set period $::PERIOD
+} elseif {[info exists ::env(PERIOD)] && $::env(PERIOD) ne ""} {
+  set period $::env(PERIOD)
+} else {
+  set period 8.0
+}
+proc period_share {percent} {
+  expr {ceil($::period * $percent * 10.0 - 1e-6) / 1000.0}
+}
+
 # CLOCK
 create_clock -name clk -period 40.0 [get_ports clk]
 set_clock_uncertainty -setup 0.24 [get_clocks clk]
@@ -32,14 +46,14 @@ set outside [at_mean_arrival clk]
 # CONVERTER LINK, WEST EDGE
 set link_inputs [get_ports -filter "direction == input" dc_*]
 set link_outputs [get_ports -filter "direction == output" dc_*]
-set_input_delay {*}$outside -max 5.2 $link_inputs
+set_input_delay {*}$outside -max [period_share 65] $link_inputs
 set_input_delay {*}$outside -min 0.0 $link_inputs
-set_output_delay {*}$outside -max 5.2 $link_outputs
+set_output_delay {*}$outside -max [period_share 65] $link_outputs
 set_output_delay {*}$outside -min 0.0 $link_outputs
 
 # PHASE OUTPUT, EAST EDGE
 set phase_outputs [get_ports ph_*]
-set_output_delay {*}$outside -max 3.6 $phase_outputs
+set_output_delay {*}$outside -max [period_share 45] $phase_outputs
 set_output_delay {*}$outside -min 0.0 $phase_outputs
 
 # RESET AND TEST, SOUTH EDGE

@@ -1,0 +1,75 @@
+# Release 3.0's sign-off settings, shared by its configuration and the grid-current runs
+design = "design_140.json"
+patience = 2
+
+# make passes the DEF whose sum it has checked
+[vars]
+release_2_0c_def = "build/releases/2.0c/build/c/pnr/final.def"
+
+[files]
+synth = "build/140/synth/albacore_iqc.v"
+def = "build/140/pnr/final.def"
+gds = "build/140/pnr/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/albacore_iqc_func.sdc"]
+vars = { PERIOD = "7.143" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/albacore_iqc_shift.sdc"]
+vars = { PERIOD = "7.143" }
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Shift keeps the grade's functional link and phase budgets
+[[timing.port]]
+name = "dc_*"
+modes = ["shift"]
+input_ns = [0.0, 4.643]
+output_ns = [0.0, 4.643]
+
+[[timing.port]]
+name = "ph_*"
+modes = ["shift"]
+output_ns = [0.0, 3.215]
+
+# Scan ports get half a period each way, in both modes
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.572]
+output_ns = [0.0, 3.572]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+# The platform's SRAM Liberty limits A_DOUT to 6.4e-14 pF, below any wire; the kit's view gives 0.064 pF
+[[timing.macro_pin]]
+name = ["*u_macro/A_DOUT*"]
+reason = "the SRAM view's A_DOUT capacitance limit of 6.4e-14 pF is met by no load; the SDC's limits hold"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in at the floorplan and stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous reset, released through the two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "scan shift drives the flip-flops' resets straight from the pin"
