@@ -14,5 +14,20 @@ proc hook_routed_repair {} {
 # netlist this took the workload's power from 150.24 to 149.46 mW and the worst setup slack from +0.249 to
 # +0.188 ns (trials so_20a and so_t3), above the +0.100 ns kept for a later metal-only change.
 proc hook_repair_settings {} {
-  set_opt_config -spend_slack 1
+  set_opt_config -spend_slack $::spend_slack
+
+  # A grade that keeps its slack also closes every end within reach and pays area for speed
+  if {!$::spend_slack} {
+    set_opt_config -close_reachable 1 -area_per_period 10
+  }
+
+  # Estimates from the kit's rules scaled to the slow corner, with the technology LEF's cut resistance
+  if {$::estimates_from_rules} {
+    set rules $::results/rules_slow.rules
+    if {![file exists $rules]} {
+      scale_rules $::extraction_rules $rules [dict get $::corner_capacitance slow]
+    }
+    set_extraction_rules_file -flow $rules
+    restore_cut_resistance
+  }
 }

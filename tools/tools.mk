@@ -18,7 +18,7 @@ SIM_FOUR_STATE = $(SIM) sim --threads $(SIM_THREADS) -nospecify --top {top} -f {
 SYNTH_DIR ?= build/synth
 SYNTH_RTL := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.sv))
 SYNTH_INPUTS := $(sort $(SYNTH_RTL) $(wildcard rtl/* design.json)) tools/synth.tcl constraints/albacore_iqc_func.sdc
-SYNTH_RUN = SYNTH_DIR=$(SYNTH_DIR) RF_ENTRIES=$(RF_ENTRIES) THREADS=$(THREADS) $(SYNTH) tools/synth.tcl
+SYNTH_RUN = SYNTH_DIR=$(SYNTH_DIR) RF_ENTRIES=$(RF_ENTRIES) THREADS=$(THREADS) PERIOD=$(PERIOD) $(SYNTH) tools/synth.tcl
 
 .PHONY: synth FORCE
 FORCE:
@@ -28,7 +28,7 @@ synth: $(SYNTH_DIR)/albacore_iqc.v $(SYNTH_DIR)/cells_by_unit.txt
 # The stamp is rewritten only when a sum changes, so a new date alone starts no synthesis
 $(SYNTH_DIR)/inputs.sha: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(SYNTH_INPUTS) && echo "RF_ENTRIES=$(RF_ENTRIES)" && $(SYNTH) --version; } > $@.new
+	@{ sha256sum $(SYNTH_INPUTS) && echo "RF_ENTRIES=$(RF_ENTRIES) PERIOD=$(PERIOD)" && $(SYNTH) --version; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SYNTH_DIR)/albacore_iqc.v: $(SYNTH_DIR)/inputs.sha
