@@ -6,6 +6,7 @@ include flow/releases.mk
 include flow/power.mk
 include flow/grid_current.mk
 include flow/derivative.mk
+include flow/grade_140.mk
 
 .PHONY: clean
 clean:
@@ -91,6 +92,8 @@ SCAN_CHAINS ?= $(dir $(LAYOUT_DEF))scan_chains.txt
 LAYOUT_SPEF ?= $(if $(filter %/final.def,$(LAYOUT_DEF)),$(wildcard $(dir $(LAYOUT_DEF))5_final_slow.spef))
 SIGNOFF_IR ?= build/signoff/albacore_iqc/ir
 XCHECK_NETLIST ?= $(SYNTH_DIR)/albacore_iqc.v
+DESIGN_FILE ?= design.json
+LIMITS_FILE ?= signoff/albacore_iqc.limits.toml
 
 .PHONY: scan-sim xcheck current-density layout-figures link-window gate-workload fit-checks port-compare
 scan-sim: $(LAYOUT_DEF)
@@ -109,11 +112,11 @@ layout-figures: $(LAYOUT_DEF)
 
 # The dc_ outputs' window from the clk pin with the full insertion delay (design review R8)
 link-window: $(PNR_DIR)/final.def
-	$(PYTHON) scripts/check_link_window.py $(PNR_DIR)/reports/5_final_link_outputs.rpt
+	$(PYTHON) scripts/check_link_window.py $(PNR_DIR)/reports/5_final_link_outputs.rpt $(LINK_WINDOW_ARGS)
 
 gate-workload: $(LAYOUT_DEF)
 	$(PYTHON) scripts/gate_workload.py --def $(LAYOUT_DEF) --simulator '$(SIM_FOUR_STATE)' \
-	  --work $(CHECK_DIR)/gate_workload
+	  --design $(DESIGN_FILE) --limits $(LIMITS_FILE) --work $(CHECK_DIR)/gate_workload
 
 # The fit engine's schedule checks and the power checks of the clock gates and held buses are bound into the
 # design beside the RTL bench, because sign-off holds the bench to the design's ports. FIT_FORCE=NAME puts one

@@ -8,20 +8,24 @@ THREADS ?= 6
 OPENROAD ?= openroad
 PYTHON ?= python3
 
-# A block's own setup, floorplan, grid and clock files stand in BLOCK_FLOW; the other stages are shared
+# A block's own setup, floorplan, grid and clock files stand in BLOCK_FLOW; the other stages are shared. A block
+# whose files source those of another block names that block's folder in BLOCK_BASE, and PERIOD gives its grade.
 BLOCK_FLOW ?= flow
+BLOCK_BASE ?=
+PERIOD ?=
 
-export NETLIST SDC_FILE PLATFORM_DIR SRAM_DIR THREADS BLOCK_FLOW
+export NETLIST SDC_FILE PLATFORM_DIR SRAM_DIR THREADS BLOCK_FLOW PERIOD
 export RESULTS_DIR := $(PNR_DIR)
 
-FLOW_COMMON := flow/setup.tcl flow/scan.tcl $(PNR_HOOKS) $(filter-out flow/setup.tcl,$(BLOCK_FLOW)/setup.tcl)
+block_files = $(BLOCK_FLOW)/$(1) $(addsuffix /$(1),$(BLOCK_BASE))
+FLOW_COMMON := flow/setup.tcl flow/scan.tcl $(PNR_HOOKS) $(filter-out flow/setup.tcl,$(call block_files,setup.tcl))
 
 # STAMPS
-# A stamp holds the sha256 of a stage's inputs and is rewritten only when that changes, so a
-# stage runs again for new content and never for a new date alone.
+# A stamp holds the sha256 of a stage's inputs and the grade's period, and is rewritten only when that changes,
+# so a stage runs again for new content and never for a new date alone.
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
+	@{ sha256sum $(1) && echo "PERIOD=$(PERIOD)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -38,7 +42,7 @@ FORCE:
 
 # FLOORPLAN
 $(PNR_DIR)/1_floorplan.sha: $(NETLIST) FORCE
-	$(call stamp,$(FLOW_COMMON) $(BLOCK_FLOW)/floorplan.tcl $(BLOCK_FLOW)/grid.tcl $(NETLIST) $(SDC_FILE))
+	$(call stamp,$(FLOW_COMMON) $(call block_files,floorplan.tcl) $(call block_files,grid.tcl) $(NETLIST) $(SDC_FILE))
 
 $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/1_floorplan.sha
 	$(call stage,1_floorplan,$(BLOCK_FLOW)/floorplan)
@@ -56,7 +60,7 @@ place: $(PNR_DIR)/2_place.odb $(PNR_DIR)/2_place.png
 
 # CLOCK TREE
 $(PNR_DIR)/3_cts.sha: $(PNR_DIR)/2_place.odb FORCE
-	$(call stamp,$(FLOW_COMMON) $(BLOCK_FLOW)/cts.tcl $(PNR_DIR)/2_place.sha)
+	$(call stamp,$(FLOW_COMMON) $(call block_files,cts.tcl) $(PNR_DIR)/2_place.sha)
 
 $(PNR_DIR)/3_cts.odb: $(PNR_DIR)/3_cts.sha
 	$(call stage,3_cts,$(BLOCK_FLOW)/cts)
@@ -127,10 +131,13 @@ $(PNR_DIR)/%.png: $(PNR_DIR)/%.def flow/picture.tcl
 picture: $(patsubst %.def,%.png,$(wildcard $(PNR_DIR)/[0-9]_*.def))
 
 # CHECKS
+# A block built on another block's floorplan is held to that block's plan
+FLOORPLAN_FLOW = $(or $(BLOCK_BASE),$(BLOCK_FLOW))
+
 check-floorplan: $(PNR_DIR)/2_place.odb
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(PNR_DIR)/1_floorplan.def --placed $(PNR_DIR)/2_place.def \
-	  --floorplan-script $(BLOCK_FLOW)/floorplan.tcl \
-	  $(if $(filter-out flow,$(BLOCK_FLOW)),--block $(notdir $(BLOCK_FLOW)) --block-setup $(BLOCK_FLOW)/setup.tcl)
+	  --floorplan-script $(FLOORPLAN_FLOW)/floorplan.tcl \
+	  $(if $(filter-out flow,$(FLOORPLAN_FLOW)),--block $(notdir $(FLOORPLAN_FLOW)) --block-setup $(FLOORPLAN_FLOW)/setup.tcl)
 
 # CONGESTION MAPS
 # Overflow of the global route at placement (the trial route), at the routing stage and of a fresh global route of

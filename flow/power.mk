@@ -10,7 +10,7 @@ STAGE_POWER_DIR ?= $(PNR_DIR)/power
 stage-power: $(PNR_DIR)/$(STAGE).v $(PNR_DIR)/$(STAGE).def
 	$(PYTHON) scripts/stage_power.py --stage $(STAGE) --pnr-dir $(PNR_DIR) --netlist $< \
 	  --simulator '$(SIM_ACTIVITY)' --pnr '$(PNR)' --timer '$(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit' \
-	  --work $(STAGE_POWER_DIR)
+	  --design $(DESIGN_FILE) --work $(STAGE_POWER_DIR)
 	$(PYTHON) scripts/power_breakdown.py --instances $(STAGE_POWER_DIR)/$(STAGE)_power.txt --netlist $< \
 	  --activity $(STAGE_POWER_DIR)/$(STAGE)_activity.saif > $(STAGE_POWER_DIR)/$(STAGE)_breakdown.txt
 	@head -n 20 $(STAGE_POWER_DIR)/$(STAGE)_breakdown.txt

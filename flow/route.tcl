@@ -12,11 +12,11 @@ set_global_routing_layer_adjustment Metal3-Metal5 0.1
 global_route -allow_congestion -verbose -congestion_report_file $reports/4_route_congestion.rpt
 
 # DESIGN AND TIMING REPAIR
-# Setup is repaired to 0.4 ns, because long wires in the crowded middle band come out slower routed than on their
-# global routes.
+# Setup is repaired with a margin (0.4 ns in release 2.0), because long wires in the crowded middle band come out
+# slower routed than on their global routes.
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin 0.4
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin 0.1
 global_route -start_incremental
 detailed_placement

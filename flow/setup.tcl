@@ -159,6 +159,16 @@ set link_rebuffers_removed 0
 # The finish gives the dc_ output clock tap this drive on the routed layout (none: no change)
 set link_tap_finish_master sg13g2_buf_8
 
+# Repairs give slack above their margins to power and area (1), or keep it (0)
+set spend_slack 1
+
+# Estimates of wires foretell the slow corner's extraction from the kit's rules (1), or take the platform's
+# wire values (0)
+set estimates_from_rules 0
+
+# Setup margin of the repair on global routes, ahead of detailed routing
+set route_setup_margin 0.4
+
 # CONSTRAINTS
 # The flow reads the functional constraints with scan_en and test_mode free, so that repairs
 # see the shift paths and give scan_en a buffer tree. Sign-off holds both by case analysis.

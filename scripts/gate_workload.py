@@ -23,16 +23,18 @@ def main():
     design.add_argument("--rtl", action="store_true", help="the RTL that design.json lists")
     parser.add_argument("--simulator", required=True, help="command with {top} and {files} in place of the top and file list")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--design", default="design.json", help="design file, whose first clock gives the period")
+    parser.add_argument("--limits", default=LIMITS, help="limits file with the bench goals")
     args = parser.parse_args()
 
     os.makedirs(args.work, exist_ok=True)
-    with open("design.json") as handle:
+    with open(args.design) as handle:
         project = json.load(handle)
-    with open(LIMITS, "rb") as handle:
+    with open(args.limits, "rb") as handle:
         goals = {goal["figure"]: goal for goal in tomllib.load(handle).get("goal", [])}
     missing = [goal for goal in GOALS.values() if goal not in goals]
     if missing:
-        sys.exit(f"FAIL  {LIMITS} has no goal {missing[0]}")
+        sys.exit(f"FAIL  {args.limits} has no goal {missing[0]}")
 
     # SOURCES
     bench = project["bench"]

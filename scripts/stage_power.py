@@ -12,8 +12,8 @@ import json
 from scan_shift_sim import SRAM, kit_models, simulate
 
 
-def run_workload(netlist, simulator, work):
-    with open("design.json") as handle:
+def run_workload(netlist, simulator, work, design):
+    with open(design) as handle:
         project = json.load(handle)
     bench = project["bench"]
     period = project["clocks"][0]["period_ns"]
@@ -78,6 +78,7 @@ def main():
     parser.add_argument("--timer", required=True, help="command that runs an OpenROAD script")
     parser.add_argument("--work", required=True)
     parser.add_argument("--reuse-activity", action="store_true", help="take the activity file left in --work")
+    parser.add_argument("--design", default="design.json", help="design file, whose first clock gives the period")
     args = parser.parse_args()
 
     os.makedirs(args.work, exist_ok=True)
@@ -88,7 +89,7 @@ def main():
     simulator = args.simulator.replace("{activity}", activity).replace("{scope}", "iqc_tb.dut")
     if args.reuse_activity and os.path.isfile(activity):
         print(f"note: the activity of an earlier run is reused: {activity}")
-    elif not run_workload(args.netlist, simulator, args.work):
+    elif not run_workload(args.netlist, simulator, args.work, args.design):
         sys.exit(f"FAIL  the workload did not pass on {args.netlist}; no power without it")
     if not os.path.isfile(activity):
         sys.exit(f"FAIL  the simulator wrote no activity to {activity}")

@@ -213,8 +213,8 @@ detailed_placement
 # BALANCE
 # The branches are timed on global routes at the slow corner, because the placement estimate took their long
 # wires about 0.2 ns slower than they were routed. The registers wait behind buffers at their root until the
-# SRAMs are as near to 0.9 ns ahead as whole buffers allow. The trial routes are dropped afterwards, because the
-# router would start from their stale guides.
+# SRAMs are as near to their aim (sram_advance) ahead as whole buffers allow. The trial routes are dropped
+# afterwards, because the router would start from their stale guides.
 set ::clock_tree_built 1
 read_sdc $::sdc
 global_route -allow_congestion
@@ -240,17 +240,17 @@ proc advance {registers srams} {
 
 set advance [advance $registers $srams]
 set delays {}
-while {$advance < 0.9} {
+while {$advance < $sram_advance} {
   if {[llength $delays] == 6} {
-    error "the SRAMs stay less than 0.9 ns ahead behind six register delay buffers"
+    error "the SRAMs stay less than $sram_advance ns ahead behind six register delay buffers"
   }
   set before [list $register_root $advance]
   set register_root [delay_clock $register_root register_clock_delay]
   lappend delays [file dirname $register_root]
   set advance [advance $registers $srams]
 }
-# The last buffer stays only where it brought the SRAMs nearer to 0.9 ns ahead
-if {[llength $delays] && 0.9 - [lindex $before 1] < $advance - 0.9} {
+# The last buffer stays only where it brought the SRAMs nearer to their aim
+if {[llength $delays] && $sram_advance - [lindex $before 1] < $advance - $sram_advance} {
   global_route -start_incremental
   remove_buffers [get_cells [lindex $delays end]]
   global_route -end_incremental
@@ -268,9 +268,10 @@ puts [format "balance: %d register delay buffers, SRAMs %.3f ns ahead" [llength 
 # about 0.5 ns from clock pin to port) bounds them from late, and their place within 0.3 ns of the register mean
 # (specification, Clocks) and their output hold at the fast corner from early. In this outline the routed tree
 # came 0.07 ns later than this estimate and the registers 0.04 ns earlier (plan t): aimed 0.22 ns ahead here,
-# they ended 0.27 ns ahead with 0.08 ns left in the window. They aim 0.19 ns ahead here, but no later than
-# 1.90 ns, and the tap stands about 0.31 ns ahead of them; the finish leaves them as they are.
-set link_aim [expr {min($register_mean - 0.19, 1.90)}]
+# they ended 0.27 ns ahead with 0.08 ns left in the window. They aim link_aim_ahead ahead here (0.19 ns at
+# 125 MHz), but no later than link_aim_latest (1.90 ns), and the tap stands about 0.31 ns ahead of them; the
+# finish leaves them as they are.
+set link_aim [expr {min($register_mean - $link_aim_ahead, $link_aim_latest)}]
 set link_target [expr {$link_aim - 0.31}]
 set link_source ""
 foreach inst [[ord::get_db_block] getInsts] {

@@ -63,3 +63,9 @@ set link_rebuffers_removed 1
 # CLOCK
 # The dc_ output registers are aimed at the clock stage, so the finish leaves their tap as it is
 set link_tap_finish_master ""
+
+# The SRAM clock pins lead the register mean by at least this at the slow corner (specification, SRAM clock
+# window), and the dc_ output registers aim this far ahead of it, but no later than link_aim_latest
+set sram_advance 0.9
+set link_aim_ahead 0.19
+set link_aim_latest 1.90
