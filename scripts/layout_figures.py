@@ -7,6 +7,8 @@ import re
 import subprocess
 import sys
 
+from check_link_window import TOLERANCE_NS, ConfigurationError, clock_figures, output_delay, read_configuration
+
 # TARGETS
 START_UTILIZATION_PCT = (61.5, 62.5)    # the outline is sized for 62%
 PORT_OFFSET_NS = 0.300           # west and east port registers against the register mean
@@ -29,7 +31,7 @@ class MeasureError(Exception):
     pass
 
 
-def measure(part, def_path, spef, sdc, log):
+def measure(part, def_path, spef, sdc, period, log):
     platform = os.environ.get("PLATFORM_DIR") or os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/ihp-sg13g2")
     sram = os.environ.get("SRAM_DIR") or os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2/libs.ref/sg13g2_sram")
     for path in [def_path, spef]:
@@ -37,6 +39,8 @@ def measure(part, def_path, spef, sdc, log):
             raise MeasureError(f"no file {path}")
     environment = dict(os.environ, PLATFORM_DIR=platform, SRAM_DIR=sram, DEF=def_path, PART=part, SDC=sdc,
                        SPEF=spef or "")
+    if period is not None:
+        environment["PERIOD"] = str(period)
     with open(log, "w") as handle:
         try:
             result = subprocess.run(["openroad", "-no_splash", "-exit", SCRIPT], stdout=handle,
@@ -70,7 +74,7 @@ def sram_window(corners, least_margin):
                         f"{len(slow_macros)} at the slow corner")
             return rows, 1
         advances[corner] = [macro["advance"] for macro in macros.values()]
-        rows.append(f"      {'SRAM advance, ' + corner + ' corner':<36} {min(advances[corner]):>9.3f} to "
+        rows.append(f"      {'SRAM advance, ' + corner + ' corner':<52} {min(advances[corner]):>9.3f} to "
                     f"{max(advances[corner]):.3f} ns ahead of the register mean")
 
     # A change of the SRAM tree's delay at the fast corner is taken at the slow corner in the ratio of the tree's
@@ -79,7 +83,7 @@ def sram_window(corners, least_margin):
     if not 1.0 < scale < 5.0:
         rows.append(f"FAIL  SRAM tree insertion delay, slow over fast corner: {scale:.3f}, no built tree")
         return rows, 1
-    rows.append(f"      {'SRAM tree delay, slow over fast':<36} {scale:>9.3f}")
+    rows.append(f"      {'SRAM tree delay, slow over fast':<52} {scale:>9.3f}")
 
     # Limits
     rows.append(f"      {'limit':<24} {'corner':<6} {'worst slack':>11}  {'macro':<36} advance at the slow corner")
@@ -110,7 +114,7 @@ def sram_window(corners, least_margin):
     for end, (bound, margin, source), built in [("low", low, least), ("high", high, most)]:
         passed = margin >= least_margin
         failures += not passed
-        rows.append(f"{'ok    ' if passed else 'FAIL  '}{'SRAM window, ' + end + ' end':<36} {bound:>9.3f}  ns   "
+        rows.append(f"{'ok    ' if passed else 'FAIL  '}{'SRAM window, ' + end + ' end':<52} {bound:>9.3f}  ns   "
                     f"as built {built:.3f}, margin {margin:.3f}, at least {least_margin:.3f} ({source})")
     return rows, failures
 
@@ -130,6 +134,8 @@ def main():
     parser.add_argument("--spef", help="parasitics of the layout at the slow corner (default: estimated from placement)")
     parser.add_argument("--fast-spef", help="parasitics at the fast corner (default: --spef with slow read as fast)")
     parser.add_argument("--sdc", default="constraints/albacore_iqc_func.sdc")
+    parser.add_argument("--config", help="sign-off configuration whose functional clk period the sessions take "
+                                         "(default: the constraints' own period)")
     parser.add_argument("--least-margin", type=float, default=0.0,
                         help="margin that each end of the SRAM clock window must leave, in ns at the slow corner")
     parser.add_argument("--work", required=True)
@@ -144,12 +150,23 @@ def main():
         print(f"FAIL  no parasitics for the fast corner beside {args.spef}; give --fast-spef")
         return 1
 
+    # PERIOD
+    period = link_window = None
+    if args.config:
+        try:
+            configuration = read_configuration(args.config)
+            period, uncertainty = clock_figures(configuration)
+            link_window = period - output_delay(configuration, "dc_*", period)[0] - uncertainty
+        except ConfigurationError as error:
+            print(f"FAIL  {error}")
+            return 1
+
     # MEASUREMENT
     # The two corners run side by side, one openroad session each
     try:
-        start, _ = measure("utilization", floorplan, None, args.sdc, os.path.join(args.work, "utilization.log"))
+        start, _ = measure("utilization", floorplan, None, args.sdc, period, os.path.join(args.work, "utilization.log"))
         with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
-            jobs = {corner: pool.submit(measure, corner, args.def_path, spefs[corner], args.sdc,
+            jobs = {corner: pool.submit(measure, corner, args.def_path, spefs[corner], args.sdc, period,
                                         os.path.join(args.work, f"{corner}.log"))
                     for corner in ("slow", "fast")}
             corners = {corner: job.result() for corner, job in jobs.items()}
@@ -157,9 +174,18 @@ def main():
         print(f"FAIL  {error}")
         return 1
     layout = corners["slow"][0]
+    if link_window is not None and "link_output_max_ns" in layout:
+        layout["link_output_window_left_ns"] = link_window - layout["link_output_max_ns"]
 
     # FIGURES AND TARGETS
+    if period is None:
+        period_target, period_judge = "as the constraints set it", None
+    else:
+        period_target = f"{period:.3f} in {args.config}"
+        period_judge = lambda value: abs(value - period) <= TOLERANCE_NS
     rows = [
+        ("clk period, slow corner", "ns", layout, "period_ns", period_target, period_judge),
+        ("clk period, fast corner", "ns", corners["fast"][0], "period_ns", period_target, period_judge),
         ("starting utilization", "%", start, "utilization_pct", f"{args.start_utilization[0]} to {args.start_utilization[1]}",
          lambda value: args.start_utilization[0] <= value <= args.start_utilization[1]),
         ("utilization of this layout", "%", layout, "utilization_pct", "", None),
@@ -168,17 +194,23 @@ def main():
         ("register arrival, max", "ns", layout, "register_max_ns", "", None),
         ("register skew", "ns", layout, "register_skew_ns", "", None),
         ("SRAM clock pin arrival, mean", "ns", layout, "macro_mean_ns", "", None),
-        ("west port registers, mean", "ns", layout, "west_port_mean_ns", "", None),
-        ("west port registers, off the mean", "ns", layout, "west_port_offset_ns", f"at most {PORT_OFFSET_NS}",
+        ("west port registers (dc_ in and out), mean", "ns", layout, "west_port_mean_ns", "", None),
+        ("west port registers (dc_ in and out), off the mean", "ns", layout, "west_port_offset_ns",
+         f"at most {PORT_OFFSET_NS}", lambda value: value <= PORT_OFFSET_NS),
+        ("dc_ output registers, mean", "ns", layout, "link_output_mean_ns", "", None),
+        ("dc_ output registers, off the mean", "ns", layout, "link_output_offset_ns", f"at most {PORT_OFFSET_NS}",
          lambda value: value <= PORT_OFFSET_NS),
-        ("east port registers, mean", "ns", layout, "east_port_mean_ns", "", None),
-        ("east port registers, off the mean", "ns", layout, "east_port_offset_ns", f"at most {PORT_OFFSET_NS}",
-         lambda value: value <= PORT_OFFSET_NS),
+        ("east port registers (ph_ out), mean", "ns", layout, "east_port_mean_ns", "", None),
+        ("east port registers (ph_ out), off the mean", "ns", layout, "east_port_offset_ns",
+         f"at most {PORT_OFFSET_NS}", lambda value: value <= PORT_OFFSET_NS),
     ]
+    if link_window is not None:
+        rows.append(("dc_ output window left after the clock arrival", "ns", layout, "link_output_window_left_ns",
+                     f"of {link_window:.3f} from the clk pin", None))
     print(f"      layout {args.def_path}, floorplan {floorplan}")
     print(f"      parasitics {spefs['slow'] or 'estimated from placement'} (slow), "
           f"{spefs['fast'] or 'estimated from placement'} (fast)")
-    print(f"      {'figure, slow corner':<36} {'value':>9}  {'unit':<4} target")
+    print(f"      {'figure, slow corner':<52} {'value':>9}  {'unit':<4} target")
     failures = 0
     for label, unit, figures, name, target, judge in rows:
         if name not in figures:
@@ -188,7 +220,7 @@ def main():
         value = figures[name]
         passed = judge is None or judge(value)
         failures += not passed
-        print(f"{'      ' if judge is None else 'ok    ' if passed else 'FAIL  '}{label:<36} {value:>9.3f}  {unit:<4} {target}")
+        print(f"{'      ' if judge is None else 'ok    ' if passed else 'FAIL  '}{label:<52} {value:>9.3f}  {unit:<4} {target}")
 
     print()
     window, window_failures = sram_window(corners, args.least_margin)

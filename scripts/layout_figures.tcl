@@ -59,6 +59,7 @@ if {$::env(PART) eq "utilization"} {
 # CONSTRAINTS AND PARASITICS
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+puts [format "FIGURE period_ns %.4f" [get_property [get_clocks clk] period]]
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
 
@@ -204,3 +205,6 @@ set west [clock_pins [get_cells -of_objects [concat $west_inputs $west_outputs]]
 set east [clock_pins [get_cells -of_objects $east_outputs]]
 report_group west_port [lsort -unique $west] $mean
 report_group east_port [lsort -unique $east] $mean
+
+# dc_ output registers alone
+report_group link_output [lsort -unique [clock_pins [get_cells -of_objects $west_outputs]]] $mean
