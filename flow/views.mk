@@ -12,19 +12,22 @@ VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEW)_$(corner).spef)
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEW)_$(corner).lib)
 VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEW)_$(mode).sdc)
 
-# A layout session that fails leaves none of its views behind, so the next call runs it again
+# A layout session that fails leaves none of its views behind, so the next call runs it again. The fifth argument
+# names another tool for the session.
 define view_session
 	@mkdir -p $(VIEW_REPORTS)
 	@echo "views $(2): log in $(VIEW_REPORTS)/$(2).log"
-	@VIEW_PART=$(1) VIEWS_DIR=$(VIEWS_DIR) $(3) $(PNR) flow/views.tcl > $(VIEW_REPORTS)/$(2).log 2>&1 || \
+	@VIEW_PART=$(1) VIEWS_DIR=$(VIEWS_DIR) $(3) $(or $(5),$(PNR)) flow/views.tcl > $(VIEW_REPORTS)/$(2).log 2>&1 || \
 	  { tail -20 $(VIEW_REPORTS)/$(2).log; rm -f $(4); exit 1; }
 endef
 
 .PHONY: views-readback
 
 # PARASITICS
-$(VIEW_SPEFS) &: $(PNR_DIR)/5_final.odb flow/views.tcl
-	$(call view_session,parasitics,parasitics,,$(VIEW_SPEFS))
+# One session a corner, in OpenROAD on the final DEF as sign-off extracts. The router's own extraction of release
+# 2.0-C read 1.9% more wire capacitance than sign-off's, and its slow setup 0.138 ns worse.
+$(VIEW)_%.spef: $(PNR_DIR)/final.def flow/views.tcl
+	$(call view_session,parasitics,parasitics_$*,CORNERS=$*,$@ $@.raw,$(OPENROAD) -no_splash -exit)
 
 # TIMING MODELS
 # One session a corner, since with several corners loaded the fast model gets the slow delays

@@ -18,21 +18,23 @@ set ::clock_tree_built 1
 dict set corner_capacitance typ 1.0
 set layout $results/5_final.odb
 
-# Copy of an extraction for one corner, with the capacitance unit scaled and the way it was made in the header
-proc write_corner_spef {source target factor note} {
+# Copy of an extraction with the corner's capacitance factor in *C_UNIT and the notes after *DESIGN_FLOW
+proc write_corner_spef {source target factor notes} {
   set input [open $source]
   set output [open $target w]
   while {[gets $input line] >= 0} {
-    if {[regexp {^\*DESIGN_FLOW\s+(.*)$} $line -> values]} {
-      if {$factor != 1.0} {
-        set line "*DESIGN_FLOW $values \"ESTIMATE\""
-      }
+    if {[regexp {^\*DESIGN_FLOW\s} $line]} {
       puts $output $line
-      puts $output "// $note"
+      foreach note $notes {
+        puts $output "// $note"
+      }
       continue
     }
     if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
-      puts $output "*C_UNIT [expr {$value * $factor}] $unit"
+      if {$factor != 1.0} {
+        set line "*C_UNIT [expr {$value * $factor}] $unit"
+      }
+      puts $output $line
       break
     }
     puts $output $line
@@ -77,26 +79,24 @@ proc report_port_timing {channel} {
 switch $part {
   parasitics {
     # PARASITICS
-    # One extraction with the kit's nominal rules, as sign-off makes it. The kit's min, nom and max rule sets
-    # made with open tools give 2.7 to 3.4 times the capacitance of the nominal rules on this layout, so they are
-    # not used. The slow and fast files scale the nominal capacitance by their spread (+12% and -12%) and are
-    # estimates.
-    read_db $layout
+    # One corner a session, extracted as sign-off extracts it: the final DEF, the technology LEF's cut resistances
+    # and the kit's nominal rules, with the corner's capacitance factor in *C_UNIT (sign-off's max and min RC).
+    # The kit's min, nom and max rule sets gave 2.7 to 3.4 times the capacitance of the nominal rules on route-3,
+    # and sign-off does not use them either.
+    set corner [lindex $corners 0]
+    set factor [dict get $corner_capacitance $corner]
+    set rc [dict get {slow max typ nominal fast min} $corner]
+    set spef $views/${design}_$corner.spef
+    read_def $results/final.def
     restore_cut_resistance
+    define_process_corner -ext_model_index 0 $corner
     extract_parasitics -ext_model_file $extraction_rules
-    write_spef $views/nominal.spef
-    set rules [file tail $extraction_rules]
-    foreach corner {slow typ fast} {
-      set factor [dict get $corner_capacitance $corner]
-      if {$factor == 1.0} {
-        set note "Extracted with the kit's nominal rules $rules and the technology LEF's cut resistances."
-      } else {
-        set note "Estimate: the extraction with the kit's nominal rules $rules, capacitance scaled by $factor for\
-          the $corner corner, resistance as extracted."
-      }
-      write_corner_spef $views/nominal.spef $views/${design}_$corner.spef $factor $note
-    }
-    file delete $views/nominal.spef
+    write_spef $spef.raw
+
+    write_corner_spef $spef.raw $spef $factor [list \
+      "Rules $extraction_rules, model 0, with the technology LEF's cut resistances" \
+      "Corner $corner, capacitance factor $factor in *C_UNIT, as sign-off takes the rules for $rc RC"]
+    file delete $spef.raw
   }
 
   timing {

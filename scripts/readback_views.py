@@ -6,6 +6,7 @@ import re
 import shlex
 import subprocess
 import sys
+import types
 
 TOP = "albacore_iqc"
 SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -251,8 +252,10 @@ puts "READBACK macros [llength [get_cells -filter "ref_name == {SRAM}" *]]"
 puts "READBACK nets [llength [get_nets *]]"
 puts "READBACK ports [llength [get_ports *]]"
 read_spef {os.path.join(args.views, f"{TOP}_{corner}.spef")}
-with_output_to_variable text {{report_parasitic_annotation}}
+with_output_to_variable text {{report_parasitic_annotation -report_unannotated}}
+puts "READBACK annotation begin"
 puts $text
+puts "READBACK annotation end"
 read_sdc {os.path.join(args.views, f"{TOP}_{mode}.sdc")}
 with_output_to_variable text {{check_setup -verbose}}
 puts "READBACK check_setup_lines [llength [lsearch -all -inline -not [split $text \\n] {{}}]]"
@@ -280,10 +283,7 @@ puts "READBACK done"
             session.problems.remove(line.strip())
             session.expected.append(f"{line.strip()} spare flip-flops, clocks tied low")
             session.values["check_setup_lines"] = str(int(session.value("check_setup_lines", "0")) - 1 - count)
-    annotation = "\n".join(session.lines)
-    unannotated = re.findall(r"(?:Not|Partially) annotated drivers\s*:?\s*(\d+)", annotation, re.I)
-    if any(int(count) for count in unannotated):
-        session.problems.append(f"drivers without full parasitics: {unannotated}")
+    check_annotation(session)
     if session.value("check_setup_lines") != "0":
         session.problems.append(f"check_setup reports {session.value('check_setup_lines')} lines")
     if session.value("macros") != "12":
@@ -295,32 +295,121 @@ puts "READBACK done"
     if switches:
         session.problems.append(f"{mode} constraints do not stand alone: {switches[:3]}")
 
-    # Parasitics scaled from another corner's extraction say so in their header
-    flow, note = spef_header(os.path.join(args.views, f"{TOP}_{corner}.spef"))
-    scaled = corner != "typ"
-    if ('"ESTIMATE"' in flow) != scaled or ("Estimate" in note) != scaled:
-        session.problems.append(f"{corner} parasitics header does not say whether they are an estimate: {flow} {note}")
     session.summary = (f"{session.value('instances')} instances ({session.value('macros')} SRAMs), "
                        f"{session.value('nets')} nets, {session.value('ports')} ports; setup {session.value('setup')} "
-                       f"ns, hold {session.value('hold')} ns; parasitics {'an estimate' if scaled else 'extracted'}")
+                       f"ns, hold {session.value('hold')} ns")
     return session
 
 
-def spef_header(path):
-    flow = ""
-    note = ""
+# Every driver must have its wires in the SPEF, but for the spare cells' outputs, which drive no wire
+def check_annotation(session):
     try:
-        with open(path) as handle:
-            for line in handle:
-                if line.startswith("*DESIGN_FLOW"):
-                    flow = line.strip()
-                elif line.startswith("//"):
-                    note = line.strip()
-                elif line.startswith("*NAME_MAP"):
-                    break
-    except OSError as error:
-        fail(f"cannot read {path}: {error}")
-    return flow, note
+        start = session.lines.index("READBACK annotation begin")
+        end = session.lines.index("READBACK annotation end", start)
+    except ValueError:
+        session.problems.append("no annotation report")
+        return
+    counts = {}
+    pins = []
+    for line in session.lines[start + 1:end]:
+        found = re.fullmatch(r"Found (\d+) (unannotated|partially unannotated) drivers\.", line.strip())
+        if found:
+            counts[found.group(2)] = int(found.group(1))
+        elif line.startswith(" ") and line.strip():
+            pins.append(line.strip())
+        elif line.strip():
+            session.problems.append(f"annotation report line not understood: {line.strip()}")
+    if set(counts) != {"unannotated", "partially unannotated"} or sum(counts.values()) != len(pins):
+        session.problems.append(f"annotation report gives counts {counts} and lists {len(pins)} pins")
+        return
+    others = [pin for pin in pins if not re.fullmatch(r"spare_\d+_\w+/\w+", pin)]
+    if counts["partially unannotated"] or others:
+        session.problems.append(f"drivers without full parasitics: {counts['unannotated']} unannotated, "
+                                f"{counts['partially unannotated']} partially, not spare cells: {others[:5]}")
+    else:
+        session.expected.append(f"{len(pins)} unannotated drivers, all outputs of spare cells")
+
+
+# PARASITICS
+# Each corner's SPEF names its rules and capacitance factor in the comments of its header. Wire capacitance, the sum
+# of the nets' totals times *C_UNIT, must fall from slow through typ to fast. Where two corners name the same
+# rules, their totals must stand in the ratio of their factors.
+SPEF_UNITS = {"PF": 1.0, "FF": 1e-3}
+FACTOR_TOLERANCE = 1e-4
+
+
+def read_spef_figures(path):
+    figures = {"notes": [], "flow": "", "unit": None, "nets": 0, "total": 0.0}
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("*D_NET"):
+                figures["nets"] += 1
+                figures["total"] += float(line.split()[2])
+            elif figures["nets"]:
+                continue
+            elif line.startswith("//"):
+                figures["notes"].append(line[2:].strip())
+            elif line.startswith("*DESIGN_FLOW"):
+                figures["flow"] = line.strip()
+            elif line.startswith("*C_UNIT"):
+                value, unit = line.split()[1:3]
+                figures["unit"] = float(value) * SPEF_UNITS[unit]
+    return figures
+
+
+def parasitics_check(args):
+    check = types.SimpleNamespace(name="parasitics", problems=[], expected=[], summary="", rows=[])
+    found = {}
+    for corner in CORNERS:
+        path = os.path.join(args.views, f"{TOP}_{corner}.spef")
+        try:
+            figures = read_spef_figures(path)
+        except (OSError, ValueError, IndexError, KeyError) as error:
+            check.problems.append(f"{corner}: cannot read {path}: {error!r}")
+            continue
+        if figures["unit"] is None or not figures["nets"]:
+            check.problems.append(f"{corner}: no *C_UNIT or no *D_NET in {path}")
+            continue
+        if "ESTIMATE" in figures["flow"]:
+            check.problems.append(f"{corner}: the header still marks an estimate: {figures['flow']}")
+        rules = [match.group(1) for note in figures["notes"] if (match := re.match(r"Rules (\S+?),? ", note))]
+        if len(rules) != 1 or not os.path.isfile(rules[0]):
+            check.problems.append(f"{corner}: the header names no rules file that exists: {rules}")
+            rules = [None]
+        stated = [match.groups() for note in figures["notes"]
+                  if (match := re.match(r"Corner (\w+), capacitance factor ([\d.]+) ", note))]
+        factor = None
+        if len(stated) != 1 or stated[0][0] != corner:
+            check.problems.append(f"{corner}: the header gives the corner and factor {stated}")
+        else:
+            factor = float(stated[0][1])
+        total = figures["total"] * figures["unit"]
+        found[corner] = (rules[0], factor, figures["nets"], total)
+        check.rows.append((corner, figures["nets"], figures["unit"], total, factor,
+                           os.path.basename(rules[0]) if rules[0] else "?"))
+    if len(found) != len(CORNERS):
+        return check
+
+    nets = {corner: values[2] for corner, values in found.items()}
+    if len(set(nets.values())) != 1:
+        check.problems.append(f"the corners' SPEFs hold different numbers of nets: {nets}")
+    order = list(CORNERS)
+    for high, low in zip(order, order[1:]):
+        if not found[high][3] > found[low][3]:
+            check.problems.append(f"wire capacitance at {high} ({found[high][3]:.3f} pF) is not above {low} "
+                                  f"({found[low][3]:.3f} pF)")
+    typ_rules, typ_factor, _, typ_total = found["typ"]
+    for corner, (rules, factor, _, total) in found.items():
+        if None in (rules, factor, typ_factor) or rules != typ_rules:
+            continue
+        ratio = total / typ_total
+        if abs(ratio - factor / typ_factor) > FACTOR_TOLERANCE:
+            check.problems.append(f"{corner}: wire capacitance is {ratio:.5f} times typ's, and the header's factors "
+                                  f"give {factor / typ_factor:.5f}")
+    check.summary = (", ".join(f"{corner} {values[3]:.1f} pF" for corner, values in found.items())
+                     + f" over {nets['typ']} nets each, rules "
+                     + " ".join(sorted({os.path.basename(values[0] or "?") for values in found.values()})))
+    return check
 
 
 # INPUTS
@@ -482,6 +571,10 @@ def main():
             sessions.append(netlist_session(args, corner, "func", args.work))
     if wanted("netlist_slow_shift"):
         sessions.append(netlist_session(args, "slow", "shift", args.work))
+    spefs = None
+    if wanted("parasitics"):
+        spefs = parasitics_check(args)
+        sessions.append(spefs)
 
     lines = ["View read-back", ""]
     for session in sessions:
@@ -500,8 +593,16 @@ def main():
                          f"{difference:8.4f}")
     for problem in comparison_problems:
         lines.append(f"FAIL  {problem}")
+    if spefs and spefs.rows:
+        lines += ["", "Parasitics by corner (wire capacitance: the nets' totals times *C_UNIT)",
+                  f"{'corner':6} {'nets':>7} {'C_UNIT pF':>9} {'total pF':>9} {'to typ':>7} {'factor':>6}  rules"]
+        typ = {row[0]: row[3] for row in spefs.rows}.get("typ")
+        for corner, nets, unit, total, factor, rules in spefs.rows:
+            ratio = f"{total / typ:7.4f}" if typ else f"{'?':>7}"
+            stated = f"{factor:6.3g}" if factor is not None else f"{'?':>6}"
+            lines.append(f"{corner:6} {nets:7d} {unit:9.4g} {total:9.2f} {ratio} {stated}  {rules}")
     failures = sum(bool(session.problems) for session in sessions) + len(comparison_problems)
-    lines += ["", f"{'ok  ' if not failures else 'FAIL'}  {len(sessions)} read-back sessions, {failures} failures"]
+    lines += ["", f"{'ok  ' if not failures else 'FAIL'}  {len(sessions)} read-back checks, {failures} failures"]
     with open(os.path.join(args.work, "readback.txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))
