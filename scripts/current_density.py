@@ -2,6 +2,7 @@
 
 import argparse
 import csv
+import hashlib
 import json
 import os
 import re
@@ -16,6 +17,10 @@ TOLERANCE = 0.005  # um, node on a shape edge
 # nodes up to 4 um outside the via. A node is given to the nearest via of its two layers,
 # looked for within the first reach and then the second.
 VIA_REACHES = (1.0, 5.0)    # um
+# The current fed at each side is summed across a line this far inside the west and east die edges, just past
+# the solver's 10 um source pins, which only the TopMetal2 straps cross. It must add up to the rail's current.
+FEED_LINE = 12.0            # um
+FEED_TOLERANCE = 0.01
 
 
 def fail(text):
@@ -127,6 +132,10 @@ def read_layout(path, cells, layers, lef_vias):
     if not units:
         fail(f"{path} has no UNITS")
     dbu = float(units.group(1))
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M)
+    if not die:
+        fail(f"{path} has no rectangular DIEAREA")
+    feed_lines = {"west": int(die.group(1)) / dbu + FEED_LINE, "east": int(die.group(3)) / dbu - FEED_LINE}
 
     # via name -> (cuts, bottom layer, top layer, {layer: [boxes around the origin]})
     vias = {}
@@ -206,7 +215,29 @@ def read_layout(path, cells, layers, lef_vias):
             for layer, box in shapes:
                 placed = place(box, int(x) / dbu, int(y) / dbu, orient, width, height)
                 nets[net]["wires"].add(layer, placed, min(placed[2] - placed[0], placed[3] - placed[1]))
-    return nets, vias
+    return nets, vias, feed_lines
+
+
+# RUN'S LAYOUT
+# The currents belong to the DEF that the run read, which its report lists with its sum
+def run_layout(report_path, def_path):
+    try:
+        inputs = json.loads(read_text(report_path))["inputs"]
+    except (ValueError, KeyError, TypeError) as error:
+        fail(f"{report_path} lists no inputs: {error}")
+    layouts = {path: digest for path, digest in inputs.items() if path.endswith(".def")}
+    if len(layouts) != 1:
+        fail(f"{report_path} lists {len(layouts)} DEF inputs, not one")
+    run_path, digest = next(iter(layouts.items()))
+    def_path = def_path or run_path
+    try:
+        with open(def_path, "rb") as handle:
+            actual = hashlib.file_digest(handle, "sha256").hexdigest()
+    except OSError as error:
+        fail(f"cannot read {def_path}: {error}")
+    if actual != digest:
+        fail(f"{def_path} has sum {actual[:12]}..., but the run read {run_path} with sum {digest[:12]}...")
+    return def_path
 
 
 # RAILS
@@ -234,7 +265,7 @@ def read_rails(path, nets):
 
 
 # CHECK OF ONE NET
-def check_net(net, path, layout, vias, layers, limits):
+def check_net(net, path, layout, vias, layers, limits, feed_lines):
     order = {name: index for index, (name, _) in enumerate(layers)}
     cut_between = {}
     for index, (name, kind) in enumerate(layers[1:-1], start=1):
@@ -258,6 +289,7 @@ def check_net(net, path, layout, vias, layers, limits):
         fail(f"{path} holds no segment")
 
     worst = {}
+    feed = {side: 0.0 for side in feed_lines}
     via_current = defaultdict(float)
     unmatched = []
     for row in rows:
@@ -269,6 +301,9 @@ def check_net(net, path, layout, vias, layers, limits):
             fail(f"{path}: a row is not numeric: {row}")
         nodes.sort(key=lambda node: order.get(node[0], -1))
         (low, x0, y0), (high, x1, y1) = nodes
+        for side, line in feed_lines.items():
+            if min(x0, x1) < line < max(x0, x1):
+                feed[side] += current
         if low not in order or high not in order:
             fail(f"{path}: layer {low if low not in order else high} is not in the technology LEF")
 
@@ -320,7 +355,7 @@ def check_net(net, path, layout, vias, layers, limits):
             worst[key] = (density, limit, f"{via} at ({x:.2f}, {y:.2f}), {current:.3f} mA over {cuts} cuts")
         if density > limit:
             worst.setdefault(("excess", key), []).append(density)
-    return worst, unmatched, len(rows)
+    return worst, unmatched, len(rows), feed
 
 
 def main():
@@ -328,29 +363,38 @@ def main():
     sram = os.environ.get("SRAM_DIR") or os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2/libs.ref/sg13g2_sram")
     parser = argparse.ArgumentParser()
     parser.add_argument("--ir", required=True, help="folder with NET.current.csv for every supply net")
-    parser.add_argument("--def", dest="def_path", required=True, help="the layout that the currents were computed on")
+    parser.add_argument("--def", dest="def_path",
+                        help="the layout that the currents were computed on; by default the one that --report lists")
     parser.add_argument("--tech-lef", default=f"{platform}/lef/sg13g2_tech.lef")
     parser.add_argument("--cell-lef", nargs="*", default=[f"{platform}/lef/sg13g2_stdcell.lef",
                                                           f"{sram}/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef"])
     parser.add_argument("--report", help="the run's report.json, for the current and drop of each rail")
     args = parser.parse_args()
 
+    if args.report:
+        def_path = run_layout(args.report, args.def_path)
+    elif args.def_path:
+        def_path = args.def_path
+    else:
+        fail("give --def, or --report of a run whose inputs list its DEF")
+
     layers, limits, lef_vias = read_technology(args.tech_lef)
     if not limits:
         fail(f"{args.tech_lef} gives no DCCURRENTDENSITY")
-    nets, vias = read_layout(args.def_path, read_cells(args.cell_lef), layers, lef_vias)
+    nets, vias, feed_lines = read_layout(def_path, read_cells(args.cell_lef), layers, lef_vias)
     if not nets:
-        fail(f"{args.def_path} has no supply net")
+        fail(f"{def_path} has no supply net")
 
     rails = read_rails(args.report, sorted(nets)) if args.report else None
 
     failures = 0
     worst_ratio = {}
+    feeds = {}
     for net in sorted(nets):
         path = os.path.join(args.ir, f"{net}.current.csv")
         if not os.path.isfile(path):
             fail(f"no current file {path} for supply net {net}")
-        worst, unmatched, count = check_net(net, path, nets[net], vias, layers, limits)
+        worst, unmatched, count, feeds[net] = check_net(net, path, nets[net], vias, layers, limits, feed_lines)
         print(f"      {net}: {count} segments and vias in {path}")
         print(f"      {'layer':<10} {'worst':>10} {'limit':>8}  unit     where")
         for layer, _ in layers:
@@ -373,15 +417,25 @@ def main():
                   f"{first['Node1 Layer']} ({first['Node1 X location']}, {first['Node1 Y location']})")
         if not unmatched and not any(("excess", layer) in worst for layer, _ in layers):
             print(f"ok    {net}: every segment and via within the technology's DC current limits")
+        fed = sum(feeds[net].values())
+        if fed <= 0:
+            failures += 1
+            print(f"FAIL  {net}: no current enters across the west or east die edge")
+        elif rails and abs(fed - rails[net][0]) > FEED_TOLERANCE * rails[net][0]:
+            failures += 1
+            print(f"FAIL  {net}: {fed:.1f} mA enters across the die edges, not the rail's {rails[net][0]:.1f} mA")
 
-    print(f"      {'rail':<6} {'current':>10} {'drop':>9} {'drop':>9}  worst density over its limit")
+    print(f"      {'rail':<6} {'current':>10} {'west':>10} {'east':>10} {'drop':>9} {'drop':>9}  "
+          f"worst density over its limit")
     for net in sorted(nets):
         ratio, layer = worst_ratio[net]
+        west, east = feeds[net]["west"], feeds[net]["east"]
         if rails:
             current, percent, millivolts = rails[net]
-            print(f"      {net:<6} {current:>7.1f} mA {percent:>7.4f} % {millivolts:>6.3f} mV  {ratio:.3f} on {layer}")
+            print(f"      {net:<6} {current:>7.1f} mA {west:>7.1f} mA {east:>7.1f} mA {percent:>7.4f} % {millivolts:>6.3f} mV"
+                  f"  {ratio:.3f} on {layer}")
         else:
-            print(f"      {net:<6} {'':>10} {'':>9} {'':>9}  {ratio:.3f} on {layer}")
+            print(f"      {net:<6} {'':>10} {west:>7.1f} mA {east:>7.1f} mA {'':>9} {'':>9}  {ratio:.3f} on {layer}")
     return 1 if failures else 0
 
 
