@@ -125,8 +125,9 @@ module iqc_lane #(
   // CORRECTION (E4, E5)
   iqc_lane_correct u_correct (
     .clk    (pipe_clk),
-    .i_raw  (i_raw[3]),
-    .q_raw  (q_raw[3]),
+    .i_raw  (i_raw[2]),
+    .q_raw  (q_raw[2]),
+    .offsets (tag[2].pair[0] ? coef_rdata[1][23:0] : coef_rdata[0][23:0]),
     .coef   (coef),
     .i_corr    (i_corr),
     .q_corr    (q_corr),

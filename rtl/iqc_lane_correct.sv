@@ -1,9 +1,10 @@
 // Affine correction of one raw sample with its bin's coefficients.
 module iqc_lane_correct (
   input  logic               clk,
-  input  logic signed [11:0] i_raw,     // E3
+  input  logic signed [11:0] i_raw,     // E2
   input  logic signed [11:0] q_raw,
-  input  logic [47:0]        coef,
+  input  logic [23:0]        offsets,   // E2, the bank's offsets from the coef macro's read register
+  input  logic [47:0]        coef,      // E3
   output logic signed [11:0] i_corr,    // E5
   output logic signed [11:0] q_corr,
   output logic               saturated  // E5: i_corr or q_corr was clipped
@@ -37,15 +38,20 @@ module iqc_lane_correct (
   endfunction
 
   // COEFFICIENT FIELDS
-  assign offset_i = coef[11:0];
-  assign offset_q = coef[23:12];
+  assign offset_i = offsets[11:0];
+  assign offset_q = offsets[23:12];
   assign skew     = coef[35:24];
   assign gain     = {1'b0, coef[47:36]};
 
-  // OFFSETS AND PRODUCTS (E4)
-  assign i_diff = i_raw - offset_i;
-  assign q_diff = q_raw - offset_q;
+  // OFFSETS (E3)
+  // The offsets are taken beside the coefficient bank select, a stage ahead of the products, which leaves the
+  // 140 MHz grade's E4 stage the products alone.
+  always_ff @(posedge clk) begin
+    i_diff <= i_raw - offset_i;
+    q_diff <= q_raw - offset_q;
+  end
 
+  // PRODUCTS (E4)
   always_ff @(posedge clk) begin
     i_held       <= i_diff;
     gain_product <= gain * q_diff;
