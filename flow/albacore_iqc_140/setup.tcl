@@ -11,5 +11,6 @@ set estimates_from_rules 1
 # CLOCK
 # From the clock budget of the 140 MHz grade (specification, Release 3.0)
 set sram_advance 0.8
-set link_aim_ahead 0.27
-set link_aim_latest 1.60
+set link_aim_ahead 0.28
+set link_aim_latest 2.00
+set link_tap_masters {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}

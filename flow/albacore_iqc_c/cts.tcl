@@ -286,6 +286,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[catch {clock_arrival [get_pins [$inst getName]/[[$output getMTerm] getName]] slow} arrival]} {
     continue
   }
+  # With a trim, a source later than the target could only move them later still
+  if {[llength $link_tap_masters] > 1 && $arrival > $link_target + 0.02} {
+    continue
+  }
   if {$link_source eq "" || abs($arrival - $link_target) < abs([lindex $link_source 1] - $link_target)} {
     set link_source [list $output $arrival]
   }
@@ -302,6 +306,23 @@ foreach iterm [$link_leaf_net getITerms] {
 odb::dbNet_destroy $link_leaf_net
 global_route -end_incremental
 estimate_parasitics -global_routing
+
+# The tap's drive trims their arrival: each drive in link_tap_masters is timed, strongest first, and the one
+# nearest the aim stays. The wires stay as routed for this.
+set link_tap_inst [[ord::get_db_block] findInst link_clock_tap]
+set trims {}
+foreach master $link_tap_masters {
+  $link_tap_inst swapMaster [[ord::get_db] findMaster $master]
+  estimate_parasitics -global_routing
+  lappend trims [list $master [mean_arrival $links slow]]
+}
+set chosen [lindex [lsort -real -index 1 [lmap trim $trims {list [lindex $trim 0] [expr {abs([lindex $trim 1] - $link_aim)}]}]] 0 0]
+$link_tap_inst swapMaster [[ord::get_db] findMaster $chosen]
+estimate_parasitics -global_routing
+if {[llength $link_tap_masters] > 1} {
+  puts "link tap trim: [join [lmap trim $trims {format {%s %.3f} {*}$trim}] {, }] ns against an aim of\
+    [format %.3f $link_aim] ns; $chosen stays"
+}
 puts [format "link branch: from %s at %.3f ns, dc_ output registers %.3f ns, register mean %.3f ns" \
   [[[lindex $link_source 0] getInst] getName] [lindex $link_source 1] [mean_arrival $links slow] $register_mean]
 foreach net [[ord::get_db_block] getNets] {

@@ -69,3 +69,6 @@ set link_tap_finish_master ""
 set sram_advance 0.9
 set link_aim_ahead 0.19
 set link_aim_latest 1.90
+
+# Drives that the dc_ output tap may take to trim their arrival, strongest first
+set link_tap_masters {sg13g2_buf_16}
