@@ -35,9 +35,9 @@ routed: final
 	$(SIGNOFF_RUN) --only sdc,constrained,exceptions,placement,macros,grid,routing,slack --out build/signoff/routed
 
 # The checks that every change must pass, in the order of their cost. The port comparison with release 1.2 needs
-# the release's commit in the clone's history, so it runs in make signoff and not here. Release 2.0-C is placed,
-# held to its floorplan and judged early (c-ci).
-CI_CHECKS := fit-checks function early check-floorplan c-ci routed equiv
+# the release's commit in the clone's history, so it runs in make signoff and not here. Release 2.0-C (c-ci) and
+# release 3.0 (140-ci) are placed, held to their floorplan and judged early.
+CI_CHECKS := fit-checks function early check-floorplan c-ci 140-ci routed equiv
 
 ci: $(CI_CHECKS)
 	@echo "$(words $(CI_CHECKS)) passed, 0 failed"
