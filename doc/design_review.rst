@@ -8,7 +8,8 @@ for release 2.0's power changes (R12), where the gated read data, the
 per-bank record data, the gates open in reset, scan, the ``dc_`` output window
 and the SRAM clock window were worked through and held. R13 to R15 come
 from release 2.0-C's floorplan study and trial layouts, each worked through
-as the others were. Each finding is a failing case that was worked through the plan. The fix is in the
+as the others were, and R16 to R20 from the review of release 3.0's plan
+before its closure work. Each finding is a failing case that was worked through the plan. The fix is in the
 specification or the interface specification, and the last column names the
 testbench run (``+test=NAME``) or flow run that covers it.
 
@@ -96,3 +97,28 @@ testbench run (``+test=NAME``) or flow run that covers it.
      - major
      - The integration notes require a channel with a TopMetal2 busbar along each instance's west and east edges, which the link and phase wires need as well; the north and south edges may abut
      - integration notes, Release 2.0-C
+   * - R16
+     - At 7.143 ns the SRAM window closes: the input setup of release 2.0-C's paths into the macros puts the high end at about 0.49 ns, below the low end of 0.79 ns set by the macro inputs' hold at the fast corner
+     - major
+     - Repairs keep their slack and estimate the slow corner's extraction, which took the paths into the macros from -0.078 to +0.133 ns at the high end; the low end follows the built pins through hold repair
+     - ``make 140-layout-figures`` with 0.1 ns at each end (release-3.0)
+   * - R17
+     - The ``dc_`` window from the clk pin needs a register mean of about 1.90 ns, while the SRAM pins must stay about 0.8 to 1.1 ns ahead of that mean
+     - major
+     - The SRAM tree is built by hand and stands about 0.95 ns ahead of any mean from 1.9 to 2.1 ns, so only the ``dc_`` window binds; the register tree gives 1.96 to 2.11 ns routed, and the window stays open by 0.1 to 0.2 ns after three attempts (specification, Release 3.0)
+     - the clock budget of run record "speed-140"; ``make 140-link-window`` (open, signoff/pending)
+   * - R18
+     - Every setup class needs 0.73 to 0.80 ns at 7.143 ns, two of them on the architectural single cycles of the register-file read
+     - critical
+     - Repairs aiming at the grade with estimates of the real wires, and the lane's offsets subtracted a stage earlier; the register-file read to its operands meets with its one cycle
+     - the worst paths by class of release-3.0 against the +0.100 ns guard
+   * - R19
+     - The supply current rises about 12% with the frequency, beyond the 130 mA a rail that the chip's grid was sized for from release 2.0-C's notes
+     - major
+     - The integration notes give release 3.0's current per rail at sign-off's power and at the SRAMs' table energies as the figure to size the chip's grid for, with the drop and current density fed from both sides and from one
+     - ``make 140-grid-current``, ``140-grid-west`` and ``140-grid-east``
+   * - R20
+     - The die-area goal of the locked limits would pass any outline of 5.0 mm2, so it does not hold release 2.0-C's outline and pins
+     - major
+     - The configuration's [frozen] table keeps ports, pins, pin order and outline against release 2.0-C's final DEF, rebuilt from its commit to its recorded sum
+     - the frozen check of release-3.0

@@ -170,7 +170,9 @@ each instance's link and phase wires, and a chip busbar on TopMetal2 along a
 channel, over those wires, joins the strap ends of the instances on both sides
 of it. The north and south edges carry no supply pins, so instances may stand
 close there. The block's static drop was computed fed at both ends of every
-strap; an instance fed from one side only was not analysed. A chip TopMetal2
+strap. Fed from one side only, at 125 MHz and the SRAMs' table energies, it
+rose to 0.85% on VSS (run record "grid-one-side"); release 3.0's part gives
+its figures at 140 MHz. A chip TopMetal2
 line that runs beside a strap for more than 50 um must keep 5 um from it
 (TM2.bR); the outer straps stand 40 um and 50 um inside the die's south and
 north edges.
@@ -327,11 +329,17 @@ and no decap cells. It carries no density fill on any layer, so the chip's fill
 step covers the block as well (see Density). All nine read-back sessions
 loaded their views without a failure (release-2.0).
 
-The typical parasitics are extracted with the kit's nominal rules. The slow and
-fast files are that extraction with the capacitance scaled by 1.12 and 0.88,
-and say in their header that they are estimates. The kit's own min, nom and max
-rule sets gave 2.7 to 3.4 times the capacitance of the nominal rules on route-3,
-so they are not used (run record "views-1: hand-off views of route-3").
+Each corner's parasitics are extracted in a session of their own as sign-off
+extracts them: the kit's nominal rules with the technology LEF's cut
+resistances, and the corner's capacitance factor (1.12 slow, 1 typical, 0.88
+fast) in the file's capacitance unit. The header names the rules and the
+corner. On release 2.0-C's layout the three files equal sign-off's own from
+their divider line on (run record "views-3"). Releases 2.0 and 2.0-C were
+handed off with slow and fast files that scaled the layout tool's extraction,
+which read 1.9% more capacitance, and said in their header that they were
+estimates. The kit's own min, nom and max rule sets gave 2.7 to 3.4 times the
+capacitance of the nominal rules on route-3, so they are not used (run record
+"views-1: hand-off views of route-3").
 
 Outline and placement
 =====================

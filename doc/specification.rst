@@ -66,7 +66,8 @@ difference. No logic was added to reach the size. The counts by unit at 96 and
 128 entries are in the run record "First synthesis and the RF_ENTRIES
 size". Release 2.0's RTL synthesizes to 98,438 cells (88,508 logic cells);
 its clock gates and per-bank record registers added 288 flip-flops
-(run record "release-2.0").
+(run record "release-2.0"). Release 3.0's RTL, synthesized at 7.143 ns,
+has 98,734 cells and 10,172 flip-flops (Release 3.0).
 
 Bin mapping
 -----------
@@ -105,7 +106,8 @@ Each lane processes one bin a cycle. Lane 0 takes the even bin (i0, q0) and lane
    * - E2
      - coef data registered at the macro pins
    * - E3
-     - bank select of the coefficients, transport to the correction stage
+     - bank select of the coefficients, transport to the correction stage; from release 3.0 the offsets are
+       subtracted here, from the coef macro's read register (Release 3.0)
    * - E4
      - correction products registered
    * - E5
@@ -1141,3 +1143,68 @@ differences in the derivative's clock file:
 - A ``dc_`` output flip-flop's port buffer is taken off any inverter pair that
   placement's repair put between them, which cost two outputs 0.17 ns of the
   window.
+
+
+Release 3.0
+===========
+
+Release 3.0 is the 140 MHz grade of release 2.0-C: the same function at every
+port in every cycle, the same slot, outline, pins and pin order, at a period
+of 7.143 ns. Its limits are the locked limits of the grade, with the ``dc_``
+link at 65% of the period each way (4.643 ns) and the ``ph_`` outputs at 45%
+(3.215 ns). The constraints take the period from ``PERIOD`` and every port
+budget as a share of it, rounded up to the picosecond, so one SDC for each mode
+serves both grades. Its sign-off configuration ``albacore_iqc_140`` keeps
+release 2.0-C's ports, pin shapes, pin order and outline under [frozen],
+against release 2.0-C's final DEF rebuilt from its release commit.
+
+The block files ``flow/albacore_iqc_140`` take release 2.0-C's floorplan
+(plan t), grid and clock files, with the grade's settings. Synthesis runs at
+the grade's period. The closure work and its figures are in the run record
+"speed-140".
+
+RTL change
+----------
+
+One stage was rebalanced within the 15 cycles. At 7.143 ns the lane's E3 to
+E4 path, the offset subtraction followed by the 13 x 12 products, missed by
+0.97 ns routed on release 2.0-C's netlist (run record "speed-140"). The
+offsets are now subtracted at E3, beside the coefficient bank select, from
+the coef macro's read register (the E2 word of the bank that the pair's parity
+selects) and the raw sample of E2. The differences ``i_diff`` and ``q_diff``
+are registers of ``iqc_lane_correct`` at E3, and E4 registers the products of
+those. Every register from E4 on holds the same value in the same cycle as in
+release 2.0, and the coefficient register keeps its name, with its offset
+bits now unread. The port comparison with release 1.2 finds the ports equal
+in all eleven bench runs, and the fit engine's schedule is unchanged.
+
+Layout settings
+---------------
+
+- Repairs keep their slack instead of giving it to power, close every end in
+  reach, and the estimates of placement, clock tree and global routes
+  foretell the slow corner's extraction from the kit's rules. Release 2.0-C's
+  settings had read a routed layout 1.1 ns worse than its global routes at
+  this period.
+- The register tree is release 2.0-C's. The SRAM tree, built by hand, stands
+  about 0.95 ns ahead of the register mean without delay buffers (aim at
+  least 0.8 ns).
+- The ``dc_`` output registers aim 0.28 ns ahead of the register mean at the
+  tree stage. Their tap takes the drive (buf_16, 8, 4 or 2) that lands them
+  nearest the aim, which holds to the routed layout within 0.03 ns.
+
+Clock budget
+------------
+
+At 140 MHz the ``dc_`` window from the clk pin is 35% of the period less the
+0.24 ns setup uncertainty, 2.26 ns. A ``dc_`` output takes 0.54 ns from its
+clock pin to the port and its clock's late arrival lies about 0.09 ns after
+the midway one, so the registers must be clocked by 1.63 ns midway. Within
+0.3 ns of the register mean, that needs a mean of at most 1.93 ns. The
+register tree gives 1.96 to 2.11 ns routed at this size, set by the lanes'
+pipeline gates, each of which clocks 1,110 registers across a 2.5 mm region,
+so the window is missed by about 0.1 to 0.2 ns while the registers keep their
+0.3 ns bound and their hold. The SRAM window does not bind: the SRAM tree
+reaches its pins at 0.91 to 1.01 ns, and both ends keep more than 0.1 ns on
+the release layout. The figures of the release are in the run record
+"release-3.0", and the ``dc_`` window stands as an open item.

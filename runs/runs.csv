@@ -40,3 +40,11 @@ c-grid,34630df,"make c-grid-current on release 2.0-C's layout: sign-off's power 
 c-extra-drc,34630df,"make c-extra-drc on the trial GDS, geometry equal to the release's: the kit's extra rule decks, 862 rules, 0 markers, 3,025 s; density not checked",98438,,,,,0,,5000000,release_2_0c.rst,
 release-2.0c,34630df,"make -j2 release-2.0c from a fresh clone beside the locked limits and testbench: release 2.0 rebuilt to its sum for [frozen], SIGNOFF PASS albacore_iqc_c with lock, every own check, --record; 46 min 9 s",98438,+0.158,0.000,+0.032,"276 tracks on a fresh global route",0,1816594,5000000,release_2_0c.rst,141.83
 ci-2.0c,3d816fd,".ci/run in a clean clone with an empty HOME: fit and power checks, function, full flow through detailed routing, early, floorplan check, 2.0-C placement with its floorplan check and early sign-off, routed checks, equivalence: 7 passed, 0 failed in 25 min 21 s (a first run of c24ffb5 failed the 2.0-C floorplan check)",,,,,,0,,5000000,release_2_0c.rst,
+m140a,bd88c43,"release 2.0-C's netlist and flow at 7.143 ns, to the finished layout: flow setup -0.971 ns (lane correction), register mean 2.031 ns, dc_ window -0.213 ns, SRAM window high end -0.078 ns; 156.97 mW stage estimate at the tree",98450,-0.971,-45.539,-0.010,,0,,5000000,speed_140.rst,156.97 (stage estimate at the tree)
+m140s,ec1a5bc,"m140a with the netlist synthesized at 7.143 ns, to the clock tree stage: setup -0.494 ns, register mean 2.015 ns",98719,-0.494,-1.563,-0.031,,,,5000000,speed_140.rst,
+a1,7cb0794,"release 3.0 flow: repairs keep their slack, estimates from the kit's rules; sign-off slack and clocks pass, dc_ window -0.236 ns (flow)",98719,+0.125,0.000,+0.061,,0,,5000000,speed_140.rst,161.85 (stage estimate)
+a1-65,7cb0794,"a1 with the netlist synthesized at 6.5 ns: flow setup -0.381 ns, hold -0.155 ns, register mean 2.137 ns",100041,-0.381,-3.382,-0.155,,0,,5000000,speed_140.rst,
+a2n,7cb0794,"a1's placement with a non-default rule on every level of the register tree: mean 1.985 ns, dc_ registers 0.374 ns ahead, dc_ window -0.003 ns, hold -0.059 ns slow and -0.051 ns fast (flow)",98719,+0.122,0.000,-0.059,,0,,5000000,speed_140.rst,
+a3,7cb0794,"a1 with the dc_ tap trimmed by its drive: dc_ registers 0.248 ns ahead, dc_ window -0.117 ns, sign-off setup -0.072 ns",98719,-0.072,,+0.042,,0,,5000000,speed_140.rst,
+a4,7cb0794,"a3 with effort high and a 0.5 ns margin on global routes: flow setup +0.095 ns, fast hold -0.035 ns",98719,+0.095,0.000,-0.035,,0,,5000000,speed_140.rst,
+a5,f60a870,"offsets subtracted at E3, dc_ tap trim: sign-off setup +0.104 ns, hold +0.043 ns; dc_ registers 0.280 ns ahead, dc_ window -0.211 ns, SRAM window margins 0.403 and 0.133 ns",98734,+0.104,0.000,+0.043,"26 tracks at placement",0,,5000000,speed_140.rst,
