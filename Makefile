@@ -13,8 +13,9 @@ clean:
 	rm -rf build/pnr build/synth build/views build/sources
 
 # SIGN-OFF
-# The checkout builds release 2.0, a new layout of release 1.2's RTL that must keep release 1.2's ports, pins and
-# outline. Its configuration checks that in [frozen] against release 1.2's final DEF (flow/releases.mk).
+# The mainline builds the two-instance block in release 2.0's outline from the mainline RTL (release 3.0's), which
+# must keep release 1.2's ports, pins and outline. Its configuration checks that in [frozen] against release 1.2's
+# final DEF (flow/releases.mk). Release 2.0 itself is built from its commit (make release-2.0).
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/albacore_iqc.toml
 SIGNOFF_CORES ?= 8

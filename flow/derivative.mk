@@ -1,5 +1,5 @@
 # RELEASE 2.0-C
-# Release 2.0's netlist in the 2,500 um x 2,000 um slot of the four-instance chip. It shares synthesis and the
+# The mainline's netlist in the 2,500 um x 2,000 um slot of the four-instance chip. It shares synthesis and the
 # layout stages with the mainline, and has its own setup, floorplan, grid and clock files (flow/albacore_iqc_c),
 # layout folder, views, checks and sign-off configuration. Each c-TARGET runs TARGET of this make for it.
 C_DIR ?= build/c
@@ -82,4 +82,13 @@ c-signoff: frozen-start-c c-layout
 	for check in $(C_OWN_CHECKS) c-worst-paths; do $(CHECK_MAKE) $$check || status=1; done; \
 	exit $$status
 
-release-2.0c: c-signoff
+# Release 2.0-C itself is rebuilt from its release commit, whose own make runs its release target there, and
+# its final DEF alone, which release 3.0's [frozen] start uses, by that make's c-final
+RELEASE_2_0c_COMMIT ?= 34630df
+
+.PHONY: release-2.0c-def
+release-2.0c: $(RELEASES_DIR)/2.0c.commit
+	$(RELEASE_MAKE) -C $(RELEASES_DIR)/2.0c release-2.0c
+
+release-2.0c-def: $(RELEASES_DIR)/2.0c.commit
+	$(RELEASE_MAKE) -C $(RELEASES_DIR)/2.0c c-final

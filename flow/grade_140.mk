@@ -28,15 +28,11 @@ $(addprefix 140-,$(G_TARGETS)):
 # Release 3.0 keeps release 2.0-C's ports, pins, pin order and outline, checked against release 2.0-C's final
 # DEF. Release 2.0-C's commit builds that DEF, which must have the sum recorded at release 2.0-C.
 # RELEASE_2_0C_DEF may name a DEF built elsewhere, which is then only checked.
-RELEASE_2_0c_COMMIT ?= 34630df
 RELEASE_2_0C_BUILT := $(RELEASES_DIR)/2.0c/build/c/pnr/final.def
 RELEASE_2_0C_DEF ?= $(RELEASE_2_0C_BUILT)
 RELEASE_2_0C_SUM := eco/release_2_0c.sha256
 
-.PHONY: release-2.0c-def frozen-start-140
-release-2.0c-def: $(RELEASES_DIR)/2.0c.commit
-	$(RELEASE_MAKE) -C $(RELEASES_DIR)/2.0c c-final
-
+.PHONY: frozen-start-140
 frozen-start-140: $(if $(filter $(RELEASE_2_0C_BUILT),$(RELEASE_2_0C_DEF)),release-2.0c-def)
 	@test -f $(RELEASE_2_0C_DEF) || { echo "frozen start: $(RELEASE_2_0C_DEF) is missing" >&2; exit 1; }
 	@expected=$$(cut -d ' ' -f 1 $(RELEASE_2_0C_SUM)); \
