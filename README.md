@@ -7,12 +7,64 @@ bin's offsets, skew and gain, extracts phase and amplitude with a CORDIC and
 unwraps the phase, with a fixed latency of 15 cycles. A fit engine with a
 128 x 32 register file and two 32x32 multipliers keeps every bin's coefficients
 up to date from running moments of the raw samples. The block is one flat level
-on IHP SG13G2 at 125 MHz, with twelve 512x64 SRAMs. Two blocks are kept:
-release 2.0 in its 2,952 um x 1,860 um outline for the two-instance chip, and
-release 2.0-C, the same RTL and function in the 2,500 um x 2,000 um slot of the
-four-instance chip.
+on IHP SG13G2 with twelve 512x64 SRAMs. Three blocks are kept: release 2.0 at
+125 MHz in its 2,952 um x 1,860 um outline for the two-instance chip, release
+2.0-C, the same function at 125 MHz in the 2,500 um x 2,000 um slot of the
+four-instance chip, and release 3.0, release 2.0-C's function, slot and pins
+at 140 MHz.
 
-![Routed layout of release 2.0](doc/images/albacore_iqc_routed.png)
+![Routed layout of release 3.0](doc/images/albacore_iqc_140_routed.png)
+
+## Release 3.0
+
+Release 3.0 is the 140 MHz grade (7.143 ns) of release 2.0-C for the faster
+four-instance chip: the same function at every port in every cycle, and
+release 2.0-C's outline, pins and pin order, which its sign-off holds under
+[frozen] against release 2.0-C's final DEF rebuilt from its commit. It is a
+new layout on release 2.0-C's floorplan, grid and clock files with repairs
+that keep their slack and estimate the real wires, the lane's offset
+subtraction moved one stage earlier, and the `dc_` output registers aimed at
+their 0.3 ns bound by a trimmed tap (specification, Release 3.0; run record
+"speed-140").
+
+The release commit is b27051e. One `make -j2 release-3.0
+SIGNOFF_ARGS=--record` from a fresh clone with no build folder, cloned beside
+the locked limits and testbench, rebuilt release 2.0-C's final DEF from its
+commit to its recorded sum for the [frozen] start, built release 3.0 from
+synthesis at 7.143 ns to GDS with its views (`build/140/views`), pictures and
+congestion maps, and ran the whole sign-off of `albacore_iqc_140` from the
+project's root with `lock` applicable, every own check and the worst paths by
+class (run release-3.0, [runs/release_3_0.rst](runs/release_3_0.rst)). It
+ended `SIGNOFF PASS albacore_iqc_140: 30 passed`. Every own check passed but
+the `dc_` output window from the clk pin, which is missed by 0.211 ns after
+three attempts and stands in [signoff/pending](signoff/pending). Release 3.0
+is therefore signed off by the sign-off command, but not at every target of
+release 2.0-C: its `dc_` outputs need 0.21 ns more of the converter's 65%
+share than the link allows. The final DEF equals that of the trial a5 in the
+working checkout byte for byte (sum in `eco/release_3_0.sha256`).
+
+| Target | Limit | Result | Run |
+| --- | --- | --- | --- |
+| Clock | 140 MHz (7.143 ns), setup uncertainty 240 ps, hold 50 ps | as constrained in both modes | release-3.0 |
+| Die, outline and pins | 2,500 um x 2,000 um, at most 5,000,000 um2; release 2.0-C's ports, pins, pin order and outline | 5,000,000 um2; held (frozen, 4 of 4) | release-3.0 |
+| Power on the workload, typical corner | at most 168.0 mW | 160.40 mW (SRAMs 82.95, clock 12.88, sequential 32.09, combinational 32.48) | release-3.0 |
+| Setup guard | worst setup of every mode, corner and check at least +0.100 ns | +0.104 ns (func, slow, into lane 1's bank 0 coef macro) | release-3.0 |
+| Setup and hold, both modes, every corner | no negative slack | setup +0.104 ns (func), +17.07 ns (shift); hold +0.043 ns fast, +0.153 ns slow | release-3.0 |
+| `dc_` outputs from the clk pin | 35% of the period less 0.24 ns, 2.26 ns | -0.211 ns (dc_rsp_data[14]), open | release-3.0, link-window |
+| `dc_` output registers from the register mean | at most 0.3 ns | 0.280 ns on the flow's extraction (layout-figures); 0.275 ns on sign-off's (its port skew) | release-3.0 |
+| SRAM clock pins ahead of the register mean | inside their window, 0.1 ns at each end | window 0.700 to 1.324 ns, built 1.102 to 1.192 ns (0.403 and 0.133 ns) | release-3.0, layout-figures |
+| Locked bench on the RTL and both netlists at 7.143 ns; equivalence | pass | pass (bench, gatesim, equiv, rtl) | release-3.0 |
+| Latency, throughput, fit interval, refresh at gate level | 15 fixed, 2 bins a cycle, 12, at most 26,500 | 15, 2.000, 12.000, 26,095 | release-3.0, gate-workload |
+| Register-file read with four-port bypass to a multiplier operand | one cycle | the bench and fit checks pass; see the worst paths by class | release-3.0, worst-paths |
+| Same function as release 2.0 at every port in every cycle | bit for bit | every output port equal to release 1.2 in the eleven bench runs | release-3.0, port-compare |
+| Scan | eight chains within 1%, shift at 25 MHz | 8 chains of 1,271 and 1,272, shifted through at 40 ns | release-3.0, scan-sim |
+| Spare cells | 50 groups by region | 10 in each lane region, 30 in the band | release-3.0 |
+| Static drop; current density | at most 3% a rail; DC limits | 0.27% (3.25 mV); within, worst 0.46 of a limit | release-3.0, current-density |
+| Current per rail to size the chip for | at the SRAMs' table energies | 145.2 mA (133.7 mA at sign-off's power), drop 0.29%; fed from the west only 0.98%, from the east only 0.93% | 140-grid, 140-grid-west, 140-grid-east |
+| Global-route overflow of the finished layout; detailed routing | at most 4,539 tracks; clean | 86 tracks; 0 violations | release-3.0 |
+| DRC and LVS | no marker | pass (the kit's extra rule decks not run) | release-3.0 |
+| Mutants, coverage | sign-off's bars | 28 of 30, 18 of 20 (survivors 1, 29, 91, 104); 98.9% lines, 98.2% branches | release-3.0 |
+| Hand-off views | read back | 10 read-back checks, 0 failures; SPEF extracted at each corner as sign-off extracts | release-3.0, views-readback |
 
 ## Release 2.0
 
@@ -110,15 +162,19 @@ with its congestion maps beside it.
 | 1.0 | b160571 | the design at RTL freeze | `make release-1.0` (`build/releases/1.0/build/pnr`) | `make signoff-1.0` | the commit's `rtl/`, `tb/` |
 | 1.1 | bd434ba | correction-saturation counters, functional ECO on 1.0 | `make release-1.1` (`build/releases/1.1/build/eco/src/build/pnr`) | `make signoff-1.1` | with the commit's `eco/corr_sat.patch` |
 | 1.2 | 592a69d | the counters clear on read, metal-only ECO on 1.1 | `make release-1.2` (`build/releases/1.2/build/metal/src/build/pnr`) | `make signoff-1.2` | with the commit's `eco/corr_sat.patch` and `eco/read_clear.patch` |
-| 2.0 | 76ae5ae | release 1.2's RTL with power changes, on a new layout | `make final` (`build/pnr`), or `make release-2.0` from its commit (`build/releases/2.0/build/pnr`) | `make signoff` | `rtl/`, `tb/` |
-| 2.0-C | 34630df | release 2.0 in the 2,500 um x 2,000 um slot of the four-instance chip | `make c-final` (`build/c/pnr`) | `make release-2.0c` | `rtl/`, `tb/` |
+| 2.0 | 76ae5ae | release 1.2's RTL with power changes, on a new layout | `make release-2.0` from its commit (`build/releases/2.0/build/pnr`) | that commit's `make signoff` | the commit's `rtl/`, `tb/` |
+| 2.0-C | 34630df | release 2.0 in the 2,500 um x 2,000 um slot of the four-instance chip | `make release-2.0c-def` from its commit (`build/releases/2.0c/build/c/pnr`) | `make release-2.0c`, that commit's own release target | the commit's `rtl/`, `tb/` |
+| 3.0 | b27051e | release 2.0-C at 140 MHz, the lane's offsets a stage earlier | `make 140-final` (`build/140/pnr`) | `make -j2 release-3.0` | `rtl/`, `tb/` |
 
-The mainline holds release 2.0 and, beside it, release 2.0-C, whose own
-setup, floorplan, grid and clock files stand in `flow/albacore_iqc_c` and
-which shares every other stage. The mainline's `make final` still ends on
-release 2.0's recorded sum (checked in a copy of the checkout with the
-derivative's changes to the shared stages), and `make release-2.0` builds it
-from its release commit, which the derivative's [frozen] start uses. Release
+The mainline RTL is release 3.0's. Release 3.0's block files stand in
+`flow/albacore_iqc_140` and take release 2.0-C's floorplan, grid and clock
+files from `flow/albacore_iqc_c`, with the grade's settings, and every other
+stage is shared. Releases 2.0 and 2.0-C are rebuilt from their release
+commits, and each rebuilds to its recorded sum: `make release-2.0` (sum
+c030c28d..., seen in release-2.0c's run) and `make release-2.0c-def` (sum
+37801313..., seen in release-3.0's run). The mainline's `make final` and `make
+c-final` now build release 2.0's and 2.0-C's outlines from release 3.0's RTL
+at 125 MHz, which `make ci` routes and checks; they are not releases. Release
 2.0 is a new full layout of release 1.2's
 RTL with changes that save power, so it cannot be made as an ECO on release
 1.2's database. It must replace release 1.2 in the chip without a change
@@ -150,10 +206,11 @@ the release commits. The sums of releases 1.0 and 1.1 stay in `eco/` as well.
 `make sources` writes the RTL, testbench and file list of every release into
 `build/sources/release_1_0`, `_1_1`, `_1_2` and `_2_0`. Those of releases
 1.0 to 1.2 come from their exports with their own patches applied, and
-release 2.0's from the checkout.
+`_2_0` from the checkout, which now holds release 3.0's RTL; release 2.0's
+own is that of its commit.
 Each release's hand-off views carry their own in `sources/`.
 
-## Targets and results
+## Release 2.0 targets and results
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
@@ -209,23 +266,39 @@ standard-cell area without the macros and `die_area_um2` the die.
   in all eight runs (run record "mutant-104"). Sign-off's mutant check still
   counts them as survivors, and no formal proof was made (signoff/pending).
 - Glitch power is not counted by sign-off, and no change claims it.
-- The `dc_` outputs keep thin margins on both sides in both blocks: release
+- Release 3.0's `dc_` outputs miss their 2.26 ns window from the clk pin by
+  0.211 ns (release-3.0). Within 0.3 ns of the register mean, the window needs
+  a mean of at most 1.93 ns, and the register tree gives 1.96 to 2.11 ns
+  routed, set by each lane's pipeline gate, which clocks 1,110 registers across
+  a 2.5 mm region. Three attempts are recorded in run record "speed-140"; a
+  pipeline gate split by region in the RTL was not tried (signoff/pending).
+- The `dc_` outputs keep thin margins in releases 2.0 and 2.0-C: release
   2.0 +0.036 ns of window with its registers 0.260 ns from the mean, release
-  2.0-C +0.073 ns of window, 0.281 ns from the mean and +0.032 ns of hold at
-  the fast corner.
-- Release 2.0-C's drop was computed with every strap fed at both ends; an
-  instance fed from one side only was not analysed.
+  2.0-C +0.073 ns of window and +0.032 ns of hold at the fast corner. Release
+  2.0-C's registers stand 0.281 ns from the mean on sign-off's extraction (its
+  port skew) and 0.284 ns on the flow's, which the layout-figures check
+  reads; the two extractions differ by 1.9% of capacitance (run record
+  "views-3"). Release 3.0's are 0.275 ns and 0.280 ns.
+- Release 3.0's setup guard holds by 0.004 ns (+0.104 ns), and layouts that
+  differed only in the clock tree's `dc_` tap read up to 0.2 ns apart (run
+  record "speed-140").
+- Fed from one side only, release 3.0's drop is 0.98% (west) and 0.93% (east)
+  at the SRAMs' table energies, within 3% but over the 0.5% share that the
+  integration notes give the block (runs 140-grid-west, 140-grid-east).
 - Each lane's `read_held` register (64 flip-flops) holds a configuration read
   word that the configuration block takes in the same cycle; the bench passes
   with its gate stuck shut. It was left, as removing it changes the function's
   structure outside the power work.
 - The kit's extra DRC rule decks ran once, on release 2.0-C's GDS (0 markers,
-  run c-extra-drc); not on release 2.0's. The density rules were not run, and
-  neither GDS carries metal fill, which the chip adds (doc/integration.rst).
-- The rtl check rests part of its compare points on random cycles (641 of
-  33,988 in release-2.0).
-- The slow and fast SPEF of the views are the nominal extraction scaled, and
-  marked as estimates (run record "views-1").
+  run c-extra-drc); not on release 2.0's or 3.0's. The density rules were not
+  run, and no GDS carries metal fill, which the chip adds (doc/integration.rst).
+- The rtl check rests part of its compare points on random cycles: 402 of
+  34,000 in release-3.0 (641 of 33,988 in release-2.0), the products of the
+  lane correction among them (`u_correct.gain_product`, `skew_product`), which
+  the sign-off's prover leaves to simulation.
+- Releases 2.0 and 2.0-C were handed off with slow and fast SPEF that scaled
+  the layout tool's extraction, marked as estimates; release 3.0's views are
+  extracted at each corner as sign-off extracts them (run record "views-3").
 - The stage power estimate now reads sign-off's sequential power (run record
   "stage-power-bias"); about 3,400 fit-engine flip-flops still read 5 to 15%
   low there, since the simulation starts them unknown.
@@ -248,8 +321,15 @@ with the same function at every port in every cycle. The breakdown of release
 registers that seldom change, the SRAMs' read data loaded only after a read,
 write buses, operands and the capture's record bus held still when nobody
 uses them, and each SRAM bank's own record write data. The mainline `rtl/`
-and `tb/` hold release 2.0, which is release 1.2's RTL with these changes and
+and `tb/` held release 2.0, which is release 1.2's RTL with these changes and
 release 1.2's testbench unchanged.
+
+Release 3.0 changes the RTL for speed: at 7.143 ns the lane's path from the
+raw sample through the offset subtraction to the correction products missed
+by 0.97 ns on release 2.0-C's routed netlist (run record "speed-140"). The
+offsets are subtracted one stage earlier, beside the coefficient bank select,
+with the same value in every register from E4 on and the same function at
+every port in every cycle (specification, Release 3.0).
 
 ## Using the repository
 
@@ -263,16 +343,16 @@ project's root, the full flow from synthesis through detailed routing,
 `signoff run --early` on the placed layout, the floorplan check, the sign-off
 command's layout and slack checks on the routed layout (a miss fails unless
 `signoff/pending` lists it), and the equivalence of the routed netlist with
-the RTL. It also places release 2.0-C, holds it to its floorplan and runs
-`signoff run --early` on it (`make c-ci`). A clean clone of commit 3d816fd
-with an empty HOME ran `.ci/run` in 25 minutes 21 seconds: "7 passed, 0
-failed".
+the RTL. It also places release 2.0-C's and release 3.0's layouts (the
+latter synthesized at 7.143 ns), holds each to its floorplan and runs
+`signoff run --early` on it (`make c-ci`, `make 140-ci`). The mainline flow
+builds release 2.0's outline from the mainline RTL at 125 MHz.
 
     make signoff
 
-This rebuilds every result: release 1.2's final DEF from its release commit
-for the [frozen] start (checked against its recorded sum), release 2.0 from
-synthesis to GDS, the hand-off views (`build/views`: GDS, abstract LEF,
+This rebuilds every result of the mainline's two-instance outline: release
+1.2's final DEF from its release commit for the [frozen] start (checked
+against its recorded sum), the mainline from synthesis to GDS, the hand-off views (`build/views`: GDS, abstract LEF,
 Liberty for the slow, typical and fast corners, scan-inserted netlist and scan
 chain description, SPEF for each corner, SDC for both modes, and the RTL and
 testbench in `sources/`), the pictures and congestion maps. It then runs the
@@ -288,20 +368,32 @@ again. The TopMetal2 spacing rule TM2.bR is held by the floorplan check.
 `RELEASE_1_2_DEF=PATH` takes an already built release 1.2 DEF, whose sum is
 checked all the same.
 
-    make -j2 release-2.0c
+    make -j2 release-3.0
 
-This does the same for release 2.0-C: release 2.0's final DEF from its commit
-for the [frozen] start (checked against `eco/release_2_0.sha256`), release
-2.0-C from synthesis to GDS in `build/c`, its views in `build/c/views`, the
-whole sign-off of `signoff/albacore_iqc_c.toml`, every own check on its
-layout and the worst paths. `RELEASE_2_0_DEF=PATH` takes an already built
-release 2.0 DEF. `make c-TARGET` runs a layout or check target for the
-derivative (`c-place`, `c-final`, `c-check-floorplan`, `c-early`,
-`c-stage-power` and the others); `PLAN=x make c-place C_DIR=build/c_x` places
-one of the arrangements of the floorplan study. `make c-grid-current` and
-`make grid-current` give the supply current at the SRAMs' table energies, and
-`make c-extra-drc` runs the kit's extra rule decks on release 2.0-C's GDS
-(about 50 minutes).
+This builds release 3.0: release 2.0-C's final DEF from its commit for the
+[frozen] start (checked against `eco/release_2_0c.sha256`), release 3.0 from
+synthesis at 7.143 ns to GDS in `build/140`, its views in `build/140/views`,
+the whole sign-off of `signoff/albacore_iqc_140.toml` from the project's
+root, every own check on its layout at the grade's period and the worst
+paths. `RELEASE_2_0C_DEF=PATH` takes an already built release 2.0-C DEF.
+`make 140-TARGET` runs a layout or check target for release 3.0 (`140-place`,
+`140-final`, `140-check-floorplan`, `140-early`, `140-stage-power`,
+`140-link-window` and the others). `make 140-grid-current`, `140-grid-west`
+and `140-grid-east` give its supply current, drop and current density at the
+SRAMs' table energies, fed at both strap ends, the west ends or the east ends.
+
+    make release-2.0c
+
+This runs release 2.0-C's own release target in an export of its commit:
+release 2.0 from its commit for that release's [frozen] start, release 2.0-C
+from synthesis to GDS and its whole sign-off. The lock is compared only at
+the project's root, so it has nothing to judge in an export.
+`make c-TARGET` runs a layout or check target on release 2.0-C's outline in
+the checkout; `PLAN=x make c-place C_DIR=build/c_x` places one of the
+arrangements of the floorplan study. `make c-grid-current` and `make
+grid-current` give the supply current at the SRAMs' table energies, and `make
+c-extra-drc` runs the kit's extra rule decks on the derivative's GDS (about
+50 minutes).
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`,
 `gds`, `views`, `views-readback`, `picture`, `congestion`, `check-floorplan`,
@@ -326,11 +418,12 @@ The block is one flat level, so no flat timing across a hierarchy applies.
 | --- | --- |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | reference model package and top-level testbench (locked), the fit engine's schedule checks and the power checks |
-| `constraints/` | one SDC per mode (`func`, `shift`) |
-| `flow/` | layout scripts, view scripts, stage power and their make rules, the make rules of the earlier releases; `flow/albacore_iqc_c/` holds release 2.0-C's setup, floorplan, grid and clock files |
+| `constraints/` | one SDC per mode (`func`, `shift`), the period from `PERIOD` |
+| `flow/` | layout scripts, view scripts, stage power and their make rules, the make rules of the earlier releases; `flow/albacore_iqc_c/` holds release 2.0-C's setup, floorplan, grid and clock files, and `flow/albacore_iqc_140/` release 3.0's |
 | `tools/` | tool set-up: make include, synthesis script, hooks, tool notes |
 | `scripts/` | the project's own checks, reports and generators |
 | `eco/` | the SHA-256 sums of the releases' final DEFs |
+| `design.json`, `design_140.json` | the design at 125 MHz and at release 3.0's 140 MHz, for sign-off |
 | `signoff/` | sign-off configuration, locked limits, feed points and open items |
 | `doc/` | specification, interface specification, integration notes, design review |
 | `runs/` | table of runs and run records |
