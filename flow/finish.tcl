@@ -10,6 +10,43 @@ load_stage 4_route.odb
 # clock edge at the registers, which took twice their delay off the window. A change at the clock tree stage
 # would route the whole tree differently and move both ends by more than that.
 set block [ord::get_db_block]
+
+# Where the setup gives several drives, each is timed on the routed wires at the slow corner, and the one that
+# puts the registers nearest link_finish_ahead ahead of the register mean, and never further, is taken. The tree
+# stage's trim lands them within one step of drive, 0.05 to 0.08 ns, of its aim, and the routed tree moves them
+# by up to 0.04 ns more against the mean.
+if {[llength $link_tap_finish_master] > 1} {
+  restore_cut_resistance
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $results/link_trim.spef
+  scale_spef $results/link_trim.spef $results/link_trim_slow.spef [dict get $corner_capacitance slow]
+  read_spef -corner slow $results/link_trim_slow.spef
+  set tap [$block findInst link_clock_tap]
+  set links [clock_pins [port_registers dc_* OUTPUT]]
+  set link_names [lmap pin $links {get_full_name $pin}]
+  set register_mean [mean_arrival [lmap pin [dict get [register_clock_pins] registers] {
+    expr {[get_full_name $pin] in $link_names ? [continue] : $pin}
+  }] slow]
+  set chosen ""
+  $tap setDoNotTouch 0
+  foreach master $link_tap_finish_master {
+    $tap swapMaster [[ord::get_db] findMaster $master]
+    set ahead [expr {$register_mean - [mean_arrival $links slow]}]
+    puts [format "link tap trim on the routed layout: %s puts the dc_ output registers %.3f ns ahead of %.3f ns" \
+      $master $ahead $register_mean]
+    if {$ahead <= $link_finish_ahead && ($chosen eq "" || $ahead > [lindex $chosen 1])} {
+      set chosen [list $master $ahead]
+    }
+  }
+  if {$chosen eq ""} {
+    error "no drive of the dc_ output tap keeps the registers within $link_finish_ahead ns of the register mean"
+  }
+  set link_tap_finish_master [lindex $chosen 0]
+  $tap swapMaster [[ord::get_db] findMaster $link_tap_finish_master]
+  $tap setDoNotTouch 1
+  file delete $results/link_trim.spef $results/link_trim_slow.spef
+}
+
 if {$link_tap_finish_master ne ""} {
   set link_nets {}
   foreach inst [$block getInsts] {

@@ -156,8 +156,10 @@ set spare_grid {
 # Buffers that timing-driven placement put on the dc_ output flip-flops' nets go before those nets are held
 set link_rebuffers_removed 0
 
-# The finish gives the dc_ output clock tap this drive on the routed layout (none: no change)
+# The finish gives the dc_ output clock tap this drive on the routed layout (none: no change), or of several
+# drives the one that puts the dc_ output registers nearest link_finish_ahead ahead of the register mean
 set link_tap_finish_master sg13g2_buf_8
+set link_finish_ahead 0.29
 
 # Repairs give slack above their margins to power and area (1), or keep it (0)
 set spend_slack 1

@@ -148,6 +148,47 @@ foreach pin [concat $sram_pins $link_pins] {
   $pin disconnect
 }
 
+# LANE PIPELINE GATES
+# Each lane's pipeline gate clocks about 1,110 registers along its 2.5 mm region, and the tree behind it was the
+# deepest branch, to which every other register was balanced. Where the setup asks for copies, the gate is
+# copied, and each copy, with the same clock, enable and test enable, clocks the registers of one stretch of the
+# region and stands among them.
+foreach gate [$block getInsts] {
+  if {$pipeline_gate_copies < 2 || ![string match *u_lane.u_clock_gate.u_cell [$gate getName]]} {
+    continue
+  }
+  regexp {g_lane\\?\[(\d+)\\?\]} [$gate getName] -> lane
+  set sinks [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set sinks [lsort -real -index 0 [lmap iterm $sinks {list {*}[location $iterm] $iterm}]]
+  set size [expr {int(ceil([llength $sinks] / double($pipeline_gate_copies)))}]
+  for {set copy 0} {$copy < $pipeline_gate_copies} {incr copy} {
+    set group [lrange $sinks [expr {$copy * $size}] [expr {($copy + 1) * $size - 1}]]
+    set x [average [lmap sink $group {lindex $sink 0}]]
+    set y [average [lmap sink $group {lindex $sink 1}]]
+    if {$copy == 0} {
+      $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      continue
+    }
+    set twin [odb::dbInst_create $block [$gate getMaster] lane${lane}_pipeline_gate_copy$copy]
+    foreach pin {CLK GATE SCE} {
+      [$twin findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block lane${lane}_pipeline_clock_copy$copy]
+    $net setSigType CLOCK
+    [$twin findITerm GCLK] connect $net
+    foreach sink $group {
+      [lindex $sink 2] disconnect
+      [lindex $sink 2] connect $net
+    }
+    $twin setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $twin setPlacementStatus PLACED
+  }
+  puts "lane $lane pipeline gate: [llength $sinks] registers shared by $pipeline_gate_copies copies"
+}
+if {$pipeline_gate_copies > 1} {
+  detailed_placement
+}
+
 # REGISTER TREE
 # Leaves drive at most 8 pins, the library's fanout limit. The tree is built of the strong buffers and inverters
 # with spans of up to 800 um, which took the mean insertion delay at the slow corner from 3.4 ns (all cells, 200

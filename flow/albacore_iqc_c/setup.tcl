@@ -72,3 +72,6 @@ set link_aim_latest 1.90
 
 # Drives that the dc_ output tap may take to trim their arrival, strongest first
 set link_tap_masters {sg13g2_buf_16}
+
+# Copies of each lane's pipeline clock gate, each clocking one stretch of the lane's registers (1: the gate alone)
+set pipeline_gate_copies 1
