@@ -1189,9 +1189,17 @@ Layout settings
 - The register tree is release 2.0-C's. The SRAM tree, built by hand, stands
   about 0.95 ns ahead of the register mean without delay buffers (aim at
   least 0.8 ns).
-- The ``dc_`` output registers aim 0.28 ns ahead of the register mean at the
-  tree stage. Their tap takes the drive (buf_16, 8, 4 or 2) that lands them
-  nearest the aim, which holds to the routed layout within 0.03 ns.
+- Each lane's pipeline gate is copied sixteen times at the tree stage. Every
+  copy has the gate's clock, enable and test enable, stands among the
+  registers of one sixteenth of the lane (sorted west to east, 70 each) and
+  clocks those alone. The gate's subtree had been the deepest branch of the
+  register tree, to which every other register was balanced, and the copies
+  took the routed register mean from 2.10 to 2.00 ns. The RTL keeps one gate
+  a lane, and sign-off's equivalence takes the copies as the same enable.
+- The ``dc_`` output registers aim 0.26 ns ahead of the register mean at the
+  tree stage, where their tap takes the drive (buf_16, 8, 4 or 2) nearest
+  the aim. The finish times the four drives again on the routed layout and
+  keeps the one that puts them nearest 0.29 ns ahead, never further.
 
 Clock budget
 ------------
@@ -1200,11 +1208,12 @@ At 140 MHz the ``dc_`` window from the clk pin is 35% of the period less the
 0.24 ns setup uncertainty, 2.26 ns. A ``dc_`` output takes 0.54 ns from its
 clock pin to the port and its clock's late arrival lies about 0.09 ns after
 the midway one, so the registers must be clocked by 1.63 ns midway. Within
-0.3 ns of the register mean, that needs a mean of at most 1.93 ns. The
-register tree gives 1.96 to 2.11 ns routed at this size, set by the lanes'
-pipeline gates, each of which clocks 1,110 registers across a 2.5 mm region,
-so the window is missed by about 0.1 to 0.2 ns while the registers keep their
-0.3 ns bound and their hold. The SRAM window does not bind: the SRAM tree
+0.3 ns of the register mean, that needs a mean of at most 1.93 ns. With one
+pipeline gate a lane, clocking 1,110 registers across a 2.5 mm region, the
+register tree gave 1.96 to 2.11 ns routed, and with the gate's copies 2.00
+ns. The tap's drives step by about 0.07 ns at the registers, so they end
+0.23 ns ahead rather than 0.29, and the window is missed by about 0.16 ns
+while the registers keep their 0.3 ns bound and their hold. The SRAM window does not bind: the SRAM tree
 reaches its pins at 0.91 to 1.01 ns, and both ends keep more than 0.1 ns on
 the release layout. The figures of the release are in the run record
 "release-3.0", and the ``dc_`` window stands as an open item.

@@ -156,6 +156,12 @@ estimate of the finished layout unless named.
    * - ``dc_`` tap trimmed by its drive, aim 0.28 ns ahead (commit 8aa9c6b, runs a3, a5)
      - registers within 0.02 ns of the aim, window +0.06 ns better
      - 0.248 (a3) and 0.280 ns (a5) ahead; window -0.117 (a3) and -0.211 ns (a5), the mean 1.964 and 2.096 ns
+   * - Each lane's pipeline gate copied 8, 12 or 16 times, each copy clocking one stretch of the lane (runs s12, s14, s13, from a5's placement)
+     - the lanes' gate subtrees, the deepest branches, lose one or two levels, and the mean about 0.1 ns
+     - routed mean 2.004, 2.003 and 1.997 ns against 2.096; sign-off setup +0.153 ns and hold +0.048 ns with 16 copies (s15)
+   * - The finish times the tap's four drives on the routed layout and keeps the one nearest 0.29 ns ahead (commit e9b2d51, run s15)
+     - the registers at 0.27 to 0.29 ns ahead
+     - buf_8 0.302, buf_4 0.228 ns ahead on s13's routed layout: the step between drives is 0.074 ns, so buf_4 stays and the window is -0.163 ns
 
 The SRAM advance aim was lowered to 0.8 ns, but the hand-built SRAM tree
 already stands 0.93 to 0.96 ns ahead at the tree stage, so no register delay
@@ -165,9 +171,11 @@ ns, high end 1.324 ns with 0.133 ns).
 
 Runs differ by up to 0.2 ns of setup and 0.15 ns of register mean from small
 changes of the clock tree (a1 against a3, which differ only in the ``dc_``
-tap). Release 3.0 is therefore the layout of commit b27051e whose sign-off was
-read before the release run (a5: +0.104 ns), and the release run repeats it
-at six threads.
+tap). A release is therefore a layout whose sign-off slack was read before
+its release run, which repeats it at six threads. The first release run
+(release-3.0a, commit b27051e) repeated a5 and ended SIGNOFF PASS with the
+``dc_`` window at -0.211 ns; the second (release-3.0, commit e9b2d51) repeats
+s15, with the gate copies, at +0.153 ns of setup and -0.163 ns of window.
 
 The dc_ window
 ==============
@@ -186,22 +194,28 @@ Three attempts, each from the budget above:
    0.047 ns to 1.985 ns, the ``dc_`` registers took an earlier source and
    stood 0.374 ns ahead (window -0.003 ns, but over the 0.3 ns bound), and
    hold failed at both corners (-0.059 ns slow, -0.051 ns fast). Not taken.
-3. A shallower register tree (runs s1 to s10, tree stage only, from a1's
-   placement). A skew limit of 0.15 ns, a looser leaf slew, 1,400 um between
-   buffers, inverters alone, cloned clock gates (59 copies) and a hand-built
-   trunk from the pin to the registers' centre (two inv_16) all left the mean
-   between 1.86 and 2.31 ns. With the trunk and a tree on each gated net, the
-   lanes' pipeline gates, with 1,110 registers each across a 2.5 mm region,
-   took 1.15 to 1.27 ns from gate to register on their own, which sets the
-   tree's depth whatever the trunk does.
+3. A shallower register tree. At the tree stage alone (runs s1 to s10, from
+   a1's placement), a skew limit of 0.15 ns, a looser leaf slew, 1,400 um
+   between buffers, inverters alone, the tree builder's own gate clones (59,
+   none of them a lane's pipeline gate) and a hand-built trunk from the pin to
+   the registers' centre (two inv_16) all left the mean between 1.86 and 2.31
+   ns. With the trunk and a tree on each gated net, the lanes' pipeline gates,
+   with 1,110 registers each across a 2.5 mm region, took 1.15 to 1.27 ns from
+   gate to register on their own, the deepest branches of all. Copying each
+   lane's pipeline gate by stretch of the lane (runs s12 to s15, routed) took
+   the mean to 2.00 ns, 0.10 ns lower, and the window to -0.082 ns with the
+   registers 0.303 ns ahead (8 copies), or to -0.163 ns at 0.228 ns ahead (16
+   copies), since the tap's drives step by 0.074 ns there and 0.302 ns ahead is
+   over the bound less its margin.
 
 A non-scan flip-flop (dfrbpq_2) with the scan multiplexer beside it would
 take 0.08 ns off each ``dc_`` output path (0.391 against 0.473 ns from clock
-to port in a one-cell check), which does not close the window alone, and was
-not made. Splitting each lane's pipeline gate by region in the RTL, which
-attempt 3 points at, was not tried. The window stays open with its best
-figure in signoff/pending; the ``dc_`` registers keep the 0.3 ns bound and
-their output hold.
+to port in a one-cell check); with the registers held at 0.29 ns and a mean
+of 2.00 ns that would leave the window within about 0.01 ns of closing. It
+needs the scan stitching, the chain description, the scan simulation and the
+floorplan check's chain trace to know a multiplexed flip-flop, and was not
+made. The window stays open with its best figure in signoff/pending; the
+``dc_`` registers keep the 0.3 ns bound and their output hold.
 
 Not run
 =======
