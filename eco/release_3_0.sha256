@@ -1,1 +1,1 @@
-fb726c6bb388268f61203da199a221d39885eed42654e9c19fa78373333dee55  final.def
+d6aa7991a59bc26245eb60f47a8cf470f89c16bda8e55662347be53e5ae1fa70  final.def

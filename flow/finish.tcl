@@ -84,6 +84,51 @@ if {$link_tap_finish_master ne ""} {
   }
 }
 
+# PORT BUFFERS
+# Sign-off wants a buffer between every switching input port and its logic. The repairs after placement may hand
+# a port's loads back to the port's own net (rst_n and the reset synchronizer on release 3.0's layout), so each
+# such load gets a buffer of its own here, and only the nets that change are routed again.
+set port_loads {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![regexp {^sg13g2_(buf|dlygate4sd\d)_} [[[$iterm getInst] getMaster] getName]]} {
+      lappend port_loads [list $net $iterm]
+    }
+  }
+}
+if {[llength $port_loads]} {
+  global_route -start_incremental
+  set rerouted {}
+  foreach load $port_loads {
+    lassign $load net iterm
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set dbu [$block getDbUnitsPerMicron]
+    set xy [lmap value [lrange [$iterm getAvgXY] 1 2] {expr {$value / double($dbu)}}]
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin -buffer_name port_buffer \
+      -net_name port_buffer_net -location $xy]
+    puts "port buffer [get_full_name $buffer] between [$net getName] and [get_full_name $pin]"
+    lappend rerouted $net [[[$block findInst [get_full_name $buffer]] findITerm X] getNet]
+  }
+  detailed_placement
+  foreach net [lsort -unique $rerouted] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  set bottom [lindex [split $signal_layers -] 0]
+  set top [lindex [split $signal_layers -] 1]
+  detailed_route -bottom_routing_layer $bottom -top_routing_layer $top
+  set violations [detailed_route_num_drvs]
+  if {$violations} {
+    error "the port buffers routed with $violations violations"
+  }
+}
+
 # FILL
 # Fill cells alone close the rows, because the decap cells break rule M1.b.
 filler_placement sg13g2_fill_*
