@@ -48,3 +48,11 @@ a2n,7cb0794,"a1's placement with a non-default rule on every level of the regist
 a3,7cb0794,"a1 with the dc_ tap trimmed by its drive: dc_ registers 0.248 ns ahead, dc_ window -0.117 ns, sign-off setup -0.072 ns",98719,-0.072,,+0.042,,0,,5000000,speed_140.rst,
 a4,7cb0794,"a3 with effort high and a 0.5 ns margin on global routes: flow setup +0.095 ns, fast hold -0.035 ns",98719,+0.095,0.000,-0.035,,0,,5000000,speed_140.rst,
 a5,f60a870,"offsets subtracted at E3, dc_ tap trim: sign-off setup +0.104 ns, hold +0.043 ns; dc_ registers 0.280 ns ahead, dc_ window -0.211 ns, SRAM window margins 0.403 and 0.133 ns",98734,+0.104,0.000,+0.043,"26 tracks at placement",0,,5000000,speed_140.rst,
+s12,8aa9c6b,"a5's placement, each lane's pipeline gate copied 8 times (five threads), to the finished layout: register mean 2.004 ns, dc_ registers 0.303 ns ahead, dc_ window -0.082 ns (flow)",98734,+0.171,0.000,-0.017,,0,,5000000,speed_140.rst,
+s13,8aa9c6b,"as s12 with 16 copies and the dc_ aim at 0.26 ns: mean 1.997 ns, dc_ registers 0.228 ns ahead, dc_ window -0.159 ns (flow)",98734,+0.116,0.000,+0.006,,0,,5000000,speed_140.rst,
+s14,8aa9c6b,"as s13 with 12 copies: mean 2.003 ns, dc_ registers 0.302 ns ahead, dc_ window -0.085 ns, fast hold -0.042 ns (flow)",98734,+0.162,0.000,-0.042,,0,,5000000,speed_140.rst,
+s15,e9b2d51,"s13 finished with the tap's drives timed on the routed layout (buf_4 kept): sign-off setup +0.153 ns, hold +0.048 ns, clocks pass, port skew 0.235 ns; dc_ window -0.163 ns (flow)",98734,+0.153,0.000,+0.048,,0,,5000000,speed_140.rst,
+release-3.0a,b27051e,"make -j2 release-3.0 from a fresh clone (layout of a5): SIGNOFF PASS albacore_iqc_140 with lock, 30 passed; every own check but the dc_ window (-0.211 ns); 38 min 18 s",98722,+0.104,0.000,+0.043,"86 tracks on a fresh global route",0,1835057,5000000,release_3_0.rst,160.40
+release-3.0b,e9b2d51,"make -j2 release-3.0 from a fresh clone (layout of s15): SIGNOFF FAIL, 29 passed, electrical failed (rst_n meets the reset synchronizer with no buffer); dc_ window -0.163 ns; 44 min 49 s",98722,+0.153,0.000,+0.048,"62 tracks on a fresh global route",0,1836800,5000000,release_3_0.rst,160.62
+s16,a3d35ef,"release-3.0b's routed layout finished with a buffer on every switching input port's load (rst_n to the synchronizer): sign-off electrical, slack, clocks and routing pass",98722,+0.153,,,,0,,5000000,release_3_0.rst,
+140-grid-b,e9b2d51,"make 140-grid-current, 140-grid-west and 140-grid-east on release-3.0b's layout: 174.51 mW, 145.4 mA a rail; drop 0.30% both ends, 1.01% west only, 0.93% east only (VSS); worst density 0.915 of its limit (Metal1, west only)",98722,,,,,,,5000000,release_3_0.rst,174.51
