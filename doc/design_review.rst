@@ -100,12 +100,12 @@ testbench run (``+test=NAME``) or flow run that covers it.
    * - R16
      - At 7.143 ns the SRAM window closes: the input setup of release 2.0-C's paths into the macros puts the high end at about 0.49 ns, below the low end of 0.79 ns set by the macro inputs' hold at the fast corner
      - major
-     - Repairs keep their slack and estimate the slow corner's extraction, which took the paths into the macros from -0.078 to +0.133 ns at the high end; the low end follows the built pins through hold repair
+     - Repairs keep their slack and estimate the slow corner's extraction, which took the paths into the macros from -0.078 to +0.138 ns at the high end; the low end follows the built pins through hold repair
      - ``make 140-layout-figures`` with 0.1 ns at each end (release-3.0)
    * - R17
      - The ``dc_`` window from the clk pin needs a register mean of about 1.90 ns, while the SRAM pins must stay about 0.8 to 1.1 ns ahead of that mean
      - major
-     - The SRAM tree is built by hand and stands about 0.95 ns ahead of any mean from 1.9 to 2.1 ns, so only the ``dc_`` window binds; the register tree gives 1.96 to 2.11 ns routed, and the window stays open by 0.1 to 0.2 ns after three attempts (specification, Release 3.0)
+     - The SRAM tree is built by hand and stands about 0.95 ns ahead of any mean from 1.9 to 2.1 ns, so only the ``dc_`` window binds; the register tree gives 2.00 ns routed with each lane's pipeline gate copied, and the window stays open by 0.163 ns after three attempts (specification, Release 3.0)
      - the clock budget of run record "speed-140"; ``make 140-link-window`` (open, signoff/pending)
    * - R18
      - Every setup class needs 0.73 to 0.80 ns at 7.143 ns, two of them on the architectural single cycles of the register-file read

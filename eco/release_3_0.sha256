@@ -1,1 +1,1 @@
-d6aa7991a59bc26245eb60f47a8cf470f89c16bda8e55662347be53e5ae1fa70  final.def
+fa025c50d4cc947b724a84bc0ef341163e993bdc4f1c85d768eb3aa3a9453dd7  final.def

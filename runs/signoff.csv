@@ -17,6 +17,24 @@ albacore_iqc,setup_slack_ns,0.179355
 albacore_iqc,synth_cells,98438
 albacore_iqc,timed_endpoints,43541
 albacore_iqc,wire_length_um,1.10974e+07
+albacore_iqc_140,bench_fit_interval_cycles,12
+albacore_iqc_140,bench_lane_bins_per_cycle,2
+albacore_iqc_140,bench_latency_cycles,15
+albacore_iqc_140,bench_refresh_cycles,26095
+albacore_iqc_140,cell_area_um2,1.8368e+06
+albacore_iqc_140,core_area_um2,3.78387e+06
+albacore_iqc_140,die_area_um2,5e+06
+albacore_iqc_140,excepted_endpoints,1548
+albacore_iqc_140,exceptions,8
+albacore_iqc_140,hold_slack_ns,0.048426
+albacore_iqc_140,latency_spread_cycles,0
+albacore_iqc_140,max_delays_ns,23.572
+albacore_iqc_140,period_ns,7.143
+albacore_iqc_140,power_mw,160.623
+albacore_iqc_140,setup_slack_ns,0.153061
+albacore_iqc_140,synth_cells,98722
+albacore_iqc_140,timed_endpoints,43617
+albacore_iqc_140,wire_length_um,9.75795e+06
 albacore_iqc_c,bench_fit_interval_cycles,12
 albacore_iqc_c,bench_lane_bins_per_cycle,2
 albacore_iqc_c,bench_latency_cycles,15

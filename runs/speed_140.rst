@@ -103,23 +103,23 @@ the midway and the late arrival of its clock.
    * - register mean, slow
      - at most 1.90 ns for the ``dc_`` window with the registers 0.3 ns ahead
      - 2.031
-     - see run record "release-3.0"
+     - 1.997
    * - ``dc_`` output registers, slow
      - at most 1.63 ns (window), at least mean - 0.30 ns
      - 1.825 (0.217 ahead)
-     - see run record "release-3.0"
+     - 1.773 (0.236 ahead)
    * - SRAM clock pins, slow
      - advance above the low end + 0.1 and below the high end - 0.1
      - 0.967 to 1.102 ahead
-     - see run record "release-3.0"
+     - 0.982 to 1.073 ahead
    * - SRAM input hold, fast
      - sets the low end; hold repair keeps 0.1 ns at the tree stage
      - +0.162 ns
-     - see run record "release-3.0"
+     - +0.178 ns
    * - worst hold, fast
      - at least 0, the ``dc_`` outputs' early side among them
      - -0.010 ns (flow)
-     - see run record "release-3.0"
+     - +0.048 ns (sign-off)
 
 The two windows pull the mean opposite ways only weakly here. The SRAM tree
 is built by hand from the clk pin and reaches the pins at 0.91 to 1.01 ns
@@ -174,8 +174,10 @@ changes of the clock tree (a1 against a3, which differ only in the ``dc_``
 tap). A release is therefore a layout whose sign-off slack was read before
 its release run, which repeats it at six threads. The first release run
 (release-3.0a, commit b27051e) repeated a5 and ended SIGNOFF PASS with the
-``dc_`` window at -0.211 ns; the second (release-3.0, commit e9b2d51) repeats
-s15, with the gate copies, at +0.153 ns of setup and -0.163 ns of window.
+``dc_`` window at -0.211 ns; the second (release-3.0b, commit e9b2d51)
+repeated s15, with the gate copies, and failed sign-off's electrical check on
+rst_n; the third (release-3.0, commit a3d35ef) repeats s16, s15 with a buffer
+on rst_n's load, at +0.153 ns of setup and -0.163 ns of window.
 
 The dc_ window
 ==============
