@@ -56,3 +56,6 @@ release-3.0a,b27051e,"make -j2 release-3.0 from a fresh clone (layout of a5): SI
 release-3.0b,e9b2d51,"make -j2 release-3.0 from a fresh clone (layout of s15): SIGNOFF FAIL, 29 passed, electrical failed (rst_n meets the reset synchronizer with no buffer); dc_ window -0.163 ns; 44 min 49 s",98722,+0.153,0.000,+0.048,"62 tracks on a fresh global route",0,1836800,5000000,release_3_0.rst,160.62
 s16,a3d35ef,"release-3.0b's routed layout finished with a buffer on every switching input port's load (rst_n to the synchronizer): sign-off electrical, slack, clocks and routing pass",98722,+0.153,,,,0,,5000000,release_3_0.rst,
 140-grid-b,e9b2d51,"make 140-grid-current, 140-grid-west and 140-grid-east on release-3.0b's layout: 174.51 mW, 145.4 mA a rail; drop 0.30% both ends, 1.01% west only, 0.93% east only (VSS); worst density 0.915 of its limit (Metal1, west only)",98722,,,,,,,5000000,release_3_0.rst,174.51
+r20-rebuild,f3c14af,"make release-2.0 from commit 76ae5ae in an export: release 2.0's final DEF rebuilt to its recorded sum c030c28d...",98438,,,,,,,5490720,release_3_0.rst,
+release-3.0,a3d35ef,"make -j2 release-3.0 SIGNOFF_ARGS=--record from a fresh clone beside the locked limits and testbench: release 2.0-C rebuilt to its sum for [frozen], SIGNOFF PASS albacore_iqc_140 with lock, 30 passed; own checks scan-sim, xcheck, current-density, layout-figures and gate-workload passed, link-window failed (-0.163 ns); the disk filled during the fit checks",98722,+0.153,0.000,+0.048,"76 tracks on a fresh global route",0,1836795,5000000,release_3_0.rst,160.62
+release-3.0-own,a3d35ef,"fit-checks, 140-views-readback, port-compare and 140-worst-paths run again in release-3.0's clone on the same layout and sign-off output: all pass (8 fit runs, 10 read-back checks, ports equal in 11 runs, worst setup class +0.153 ns)",98722,+0.153,,+0.048,,,,5000000,release_3_0.rst,
