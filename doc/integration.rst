@@ -10,8 +10,9 @@ on its east edge, and takes clock, reset and scan on its south edge. Its
 function and ports are specified in the interface specification, and its
 clocking, floorplan and grid in the specification.
 
-These notes are for release 2.0, and their part Release 2.0-C for the
-derivative of the four-instance chip, 2,500 um by 2,000 um. Release 2.0's
+These notes are for release 2.0, their part Release 2.0-C for the
+derivative of the four-instance chip, 2,500 um by 2,000 um, and their part
+Release 3.0 for that derivative at 140 MHz. Release 2.0's
 figures come from release-2.0, the release run: ``make signoff`` of commit
 76ae5ae in a fresh clone. The sign-off
 command gave SIGNOFF PASS with the lock check applicable, and every check of
@@ -236,6 +237,145 @@ What differs from release 2.0
 - The power on the workload is 141.8 mW against 148.3 mW, since the die is
   smaller and its wires shorter.
 - The spare groups stand ten in each lane region and thirty in the band.
+
+Release 3.0
+===========
+
+Release 3.0 is release 2.0-C at 140 MHz (7.143 ns) for the faster
+four-instance chip, whose converter and phase processor run at that clock.
+The function at every port in every cycle is release 2.0-C's, and so are the
+slot, the outline, every pin's shape and place and the pin order, which
+sign-off holds to release 2.0-C's final layout (release-3.0, frozen check).
+The chip's floorplan and the block's place in it do not change: Release
+2.0-C's Outline, placement and pins, and its rules for orientation, hold
+unchanged. The layout inside is new. The figures come from release-3.0, the
+release run (run record "release-3.0").
+
+Timing at 140 MHz
+-----------------
+
+The ``dc_`` ports get 65% of the period outside the block (4.643 ns) and the
+``ph_`` outputs 45% (3.215 ns), counted from the block's flip-flop mean, as
+the locked limits give them. Seen from the clk pin with an ideal edge there,
+the 0.24 ns and 0.05 ns of uncertainty and the 5% derate, from the views'
+timing sessions (release-3.0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``dc_`` inputs, setup before the edge
+     - ``dc_`` inputs, hold after the edge
+     - ``dc_`` outputs change after the edge
+     - ``ph_`` outputs change after the edge
+   * - slow
+     - -0.402 ns
+     - 1.192 ns
+     - 1.962 to 2.227 ns
+     - 2.260 to 2.917 ns
+   * - typical
+     - -0.260 ns
+     - 0.868 ns
+     - 1.302 to 1.480 ns
+     - 1.474 to 1.861 ns
+   * - fast
+     - -0.166 ns
+     - 0.669 ns
+     - 0.929 to 1.048 ns
+     - 1.034 to 1.274 ns
+
+With sg13g2_buf_4 driving clk, the ``dc_`` outputs change at most 2.423 ns
+after the edge at the slow corner (dc_rsp_data[4]), 0.163 ns later than the
+2.26 ns that 35% of the period less the setup uncertainty leaves them. The
+block's own port budgets, counted from the mean, are met, but a converter
+that registers neither side of the link, clocked from the same edge at the
+pin, must take the responses 0.163 ns later than its 65% share allows, or
+have its clock arrive that much later at the slow corner. The cause and the
+attempts are in the specification, Release 3.0, and the run record
+"speed-140". The ``dc_`` outputs' hold at the fast corner is +0.048 ns, the
+least of the block.
+
+Clock
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, slow corner
+     - Value
+   * - mean clock arrival at the registers from the clk pin
+     - 2.00 ns (0.94 ns at the fast corner)
+   * - port registers, farthest from the register mean
+     - 0.235 ns (``dc_`` outputs ahead of it; 0.236 ns on the flow's extraction)
+   * - ``dc_`` outputs from the clk pin, worst against the 2.26 ns window
+     - -0.163 ns
+   * - SRAM clock pins ahead of the register mean
+     - 0.98 to 1.07 ns, inside 0.64 to 1.21 ns
+
+Supplies
+--------
+
+The supply pins are release 2.0-C's TopMetal2 strap ends on the west and east
+edges. The supply current rises with the clock: at 140 MHz the chip's grid
+and package must be sized for 145 mA a rail at the SRAMs' table
+energies, against 130 mA for release 2.0-C (design review R19).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sign-off's power (release-3.0)
+     - Table energies, both ends (140-grid)
+     - Table energies, west ends only (140-grid-west)
+     - Table energies, east ends only (140-grid-east)
+   * - power on the gate-level workload, typical corner
+     - 160.6 mW (83.0 mW in the SRAMs)
+     - 174.5 mW
+     - 174.5 mW
+     - 174.5 mW
+   * - current per rail at 1.2 V
+     - 133.9 mA
+     - 145.4 mA, to size the chip grid and package for
+     - 145.4 mA, all at the west edge
+     - 145.4 mA, all at the east edge
+   * - static drop inside the block, VDD
+     - 0.25% (2.96 mV)
+     - 0.26% (3.17 mV)
+     - 0.85% (10.20 mV)
+     - 0.84% (10.03 mV)
+   * - static drop inside the block, VSS
+     - 0.28% (3.35 mV)
+     - 0.30% (3.57 mV)
+     - 1.01% (12.07 mV)
+     - 0.93% (11.18 mV)
+   * - worst current density over the technology's limit
+     - 0.36 (Metal1)
+     - 0.38 (Metal1, VSS)
+     - 0.92 (Metal1, VSS)
+     - 0.54 (Metal1, VSS)
+   * - worst TopMetal2 current density, against 16 mA/um
+     - --
+     - 0.62 mA/um
+     - 1.15 mA/um
+     - 1.12 mA/um
+
+Fed from one side only, the drop rises to about 1%, within the block's 3%
+limit but over the 0.5% share that the chip's budget gives the block (Power).
+A chip that feeds an outer instance from one side must grant it a share of
+1.1% and take the rest from its own 2%; every segment and via stays within
+its DC limit, the worst at 0.92 of it on a Metal1 rail near the fed edge.
+
+What differs from release 2.0-C
+-------------------------------
+
+- The clock, 140 MHz, and with it every port budget, the timing models and
+  the constraints, which take the period from ``PERIOD``.
+- The GDS inside the outline, the netlist, the parasitics, the scan chains
+  (1,271 and 1,272 flip-flops) and the current per rail.
+- The parasitics of the views are extracted at each corner as sign-off
+  extracts them (Views).
+- The ``dc_`` outputs miss their window from the clk pin by 0.163 ns, where
+  release 2.0-C kept +0.073 ns.
 
 Earlier releases
 ================

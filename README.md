@@ -23,48 +23,52 @@ release 2.0-C's outline, pins and pin order, which its sign-off holds under
 [frozen] against release 2.0-C's final DEF rebuilt from its commit. It is a
 new layout on release 2.0-C's floorplan, grid and clock files with repairs
 that keep their slack and estimate the real wires, the lane's offset
-subtraction moved one stage earlier, and the `dc_` output registers aimed at
-their 0.3 ns bound by a trimmed tap (specification, Release 3.0; run record
-"speed-140").
+subtraction moved one stage earlier, each lane's pipeline clock gate copied
+by stretch of the lane, and the `dc_` output registers aimed at their 0.3 ns
+bound by a trimmed tap (specification, Release 3.0; run record "speed-140").
 
-The release commit is b27051e. One `make -j2 release-3.0
+The release commit is a3d35ef. One `make -j2 release-3.0
 SIGNOFF_ARGS=--record` from a fresh clone with no build folder, cloned beside
 the locked limits and testbench, rebuilt release 2.0-C's final DEF from its
 commit to its recorded sum for the [frozen] start, built release 3.0 from
 synthesis at 7.143 ns to GDS with its views (`build/140/views`), pictures and
 congestion maps, and ran the whole sign-off of `albacore_iqc_140` from the
-project's root with `lock` applicable, every own check and the worst paths by
-class (run release-3.0, [runs/release_3_0.rst](runs/release_3_0.rst)). It
-ended `SIGNOFF PASS albacore_iqc_140: 30 passed`. Every own check passed but
-the `dc_` output window from the clk pin, which is missed by 0.211 ns after
-three attempts and stands in [signoff/pending](signoff/pending). Release 3.0
-is therefore signed off by the sign-off command, but not at every target of
-release 2.0-C: its `dc_` outputs need 0.21 ns more of the converter's 65%
-share than the link allows. The final DEF equals that of the trial a5 in the
-working checkout byte for byte (sum in `eco/release_3_0.sha256`).
+project's root with `lock` applicable (run release-3.0,
+[runs/release_3_0.rst](runs/release_3_0.rst)). It ended `SIGNOFF PASS
+albacore_iqc_140: 30 passed`. Of the own checks that followed, scan shift,
+the four-state reset, current density, the layout figures and the gate-level
+workload passed and the `dc_` window failed; the build machine's disk then
+filled, and the fit checks, the views' read-back, the port comparison and the
+worst paths were run again in the same clone (release-3.0-own). The `dc_`
+output window from the clk pin is missed by 0.163 ns after three attempts and
+stands in [signoff/pending](signoff/pending), so release 3.0 is signed off by
+the sign-off command but not at every target of release 2.0-C: its `dc_`
+outputs need 0.16 ns more of the converter's 65% share than the link allows.
+The final DEF equals the trial s16's byte for byte (sum in
+`eco/release_3_0.sha256`).
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
 | Clock | 140 MHz (7.143 ns), setup uncertainty 240 ps, hold 50 ps | as constrained in both modes | release-3.0 |
 | Die, outline and pins | 2,500 um x 2,000 um, at most 5,000,000 um2; release 2.0-C's ports, pins, pin order and outline | 5,000,000 um2; held (frozen, 4 of 4) | release-3.0 |
-| Power on the workload, typical corner | at most 168.0 mW | 160.40 mW (SRAMs 82.95, clock 12.88, sequential 32.09, combinational 32.48) | release-3.0 |
-| Setup guard | worst setup of every mode, corner and check at least +0.100 ns | +0.104 ns (func, slow, into lane 1's bank 0 coef macro) | release-3.0 |
-| Setup and hold, both modes, every corner | no negative slack | setup +0.104 ns (func), +17.07 ns (shift); hold +0.043 ns fast, +0.153 ns slow | release-3.0 |
-| `dc_` outputs from the clk pin | 35% of the period less 0.24 ns, 2.26 ns | -0.211 ns (dc_rsp_data[14]), open | release-3.0, link-window |
-| `dc_` output registers from the register mean | at most 0.3 ns | 0.280 ns on the flow's extraction (layout-figures); 0.275 ns on sign-off's (its port skew) | release-3.0 |
-| SRAM clock pins ahead of the register mean | inside their window, 0.1 ns at each end | window 0.700 to 1.324 ns, built 1.102 to 1.192 ns (0.403 and 0.133 ns) | release-3.0, layout-figures |
+| Power on the workload, typical corner | at most 168.0 mW | 160.62 mW (SRAMs 82.95, clock 13.88, sequential 32.16, combinational 31.64) | release-3.0 |
+| Setup guard | worst setup of every mode, corner and check at least +0.100 ns | +0.153 ns (func, slow) | release-3.0 |
+| Setup and hold, both modes, every corner | no negative slack | setup +0.153 ns (func), +17.17 ns (shift); hold +0.048 ns fast, +0.192 ns slow | release-3.0 |
+| `dc_` outputs from the clk pin | 35% of the period less 0.24 ns, 2.26 ns | -0.163 ns (dc_rsp_data[4]), open | release-3.0, link-window |
+| `dc_` output registers from the register mean | at most 0.3 ns | 0.236 ns on the flow's extraction (layout-figures); 0.235 ns on sign-off's (its port skew), mean 1.997 ns | release-3.0 |
+| SRAM clock pins ahead of the register mean | inside their window, 0.1 ns at each end | window 0.635 to 1.211 ns, built 0.982 to 1.073 ns (0.347 and 0.138 ns) | release-3.0, layout-figures |
 | Locked bench on the RTL and both netlists at 7.143 ns; equivalence | pass | pass (bench, gatesim, equiv, rtl) | release-3.0 |
 | Latency, throughput, fit interval, refresh at gate level | 15 fixed, 2 bins a cycle, 12, at most 26,500 | 15, 2.000, 12.000, 26,095 | release-3.0, gate-workload |
-| Register-file read with four-port bypass to a multiplier operand | one cycle | the bench and fit checks pass; see the worst paths by class | release-3.0, worst-paths |
-| Same function as release 2.0 at every port in every cycle | bit for bit | every output port equal to release 1.2 in the eleven bench runs | release-3.0, port-compare |
+| Register-file read with four-port bypass to a multiplier operand | one cycle | the bench and fit checks pass; the read paths meet at 7.143 ns with +0.153 ns, the worst class | release-3.0, worst-paths; release-3.0-own, fit-checks |
+| Same function as release 2.0 at every port in every cycle | bit for bit | every output port equal to release 1.2 at both clock edges of every cycle of the eleven bench runs | release-3.0-own, port-compare |
 | Scan | eight chains within 1%, shift at 25 MHz | 8 chains of 1,271 and 1,272, shifted through at 40 ns | release-3.0, scan-sim |
 | Spare cells | 50 groups by region | 10 in each lane region, 30 in the band | release-3.0 |
-| Static drop; current density | at most 3% a rail; DC limits | 0.27% (3.25 mV); within, worst 0.46 of a limit | release-3.0, current-density |
-| Current per rail to size the chip for | at the SRAMs' table energies | 145.2 mA (133.7 mA at sign-off's power), drop 0.29%; fed from the west only 0.98%, from the east only 0.93% | 140-grid, 140-grid-west, 140-grid-east |
-| Global-route overflow of the finished layout; detailed routing | at most 4,539 tracks; clean | 86 tracks; 0 violations | release-3.0 |
+| Static drop; current density | at most 3% a rail; DC limits | 0.28% (3.35 mV); within, worst 0.36 of a limit | release-3.0, current-density |
+| Current per rail to size the chip for | at the SRAMs' table energies | 145.4 mA (133.9 mA at sign-off's power), drop 0.30%; fed from the west only 1.01%, from the east only 0.93%, density within (worst 0.92 of a limit) | 140-grid, 140-grid-west, 140-grid-east |
+| Global-route overflow of the finished layout; detailed routing | at most 4,539 tracks; clean | 76 tracks; 0 violations | release-3.0 |
 | DRC and LVS | no marker | pass (the kit's extra rule decks not run) | release-3.0 |
 | Mutants, coverage | sign-off's bars | 28 of 30, 18 of 20 (survivors 1, 29, 91, 104); 98.9% lines, 98.2% branches | release-3.0 |
-| Hand-off views | read back | 10 read-back checks, 0 failures; SPEF extracted at each corner as sign-off extracts | release-3.0, views-readback |
+| Hand-off views | read back | 10 read-back checks, 0 failures; SPEF extracted at each corner as sign-off extracts (slow 2,032 pF, typical 1,815 pF, fast 1,597 pF of wire) | release-3.0-own, views-readback |
 
 ## Release 2.0
 
@@ -164,15 +168,15 @@ with its congestion maps beside it.
 | 1.2 | 592a69d | the counters clear on read, metal-only ECO on 1.1 | `make release-1.2` (`build/releases/1.2/build/metal/src/build/pnr`) | `make signoff-1.2` | with the commit's `eco/corr_sat.patch` and `eco/read_clear.patch` |
 | 2.0 | 76ae5ae | release 1.2's RTL with power changes, on a new layout | `make release-2.0` from its commit (`build/releases/2.0/build/pnr`) | that commit's `make signoff` | the commit's `rtl/`, `tb/` |
 | 2.0-C | 34630df | release 2.0 in the 2,500 um x 2,000 um slot of the four-instance chip | `make release-2.0c-def` from its commit (`build/releases/2.0c/build/c/pnr`) | `make release-2.0c`, that commit's own release target | the commit's `rtl/`, `tb/` |
-| 3.0 | b27051e | release 2.0-C at 140 MHz, the lane's offsets a stage earlier | `make 140-final` (`build/140/pnr`) | `make -j2 release-3.0` | `rtl/`, `tb/` |
+| 3.0 | a3d35ef | release 2.0-C at 140 MHz, the lane's offsets a stage earlier | `make 140-final` (`build/140/pnr`) | `make -j2 release-3.0` | `rtl/`, `tb/` |
 
 The mainline RTL is release 3.0's. Release 3.0's block files stand in
 `flow/albacore_iqc_140` and take release 2.0-C's floorplan, grid and clock
 files from `flow/albacore_iqc_c`, with the grade's settings, and every other
 stage is shared. Releases 2.0 and 2.0-C are rebuilt from their release
-commits, and each rebuilds to its recorded sum: `make release-2.0` (sum
-c030c28d..., seen in release-2.0c's run) and `make release-2.0c-def` (sum
-37801313..., seen in release-3.0's run). The mainline's `make final` and `make
+commits, and each rebuilt to its recorded sum in this work: `make
+release-2.0` (sum c030c28d..., run r20-rebuild) and `make release-2.0c-def`
+(sum 37801313..., in every release run of release 3.0). The mainline's `make final` and `make
 c-final` now build release 2.0's and 2.0-C's outlines from release 3.0's RTL
 at 125 MHz, which `make ci` routes and checks; they are not releases. Release
 2.0 is a new full layout of release 1.2's
@@ -267,11 +271,12 @@ standard-cell area without the macros and `die_area_um2` the die.
   counts them as survivors, and no formal proof was made (signoff/pending).
 - Glitch power is not counted by sign-off, and no change claims it.
 - Release 3.0's `dc_` outputs miss their 2.26 ns window from the clk pin by
-  0.211 ns (release-3.0). Within 0.3 ns of the register mean, the window needs
-  a mean of at most 1.93 ns, and the register tree gives 1.96 to 2.11 ns
-  routed, set by each lane's pipeline gate, which clocks 1,110 registers across
-  a 2.5 mm region. Three attempts are recorded in run record "speed-140"; a
-  pipeline gate split by region in the RTL was not tried (signoff/pending).
+  0.163 ns (release-3.0). Within 0.3 ns of the register mean, the window needs
+  a mean of at most 1.93 ns; the register tree gives 2.00 ns routed with each
+  lane's pipeline gate copied sixteen times, and the tap's drives step by
+  0.074 ns, which leaves the registers 0.236 ns ahead. The attempts are in run
+  record "speed-140"; non-scan output flip-flops with their scan multiplexers
+  (0.08 ns) were not made (signoff/pending).
 - The `dc_` outputs keep thin margins in releases 2.0 and 2.0-C: release
   2.0 +0.036 ns of window with its registers 0.260 ns from the mean, release
   2.0-C +0.073 ns of window and +0.032 ns of hold at the fast corner. Release
@@ -279,12 +284,12 @@ standard-cell area without the macros and `die_area_um2` the die.
   port skew) and 0.284 ns on the flow's, which the layout-figures check
   reads; the two extractions differ by 1.9% of capacitance (run record
   "views-3"). Release 3.0's are 0.275 ns and 0.280 ns.
-- Release 3.0's setup guard holds by 0.004 ns (+0.104 ns), and layouts that
-  differed only in the clock tree's `dc_` tap read up to 0.2 ns apart (run
-  record "speed-140").
-- Fed from one side only, release 3.0's drop is 0.98% (west) and 0.93% (east)
-  at the SRAMs' table energies, within 3% but over the 0.5% share that the
-  integration notes give the block (runs 140-grid-west, 140-grid-east).
+- Layouts that differed only in the clock tree's `dc_` tap read up to 0.2 ns
+  of setup apart (run record "speed-140"), so release 3.0's +0.153 ns holds
+  for this layout, not for any small change of its clock.
+- Fed from one side only, release 3.0's drop is 1.01% (west) and 0.93% (east) on VSS at the SRAMs'
+  table energies, within 3% but over the 0.5% share that the integration notes
+  give the block (runs 140-grid-west, 140-grid-east).
 - Each lane's `read_held` register (64 flip-flops) holds a configuration read
   word that the configuration block takes in the same cycle; the bench passes
   with its gate stuck shut. It was left, as removing it changes the function's
@@ -292,10 +297,10 @@ standard-cell area without the macros and `die_area_um2` the die.
 - The kit's extra DRC rule decks ran once, on release 2.0-C's GDS (0 markers,
   run c-extra-drc); not on release 2.0's or 3.0's. The density rules were not
   run, and no GDS carries metal fill, which the chip adds (doc/integration.rst).
-- The rtl check rests part of its compare points on random cycles: 402 of
-  34,000 in release-3.0 (641 of 33,988 in release-2.0), the products of the
-  lane correction among them (`u_correct.gain_product`, `skew_product`), which
-  the sign-off's prover leaves to simulation.
+- The rtl check rests part of its compare points on random cycles: 644 of
+  34,000 in release-3.0 (641 of 33,988 in release-2.0), among them CORDIC
+  stage bits (`u_cordic.stage[2]`), which sign-off's prover leaves to
+  simulation.
 - Releases 2.0 and 2.0-C were handed off with slow and fast SPEF that scaled
   the layout tool's extraction, marked as estimates; release 3.0's views are
   extracted at each corner as sign-off extracts them (run record "views-3").
