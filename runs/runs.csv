@@ -59,3 +59,7 @@ s16,a3d35ef,"release-3.0b's routed layout finished with a buffer on every switch
 r20-rebuild,f3c14af,"make release-2.0 from commit 76ae5ae in an export: release 2.0's final DEF rebuilt to its recorded sum c030c28d...",98438,,,,,,,5490720,release_3_0.rst,
 release-3.0,a3d35ef,"make -j2 release-3.0 SIGNOFF_ARGS=--record from a fresh clone beside the locked limits and testbench: release 2.0-C rebuilt to its sum for [frozen], SIGNOFF PASS albacore_iqc_140 with lock, 30 passed; own checks scan-sim, xcheck, current-density, layout-figures and gate-workload passed, link-window failed (-0.163 ns); the disk filled during the fit checks",98722,+0.153,0.000,+0.048,"76 tracks on a fresh global route",0,1836795,5000000,release_3_0.rst,160.62
 release-3.0-own,a3d35ef,"fit-checks, 140-views-readback, port-compare and 140-worst-paths run again in release-3.0's clone on the same layout and sign-off output: all pass (8 fit runs, 10 read-back checks, ports equal in 11 runs, worst setup class +0.153 ns)",98722,+0.153,,+0.048,,,,5000000,release_3_0.rst,
+140-grid,a3d35ef,"make 140-grid-current on release-3.0's layout: sign-off's power and drop with the SRAMs at their table energies, both strap ends fed: 174.51 mW, 145.4 mA a rail, drop 0.26% VDD and 0.30% VSS, worst density 0.38",98722,,,,,,,5000000,release_3_0.rst,174.51
+140-grid-west,a3d35ef,"make 140-grid-west on release-3.0's layout, the west strap ends alone: drop 0.85% VDD and 1.01% VSS, worst density 0.92 of its limit (Metal1, VSS)",98722,,,,,,,5000000,release_3_0.rst,174.51
+140-grid-east,a3d35ef,"make 140-grid-east on release-3.0's layout, the east strap ends alone: drop 0.84% VDD and 0.93% VSS, worst density 0.54 (Metal1, VSS)",98722,,,,,,,5000000,release_3_0.rst,174.51
+ci-3.0,af2a589,".ci/run in a clean clone with an empty HOME: fit and power checks, function, full mainline flow through detailed routing, early, floorplan check, 2.0-C and 3.0 placement with their floorplan checks and early sign-off, routed checks, equivalence: 8 passed, 0 failed in 25 min 15 s (a first run of f3c14af failed the mainline floorplan check at 62.6%)",,,,,,0,,5000000,release_3_0.rst,
