@@ -170,6 +170,32 @@ ns and sets the worst slack; the lane correction, which set it at the
 measurement (-0.971 ns routed on m140a), now stands under the lane pipeline
 at +0.332 ns. The least hold margin is the ``dc_`` ports' at the fast corner.
 
+Unproved compare points
+=======================
+
+Sign-off's rtl check proved 33,356 of 34,000 compare points and rested 644
+on 20,000 random cycles (its ``points.txt``), all of them register bits
+behind multipliers, adders and the CORDIC's add-subtract chains, where the
+layout's repairs rebuilt the logic (run release-3.0):
+
+::
+
+    points  registers
+        82  lane correction products (u_correct.gain_product, skew_product), both lanes
+       104  lane moment products (u_moments.ii, qq, iq), both lanes
+       284  multiplier partial products and results (u_mul0, u_mul1: product_*, result_s)
+        67  multiplier operands (u_mul0, u_mul1: a_q, b_q)
+        31  adder operands and value (u_adder.a_q, b_q, value_s)
+        15  write-back stage data (u_writeback.stage_data)
+        24  amplitude outputs (ph_amp0, ph_amp1)
+        36  CORDIC stages 1 to 7, both lanes
+         1  capture match (u_capture.match_q)
+
+Release 3.0a's layout of the same RTL left 402, and release 2.0 641 of
+33,988: the count follows how much each layout's repairs rebuilt. The
+``equiv`` check between the synthesized and the routed netlist proved every
+point of release 3.0.
+
 Supply current
 ==============
 
