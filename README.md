@@ -61,7 +61,10 @@ The final DEF equals the trial s16's byte for byte (sum in
 | Latency, throughput, fit interval, refresh at gate level | 15 fixed, 2 bins a cycle, 12, at most 26,500 | 15, 2.000, 12.000, 26,095 | release-3.0, gate-workload |
 | Register-file read with four-port bypass to a multiplier operand | one cycle | the bench and fit checks pass; the read paths meet at 7.143 ns with +0.153 ns, the worst class | release-3.0, worst-paths; release-3.0-own, fit-checks |
 | Same function as release 2.0 at every port in every cycle | bit for bit | every output port equal to release 1.2 at both clock edges of every cycle of the eleven bench runs | release-3.0-own, port-compare |
+| Register map, CORR_SAT0/1 cleared on read | as the interface specification gives | every bench run matches the model, among them corrsat and corrsat_full | release-3.0, bench |
 | Scan | eight chains within 1%, shift at 25 MHz | 8 chains of 1,271 and 1,272, shifted through at 40 ns | release-3.0, scan-sim |
+| Clock gating | gates by their sinks, test enable on scan_en | the RTL's 192 gates, each lane's pipeline gate copied sixteen times in the layout (222 in all) | release-3.0 |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed, Metal1 for pins, none above | release-3.0 |
 | Spare cells | 50 groups by region | 10 in each lane region, 30 in the band | release-3.0 |
 | Static drop; current density | at most 3% a rail; DC limits | 0.28% (3.35 mV); within, worst 0.36 of a limit | release-3.0, current-density |
 | Current per rail to size the chip for | at the SRAMs' table energies | 145.4 mA (133.9 mA at sign-off's power), drop 0.30%; fed from the west only 1.01%, from the east only 0.93%, density within (worst 0.92 of a limit) | 140-grid, 140-grid-west, 140-grid-east |
@@ -100,9 +103,9 @@ releases, because the report takes the macros' enables as independent
 (design review R12); the target is sign-off's figure, and the saving between
 the releases is the same either way.
 
-No sign-off check stands in [signoff/pending](signoff/pending); it lists two
-open items of the project's own, the fit engine's mutant survivors and the
-register file's global-route overflow. What was left unchecked is listed
+No sign-off check of release 2.0 stands in [signoff/pending](signoff/pending);
+it lists the project's own open items: the fit engine's mutant survivors, the
+register file's global-route overflow and release 3.0's `dc_` window. What was left unchecked is listed
 under Open items.
 
 ## Release 2.0-C
