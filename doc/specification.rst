@@ -1200,6 +1200,10 @@ Layout settings
   tree stage, where their tap takes the drive (buf_16, 8, 4 or 2) nearest
   the aim. The finish times the four drives again on the routed layout and
   keeps the one that puts them nearest 0.29 ns ahead, never further.
+- The finish gives every load of a switching input port that is not a
+  buffer a buffer of its own and routes only those nets again. The repairs
+  after placement had handed the reset synchronizer's first stage back to
+  rst_n, and sign-off wants a buffer at every port.
 
 Clock budget
 ------------
