@@ -4,22 +4,25 @@ release-3.0: the release run of release 3.0
 
 Commit a3d35ef, cloned fresh beside the locked limits and testbench, with no
 build folder, ran ``make -j2 release-3.0 SIGNOFF_ARGS=--record
-SIGNOFF_CORES=8``. It rebuilt release 2.0-C from its release commit for the
+SIGNOFF_CORES=8`` to its end in 50 minutes 10 seconds (run
+release-3.0-clean). It rebuilt release 2.0-C from its release commit for the
 [frozen] start, synthesized release 3.0 at 7.143 ns and built it to GDS, its
 views (``build/140/views``), pictures and congestion maps, and ran the whole
-sign-off of ``albacore_iqc_140`` from the project's root::
+sign-off of ``albacore_iqc_140`` from the project's root, every own check and
+the worst paths by class::
 
     frozen start: build/releases/2.0c/build/c/pnr/final.def has release 2.0-C's sum 37801313d521...
+    SIGNOFF PASS albacore_iqc_140: 30 passed; not applicable: rebuilt, levels, faults, record
+    FAIL  19 dc_ outputs, worst dc_rsp_data[4] with -0.163 ns in a 2.260 ns window from the clk pin
 
-The finished DEF (SHA-256 fa025c50..., now in ``eco/release_3_0.sha256``)
-is byte for byte that of trial s16 in the working checkout. The sign-off
-ended in 22 minutes. The own checks followed; five passed, the ``dc_``
-window failed as expected, and then the build machine's disk filled, which
-failed the fit checks, the views' read-back, the port comparison and the
-worst paths with "No space left on device". After space was freed, those
-four were run again by their make targets in the same clone, on the same
-layout and sign-off output (run release-3.0-own). Two earlier release runs
-came first:
+The make ended with exit 2 for the ``dc_`` window alone. The finished DEF
+(SHA-256 fa025c50..., in ``eco/release_3_0.sha256``) is byte for byte that of
+trial s16 and of a first run of the same commit (release-3.0), whose sign-off
+gave the same figures; during that run's own checks the build machine's disk
+filled and failed the fit checks, the read-back, the port comparison and the
+worst paths, which were run again in its clone (release-3.0-own) and then
+passed, as they did in release-3.0-clean. Two earlier release runs came
+first:
 
 - release-3.0a (commit b27051e, layout of trial a5) ended SIGNOFF PASS, 30
   passed, with every own check but the ``dc_`` window (-0.211 ns) in 38
@@ -104,7 +107,7 @@ grade's own rows (name ``albacore_iqc_140``) into runs/signoff.csv.
 Own checks
 ==========
 
-From the release run::
+From release-3.0-clean::
 
     scan shift passed at 25 MHz
     four-state reset check passed on the RTL and the netlist
@@ -118,7 +121,7 @@ From the release run::
     ok    refresh_cycles 26095 (max 26500)
     gate-level workload passed
 
-From release-3.0-own::
+and, in the same run::
 
     fit-engine schedule and power checks passed in 8 runs
     ok    10 read-back checks, 0 failures
@@ -220,6 +223,4 @@ Not run
 =======
 
 - The kit's extra rule decks and density rules; no metal fill.
-- The own checks of release-3.0-own ran after the sign-off in the same
-  clone rather than in the same make; their inputs were unchanged.
 - Flat timing across a hierarchy does not apply to this one-level block.

@@ -63,3 +63,4 @@ release-3.0-own,a3d35ef,"fit-checks, 140-views-readback, port-compare and 140-wo
 140-grid-west,a3d35ef,"make 140-grid-west on release-3.0's layout, the west strap ends alone: drop 0.85% VDD and 1.01% VSS, worst density 0.92 of its limit (Metal1, VSS)",98722,,,,,,,5000000,release_3_0.rst,174.51
 140-grid-east,a3d35ef,"make 140-grid-east on release-3.0's layout, the east strap ends alone: drop 0.84% VDD and 0.93% VSS, worst density 0.54 (Metal1, VSS)",98722,,,,,,,5000000,release_3_0.rst,174.51
 ci-3.0,af2a589,".ci/run in a clean clone with an empty HOME: fit and power checks, function, full mainline flow through detailed routing, early, floorplan check, 2.0-C and 3.0 placement with their floorplan checks and early sign-off, routed checks, equivalence: 8 passed, 0 failed in 25 min 15 s (a first run of f3c14af failed the mainline floorplan check at 62.6%)",,,,,,0,,5000000,release_3_0.rst,
+release-3.0-clean,a3d35ef,"make -j2 release-3.0 SIGNOFF_ARGS=--record from a fresh clone of a3d35ef beside the locked limits and testbench, no build folder: release 2.0-C rebuilt to its sum for [frozen], SIGNOFF PASS albacore_iqc_140 with lock, 30 passed; every own check passed but the dc_ window (-0.163 ns); final DEF fa025c50..., equal to release-3.0's; 50 min 10 s",98722,+0.153,0.000,+0.048,"76 tracks on a fresh global route",0,1836795,5000000,release_3_0.rst,160.62

@@ -28,24 +28,22 @@ by stretch of the lane, and the `dc_` output registers aimed at their 0.3 ns
 bound by a trimmed tap (specification, Release 3.0; run record "speed-140").
 
 The release commit is a3d35ef. One `make -j2 release-3.0
-SIGNOFF_ARGS=--record` from a fresh clone with no build folder, cloned beside
-the locked limits and testbench, rebuilt release 2.0-C's final DEF from its
-commit to its recorded sum for the [frozen] start, built release 3.0 from
-synthesis at 7.143 ns to GDS with its views (`build/140/views`), pictures and
-congestion maps, and ran the whole sign-off of `albacore_iqc_140` from the
-project's root with `lock` applicable (run release-3.0,
+SIGNOFF_ARGS=--record` from a fresh clone of that commit with no build
+folder, cloned beside the locked limits and testbench, rebuilt release
+2.0-C's final DEF from its commit to its recorded sum for the [frozen] start,
+built release 3.0 from synthesis at 7.143 ns to GDS with its views
+(`build/140/views`), pictures and congestion maps, ran the whole sign-off of
+`albacore_iqc_140` from the project's root with `lock` applicable, every own
+check and the worst paths by class, in 50 minutes (run release-3.0-clean,
 [runs/release_3_0.rst](runs/release_3_0.rst)). It ended `SIGNOFF PASS
-albacore_iqc_140: 30 passed`. Of the own checks that followed, scan shift,
-the four-state reset, current density, the layout figures and the gate-level
-workload passed and the `dc_` window failed; the build machine's disk then
-filled, and the fit checks, the views' read-back, the port comparison and the
-worst paths were run again in the same clone (release-3.0-own). The `dc_`
-output window from the clk pin is missed by 0.163 ns after three attempts and
-stands in [signoff/pending](signoff/pending), so release 3.0 is signed off by
-the sign-off command but not at every target of release 2.0-C: its `dc_`
-outputs need 0.16 ns more of the converter's 65% share than the link allows.
-The final DEF equals the trial s16's byte for byte (sum in
-`eco/release_3_0.sha256`).
+albacore_iqc_140: 30 passed`, and every own check passed but the `dc_` output
+window from the clk pin, which is missed by 0.163 ns after three attempts and
+stands in [signoff/pending](signoff/pending). Release 3.0 is therefore signed
+off by the sign-off command, but not at every target of release 2.0-C: its
+`dc_` outputs need 0.16 ns more of the converter's 65% share than the link
+allows. The final DEF (sum in `eco/release_3_0.sha256`) is byte for byte that
+of the first run of the same commit (release-3.0), during whose own checks the
+build disk filled, and of trial s16.
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
@@ -59,8 +57,8 @@ The final DEF equals the trial s16's byte for byte (sum in
 | SRAM clock pins ahead of the register mean | inside their window, 0.1 ns at each end | window 0.635 to 1.211 ns, built 0.982 to 1.073 ns (0.347 and 0.138 ns) | release-3.0, layout-figures |
 | Locked bench on the RTL and both netlists at 7.143 ns; equivalence | pass | pass (bench, gatesim, equiv, rtl) | release-3.0 |
 | Latency, throughput, fit interval, refresh at gate level | 15 fixed, 2 bins a cycle, 12, at most 26,500 | 15, 2.000, 12.000, 26,095 | release-3.0, gate-workload |
-| Register-file read with four-port bypass to a multiplier operand | one cycle | the bench and fit checks pass; the read paths meet at 7.143 ns with +0.153 ns, the worst class | release-3.0, worst-paths; release-3.0-own, fit-checks |
-| Same function as release 2.0 at every port in every cycle | bit for bit | every output port equal to release 1.2 at both clock edges of every cycle of the eleven bench runs | release-3.0-own, port-compare |
+| Register-file read with four-port bypass to a multiplier operand | one cycle | the bench and fit checks pass; the read paths meet at 7.143 ns with +0.153 ns, the worst class | release-3.0-clean, worst-paths and fit-checks |
+| Same function as release 2.0 at every port in every cycle | bit for bit | every output port equal to release 1.2 at both clock edges of every cycle of the eleven bench runs | release-3.0-clean, port-compare |
 | Register map, CORR_SAT0/1 cleared on read | as the interface specification gives | every bench run matches the model, among them corrsat and corrsat_full | release-3.0, bench |
 | Scan | eight chains within 1%, shift at 25 MHz | 8 chains of 1,271 and 1,272, shifted through at 40 ns | release-3.0, scan-sim |
 | Clock gating | gates by their sinks, test enable on scan_en | the RTL's 192 gates, each lane's pipeline gate copied sixteen times in the layout (222 in all) | release-3.0 |
@@ -71,7 +69,7 @@ The final DEF equals the trial s16's byte for byte (sum in
 | Global-route overflow of the finished layout; detailed routing | at most 4,539 tracks; clean | 76 tracks; 0 violations | release-3.0 |
 | DRC and LVS | no marker | pass (the kit's extra rule decks not run) | release-3.0 |
 | Mutants, coverage | sign-off's bars | 28 of 30, 18 of 20 (survivors 1, 29, 91, 104); 98.9% lines, 98.2% branches | release-3.0 |
-| Hand-off views | read back | 10 read-back checks, 0 failures; SPEF extracted at each corner as sign-off extracts (slow 2,032 pF, typical 1,815 pF, fast 1,597 pF of wire) | release-3.0-own, views-readback |
+| Hand-off views | read back | 10 read-back checks, 0 failures; SPEF extracted at each corner as sign-off extracts (slow 2,032 pF, typical 1,815 pF, fast 1,597 pF of wire) | release-3.0-clean, views-readback |
 
 ## Release 2.0
 
