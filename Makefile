@@ -7,6 +7,7 @@ include flow/power.mk
 include flow/grid_current.mk
 include flow/derivative.mk
 include flow/grade_140.mk
+include flow/grade_140b.mk
 
 .PHONY: clean
 clean:
@@ -37,8 +38,8 @@ routed: final
 
 # The checks that every change must pass, in the order of their cost. The port comparison with release 1.2 needs
 # the release's commit in the clone's history, so it runs in make signoff and not here. Release 2.0-C (c-ci) and
-# release 3.0 (140-ci) are placed, held to their floorplan and judged early.
-CI_CHECKS := fit-checks function early check-floorplan c-ci 140-ci routed equiv
+# release 3.0 (140-ci) and release 3.1 (140b-ci) are placed, held to their floorplan and judged early.
+CI_CHECKS := fit-checks function early check-floorplan c-ci 140-ci 140b-ci routed equiv
 
 ci: $(CI_CHECKS)
 	@echo "$(words $(CI_CHECKS)) passed, 0 failed"

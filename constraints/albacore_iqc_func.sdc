@@ -47,13 +47,31 @@ set_load 0.010 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# LINK REFERENCE
+# LINK_REFERENCE (a Tcl or environment variable) says where the converter link's budgets count from: the register
+# mean (mean, the default) or the clk pin (pin). From the pin, the whole insertion delay of the flip-flop that
+# launches or captures a dc_ port counts against the window, because the converter's clock is not balanced to
+# this block's registers (specification, Release 3.1).
+if {[info exists ::LINK_REFERENCE]} {
+  set link_reference $::LINK_REFERENCE
+} elseif {[info exists ::env(LINK_REFERENCE)] && $::env(LINK_REFERENCE) ne ""} {
+  set link_reference $::env(LINK_REFERENCE)
+} else {
+  set link_reference mean
+}
+switch -- $link_reference {
+  mean {set link_clock $outside}
+  pin {set link_clock [list -clock clk]}
+  default {error "LINK_REFERENCE is $link_reference, not mean or pin"}
+}
+
 # CONVERTER LINK, WEST EDGE
 set link_inputs [get_ports -filter "direction == input" dc_*]
 set link_outputs [get_ports -filter "direction == output" dc_*]
-set_input_delay {*}$outside -max [period_share 65] $link_inputs
-set_input_delay {*}$outside -min 0.0 $link_inputs
-set_output_delay {*}$outside -max [period_share 65] $link_outputs
-set_output_delay {*}$outside -min 0.0 $link_outputs
+set_input_delay {*}$link_clock -max [period_share 65] $link_inputs
+set_input_delay {*}$link_clock -min 0.0 $link_inputs
+set_output_delay {*}$link_clock -max [period_share 65] $link_outputs
+set_output_delay {*}$link_clock -min 0.0 $link_outputs
 
 # PHASE OUTPUT, EAST EDGE
 set phase_outputs [get_ports ph_*]

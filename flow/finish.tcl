@@ -84,6 +84,71 @@ if {$link_tap_finish_master ne ""} {
   }
 }
 
+# WEST BRANCH TRIM
+# Where the dc_ registers have a branch of their own from the clk pin, its buffer nearest the pin takes, on the
+# routed wires, the drive that leaves the most of the smallest of three margins: the dc_ outputs' window from the
+# pin at the slow corner, setup into the dc_ output registers above the guard, and hold at the dc_ input
+# registers at the fast corner. Only that buffer's two nets are routed again.
+if {[info exists west_branch] && $west_branch} {
+  restore_cut_resistance
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $results/west_trim.spef
+  foreach corner $corners {
+    scale_spef $results/west_trim.spef $results/west_trim_$corner.spef [dict get $corner_capacitance $corner]
+    read_spef -corner $corner $results/west_trim_$corner.spef
+  }
+  set trim ""
+  foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+    if {[string match west_clock_* [[$iterm getInst] getName]]} {
+      set trim [$iterm getInst]
+    }
+  }
+  if {$trim eq ""} {
+    error "no west branch buffer hangs on the clk net"
+  }
+  set outputs [get_ports -filter "direction == output" dc_*]
+  set output_registers [lmap inst [port_registers dc_* OUTPUT] {get_pins [$inst getName]/D}]
+  set input_registers [lmap inst [port_registers dc_* INPUT] {get_pins [$inst getName]/D}]
+  set west_outputs [clock_pins [port_registers dc_* OUTPUT]]
+  $trim setDoNotTouch 0
+  set chosen ""
+  foreach master $west_trim_masters {
+    $trim swapMaster [[ord::get_db] findMaster $master]
+    set window [worst_slack_of $outputs max slow]
+    set registers [expr {[worst_slack_of $output_registers max slow] - $setup_guard}]
+    set hold [worst_slack_of $input_registers min fast]
+    set least [tcl::mathfunc::min $window $registers $hold]
+    puts [format "west branch trim on the routed layout: %s puts the dc_ output registers at %.3f ns; window %.3f,\
+      register setup %.3f above the guard, input hold %.3f ns" $master [mean_arrival $west_outputs slow] $window \
+      $registers $hold]
+    if {$chosen eq "" || $least > [lindex $chosen 1]} {
+      set chosen [list $master $least]
+    }
+  }
+  $trim swapMaster [[ord::get_db] findMaster [lindex $chosen 0]]
+  $trim setDoNotTouch 1
+  puts [format "west branch trim: %s stays at %s, least margin %.3f ns" [lindex $chosen 0] [$trim getName] [lindex $chosen 1]]
+  file delete $results/west_trim.spef {*}[lmap corner $corners {format %s/west_trim_%s.spef $results $corner}]
+
+  set trim_nets [lmap iterm [$trim getITerms] {expr {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" ? [$iterm getNet] : [continue]}}]
+  global_route -start_incremental
+  foreach net $trim_nets {
+    $net setDoNotTouch 0
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  set bottom [lindex [split $signal_layers -] 0]
+  set top [lindex [split $signal_layers -] 1]
+  detailed_route -bottom_routing_layer $bottom -top_routing_layer $top
+  set violations [detailed_route_num_drvs]
+  if {$violations} {
+    error "the west branch's trimmed nets routed with $violations violations"
+  }
+  foreach net $trim_nets {
+    $net setDoNotTouch 1
+  }
+}
+
 # PORT BUFFERS
 # Sign-off wants a buffer between every switching input port and its logic. The repairs after placement may hand
 # a port's loads back to the port's own net (rst_n and the reset synchronizer on release 3.0's layout), so each

@@ -10,11 +10,13 @@ PYTHON ?= python3
 
 # A block's own setup, floorplan, grid and clock files stand in BLOCK_FLOW; the other stages are shared. A block
 # whose files source those of another block names that block's folder in BLOCK_BASE, and PERIOD gives its grade.
+# LINK_REFERENCE=pin times the converter link from the clk pin in the constraints (mean when empty).
 BLOCK_FLOW ?= flow
 BLOCK_BASE ?=
 PERIOD ?=
+LINK_REFERENCE ?=
 
-export NETLIST SDC_FILE PLATFORM_DIR SRAM_DIR THREADS BLOCK_FLOW PERIOD
+export NETLIST SDC_FILE PLATFORM_DIR SRAM_DIR THREADS BLOCK_FLOW PERIOD LINK_REFERENCE
 export RESULTS_DIR := $(PNR_DIR)
 
 block_files = $(BLOCK_FLOW)/$(1) $(addsuffix /$(1),$(BLOCK_BASE))
@@ -25,7 +27,7 @@ FLOW_COMMON := flow/setup.tcl flow/scan.tcl $(PNR_HOOKS) $(filter-out flow/setup
 # so a stage runs again for new content and never for a new date alone.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1) && echo "PERIOD=$(PERIOD)"; } > $@.new
+	@{ sha256sum $(1) && echo "PERIOD=$(PERIOD)$(if $(LINK_REFERENCE), LINK_REFERENCE=$(LINK_REFERENCE))"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 

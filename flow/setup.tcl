@@ -265,6 +265,18 @@ proc clock_arrival {pin corner} {
   expr {($early + $late) / 2}
 }
 
+# Worst slack at the ends given (pins or ports), at one corner; side is max for setup and min for hold
+proc worst_slack_of {ends side corner} {
+  with_output_to_variable text {
+    report_checks -path_delay $side -corner $corner -to $ends -group_path_count 1 -endpoint_path_count 1 \
+      -format end -digits 6
+  }
+  if {![regexp {\s(-?[0-9.]+) \((MET|VIOLATED)\)} $text -> slack]} {
+    error "no timed path ends at the [llength $ends] pins given at the $corner corner"
+  }
+  return $slack
+}
+
 # Each port of a direction (INPUT or OUTPUT) that matches pattern, with its flip-flop and the buffers between
 # them: a list of {port {flip-flop buffer ...}}
 proc port_paths {pattern direction} {

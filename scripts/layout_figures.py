@@ -7,11 +7,15 @@ import re
 import subprocess
 import sys
 
-from check_link_window import TOLERANCE_NS, ConfigurationError, clock_figures, output_delay, read_configuration
+from check_link_window import (MODE, TOLERANCE_NS, ConfigurationError, applies, clock_figures, output_delay,
+                               read_configuration)
 
 # TARGETS
 START_UTILIZATION_PCT = (61.5, 62.5)    # the outline is sized for 62%
 PORT_OFFSET_NS = 0.300           # west and east port registers against the register mean
+# West figures that a pin-timed link leaves out
+WEST_FIGURES = ["west_port_mean_ns", "west_port_offset_ns", "link_output_mean_ns", "link_output_offset_ns"]
+LISTED_AT_MOST = 10              # names shown in a failure line
 
 # SRAM CLOCK WINDOW
 # Each limit is a macro slack kind, the corner it is read at and the end of the window it sets
@@ -53,11 +57,14 @@ def measure(part, def_path, spef, sdc, period, log):
         tail = "".join(line + "\n" for line in text.splitlines()[-12:])
         raise MeasureError(f"{tail}the {part} figures of {def_path} could not be measured (log in {log})")
     figures = {name: float(value) for name, value in re.findall(r"^FIGURE (\S+) (\S+)$", text, re.M)}
+    registers = {"west_input": {}, "west_output": {}}
+    for group, name, arrival in re.findall(r"^REGISTER (\S+) (\S+) (\S+)$", text, re.M):
+        registers[group][name] = float(arrival)
     macros = {}
     for name, advance, *slacks in re.findall(r"^MACRO (\S+) (\S+) (\S+) (\S+) (\S+) (\S+)$", text, re.M):
         macros[name] = dict(advance=float(advance),
                             **{kind: None if value == "none" else float(value) for kind, value in zip(SLACK_KINDS, slacks)})
-    return figures, macros
+    return figures, macros, registers
 
 
 def sram_window(corners, least_margin):
@@ -127,6 +134,118 @@ def fast_parasitics(spef):
     return os.path.join(folder, head + "fast" + tail)
 
 
+# PIN-TIMED LINK
+# The link counts from the register mean unless a dc_ entry of the functional mode says the clk pin
+def link_reference(configuration):
+    references = {entry["against"] for entry in configuration.get("timing", {}).get("port", [])
+                  if "against" in entry and applies(entry, "dc_*")}
+    if len(references) > 1:
+        raise ConfigurationError(f"the [[timing.port]] entries for dc_* in {MODE} mode disagree, against "
+                                 f"{' and '.join(sorted(references))}")
+    reference = references.pop() if references else "mean"
+    if reference not in ("mean", "pin"):
+        raise ConfigurationError(f"[[timing.port]] dc_* is timed against {reference!r}, not mean or pin")
+    return reference
+
+
+def offset_patterns(configuration):
+    patterns = []
+    for entry in configuration.get("timing", {}).get("offset", []):
+        names = entry.get("name", [])
+        names = [names] if isinstance(names, str) else names
+        if not names:
+            raise ConfigurationError("a [[timing.offset]] entry names no register")
+        patterns.extend(names)
+    return patterns
+
+
+# Every instance is read, not only the registers, because a loose pattern also catches the tie cells named
+# after a flip-flop (u_link.word_data\[17\]$_DFF_P__10171)
+def layout_instances(def_path):
+    instances = {}
+    inside = False
+    with open(def_path) as handle:
+        for line in handle:
+            words = line.split()
+            if not inside:
+                inside = bool(words) and words[0] == "COMPONENTS"
+            elif words[:2] == ["END", "COMPONENTS"]:
+                return instances
+            elif words and words[0] == "-":
+                if len(words) < 3:
+                    raise MeasureError(f"unparsed component in {def_path}: {line.strip()}")
+                instances[words[1]] = words[2]
+    raise MeasureError(f"no COMPONENTS section in {def_path}")
+
+
+def some(names):
+    names = list(names)
+    shown = ", ".join(sorted(names)[:LISTED_AT_MOST])
+    return shown + (f" and {len(names) - LISTED_AT_MOST} more" if len(names) > LISTED_AT_MOST else "")
+
+
+def west_registers(config, patterns, instances, registers, latest, earliest):
+    rows = [f"      west port registers, dc_ timed from the clk pin in {config}"]
+    failures = 0
+
+    # Listed against found
+    # The patterns are matched to the DEF's names, and the timer gives the same names with the escapes dropped
+    west = set(registers["slow"]["west_input"]) | set(registers["slow"]["west_output"])
+    def_names = {re.sub(r"\\(.)", r"\1", name): name for name in instances}
+    listed = set()
+    for pattern in patterns:
+        matches = {name for name in instances if applies({"name": pattern}, name)}
+        if not matches:
+            rows.append(f"FAIL  [[timing.offset]] pattern {pattern} matches no instance of the layout")
+            failures += 1
+        listed |= {re.sub(r"\\(.)", r"\1", name) for name in matches}
+    strays = listed - west
+    if strays:
+        rows.append(f"FAIL  {len(strays)} instances under [[timing.offset]] are not dc_ port registers: "
+                    f"{some(def_names[name] for name in strays)}")
+    unlisted = west - listed
+    if unlisted:
+        rows.append(f"FAIL  {len(unlisted)} dc_ port registers are not under [[timing.offset]]: "
+                    f"{some(def_names.get(name, name) for name in unlisted)}")
+    failures += bool(strays) + bool(unlisted)
+    if not failures:
+        rows.append(f"ok    {'[[timing.offset]] against the ports':<52} {len(listed):>9d}  regs "
+                    f"{len(patterns)} patterns, exactly the dc_ port registers")
+
+    # Arrivals
+    rows.append(f"      {'arrival from the clk pin':<28} {'corner':<6} {'regs':>5} {'min':>9} {'mean':>9} "
+                f"{'max':>9} {'spread':>9}  ns")
+    for group, label in [("west_input", "dc_ input registers"), ("west_output", "dc_ output registers")]:
+        for corner in ("slow", "fast"):
+            arrivals = registers[corner][group]
+            if not arrivals or set(arrivals) != set(registers["slow"][group]):
+                rows.append(f"FAIL  {label} at the {corner} corner: {len(arrivals)} found, "
+                            f"{len(registers['slow'][group])} at the slow corner")
+                failures += 1
+                continue
+            times = list(arrivals.values())
+            rows.append(f"      {label:<28} {corner:<6} {len(times):>5} {min(times):>9.3f} "
+                        f"{sum(times) / len(times):>9.3f} {max(times):>9.3f} {max(times) - min(times):>9.3f}")
+
+    # Bounds
+    outputs = list(registers["slow"]["west_output"].values())
+    if not outputs:
+        rows.append("FAIL  dc_ output registers: none found, so neither bound can be judged")
+        return rows, failures + 2
+    for end, option, bound, value in [("latest", "--west-output-latest", latest, max(outputs)),
+                                      ("earliest", "--west-output-earliest", earliest, min(outputs))]:
+        label = f"dc_ output registers, {end} arrival, slow corner"
+        if bound is None:
+            rows.append(f"FAIL  {label:<52} {value:>9.3f}  ns   no bound, give {option}")
+            failures += 1
+            continue
+        margin = bound - value if end == "latest" else value - bound
+        failures += margin < 0
+        rows.append(f"{'ok    ' if margin >= 0 else 'FAIL  '}{label:<52} {value:>9.3f}  ns   "
+                    f"{'at most' if end == 'latest' else 'at least'} {bound:.3f} ({option}), margin {margin:.3f}")
+    return rows, failures
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True, help="final or placed layout")
@@ -141,6 +260,13 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--start-utilization", type=float, nargs=2, default=START_UTILIZATION_PCT,
                         metavar=("LOW", "HIGH"), help="the plan's starting utilization, in percent")
+    parser.add_argument("--west-output-latest", type=float, metavar="SLOW_NS",
+                        help="latest slow-corner clock arrival of any dc_ output register, in ns from the clk pin, "
+                             "as the output window allows; required where --config times dc_* against the pin")
+    parser.add_argument("--west-output-earliest", type=float, metavar="SLOW_NS",
+                        help="earliest slow-corner clock arrival of any dc_ output register, in ns from the clk pin, "
+                             "as the setup of the paths into them allows; required where --config times dc_* "
+                             "against the pin")
     args = parser.parse_args()
 
     os.makedirs(args.work, exist_ok=True)
@@ -150,27 +276,40 @@ def main():
         print(f"FAIL  no parasitics for the fast corner beside {args.spef}; give --fast-spef")
         return 1
 
-    # PERIOD
+    # PERIOD AND LINK REFERENCE
     period = link_window = None
+    reference = "mean"
     if args.config:
         try:
             configuration = read_configuration(args.config)
             period, uncertainty = clock_figures(configuration)
             link_window = period - output_delay(configuration, "dc_*", period)[0] - uncertainty
+            reference = link_reference(configuration)
+            patterns = offset_patterns(configuration) if reference == "pin" else []
         except ConfigurationError as error:
             print(f"FAIL  {error}")
             return 1
+    pin_timed = reference == "pin"
+    given = [option for option, value in [("--west-output-latest", args.west_output_latest),
+                                          ("--west-output-earliest", args.west_output_earliest)] if value is not None]
+    if given and not pin_timed:
+        print(f"FAIL  bounds for a link timed from the clk pin are given ({' and '.join(given)}), but "
+              f"{args.config or 'the default (no --config)'} times dc_* from the register mean")
+        return 1
 
     # MEASUREMENT
     # The two corners run side by side, one openroad session each
     try:
-        start, _ = measure("utilization", floorplan, None, args.sdc, period, os.path.join(args.work, "utilization.log"))
+        start = measure("utilization", floorplan, None, args.sdc, period, os.path.join(args.work, "utilization.log"))[0]
         with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
             jobs = {corner: pool.submit(measure, corner, args.def_path, spefs[corner], args.sdc, period,
                                         os.path.join(args.work, f"{corner}.log"))
                     for corner in ("slow", "fast")}
-            corners = {corner: job.result() for corner, job in jobs.items()}
-    except MeasureError as error:
+            results = {corner: job.result() for corner, job in jobs.items()}
+        corners = {corner: result[:2] for corner, result in results.items()}
+        registers = {corner: result[2] for corner, result in results.items()}
+        instances = layout_instances(args.def_path) if pin_timed else {}
+    except (MeasureError, OSError) as error:
         print(f"FAIL  {error}")
         return 1
     layout = corners["slow"][0]
@@ -204,6 +343,10 @@ def main():
         ("east port registers (ph_ out), off the mean", "ns", layout, "east_port_offset_ns",
          f"at most {PORT_OFFSET_NS}", lambda value: value <= PORT_OFFSET_NS),
     ]
+    # The 0.3 ns of the mean does not bind the listed west registers of a pin-timed level, which are judged
+    # below against their own bounds
+    if pin_timed:
+        rows = [row for row in rows if row[3] not in WEST_FIGURES]
     if link_window is not None:
         rows.append(("dc_ output window left after the clock arrival", "ns", layout, "link_output_window_left_ns",
                      f"of {link_window:.3f} from the clk pin", None))
@@ -221,6 +364,13 @@ def main():
         passed = judge is None or judge(value)
         failures += not passed
         print(f"{'      ' if judge is None else 'ok    ' if passed else 'FAIL  '}{label:<52} {value:>9.3f}  {unit:<4} {target}")
+
+    if pin_timed:
+        print()
+        west, west_failures = west_registers(args.config, patterns, instances, registers, args.west_output_latest,
+                                             args.west_output_earliest)
+        print("\n".join(west))
+        failures += west_failures
 
     print()
     window, window_failures = sram_window(corners, args.least_margin)

@@ -208,3 +208,10 @@ report_group east_port [lsort -unique $east] $mean
 
 # dc_ output registers alone
 report_group link_output [lsort -unique [clock_pins [get_cells -of_objects $west_outputs]]] $mean
+
+# Each dc_ port register alone, by name, for levels that time the link from the clk pin
+foreach {group endpoints} [list west_input $west_inputs west_output $west_outputs] {
+  foreach pin [lsort -unique [clock_pins [get_cells -of_objects $endpoints]]] {
+    puts [format "REGISTER %s %s %.4f" $group [get_full_name [get_cells -of_objects $pin]] [arrival $pin]]
+  }
+}

@@ -144,6 +144,19 @@ foreach inst [$block getInsts] {
   }
 }
 set link_pins [lmap inst [port_registers dc_* OUTPUT] {$inst findITerm CLK}]
+
+# Where the link is timed from the clk pin, every dc_ input and output register leaves the tree for a branch of
+# its own from the pin, built below. The branch has no clock gate, so a gated register there stops the stage.
+set west_branch [expr {[info exists west_branch] && $west_branch}]
+if {$west_branch} {
+  set west_registers [lsort -unique [concat [port_registers dc_* INPUT] [port_registers dc_* OUTPUT]]]
+  set link_pins [lmap inst $west_registers {$inst findITerm CLK}]
+  foreach pin $link_pins {
+    if {[$pin getNet] ne $clock_net} {
+      error "[[$pin getInst] getName] is a west port register behind a clock gate"
+    }
+  }
+}
 foreach pin [concat $sram_pins $link_pins] {
   $pin disconnect
 }
@@ -236,6 +249,7 @@ dict for {lane pins} $lanes {
 # LINK OUTPUT BRANCH
 # The dc_ output registers are grouped by 8 under a buffer each, and hang off the register tree once it is
 # built (below).
+if {!$west_branch} {
 set link_sinks [lsort -real -index 1 [lmap pin $link_pins {list {*}[location $pin] $pin}]]
 set link_x [average [lmap sink $link_sinks {lindex $sink 0}]]
 set link_y [average [lmap sink $link_sinks {lindex $sink 1}]]
@@ -249,6 +263,7 @@ for {set first 0} {$first < [llength $link_sinks]} {incr first 8} {
     [lindex $sink 2] connect $leaf
   }
 }
+}
 detailed_placement
 
 # BALANCE
@@ -261,7 +276,7 @@ read_sdc $::sdc
 global_route -allow_congestion
 estimate_parasitics -global_routing
 set pins [register_clock_pins]
-set links [clock_pins [port_registers dc_* OUTPUT]]
+set links [expr {$west_branch ? [clock_pins $west_registers] : [clock_pins [port_registers dc_* OUTPUT]]}]
 set link_names [lmap pin $links {get_full_name $pin}]
 set registers [lmap pin [dict get $pins registers] {expr {[get_full_name $pin] in $link_names ? [continue] : $pin}}]
 set srams [dict get $pins srams]
@@ -302,6 +317,7 @@ if {[llength $delays] && $sram_advance - [lindex $before 1] < $advance - $sram_a
 set register_mean [mean_arrival $registers slow]
 puts [format "balance: %d register delay buffers, SRAMs %.3f ns ahead" [llength $delays] $advance]
 
+if {!$west_branch} {
 # The dc_ output registers take their clock from the register tree buffer near them whose output arrives at the
 # time aimed at below, through a tap buffer and their leaves. Only buffers of the ungated tree (named after the
 # clk net by the tree builder) that pass the rising edge and drive fewer than 8 pins can take the tap.
@@ -366,14 +382,126 @@ if {[llength $link_tap_masters] > 1} {
 }
 puts [format "link branch: from %s at %.3f ns, dc_ output registers %.3f ns, register mean %.3f ns" \
   [[[lindex $link_source 0] getInst] getName] [lindex $link_source 1] [mean_arrival $links slow] $register_mean]
+}
+
+# WEST BRANCH
+# A chain of strong buffers runs from the clk pin north to the lowest dc_ registers, west to them and north along
+# the edge, a buffer every west_span um, and every group of eight registers has a leaf fed by the chain's nearest
+# buffer. Buffers at the pin then delay the whole branch until the dc_ output registers arrive at west_output_aim
+# at the slow corner, and the first of them takes the drive that lands them nearest it.
+if {$west_branch} {
+  set sinks [lsort -real -index 1 [lmap pin $link_pins {list {*}[location $pin] $pin}]]
+  set clusters {}
+  set cluster {}
+  foreach sink $sinks {
+    if {[llength $cluster] && [lindex $sink 1] - [lindex $cluster end 1] > 100.0} {
+      lappend clusters $cluster
+      set cluster {}
+    }
+    lappend cluster $sink
+  }
+  lappend clusters $cluster
+  set leaves {}
+  foreach cluster $clusters {
+    for {set first 0} {$first < [llength $cluster]} {incr first 8} {
+      set group [lrange $cluster $first [expr {$first + 7}]]
+      lappend leaves [list [average [lmap sink $group {lindex $sink 0}]] [average [lmap sink $group {lindex $sink 1}]] $group]
+    }
+  }
+
+  # Chain
+  lassign $clock_port port_x port_y
+  set west_x [average [lmap leaf $leaves {lindex $leaf 0}]]
+  set low [lindex $leaves 0 1]
+  set high [lindex $leaves end 1]
+  set points [list [list $port_x $low] [list $west_x $low] [list $west_x $high]]
+  global_route -start_incremental
+  set chain [list [list $port_x $port_y [clock_cell west_clock_root sg13g2_buf_16 $port_x $port_y $clock_net]]]
+  set from [list $port_x $port_y]
+  set left $west_span
+  foreach to $points {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set along 0.0
+    while {$along + $left <= $length} {
+      set along [expr {$along + $left}]
+      set x [expr {$x0 + ($x1 - $x0) * $along / $length}]
+      set y [expr {$y0 + ($y1 - $y0) * $along / $length}]
+      set net [clock_cell west_clock_chain[llength $chain] sg13g2_buf_16 $x $y [lindex $chain end 2]]
+      lappend chain [list $x $y $net]
+      set left $west_span
+    }
+    set left [expr {$left - ($length - $along)}]
+    set from $to
+  }
+  if {abs([lindex $chain end 0] - $west_x) + abs([lindex $chain end 1] - $high) > 1.0} {
+    set net [clock_cell west_clock_chain[llength $chain] sg13g2_buf_16 $west_x $high [lindex $chain end 2]]
+    lappend chain [list $west_x $high $net]
+  }
+
+  # Leaves
+  set index 0
+  foreach leaf $leaves {
+    lassign $leaf x y group
+    set nearest [lindex [lsort -real -index 0 [lmap node [lrange $chain 1 end] {
+      list [expr {abs([lindex $node 0] - $x) + abs([lindex $node 1] - $y)}] [lindex $node 2]
+    }]] 0 1]
+    set net [clock_cell west_clock_leaf[incr index] sg13g2_buf_8 $x $y $nearest]
+    foreach sink $group {
+      [lindex $sink 2] connect $net
+    }
+  }
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+
+  # Delay at the pin
+  set west_outputs [clock_pins [port_registers dc_* OUTPUT]]
+  set west_inputs [list west_clock_root/A]
+  set arrival [mean_arrival $west_outputs slow]
+  while {$arrival < $west_output_aim} {
+    if {[llength $west_inputs] == 13} {
+      error "the dc_ output registers stay ahead of $west_output_aim ns behind twelve delay buffers"
+    }
+    set before $arrival
+    lappend west_inputs [delay_clock [lindex $west_inputs end] west_clock_delay]
+    set arrival [mean_arrival $west_outputs slow]
+  }
+  if {[llength $west_inputs] > 1 && $west_output_aim - $before < $arrival - $west_output_aim} {
+    global_route -start_incremental
+    remove_buffers [get_cells [file dirname [lindex $west_inputs end]]]
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    set west_inputs [lrange $west_inputs 0 end-1]
+  }
+
+  # The buffer nearest the pin drives only the next one, so its drive moves the branch by a few hundredths
+  if {[llength $west_inputs] > 1} {
+    set trim [[ord::get_db_block] findInst [file dirname [lindex $west_inputs end]]]
+    set trims {}
+    foreach master $west_trim_masters {
+      $trim swapMaster [[ord::get_db] findMaster $master]
+      estimate_parasitics -global_routing
+      lappend trims [list $master [mean_arrival $west_outputs slow]]
+    }
+    set chosen [lindex [lsort -real -index 1 [lmap entry $trims {list [lindex $entry 0] [expr {abs([lindex $entry 1] - $west_output_aim)}]}]] 0 0]
+    $trim swapMaster [[ord::get_db] findMaster $chosen]
+    estimate_parasitics -global_routing
+    puts "west branch trim at [$trim getName]: [join [lmap entry $trims {format {%s %.3f} {*}$entry}] {, }] ns; $chosen stays"
+  }
+  puts [format "west branch: %d chain buffers, %d leaves, %d delay buffers, dc_ output registers %.3f ns against an aim of %.3f ns" \
+    [llength $chain] [llength $leaves] [expr {[llength $west_inputs] - 1}] [mean_arrival $west_outputs slow] $west_output_aim]
+}
+
 foreach net [[ord::get_db_block] getNets] {
   $net clearGuides
 }
 detailed_placement
-set_dont_touch [get_cells {sram_clock_* link_clock_* register_clock_delay*}]
+set clock_cells [list sram_clock_* register_clock_delay* [expr {$west_branch ? "west_clock_*" : "link_clock_*"}]]
+set_dont_touch [get_cells $clock_cells]
 set_dont_touch [get_cells $link_cells]
 set_dont_touch [get_nets $link_nets]
-set_dont_touch [get_nets {sram_clock_* link_clock_* register_clock_delay*}]
+set_dont_touch [get_nets $clock_cells]
 
 # TIMING REPAIR
 # Hold is repaired to 0.1 ns, which the SRAM data inputs needed on this kit.

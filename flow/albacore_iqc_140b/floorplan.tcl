@@ -1,0 +1,1 @@
+source flow/albacore_iqc_c/floorplan.tcl

@@ -1,0 +1,1 @@
+source flow/albacore_iqc_c/grid.tcl
