@@ -2,17 +2,18 @@
 # Release 3.0 with the converter link timed from the clk pin. It has release 3.0's RTL and period, so it takes
 # release 3.0's synthesis, and has its own block files (flow/albacore_iqc_140b, on release 2.0-C's floorplan,
 # grid and clock files), layout folder, views, checks and sign-off configuration. Each 140b-TARGET runs TARGET
-# of this make for it.
+# of this make for it. Its layout runs at eight threads, at which it repeats exactly.
 B_DIR ?= build/140b
 B_SIGNOFF_CONFIG := signoff/albacore_iqc_140b.toml
 B_SIGNOFF_OUT := build/signoff/albacore_iqc_140b
-B_SETTINGS := PERIOD=7.143 LINK_REFERENCE=pin SYNTH_DIR=build/140/synth NETLIST=build/140/synth/albacore_iqc.v \
+B_SETTINGS := THREADS=8 PERIOD=7.143 LINK_REFERENCE=pin SYNTH_DIR=build/140/synth NETLIST=build/140/synth/albacore_iqc.v \
   PNR_DIR=$(B_DIR)/pnr BLOCK_FLOW=flow/albacore_iqc_140b BLOCK_BASE=flow/albacore_iqc_c VIEWS_DIR=$(B_DIR)/views \
   CHECK_DIR=$(B_DIR)/checks EQUIV_DIR=$(B_DIR)/equiv SIGNOFF_OUT=$(B_SIGNOFF_OUT) SIGNOFF_IR=$(B_SIGNOFF_OUT)/ir \
   XCHECK_NETLIST=build/140/synth/albacore_iqc.v DESIGN_FILE=design_140.json \
   LIMITS_FILE=signoff/albacore_iqc_140b.limits.toml \
   LAYOUT_FIGURE_ARGS='--start-utilization 68.2 69.2 --config $(B_SIGNOFF_CONFIG) --least-margin 0.1 \
-  --west-output-latest 1.61 --west-output-earliest 1.22'
+  --west-output-latest 1.61 --west-output-earliest 1.22' \
+  WORST_PATH_ARGS='--require "func:link ports (dc_)" --require "shift:link ports (dc_)"'
 # The dc_ output registers' bounds at the slow corner are the budget's (specification, Release 3.1): the window
 # of 2.26 ns from the pin less 0.65 ns from their clock pin to the port, and release 3.0's arrival less the setup
 # that its worst path into them had above the guard

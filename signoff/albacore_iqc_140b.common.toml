@@ -1,4 +1,4 @@
-# Release 3.1's sign-off settings: release 3.0's, with the converter link counted from the clk pin in both modes
+# Release 3.1's sign-off settings: release 3.0's, with the converter link counted from the clk pin
 design = "design_140.json"
 patience = 2
 
@@ -7,7 +7,7 @@ patience = 2
 release_3_0_def = "build/releases/3.0/build/140/pnr/final.def"
 
 [files]
-synth = "build/140b/synth/albacore_iqc.v"
+synth = "build/140/synth/albacore_iqc.v"
 def = "build/140b/pnr/final.def"
 gds = "build/140b/pnr/final.gds"
 
@@ -16,24 +16,24 @@ name = "func"
 sdc = ["constraints/albacore_iqc_func.sdc"]
 vars = { PERIOD = "7.143", LINK_REFERENCE = "pin" }
 
+# Sign-off takes a link timed from the pin only from the locked limits, which budget the functional mode alone, so
+# shift keeps release 3.0's reference here (signoff/pending, shift_link_reference)
 [[mode]]
 name = "shift"
 sdc = ["constraints/albacore_iqc_shift.sdc"]
-vars = { PERIOD = "7.143", LINK_REFERENCE = "pin" }
+vars = { PERIOD = "7.143" }
 
 [[timing.port]]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# Shift keeps the grade's functional link and phase budgets, the link's counted from the clk pin as in the
-# functional mode
+# Shift keeps the grade's functional link and phase budgets
 [[timing.port]]
 name = "dc_*"
 modes = ["shift"]
 input_ns = [0.0, 4.643]
 output_ns = [0.0, 4.643]
-against = "pin"
 
 [[timing.port]]
 name = "ph_*"
