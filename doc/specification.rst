@@ -736,7 +736,8 @@ The converter's own clock is not balanced to this block's registers, so a
 ``dc_`` output flip-flop's full insertion delay from the clk pin counts against
 the 2.8 ns window. The tree therefore keeps the west-edge port registers early,
 and a separate timing report measures the ``dc_`` output paths from the clk port
-with the full propagated insertion delay.
+with the full propagated insertion delay. Release 3.1 counts the ``dc_``
+budgets from the clk pin in sign-off itself (see Release 3.1).
 
 Floorplan
 =========
@@ -1221,3 +1222,135 @@ while the registers keep their 0.3 ns bound and their hold. The SRAM window does
 reaches its pins at 0.91 to 1.01 ns, and both ends keep more than 0.1 ns on
 the release layout. The figures of the release are in the run record
 "release-3.0", and the ``dc_`` window stands as an open item.
+
+Release 3.1
+===========
+
+Release 3.1 is release 3.0 signed off with the converter link timed from the
+clk pin: the same RTL, netlist, function, slot, outline, pins and pin order at
+7.143 ns. Its locked limits are release 3.0's with the ``dc_*`` entry counted
+``against = "pin"``, 4.643 ns each way with a minimum of 0, in the functional
+mode. The sign-off configuration ``albacore_iqc_140b`` keeps release 3.0's
+ports, pin shapes, pin order and outline under [frozen], against release 3.0's
+final DEF rebuilt from its release commit to its recorded sum. Release 3.0's
+configuration, limits and ``make release-3.0`` stay as released.
+
+The constraints take ``LINK_REFERENCE``, ``mean`` by default and ``pin`` for
+this release's functional mode and layout. With ``pin`` the ``dc_`` delays
+hang on the ideal clock at the port, so the whole insertion delay of the
+register that launches or captures a ``dc_`` bit counts against the link's
+window. The mainline, release 2.0-C and release 3.0 read the same
+constraints as before. Before the clock tree both references give the same
+delays, so release 3.1 takes release 3.0's synthesis unchanged. The block
+files are ``flow/albacore_iqc_140b``.
+
+West branch
+-----------
+
+The 70 west port registers are every flip-flop that a ``dc_`` input reaches
+(51) or that drives a ``dc_`` output (19). They leave the register tree and
+take their clock from a branch of their own from the clk pin:
+
+- The branch's root, a buf_16, stands by the clk pin at the top of the
+  channel between the south macro row's first two macros. A chain of buf_16
+  runs from there north to the lowest west registers, west along lane 1's
+  region and north along the west edge, a buffer every 400 um, eight in all.
+- Each group of up to eight registers in one cluster along the edge has a
+  buf_8 leaf fed by the chain's nearest buffer. The registers sit in three
+  clusters (``word_data[47:24]`` at y 230 to 410 um, the control and response
+  registers at 610 to 780 um, ``word_data[23:0]`` at 1,610 to 1,770 um), which
+  take nine leaves.
+- Between the clk net and the root, buf_16 delay buffers are added one at a
+  time at the tree stage until the ``dc_`` output registers arrive at 1.38 ns
+  at the slow corner on global routes, and the last buffer added takes the
+  drive (buf_16, 8, 4 or 2) that lands them nearest that aim.
+- The finish times the same four drives on the routed layout with both
+  corners extracted, keeps the one that leaves the most of the smallest of
+  three margins (the ``dc_`` outputs' window at the slow corner, setup into
+  the ``dc_`` output registers above the 0.100 ns guard, hold at the ``dc_``
+  input registers at the fast corner), records them all in its log and routes
+  only that buffer's two nets again. Its steps move the registers by 0.005 to
+  0.045 ns.
+- None of the 70 registers is behind a clock gate, since each loads in every
+  cycle. The tree stage stops on a gated west register, because the branch
+  has no gate of its own.
+
+The configuration lists the 70 registers under [[timing.offset]], so
+sign-off does not hold them to the register mean. The layout-figures check
+gives their arrival at both corners, for the input and the output registers
+apart, and holds the output registers between the budget's bounds below at
+the slow corner.
+
+Link budget
+-----------
+
+The budget was made on release 3.0's layout, timed from the pin before any
+change (run record "link-pin-140").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - From release 3.0's layout
+     - Consequence for the branch
+   * - ``dc_`` outputs, window from the pin at the slow corner
+     - 7.143 - 4.643 - 0.24 = 2.26 ns. Clock pin to port takes 0.56 ns
+       (dc_rsp_data[4]) and the late clock arrival lies 0.09 ns after the
+       midway one
+     - output registers at most 1.61 ns (midway, slow)
+   * - paths into the ``dc_`` output registers, setup
+     - worst +0.651 ns with the registers at 1.773 ns; they lose what the
+       registers come earlier and keep the 0.100 ns guard
+     - output registers at least 1.22 ns (slow)
+   * - ``dc_`` inputs, hold from the pin
+     - -0.729 ns at the fast corner and -1.364 ns at the slow one, with the
+       registers near the mean
+     - delay on each input, from hold repair, about the insertion delay of
+       its register
+   * - ``dc_`` inputs, setup from the pin
+     - over 1.6 ns to spare
+     - none
+   * - paths from the ``dc_`` input registers into the core, hold
+     - worst +0.114 ns fast and +0.363 ns slow with the registers near the
+       mean; they lose what the registers come earlier
+     - hold repair on those paths, in both modes
+   * - paths from the ``dc_`` input registers into the SRAMs, setup
+     - worst +0.245 ns (A_DIN); they gain what the registers come earlier
+     - none
+
+The aim of 1.38 ns at the tree stage lies near the middle of 1.22 to 1.61 ns,
+with the routed move of the branch (0.035 ns on the first layout) inside
+either margin. The margins are about 0.19 ns each way at the slow corner,
+where release 3.0's tap had 0.1 ns and moved by 0.2 to 0.3 ns with the tree.
+The branch from the pin does not move with the register tree, and its own
+spread over the 19 output registers is about 0.01 ns.
+
+Port register targets
+---------------------
+
+The clock targets above hold the west and east port registers within 300 ps
+of the register mean. Sign-off's own port-skew bar for a block with macros is
+the larger of 3% of the period and 0.5 ns, 0.5 ns here. In release 3.1:
+
+- the ``ph_`` registers keep the 300 ps target, checked by the layout-figures
+  check, because their budget still counts from the mean and the phase
+  processor is clocked at that mean
+- the west registers are held by their timing from the pin, which sign-off
+  checks directly, and by the bounds above, instead of a distance from the
+  mean
+- every other port register keeps sign-off's 0.5 ns bar
+
+Shift mode
+----------
+
+Sign-off accepts a link timed from the pin only from the locked limits, which
+budget the functional mode alone, so its shift mode times the ``dc_`` ports
+from the register mean as in release 3.0 (signoff/pending, row
+shift_link_reference). The functional mode has the same ``dc_`` paths and
+clock tree. The worst-paths check times both modes from the pin on
+sign-off's parasitics and fails unless the ``dc_`` class meets setup and hold
+in each. Hold repair in the layout sees the shift paths from the pin, since
+the flow leaves scan_en free.
+
+The clk port's load grows by the branch's first buffer. The release's figures
+are in the run record "release-3.1".
