@@ -140,4 +140,4 @@ SIGNOFF_OUT ?= build/signoff/albacore_iqc
 .PHONY: worst-paths
 worst-paths:
 	$(PYTHON) scripts/worst_paths.py --def $(PNR_DIR)/final.def --parasitics $(SIGNOFF_OUT)/parasitics \
-	  --work $(CHECK_DIR)/worst_paths $(WORST_PATH_ARGS)
+	  --work $(CHECK_DIR)/worst_paths

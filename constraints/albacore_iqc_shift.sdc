@@ -64,10 +64,18 @@ switch -- $link_reference {
 # CONVERTER LINK, WEST EDGE
 set link_inputs [get_ports -filter "direction == input" dc_*]
 set link_outputs [get_ports -filter "direction == output" dc_*]
+set link_hold 0.0
+if {$link_reference eq "pin" && ![catch {mean_clock_arrival clk} mean]} {
+  # Sign-off reads a shift budget only against the mean, since the locked limits give none from the pin. In a
+  # session of one corner, as sign-off's are, the delays hang on the mean, and the minimum delays count from the
+  # pin by that corner's mean arrival. A session of several corners, such as the hand-off's, keeps the pin.
+  set link_clock $outside
+  set link_hold $mean
+}
 set_input_delay {*}$link_clock -max [period_share 65] $link_inputs
-set_input_delay {*}$link_clock -min 0.0 $link_inputs
+set_input_delay {*}$link_clock -min [expr {-$link_hold}] $link_inputs
 set_output_delay {*}$link_clock -max [period_share 65] $link_outputs
-set_output_delay {*}$link_clock -min 0.0 $link_outputs
+set_output_delay {*}$link_clock -min $link_hold $link_outputs
 
 # PHASE OUTPUT, EAST EDGE
 set phase_outputs [get_ports ph_*]

@@ -8,8 +8,9 @@ for release 2.0's power changes (R12), where the gated read data, the
 per-bank record data, the gates open in reset, scan, the ``dc_`` output window
 and the SRAM clock window were worked through and held. R13 to R15 come
 from release 2.0-C's floorplan study and trial layouts, each worked through
-as the others were, and R16 to R20 from the review of release 3.0's plan
-before its closure work. Each finding is a failing case that was worked through the plan. The fix is in the
+as the others were, R16 to R20 from the review of release 3.0's plan
+before its closure work, and R21 to R25 from the review of release 3.0's
+results, which led to release 3.1. Each finding is a failing case that was worked through the plan. The fix is in the
 specification or the interface specification, and the last column names the
 testbench run (``+test=NAME``) or flow run that covers it.
 
@@ -122,3 +123,28 @@ testbench run (``+test=NAME``) or flow run that covers it.
      - major
      - The configuration's [frozen] table keeps ports, pins, pin order and outline against release 2.0-C's final DEF, rebuilt from its commit to its recorded sum
      - the frozen check of release-3.0
+   * - R21
+     - The link was signed off from the register mean, while the requirements charge the launching flip-flop's insertion delay against the window; from the pin, release 3.0's ``dc_`` outputs miss by 0.163 ns and its inputs need 0.73 ns of hold at the fast corner
+     - critical
+     - Release 3.1's limits and constraints count the ``dc_`` budgets from the clk pin, and the west port registers take a branch of their own from the pin, aimed inside the budget of run record "link-pin-140"
+     - sign-off's setup and hold of every ``dc_`` port from the pin at every corner (slack, func, release-3.1)
+   * - R22
+     - Scan shift still counted the ``dc_`` ports from the mean
+     - major
+     - The shift SDC puts the ``dc_`` ports' hold at the pin by each corner's mean arrival, because sign-off takes a budget from the pin only from the locked limits, which budget the functional mode alone; the maximum delays stay on the mean with over 30 ns to spare
+     - sign-off's shift-mode hold of the ``dc_`` ports at every corner (slack, shift, release-3.1); signoff/pending, shift_link_reference
+   * - R23
+     - One functional SDC serves every level, so a pin reference could move the mainline's, release 2.0-C's and release 3.0's budgets
+     - major
+     - ``LINK_REFERENCE`` is ``mean`` unless a configuration or the grade's make sets ``pin``; release 3.0's layout from the checkout is byte for byte its released DEF
+     - ``--early`` on all four configurations in ``make ci``, the timing checks of release-3.1, the mainline's ``make signoff`` (mainline-3.1) and run r30-tree
+   * - R24
+     - A 0.1 ns margin on a ``dc_`` tap whose routed delay moved by 0.2 to 0.3 ns between layouts
+     - major
+     - The branch from the pin does not move with the register tree; its output registers aim at the middle of a 0.39 ns budget, about 0.19 ns from each end, and the finish trims its first buffer in steps under 0.05 ns, choosing the drive with the largest least margin
+     - the ``dc_`` outputs' slack and that of the paths into their registers in release-3.1, with the trim's log
+   * - R25
+     - The own check held the west registers to 0.3 ns of the mean, which pin timing makes meaningless for them
+     - minor
+     - For a pin-timed level the layout-figures check gives the west registers' arrival at both corners and holds the output registers between the budget's bounds, while the ``ph_`` registers keep 0.3 ns of the mean (specification, Release 3.1)
+     - ``make 140b-layout-figures`` (release-3.1), seen failing on release 3.0's layout (fig-bad)

@@ -12,7 +12,8 @@ clocking, floorplan and grid in the specification.
 
 These notes are for release 2.0, their part Release 2.0-C for the
 derivative of the four-instance chip, 2,500 um by 2,000 um, and their part
-Release 3.0 for that derivative at 140 MHz. Release 2.0's
+Release 3.0 for that derivative at 140 MHz. Link timing gives the converter
+link's timing model of every release, release 3.1 included. Release 2.0's
 figures come from release-2.0, the release run: ``make signoff`` of commit
 76ae5ae in a fresh clone. The sign-off
 command gave SIGNOFF PASS with the lock check applicable, and every check of
@@ -255,45 +256,11 @@ Timing at 140 MHz
 -----------------
 
 The ``dc_`` ports get 65% of the period outside the block (4.643 ns) and the
-``ph_`` outputs 45% (3.215 ns), counted from the block's flip-flop mean, as
-the locked limits give them. Seen from the clk pin with an ideal edge there,
-the 0.24 ns and 0.05 ns of uncertainty and the 5% derate, from the views'
-timing sessions (release-3.0):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
-     - ``dc_`` inputs, setup before the edge
-     - ``dc_`` inputs, hold after the edge
-     - ``dc_`` outputs change after the edge
-     - ``ph_`` outputs change after the edge
-   * - slow
-     - -0.402 ns
-     - 1.192 ns
-     - 1.962 to 2.227 ns
-     - 2.260 to 2.917 ns
-   * - typical
-     - -0.260 ns
-     - 0.868 ns
-     - 1.302 to 1.480 ns
-     - 1.474 to 1.861 ns
-   * - fast
-     - -0.166 ns
-     - 0.669 ns
-     - 0.929 to 1.048 ns
-     - 1.034 to 1.274 ns
-
-With sg13g2_buf_4 driving clk, the ``dc_`` outputs change at most 2.423 ns
-after the edge at the slow corner (dc_rsp_data[4]), 0.163 ns later than the
-2.26 ns that 35% of the period less the setup uncertainty leaves them. The
-block's own port budgets, counted from the mean, are met, but a converter
-that registers neither side of the link, clocked from the same edge at the
-pin, must take the responses 0.163 ns later than its 65% share allows, or
-have its clock arrive that much later at the slow corner. The cause and the
-attempts are in the specification, Release 3.0, and the run record
-"speed-140". The ``dc_`` outputs' hold at the fast corner is +0.048 ns, the
-least of the block.
+``ph_`` outputs 45% (3.215 ns), as the locked limits give them. Both budgets
+count from the block's register mean, as in release 2.0-C. Link timing gives
+what this means for the chip's converter clock, the timing models' figures at
+the clk pin, and the ``dc_`` outputs' window from the pin. The ``dc_`` outputs'
+hold at the fast corner is +0.048 ns, the least of the block (release-3.0).
 
 Clock
 -----
@@ -765,10 +732,10 @@ The chip's clock tree must:
 
 - drive clk at least as strongly as sg13g2_buf_4 close to the pin, whose load is
   0.112 pF at the slow corner (0.089 pF in release 1.2)
-- balance the block's flip-flop mean, not its clk pin, to the converter's and
-  the phase processor's flip-flops, because the port budgets count from that
-  mean. The models give the span as ``min_clock_tree_path`` and
-  ``max_clock_tree_path`` on clk.
+- clock the phase processor's flip-flops at the block's flip-flop mean,
+  because the ``ph_`` budget counts from that mean, and the converter's
+  flip-flops where Link timing places them for the release. The models give
+  the span as ``min_clock_tree_path`` and ``max_clock_tree_path`` on clk.
 - keep jitter and its own skew to the block within the 0.24 ns (setup) and
   0.05 ns (hold) of clock uncertainty that the block was signed off with
 - run at 25 MHz in scan shift
@@ -790,19 +757,223 @@ wrote the models, with an ideal edge at clk, reported a worst hold of +0.044,
 the final layout stage's own timing puts its worst hold on the ``dc_`` outputs
 (-0.028 ns at the fast corner, dc_rsp_data[15]). The
 chip's timing must therefore check the converter's hold on the ``dc_``
-outputs with its own clock edge at the pin.
+outputs with the converter's clock edge where the chip places it.
 
 Link timing
 ===========
 
-The converter registers neither side of the link. The block's constraints give
-the ``dc_`` ports 5.2 ns of the 8.0 ns period outside the block, counted from the
-block's flip-flop mean, and the ``ph_`` outputs 3.6 ns (specification, Interface
-timing). Every ``dc_`` input goes to a flip-flop next to its pin, and every output
-comes from one.
+The converter registers neither side of the link. Every ``dc_`` input goes to
+a flip-flop next to its pin, and every output comes from one. The constraints
+give the ``dc_`` ports 65% of the period outside the block and the ``ph_``
+outputs 45% (specification, Interface timing). Each release counts the ``dc_``
+budgets from one reference, which its sign-off used and the chip must keep.
+The ``ph_`` budget counts from the register mean in every release.
 
-Seen from the clk pin, with an ideal edge there, the 0.24 ns and 0.05 ns of
-uncertainty and the 5% derate (release-2.0, read-back of the models):
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Period
+     - ``dc_`` input and output delay
+     - Counted from
+   * - 2.0 and 2.0-C
+     - 8.0 ns
+     - 5.2 ns
+     - the block's register mean
+   * - 3.0
+     - 7.143 ns
+     - 4.643 ns
+     - the block's register mean
+   * - 3.1
+     - 7.143 ns
+     - 4.643 ns
+     - the clk pin
+
+Releases 2.0, 2.0-C and 3.0
+---------------------------
+
+The constraints hang the ``dc_`` input and output delays on the register whose
+clock arrives nearest the mean of the block's flip-flops, with a minimum delay
+of 0. The converter has its full 65% only when the chip clocks the
+converter's launching and capturing flip-flops at the block's register mean.
+That edge lies later than the edge at the clk pin by the block's mean
+insertion delay, which differs between corners and between releases. With an
+ideal edge at clk, each release's views give (link-models):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Register mean, slow corner
+     - Register mean, fast corner
+   * - 2.0
+     - 1.895 ns
+     - 0.865 ns
+   * - 2.0-C
+     - 1.935 ns
+     - 0.872 ns
+   * - 3.0
+     - 1.811 ns
+     - 0.874 ns
+
+Sign-off drove clk through sg13g2_buf_4, which puts the mean about 0.2 ns
+later at the slow corner (Clock, and the Clock tables of releases 2.0-C and
+3.0). In the chip, the mean follows the chip's driver and tree, and the
+converter's clock must follow the mean.
+
+The chip times the block with its timing model, whose arcs count from the clk
+pin and contain the insertion delay. Seen from the clk pin with an ideal edge
+there, the 0.24 ns and 0.05 ns of uncertainty and the 5% derate, the models
+of each release give the figures below (link-models). A negative setup
+means that a ``dc_`` input may arrive after the next edge at the clk pin,
+because the input flip-flops are clocked later than the pin. A ``dc_`` output
+is valid from its latest change until its earliest change after the next edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release, corner
+     - ``dc_`` inputs, setup before the edge
+     - ``dc_`` inputs, hold after the edge
+     - ``dc_`` outputs change after the edge
+     - ``dc_`` outputs valid after the edge
+     - ``ph_`` outputs change after the edge
+   * - 2.0, slow
+     - -0.426 ns
+     - 1.238 ns
+     - 2.023 to 2.288 ns
+     - 2.288 to 10.023 ns
+     - 2.228 to 2.992 ns
+   * - 2.0, typical
+     - -0.226 ns
+     - 0.849 ns
+     - 1.311 to 1.484 ns
+     - 1.484 to 9.311 ns
+     - 1.436 to 1.916 ns
+   * - 2.0, fast
+     - -0.118 ns
+     - 0.617 ns
+     - 0.912 to 1.026 ns
+     - 1.026 to 8.912 ns
+     - 0.988 to 1.302 ns
+   * - 2.0-C, slow
+     - -0.311 ns
+     - 1.211 ns
+     - 2.050 to 2.303 ns
+     - 2.303 to 10.050 ns
+     - 2.268 to 2.996 ns
+   * - 2.0-C, typical
+     - -0.166 ns
+     - 0.813 ns
+     - 1.317 to 1.486 ns
+     - 1.486 to 9.317 ns
+     - 1.444 to 1.886 ns
+   * - 2.0-C, fast
+     - -0.075 ns
+     - 0.582 ns
+     - 0.909 to 1.020 ns
+     - 1.020 to 8.909 ns
+     - 0.985 to 1.283 ns
+   * - 3.0, slow
+     - -0.402 ns
+     - 1.192 ns
+     - 1.962 to 2.229 ns
+     - 2.229 to 9.105 ns
+     - 2.260 to 2.918 ns
+   * - 3.0, typical
+     - -0.260 ns
+     - 0.868 ns
+     - 1.302 to 1.482 ns
+     - 1.482 to 8.445 ns
+     - 1.474 to 1.862 ns
+   * - 3.0, fast
+     - -0.166 ns
+     - 0.669 ns
+     - 0.928 to 1.048 ns
+     - 1.048 to 8.071 ns
+     - 1.034 to 1.275 ns
+
+The chip must meet, for the release that it carries:
+
+- at each corner, every ``dc_`` input stable from the setup figure before the
+  clk-pin edge until the hold figure after it, so that at the fast corner no
+  input changes until 0.617 ns (release 2.0), 0.582 ns (2.0-C) or 0.669 ns
+  (3.0) after the edge
+- at each corner, the converter's capture of every ``dc_`` output inside the
+  output's valid window
+- the figures of that release alone, because every release has its own layout
+  and clock tree
+
+A converter clocked at the register mean launches its data 0.248 ns (2.0),
+0.290 ns (2.0-C) or 0.205 ns (3.0) after the hold figure at the fast corner,
+before its own clock-to-output delay is counted.
+
+A check of ours also times the ``dc_`` outputs from the clk pin with their
+whole insertion delay, as a converter clocked at the pin edge would see them
+(design review R8). It drives clk through sg13g2_buf_4 and holds the outputs
+to 35% of the period less the 0.24 ns setup uncertainty at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Latest change after the clk-pin edge
+     - Window
+     - Margin
+   * - 2.0
+     - 2.524 ns (dc_rsp_data[2])
+     - 2.56 ns
+     - +0.036 ns (release-2.0)
+   * - 2.0-C
+     - 2.487 ns (dc_rsp_data[14])
+     - 2.56 ns
+     - +0.073 ns (release-2.0c)
+   * - 3.0
+     - 2.423 ns (dc_rsp_data[4])
+     - 2.26 ns
+     - -0.163 ns (release-3.0)
+
+The check does not change a release's link model. Release 3.0 meets its
+budgets from the register mean, and a chip that clocks the converter at the
+pin edge instead must take its responses 0.163 ns later than the 65% share
+allows at the slow corner. The cause and the attempts are in the
+specification, Release 3.0, and the run record "speed-140". Releases 2.0 and
+2.0-C keep their ``dc_`` outputs inside the window from the pin as well, but a
+converter clocked at the pin edge would still have to meet their ``dc_``
+inputs' hold figures above with its clock-to-output and wire delay alone.
+
+Release 3.1
+-----------
+
+Release 3.1 is the 140 MHz grade with the converter link timed from the clk
+pin. In the functional mode its constraints give every ``dc_`` input and
+output 4.643 ns (65% of 7.143 ns) of maximum delay and 0 of minimum delay, on
+clk at the pin with no reference register, so sign-off charges the whole
+insertion delay of the flip-flop that launches or captures a ``dc_`` port
+against the block's 35%. In the shift mode the ``dc_`` hold counts from the
+pin as well, and the maximum delays from the register mean, because sign-off
+takes a budget from the pin only from the locked limits (specification,
+Release 3.1). The hand-off shift constraints, written with every corner
+loaded, time the ``dc_`` ports from the pin in full. The ``ph_`` budget still counts from the register mean.
+
+The chip clocks the converter's flip-flops with the edge that reaches the
+block's clk pin, within the 0.24 ns (setup) and 0.05 ns (hold) of uncertainty
+that the block was signed off with. A chip built for release 3.0, whose
+converter clock stands at the register mean, must move it to the pin edge. The
+chip must meet:
+
+- every ``dc_`` input at its pin no later than 4.643 ns after the clk-pin edge
+- no ``dc_`` input changing before the edge, since sign-off checks the inputs'
+  hold with a minimum delay of 0 from the pin
+- the converter's capture of each ``dc_`` output within 4.643 ns before the
+  next edge, counting its wires, setup time and skew, with a hold requirement
+  of at most 0 ns after the edge
+
+Sign-off holds each ``dc_`` output to a change between 0.05 ns and 2.26 ns
+after the edge, which is 7.143 ns less 4.643 ns and the setup uncertainty.
+
+Seen from the clk pin with an ideal edge there, the same uncertainty and the
+5% derate, release 3.1's models give (figures from the release run):
 
 .. list-table::
    :header-rows: 1
@@ -811,32 +982,17 @@ uncertainty and the 5% derate (release-2.0, read-back of the models):
      - ``dc_`` inputs, setup before the edge
      - ``dc_`` inputs, hold after the edge
      - ``dc_`` outputs change after the edge
-     - ``ph_`` outputs change after the edge
+     - ``dc_`` outputs valid after the edge
    * - slow
-     - -0.426 ns
-     - 1.238 ns
-     - 2.023 to 2.285 ns
-     - 2.228 to 2.990 ns
-   * - typical
-     - -0.226 ns
-     - 0.849 ns
-     - 1.311 to 1.483 ns
-     - 1.436 to 1.914 ns
+     - (figures from the release run)
+     - (figures from the release run)
+     - (figures from the release run)
+     - (figures from the release run)
    * - fast
-     - -0.118 ns
-     - 0.617 ns
-     - 0.913 to 1.026 ns
-     - 0.988 to 1.301 ns
-
-A negative setup means that a ``dc_`` input may arrive after the next edge at the
-clk pin, because the input flip-flops are clocked later than the pin.
-
-The converter's own clock is not balanced to this block's flip-flops, so the
-``dc_`` outputs are also timed from the clk pin with their whole insertion delay.
-With sg13g2_buf_4 on clk they change at most 2.524 ns after the edge at the
-slow corner (dc_rsp_data[2]). That is 0.036 ns inside the 2.8 ns left to the
-block less the 0.24 ns of uncertainty (release-2.0, ``dc_`` output window
-check).
+     - (figures from the release run)
+     - (figures from the release run)
+     - (figures from the release run)
+     - (figures from the release run)
 
 Reset
 =====

@@ -1343,14 +1343,20 @@ the larger of 3% of the period and 0.5 ns, 0.5 ns here. In release 3.1:
 Shift mode
 ----------
 
-Sign-off accepts a link timed from the pin only from the locked limits, which
-budget the functional mode alone, so its shift mode times the ``dc_`` ports
-from the register mean as in release 3.0 (signoff/pending, row
-shift_link_reference). The functional mode has the same ``dc_`` paths and
-clock tree. The worst-paths check times both modes from the pin on
-sign-off's parasitics and fails unless the ``dc_`` class meets setup and hold
-in each. Hold repair in the layout sees the shift paths from the pin, since
-the flow leaves scan_en free.
+The shift mode times the ``dc_`` ports' hold from the pin as well. Sign-off
+takes a link budget from the pin only from the locked limits, which budget the
+functional mode alone, and the lock cannot be left open. The shift SDC
+therefore hangs the ``dc_`` delays on the register mean, as sign-off reads a
+shift budget, and in a session of one corner sets their minimum delays to that
+corner's mean arrival (outputs) and its negative (inputs), which puts the hold
+at the pin. The configuration's shift entry lets the outputs' minimum delay
+lie up to 2.0 ns after the mean for it, above the slow corner's mean of
+1.94 ns. The maximum delays stay 4.643 ns from the mean and leave over 30 ns
+at 40 ns. Timed from the mean in full, the ``dc_`` outputs, launched about
+0.5 ns ahead of it by the branch, missed their shift-mode hold by up to
+0.114 ns (signoff/pending, row shift_link_reference). A session of several
+corners, such as the hand-off's, keeps the pin itself. Hold repair in the
+layout sees the shift paths from the pin, since the flow leaves scan_en free.
 
 The clk port's load grows by the branch's first buffer. The release's figures
 are in the run record "release-3.1".

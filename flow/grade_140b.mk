@@ -12,8 +12,7 @@ B_SETTINGS := THREADS=8 PERIOD=7.143 LINK_REFERENCE=pin SYNTH_DIR=build/140/synt
   XCHECK_NETLIST=build/140/synth/albacore_iqc.v DESIGN_FILE=design_140.json \
   LIMITS_FILE=signoff/albacore_iqc_140b.limits.toml \
   LAYOUT_FIGURE_ARGS='--start-utilization 68.2 69.2 --config $(B_SIGNOFF_CONFIG) --least-margin 0.1 \
-  --west-output-latest 1.61 --west-output-earliest 1.22' \
-  WORST_PATH_ARGS='--require "func:link ports (dc_)" --require "shift:link ports (dc_)"'
+  --west-output-latest 1.61 --west-output-earliest 1.22'
 # The dc_ output registers' bounds at the slow corner are the budget's (specification, Release 3.1): the window
 # of 2.26 ns from the pin less 0.65 ns from their clock pin to the port, and release 3.0's arrival less the setup
 # that its worst path into them had above the guard

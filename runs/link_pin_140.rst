@@ -204,8 +204,22 @@ the pin. With ``against = "pin"`` in the configuration's shift entry the lock
 check fails, because a file that is not locked sets ``against``. Without it,
 the shift SDC timed from the pin fails the sdc check, which then reads its
 delays against the mean (-1.942 to 2.701 ns), and with no shift entry at all
-the sdc check finds no budget for the ``dc_`` ports. The shift mode therefore
-keeps release 3.0's reference in sign-off, the row shift_link_reference in
-signoff/pending says why, and the worst-paths check times both modes from the
-pin instead. On release 3.0's layout it fails as it should (run wp-bad, hold
-of the ``dc_`` class in either mode).
+the sdc check finds no budget for the ``dc_`` ports.
+
+The first release run (release-3.1a, commit b14ea81) then timed the shift mode
+from the mean in full. Its ``dc_`` outputs, launched by the branch about 0.5 ns
+ahead of the mean, missed their shift-mode hold from the mean by 0.091, 0.114
+and 0.107 ns at the slow, typical and fast corners (19 of 84 ends), so that
+mode could not keep release 3.0's reference. Hanging only the minimum delays
+on the pin (``-add_delay``) did not help: the sdc check read the merged delays
+as timed from the pin and failed as before (run b1-shift), and a pending row
+for the lock check is refused ("the lock can't be left open", run
+lock-pending).
+
+The shift SDC now hangs the ``dc_`` delays on the mean and, in a session of
+one corner, sets the minimum delays to that corner's mean arrival for the
+outputs and to its negative for the inputs, so that the hold counts from the
+pin. The configuration's shift entry lets the outputs' minimum delay lie up to
+2.0 ns after the mean, above the slow corner's 1.94 ns. Run b1-shift2 (``--only
+lock,sdc,slack`` on b1) checks it. The row shift_link_reference in
+signoff/pending keeps the tool's limit as an open item.

@@ -64,3 +64,18 @@ release-3.0-own,a3d35ef,"fit-checks, 140-views-readback, port-compare and 140-wo
 140-grid-east,a3d35ef,"make 140-grid-east on release-3.0's layout, the east strap ends alone: drop 0.84% VDD and 0.93% VSS, worst density 0.54 (Metal1, VSS)",98722,,,,,,,5000000,release_3_0.rst,174.51
 ci-3.0,af2a589,".ci/run in a clean clone with an empty HOME: fit and power checks, function, full mainline flow through detailed routing, early, floorplan check, 2.0-C and 3.0 placement with their floorplan checks and early sign-off, routed checks, equivalence: 8 passed, 0 failed in 25 min 15 s (a first run of f3c14af failed the mainline floorplan check at 62.6%)",,,,,,0,,5000000,release_3_0.rst,
 release-3.0-clean,a3d35ef,"make -j2 release-3.0 SIGNOFF_ARGS=--record from a fresh clone of a3d35ef beside the locked limits and testbench, no build folder: release 2.0-C rebuilt to its sum for [frozen], SIGNOFF PASS albacore_iqc_140 with lock, 30 passed; every own check passed but the dc_ window (-0.163 ns); final DEF fa025c50..., equal to release-3.0's; 50 min 10 s",98722,+0.153,0.000,+0.048,"76 tracks on a fresh global route",0,1836795,5000000,release_3_0.rst,160.62
+m140b,a3d35ef,"signoff run --only slack,clocks on release 3.0's final layout (fa025c50...) under albacore_iqc_140b, the link from the clk pin in both modes: dc_ outputs -0.163 ns (19 of 84 ends), every dc_ input's hold -1.364 slow / -0.970 typical / -0.729 fast in both modes; clocks pass",98722,-0.163,,-1.364,,,,5000000,link_pin_140.rst,
+b-budget,a3d35ef,"flow timing session on release 3.0's layout with the link from the pin: setup into the dc_ output registers +0.651 ns, hold from the dc_ input registers +0.114 fast / +0.363 slow, their setup into the SRAMs +0.245 ns; output registers at 1.761 to 1.776 ns slow",98722,,,,,,,5000000,link_pin_140.rst,
+r30-tree,3ce7bd8,"make 140-final in the checkout (release 3.0's block files with the shared files of release 3.1, LINK_REFERENCE unset): final DEF fa025c50..., equal to release 3.0's",98722,,,,,,,5000000,link_pin_140.rst,
+r30-def,3ce7bd8,"make frozen-start-140b: release 3.0 exported from a3d35ef and built by its own make (140-final) in 5 min 42 s; final DEF fa025c50..., release 3.0's recorded sum",98722,,,,,,,5000000,link_pin_140.rst,
+b1,3ce7bd8,"make 140b-final at eight threads, then signoff run of albacore_iqc_140b in its own folder: flow +0.171 / hold +0.087; sign-off setup +0.233 (dc_rsp_data[4] from the pin), hold +0.083, clocks pass with 70 offset registers, DRC and LVS pass; lock failed on the shift entry's against, size/equiv/gatesim on a wrong netlist path (both corrected)",,+0.233,0.000,+0.083,,0,1873000,5000000,link_pin_140.rst,162.3
+s-shift,3ce7bd8,"signoff --only lock,sdc on b1 with the shift dc_ entry without against and the shift SDC from the pin: lock passes, sdc fails (shift dc_ delays read against the mean, -1.942 to 2.701 ns)",,,,,,,,5000000,link_pin_140.rst,
+g-shift,3ce7bd8,"signoff --only lock,sdc on b1 with no shift dc_ entry and the shift SDC from the pin: lock passes, sdc fails (no entry gives the shift budget)",,,,,,,,5000000,link_pin_140.rst,
+wp-bad,7e10bbf,"scripts/worst_paths.py on release 3.0's layout and sign-off parasitics with LINK_REFERENCE=pin and --require for the dc_ class in both modes: fails (hold -0.729 ns fast in both modes, output setup -0.163 ns)",98722,,,,,,,5000000,link_pin_140.rst,
+wp-b1,7e10bbf,"the same on b1 (PERIOD unset, so the 8.0 ns budgets): dc_ class hold +0.188 ns fast in both modes, passes",,,,+0.188,,,,5000000,link_pin_140.rst,
+fig-bad,3ce7bd8,"layout-figures check with albacore_iqc_140b on release 3.0's layout, bounds 1.45 and 1.0 ns: fails on the latest bound (output registers at 1.776 ns); with albacore_iqc_140 output equal to the previous script's",98722,,,,,,,5000000,link_pin_140.rst,
+link-models,32770ee,"the dc_ inputs' setup and hold and the outputs' change window from the clk pin, read from each release's own Liberty views (2.0, 2.0-C rebuilt from their exports to their sums; 3.0 from release-3.0-clean): fast hold 0.617, 0.582 and 0.669 ns",,,,,,,,,link_pin_140.rst,
+release-3.1a,b14ea81,"make -j2 release-3.1 SIGNOFF_ARGS=--record from a fresh clone (shift mode timed from the mean in full): release 3.0 rebuilt to its sum, final DEF equal to b1's; SIGNOFF FAIL albacore_iqc_140b, 29 passed, slack failed on the dc_ outputs' shift-mode hold from the mean (-0.091 slow, -0.114 typical, -0.107 fast; 19 of 84 ends); setup +0.233, power 162.3 mW; own checks that ran passed; stopped before the extra decks",98722,+0.233,0.000,-0.114,,0,1873000,5000000,link_pin_140.rst,162.3
+shift-test,b14ea81,"flow timing session of b1 with the shift SDC's minimum delays on the pin (-add_delay): dc_ outputs' shift hold +0.732 ns and inputs' +0.215 ns at the fast corner, setup +34.9 ns",,,,,,,,5000000,link_pin_140.rst,
+b1-shift,b14ea81,"signoff --only lock,sdc,slack on b1 with that SDC: lock and slack pass, sdc fails (the merged delays read as timed from the pin)",,+0.233,,+0.083,,,,5000000,link_pin_140.rst,
+lock-pending,b14ea81,"signoff --only lock with a pending row for the lock's against item: SIGNOFF ERROR, the lock can't be left open",,,,,,,,5000000,link_pin_140.rst,

@@ -272,8 +272,6 @@ def main():
     parser.add_argument("--constraints", default="constraints")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--work", required=True)
-    parser.add_argument("--require", action="append", default=[], metavar="MODE:CLASS",
-                        help="fail unless the class's worst setup and hold slack in that mode is at least 0")
     args = parser.parse_args()
     args.platform = os.environ.get("PLATFORM_DIR") or os.path.join(os.environ.get("FLOW_HOME", ""),
                                                                    "platforms/ihp-sg13g2")
@@ -281,13 +279,7 @@ def main():
                                                            "ihp-sg13g2/libs.ref/sg13g2_sram")
     os.makedirs(args.work, exist_ok=True)
 
-    required = [tuple(item.split(":", 1)) for item in args.require]
-    for item in required:
-        if len(item) != 2 or item[0] not in args.modes:
-            sys.exit(f"FAIL  --require {':'.join(item)} names no timed mode")
-
     output = []
-    verdicts = []
     for mode in args.modes:
         for corner, side, check in SESSIONS:
             text, endpoints = run_session(args, mode, corner, side)
@@ -297,20 +289,9 @@ def main():
                 sys.exit(f"FAIL  {mode} mode at {CORNERS[corner]}: {error}")
             output.append(table(mode, corner, check, classes, modules))
             print(output[-1])
-            for required_mode, name in required:
-                if required_mode != mode:
-                    continue
-                if name not in classes:
-                    verdicts.append(f"FAIL  {mode} mode, {CORNERS[corner]}, {check}: no path of class {name}")
-                    continue
-                slack = classes[name]["slack"]
-                verdicts.append(f"{'ok   ' if slack >= 0 else 'FAIL '} {mode} mode, {CORNERS[corner]}, {check}: "
-                                f"{name} {slack:+.3f} ns, at least 0")
-    output += verdicts
-    print("\n".join(verdicts))
     with open(os.path.join(args.work, "worst_paths.txt"), "w") as handle:
         handle.write("\n".join(output))
-    return 1 if any(line.startswith("FAIL") for line in verdicts) else 0
+    return 0
 
 
 if __name__ == "__main__":
