@@ -34,3 +34,9 @@ GRID_140 = $(MAKE) --no-print-directory grid-current PNR_DIR=build/140/pnr
 
 140-grid-east:
 	$(GRID_140) GRID_CONFIG=signoff/albacore_iqc_140_grid_east.toml GRID_OUT=build/signoff/140_grid_east
+
+# RELEASE 3.1
+.PHONY: 140b-grid-current
+140b-grid-current:
+	$(MAKE) --no-print-directory grid-current PNR_DIR=build/140b/pnr GRID_CONFIG=signoff/albacore_iqc_140b_grid.toml \
+	  GRID_OUT=build/signoff/140b_grid_current
