@@ -973,7 +973,8 @@ Sign-off holds each ``dc_`` output to a change between 0.05 ns and 2.26 ns
 after the edge, which is 7.143 ns less 4.643 ns and the setup uncertainty.
 
 Seen from the clk pin with an ideal edge there, the same uncertainty and the
-5% derate, release 3.1's models give (figures from the release run):
+5% derate, release 3.1's models give the figures below (release-3.1, the
+models read back as for the other releases):
 
 .. list-table::
    :header-rows: 1
@@ -984,15 +985,91 @@ Seen from the clk pin with an ideal edge there, the same uncertainty and the
      - ``dc_`` outputs change after the edge
      - ``dc_`` outputs valid after the edge
    * - slow
-     - (figures from the release run)
-     - (figures from the release run)
-     - (figures from the release run)
-     - (figures from the release run)
+     - 2.029 ns
+     - -0.770 ns
+     - 1.610 to 1.817 ns
+     - 1.817 to 8.753 ns
+   * - typical
+     - 1.325 ns
+     - -0.440 ns
+     - 1.029 to 1.166 ns
+     - 1.166 to 8.172 ns
    * - fast
-     - (figures from the release run)
-     - (figures from the release run)
-     - (figures from the release run)
-     - (figures from the release run)
+     - 0.930 ns
+     - -0.248 ns
+     - 0.716 to 0.807 ns
+     - 0.807 to 7.859 ns
+
+The table is consistent with what the chip must meet. The inputs' hold lies
+before the edge at every corner, 0.248 ns before it at the fast corner, so an
+input may change at the edge itself. The setup of 2.029 ns at the slow corner
+lets an input arrive up to 5.114 ns after the edge, 0.471 ns later than the
+4.643 ns budget. The outputs change between 1.610 and 1.817 ns after the edge
+at the slow corner, 0.443 ns inside the 2.26 ns bound, and no earlier than
+0.716 ns at the fast corner, well after 0.05 ns. At the final layout stage,
+with clk driven through sg13g2_buf_4, the latest change is 2.034 ns
+(dc_rsp_data[4]), 0.226 ns inside the bound (release-3.1).
+
+The 70 ``dc_`` port registers take their clock from the west branch. With an
+ideal edge at clk, midway between early and late, the timing sessions of the
+views give (release-3.1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pins
+     - Corner
+     - Min
+     - Mean
+     - Max
+   * - ``dc_`` input registers (51)
+     - slow
+     - 1.041 ns
+     - 1.286 ns
+     - 1.575 ns
+   * - ``dc_`` output registers (19)
+     - slow
+     - 1.199 ns
+     - 1.206 ns
+     - 1.210 ns
+   * - all registers (10,172)
+     - slow
+     - 1.041 ns
+     - 1.752 ns
+     - 2.044 ns
+   * - ``dc_`` input registers (51)
+     - fast
+     - 0.478 ns
+     - 0.592 ns
+     - 0.726 ns
+   * - ``dc_`` output registers (19)
+     - fast
+     - 0.549 ns
+     - 0.554 ns
+     - 0.556 ns
+   * - all registers (10,172)
+     - fast
+     - 0.478 ns
+     - 0.820 ns
+     - 0.977 ns
+
+The output registers run 0.546 ns ahead of the register mean at the slow
+corner and 0.266 ns at the fast corner. The final layout stage, which drives
+clk through sg13g2_buf_4, puts every group about 0.2 ns later at the slow
+corner and 0.07 ns later at the fast corner (output registers at 1.406 to
+1.417 ns and 0.620 to 0.627 ns, release-3.1).
+
+The clk pin's load at the slow corner is 0.102 pF in release 3.1's model
+(release-3.1), against 0.106 pF in release 3.0's (release-3.0).
+
+Release 3.1 draws 162.30 mW on the workload at sign-off's power (135.3 mA a
+rail at 1.2 V). With the SRAMs at their table's access energies it draws
+176.19 mW, 146.8 mA a rail, with a drop of 0.29% on VSS fed at both ends of
+the straps and every segment and via within its current limit (worst 0.36 of
+a limit, Metal1), run 140b-grid. The chip's grid must be sized for
+146.8 mA a rail. Fed from one side only it was not run for release 3.1;
+release 3.0's layout, with the same grid and 1.4 mA a rail less, dropped
+1.01% (west) and 0.93% (east).
 
 Reset
 =====

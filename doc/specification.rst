@@ -1358,5 +1358,10 @@ at 40 ns. Timed from the mean in full, the ``dc_`` outputs, launched about
 corners, such as the hand-off's, keeps the pin itself. Hold repair in the
 layout sees the shift paths from the pin, since the flow leaves scan_en free.
 
-The clk port's load grows by the branch's first buffer. The release's figures
+The bounds and arrivals above count from the clk port driven by sign-off's
+sg13g2_buf_4, which puts the branch about 0.2 ns later at the slow corner
+than an ideal edge at the pin. The branch's first buffer joins the register
+tree's and the SRAM tree's roots on clk, and the pin's load at the slow corner
+is 0.102 pF against release 3.0's 0.106 pF, because the tree builder gave the
+register tree's root a smaller inverter (release-3.1). The release's figures
 are in the run record "release-3.1".

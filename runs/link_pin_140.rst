@@ -105,7 +105,9 @@ unless said otherwise.
    * - clk port load
      - the branch's first buffer joins the register tree's root and the SRAM
        tree's root on clk
-     - one buffer input more (see Result)
+     - 0.102 pF at the slow corner in release 3.1's model, against release
+       3.0's 0.106 pF, because the tree builder gave the register tree's
+       root an inv_8 where release 3.0 had an inv_16
 
 The outputs' two bounds leave 0.39 ns for L. We aimed the output registers
 at 1.38 ns at the tree stage, near the middle, so that the routed move and
@@ -223,3 +225,15 @@ pin. The configuration's shift entry lets the outputs' minimum delay lie up to
 2.0 ns after the mean, above the slow corner's 1.94 ns. Run b1-shift2 (``--only
 lock,sdc,slack`` on b1) checks it. The row shift_link_reference in
 signoff/pending keeps the tool's limit as an open item.
+
+Result
+======
+
+The release run (release-3.1, commit c74ba1b) built the same final DEF as b1
+(47ecc89e...) and ended SIGNOFF PASS for ``albacore_iqc_140b``. The ``dc_``
+outputs meet their window from the pin with +0.233 ns at the slow corner,
+the paths into their registers keep +0.339 ns above the guard on the flow's
+extraction, and the inputs' hold from the pin holds at every corner in both
+modes. The worst setup of the release, +0.233 ns, is the ``dc_`` output
+itself, against release 3.0's +0.153 ns in the lane correction, which now
+has +0.245 ns. The figures are in run record "release-3.1".

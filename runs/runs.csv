@@ -79,3 +79,4 @@ release-3.1a,b14ea81,"make -j2 release-3.1 SIGNOFF_ARGS=--record from a fresh cl
 shift-test,b14ea81,"flow timing session of b1 with the shift SDC's minimum delays on the pin (-add_delay): dc_ outputs' shift hold +0.732 ns and inputs' +0.215 ns at the fast corner, setup +34.9 ns",,,,,,,,5000000,link_pin_140.rst,
 b1-shift,b14ea81,"signoff --only lock,sdc,slack on b1 with that SDC: lock and slack pass, sdc fails (the merged delays read as timed from the pin)",,+0.233,,+0.083,,,,5000000,link_pin_140.rst,
 lock-pending,b14ea81,"signoff --only lock with a pending row for the lock's against item: SIGNOFF ERROR, the lock can't be left open",,,,,,,,5000000,link_pin_140.rst,
+140b-grid,c74ba1b,"make 140b-grid-current on release 3.1's layout (final DEF 47ecc89e..., trial b1's build in the checkout): sign-off's power and drop with the SRAMs at their table energies, both strap ends fed: 176.19 mW, 146.8 mA a rail, drop 0.26% VDD and 0.29% VSS, worst density 0.36",98722,,,,,,,5000000,release_3_1.rst,176.19
