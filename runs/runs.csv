@@ -80,3 +80,6 @@ shift-test,b14ea81,"flow timing session of b1 with the shift SDC's minimum delay
 b1-shift,b14ea81,"signoff --only lock,sdc,slack on b1 with that SDC: lock and slack pass, sdc fails (the merged delays read as timed from the pin)",,+0.233,,+0.083,,,,5000000,link_pin_140.rst,
 lock-pending,b14ea81,"signoff --only lock with a pending row for the lock's against item: SIGNOFF ERROR, the lock can't be left open",,,,,,,,5000000,link_pin_140.rst,
 140b-grid,c74ba1b,"make 140b-grid-current on release 3.1's layout (final DEF 47ecc89e..., trial b1's build in the checkout): sign-off's power and drop with the SRAMs at their table energies, both strap ends fed: 176.19 mW, 146.8 mA a rail, drop 0.26% VDD and 0.29% VSS, worst density 0.36",98722,,,,,,,5000000,release_3_1.rst,176.19
+ci-3.1,c74ba1b,".ci/run in a clean clone with an empty HOME: fit and power checks, function, full mainline flow through detailed routing, early, floorplan check, 2.0-C, 3.0 and 3.1 placement with their floorplan checks and early sign-off, routed checks, equivalence: 9 passed, 0 failed in 34 min 23 s, beside release-3.1's own checks",,,,,,0,,5000000,release_3_1.rst,
+b1-drc,3ce7bd8,"signoff --only drc with the kit's extra rule decks (albacore_iqc_140b_drc) on trial b1's GDS: 862 rules, 0 markers, 53 min",,,,,,0,,5000000,release_3_1.rst,
+release-3.1,c74ba1b,"make -j2 release-3.1 SIGNOFF_ARGS=--record from a fresh clone beside the locked limits and testbench, no build folder: release 3.0 rebuilt from a3d35ef to its sum for [frozen], SIGNOFF PASS albacore_iqc_140b with lock, 30 passed; every own check passed; dc_ outputs +0.233 ns from the pin, inputs' hold met; extra rule decks 0 markers in 862 rules; final DEF 47ecc89e..., equal to b1's; 109 min 43 s",98722,+0.233,0.000,+0.083,62 tracks on a fresh global route,0,1872980,5000000,release_3_1.rst,162.30

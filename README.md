@@ -7,17 +7,75 @@ bin's offsets, skew and gain, extracts phase and amplitude with a CORDIC and
 unwraps the phase, with a fixed latency of 15 cycles. A fit engine with a
 128 x 32 register file and two 32x32 multipliers keeps every bin's coefficients
 up to date from running moments of the raw samples. The block is one flat level
-on IHP SG13G2 with twelve 512x64 SRAMs. Three blocks are kept: release 2.0 at
+on IHP SG13G2 with twelve 512x64 SRAMs. Four blocks are kept: release 2.0 at
 125 MHz in its 2,952 um x 1,860 um outline for the two-instance chip, release
 2.0-C, the same function at 125 MHz in the 2,500 um x 2,000 um slot of the
-four-instance chip, and release 3.0, release 2.0-C's function, slot and pins
-at 140 MHz.
+four-instance chip, and two 140 MHz grades of release 2.0-C in that slot with
+its pins: release 3.1, the grade with the converter link timed from the clk
+pin, and release 3.0, which counts the link from the register mean and misses
+its window from the pin.
 
-![Routed layout of release 3.0](doc/images/albacore_iqc_140_routed.png)
+![Routed layout of release 3.1](doc/images/albacore_iqc_140b_routed.png)
+
+## Release 3.1
+
+Release 3.1 is release 3.0 signed off with the converter link timed from the
+clk pin in sign-off itself (configuration `albacore_iqc_140b`, locked limits
+`signoff/albacore_iqc_140b.limits.toml`): the same RTL, netlist, function,
+slot, outline, pins and pin order at 7.143 ns, which its sign-off holds under
+[frozen] against release 3.0's final DEF rebuilt from its commit. The 70
+west port registers (every flip-flop that a `dc_` input reaches or that
+drives a `dc_` output) take their clock from a branch of their own from the
+clk pin, aimed inside a budget measured on release 3.0's layout, and trimmed
+on the routed layout (specification, Release 3.1; run record
+[runs/link_pin_140.rst](runs/link_pin_140.rst)).
+
+The release commit is c74ba1b. One `make -j2 release-3.1
+SIGNOFF_ARGS=--record` from a fresh clone of that commit with no build
+folder, cloned beside the locked limits and testbench, rebuilt release 3.0's
+final DEF from its commit to its recorded sum for the [frozen] start, built
+release 3.1 from release 3.0's synthesis to GDS with its views
+(`build/140b/views`), pictures and congestion maps, ran the whole sign-off of
+`albacore_iqc_140b` from the project's root with `lock` applicable, every own
+check, the worst paths by class and the kit's extra rule decks, in 1 hour 50 minutes, 57 of them in the extra decks
+(run release-3.1, [runs/release_3_1.rst](runs/release_3_1.rst)). It ended
+`SIGNOFF PASS albacore_iqc_140b: 30 passed`, and every own check passed (scan shift, four-state reset, current density, layout figures with the west branch's bounds, gate-level workload, fit-engine checks, views read-back, port comparison with release 1.2). The final
+DEF's sum is in `eco/release_3_1.sha256`. Sign-off's shift mode times the
+`dc_` hold from the pin by each corner's mean arrival, because it takes a
+budget from the pin only from the locked limits (signoff/pending,
+shift_link_reference).
+
+| Target | Limit | Result | Run |
+| --- | --- | --- | --- |
+| Clock | 140 MHz (7.143 ns), setup uncertainty 240 ps, hold 50 ps | as constrained in both modes | release-3.1 |
+| Die, outline and pins | 2,500 um x 2,000 um, at most 5,000,000 um2; release 3.0's (release 2.0-C's) ports, pins, pin order and outline | 5,000,000 um2; held (frozen, 4 of 4, against release 3.0's DEF fa025c50...) | release-3.1 |
+| Converter link from the clk pin | 65% of the period outside each way (4.643 ns), -min 0, functional mode | `dc_` outputs +0.233 ns (dc_rsp_data[4]), inputs' hold met at every corner in both modes | release-3.1 |
+| West port registers (`dc_`), slow corner | output registers between 1.22 and 1.61 ns (budget) | 1.406 to 1.417 ns (margins 0.186 and 0.193); input registers 1.248 to 1.785 ns | release-3.1, layout-figures |
+| Power on the workload, typical corner | at most 168.0 mW | 162.30 mW (SRAMs 82.95, clock 13.70, sequential 32.25, combinational 33.40) | release-3.1 |
+| Setup guard | worst setup of every mode, corner and check at least +0.100 ns | +0.233 ns (func, slow, the `dc_` output) | release-3.1 |
+| Setup and hold, both modes, every corner | no negative slack | setup +0.233 ns (func), +17.56 ns (shift); hold +0.083 ns fast, +0.323 ns slow | release-3.1 |
+| `ph_` registers from the register mean | at most 0.3 ns | 0.097 ns | release-3.1, layout-figures |
+| SRAM clock pins ahead of the register mean | inside their window, 0.1 ns at each end | window 0.718 to 1.391 ns, built 0.920 to 1.031 ns (0.202 and 0.360 ns) | release-3.1, layout-figures |
+| Locked bench on the RTL and both netlists at 7.143 ns; equivalence | pass | pass (bench, gatesim, equiv, rtl) | release-3.1 |
+| Latency, throughput, fit interval, refresh at gate level | 15 fixed, 2 bins a cycle, 12, at most 26,500 | 15, 2.000, 12.000, 26,095 | release-3.1, gate-workload |
+| Same function as release 2.0 at every port in every cycle | bit for bit | every output port equal to release 1.2 at both clock edges of every cycle of the eleven bench runs | release-3.1, port-compare |
+| Scan | eight chains within 1%, shift at 25 MHz | 8 chains of 1,271 and 1,272, shifted through at 40 ns | release-3.1, scan-sim |
+| Spare cells | 50 groups by region | 10 in each lane region, 30 in the band | release-3.1 |
+| Static drop; current density | at most 3% a rail; DC limits | 0.28% (VSS, 3.32 mV); within | release-3.1, current-density |
+| Current per rail to size the chip for | at the SRAMs' table energies | 146.8 mA (135.3 mA at sign-off's power), drop 0.29%, density within (worst 0.36 of a limit); fed from one side not run for release 3.1 (release 3.0: 1.01% west, 0.93% east) | 140b-grid |
+| Global-route overflow of the finished layout; detailed routing | at most 4,539 tracks; clean | 62 tracks; 0 violations | release-3.1 |
+| DRC, LVS and the kit's extra rule decks | no marker | pass; the kit's extra rule decks: 0 markers in 862 rules | release-3.1 |
+| Mutants, coverage | sign-off's bars | 28 of 30, 18 of 20 (survivors 1, 29, 91, 104); 98.9% lines, 98.2% branches | release-3.1 |
+| Hand-off views | read back, timing models with the branch | 10 read-back checks, 0 failures; SPEF at each corner as sign-off extracts (slow 2,079 pF, typical 1,856 pF, fast 1,634 pF of wire); the models carry the branch (integration notes, Link timing) | release-3.1, views-readback |
+
+The link as the chip must meet it, the branch's arrival at both corners and
+the current per rail are in the integration notes (Link timing, Release 3.1).
 
 ## Release 3.0
 
-Release 3.0 is the 140 MHz grade (7.143 ns) of release 2.0-C for the faster
+Release 3.0 is kept as released, with its `dc_` window from the clk pin open;
+release 3.1 is the same grade with the link signed off from the pin. Release
+3.0 is the 140 MHz grade (7.143 ns) of release 2.0-C for the faster
 four-instance chip: the same function at every port in every cycle, and
 release 2.0-C's outline, pins and pin order, which its sign-off holds under
 [frozen] against release 2.0-C's final DEF rebuilt from its commit. It is a
@@ -103,7 +161,7 @@ the releases is the same either way.
 
 No sign-off check of release 2.0 stands in [signoff/pending](signoff/pending);
 it lists the project's own open items: the fit engine's mutant survivors, the
-register file's global-route overflow and release 3.0's `dc_` window. What was left unchecked is listed
+register file's global-route overflow, release 3.0's `dc_` window and release 3.1's shift-mode reference. What was left unchecked is listed
 under Open items.
 
 ## Release 2.0-C
@@ -169,12 +227,16 @@ with its congestion maps beside it.
 | 1.2 | 592a69d | the counters clear on read, metal-only ECO on 1.1 | `make release-1.2` (`build/releases/1.2/build/metal/src/build/pnr`) | `make signoff-1.2` | with the commit's `eco/corr_sat.patch` and `eco/read_clear.patch` |
 | 2.0 | 76ae5ae | release 1.2's RTL with power changes, on a new layout | `make release-2.0` from its commit (`build/releases/2.0/build/pnr`) | that commit's `make signoff` | the commit's `rtl/`, `tb/` |
 | 2.0-C | 34630df | release 2.0 in the 2,500 um x 2,000 um slot of the four-instance chip | `make release-2.0c-def` from its commit (`build/releases/2.0c/build/c/pnr`) | `make release-2.0c`, that commit's own release target | the commit's `rtl/`, `tb/` |
-| 3.0 | a3d35ef | release 2.0-C at 140 MHz, the lane's offsets a stage earlier | `make 140-final` (`build/140/pnr`) | `make -j2 release-3.0` | `rtl/`, `tb/` |
+| 3.0 | a3d35ef | release 2.0-C at 140 MHz, the lane's offsets a stage earlier | `make release-3.0-def` from its commit (`build/releases/3.0/build/140/pnr`), or `make 140-final` in the checkout (`build/140/pnr`), which gives the same DEF (run r30-tree) | `make -j2 release-3.0` | `rtl/`, `tb/` |
+| 3.1 | c74ba1b | release 3.0 with the converter link timed from the clk pin, the west port registers on a branch of their own | `make 140b-final` (`build/140b/pnr`) | `make -j2 release-3.1` | `rtl/`, `tb/` |
 
-The mainline RTL is release 3.0's. Release 3.0's block files stand in
-`flow/albacore_iqc_140` and take release 2.0-C's floorplan, grid and clock
+The mainline RTL is release 3.0's, which release 3.1 keeps. Release 3.0's
+block files stand in `flow/albacore_iqc_140` and release 3.1's in
+`flow/albacore_iqc_140b`. Both take release 2.0-C's floorplan, grid and clock
 files from `flow/albacore_iqc_c`, with the grade's settings, and every other
-stage is shared. Releases 2.0 and 2.0-C are rebuilt from their release
+stage is shared. The west branch and its trim run only where a block's setup
+asks for them, so release 3.0's layout from the checkout stays byte for byte
+its released DEF (run r30-tree). Releases 2.0 and 2.0-C are rebuilt from their release
 commits, and each rebuilt to its recorded sum in this work: `make
 release-2.0` (sum c030c28d..., run r20-rebuild) and `make release-2.0c-def`
 (sum 37801313..., in every release run of release 3.0). The mainline's `make final` and `make
@@ -272,12 +334,15 @@ standard-cell area without the macros and `die_area_um2` the die.
   counts them as survivors, and no formal proof was made (signoff/pending).
 - Glitch power is not counted by sign-off, and no change claims it.
 - Release 3.0's `dc_` outputs miss their 2.26 ns window from the clk pin by
-  0.163 ns (release-3.0). Within 0.3 ns of the register mean, the window needs
-  a mean of at most 1.93 ns; the register tree gives 2.00 ns routed with each
-  lane's pipeline gate copied sixteen times, and the tap's drives step by
-  0.074 ns, which leaves the registers 0.236 ns ahead. The attempts are in run
-  record "speed-140"; non-scan output flip-flops with their scan multiplexers
-  (0.08 ns) were not made (signoff/pending).
+  0.163 ns (release-3.0), and its inputs need 0.669 ns of hold after the pin
+  edge at the fast corner (integration notes, Link timing). Release 3.0 stays
+  as released with that window open (signoff/pending); release 3.1 is the
+  grade that meets the link from the pin.
+- Sign-off takes a link budget from the clk pin only from the locked limits,
+  which give release 3.1's for the functional mode alone, and the lock cannot
+  be left open. Release 3.1's shift mode therefore times the `dc_` hold from
+  the pin by each corner's mean arrival, and its maximum delays from the mean,
+  with over 30 ns of slack (signoff/pending, shift_link_reference).
 - The `dc_` outputs keep thin margins in releases 2.0 and 2.0-C: release
   2.0 +0.036 ns of window with its registers 0.260 ns from the mean, release
   2.0-C +0.073 ns of window and +0.032 ns of hold at the fast corner. Release
@@ -287,7 +352,9 @@ standard-cell area without the macros and `die_area_um2` the die.
   "views-3"). Release 3.0's are 0.275 ns and 0.280 ns.
 - Layouts that differed only in the clock tree's `dc_` tap read up to 0.2 ns
   of setup apart (run record "speed-140"), so release 3.0's +0.153 ns holds
-  for this layout, not for any small change of its clock.
+  for this layout, not for any small change of its clock. Release 3.1's west
+  branch does not hang on the register tree, and its finish trim moved its
+  registers by under 0.05 ns a step.
 - Fed from one side only, release 3.0's drop is 1.01% (west) and 0.93% (east) on VSS at the SRAMs'
   table energies, within 3% but over the 0.5% share that the integration notes
   give the block (runs 140-grid-west, 140-grid-east).
@@ -295,9 +362,10 @@ standard-cell area without the macros and `die_area_um2` the die.
   word that the configuration block takes in the same cycle; the bench passes
   with its gate stuck shut. It was left, as removing it changes the function's
   structure outside the power work.
-- The kit's extra DRC rule decks ran once, on release 2.0-C's GDS (0 markers,
-  run c-extra-drc); not on release 2.0's or 3.0's. The density rules were not
-  run, and no GDS carries metal fill, which the chip adds (doc/integration.rst).
+- The kit's extra DRC rule decks ran on release 2.0-C's GDS (0 markers, run
+  c-extra-drc) and on release 3.1's (0 markers in 862 rules, release-3.1); not on release 2.0's or 3.0's. The
+  density rules were not run, and no GDS carries metal fill, which the chip
+  adds (integration notes).
 - The rtl check rests part of its compare points on random cycles: 644 of
   34,000 in release-3.0 (641 of 33,988 in release-2.0), among them CORDIC
   stage bits (`u_cordic.stage[2]`), which sign-off's prover leaves to
@@ -349,12 +417,13 @@ project's root, the full flow from synthesis through detailed routing,
 `signoff run --early` on the placed layout, the floorplan check, the sign-off
 command's layout and slack checks on the routed layout (a miss fails unless
 `signoff/pending` lists it), and the equivalence of the routed netlist with
-the RTL. It also places release 2.0-C's and release 3.0's layouts (the
-latter synthesized at 7.143 ns), holds each to its floorplan and runs
-`signoff run --early` on it (`make c-ci`, `make 140-ci`). The mainline flow
-builds release 2.0's outline from the mainline RTL at 125 MHz. A clean clone
-of commit af2a589 with an empty HOME ran `.ci/run` in 25 minutes 15 seconds:
-"8 passed, 0 failed" (run ci-3.0).
+the RTL. It also places release 2.0-C's, release 3.0's and release 3.1's
+layouts (the latter two from the synthesis at 7.143 ns), holds each to its
+floorplan and runs `signoff run --early` on it (`make c-ci`, `make 140-ci`,
+`make 140b-ci`). The mainline flow builds release 2.0's outline from the
+mainline RTL at 125 MHz. A clean clone of commit c74ba1b with an empty HOME
+ran `.ci/run` in 34 minutes 23 seconds, beside the release run's own checks:
+"9 passed, 0 failed" (run ci-3.1).
 
     make signoff
 
@@ -375,6 +444,20 @@ and hold paths by class. `SIGNOFF_ARGS=--record` writes runs/signoff.csv
 again. The TopMetal2 spacing rule TM2.bR is held by the floorplan check.
 `RELEASE_1_2_DEF=PATH` takes an already built release 1.2 DEF, whose sum is
 checked all the same.
+
+    make -j2 release-3.1
+
+This builds release 3.1: release 3.0's final DEF from its commit for the
+[frozen] start (checked against `eco/release_3_0.sha256`), release 3.1 from
+release 3.0's synthesis at 7.143 ns to GDS in `build/140b`, its views in
+`build/140b/views`, the whole sign-off of `signoff/albacore_iqc_140b.toml`
+from the project's root, every own check, the worst paths by class and the
+kit's extra rule decks on its GDS (`make 140b-extra-drc`, about 55 minutes).
+The own link-window check does not run, since sign-off times the link from
+the pin itself. `RELEASE_3_0_DEF=PATH` takes an already built release 3.0
+DEF. `make 140b-TARGET` runs a layout or check target for release 3.1
+(`140b-place`, `140b-final`, `140b-check-floorplan`, `140b-early`,
+`140b-routed`, `140b-layout-figures` and the others).
 
     make -j2 release-3.0
 
@@ -403,13 +486,28 @@ grid-current` give the supply current at the SRAMs' table energies, and `make
 c-extra-drc` runs the kit's extra rule decks on the derivative's GDS (about
 50 minutes).
 
+What each main target builds:
+
+| Target | Builds | Folder |
+| --- | --- | --- |
+| `make ci` | the checks that every change must pass (above) | `build/` |
+| `make signoff` | the mainline: release 2.0's outline at 125 MHz from the mainline RTL (release 3.0's), with release 1.2's final DEF for [frozen], its views, sign-off and own checks; not a release | `build/pnr`, `build/views` |
+| `make -j2 release-3.1` | release 3.1 and its whole sign-off | `build/140b` |
+| `make -j2 release-3.0` | release 3.0 from the checkout, which keeps its configuration, limits and block files, and its whole sign-off | `build/140` |
+| `make release-3.0-def` | release 3.0's final DEF from its commit a3d35ef | `build/releases/3.0/build/140/pnr` |
+| `make release-2.0c`, `release-2.0c-def` | release 2.0-C's release target, or its final DEF alone, from its commit | `build/releases/2.0c` |
+| `make release-2.0` | release 2.0's layout from its commit | `build/releases/2.0` |
+| `make release-1.x`, `signoff-1.x` | releases 1.0 to 1.2 and their sign-off from their commits | `build/releases/1.x` |
+| `make c-TARGET`, `140-TARGET`, `140b-TARGET` | one layout or check target of release 2.0-C's outline, release 3.0 or release 3.1 in the checkout | `build/c`, `build/140`, `build/140b` |
+
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`,
 `gds`, `views`, `views-readback`, `picture`, `congestion`, `check-floorplan`,
 `equiv`, `worst-paths`, `stage-power` (the workload's power on a layout stage,
 `STAGE=3_cts` or `5_final`), `frozen-start`, `release-1.0` to `release-2.0`,
 `signoff-1.0` to `signoff-1.2` and `sources`. Each layout stage saves a
 database and a DEF and runs again only when the content of its inputs
-changes. Layout runs are pinned at six threads, at which they repeat exactly.
+changes. Layout runs are pinned at six threads (release 3.1's at eight), at
+which they repeat exactly.
 
 The project needs the installed `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), the synthesis, layout, simulation and equivalence
@@ -426,12 +524,12 @@ The block is one flat level, so no flat timing across a hierarchy applies.
 | --- | --- |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | reference model package and top-level testbench (locked), the fit engine's schedule checks and the power checks |
-| `constraints/` | one SDC per mode (`func`, `shift`), the period from `PERIOD` |
-| `flow/` | layout scripts, view scripts, stage power and their make rules, the make rules of the earlier releases; `flow/albacore_iqc_c/` holds release 2.0-C's setup, floorplan, grid and clock files, and `flow/albacore_iqc_140/` release 3.0's |
+| `constraints/` | one SDC per mode (`func`, `shift`), the period from `PERIOD`, the link's reference from `LINK_REFERENCE` |
+| `flow/` | layout scripts, view scripts, stage power and their make rules, the make rules of the earlier releases; `flow/albacore_iqc_c/` holds release 2.0-C's setup, floorplan, grid and clock files, `flow/albacore_iqc_140/` release 3.0's and `flow/albacore_iqc_140b/` release 3.1's |
 | `tools/` | tool set-up: make include, synthesis script, hooks, tool notes |
 | `scripts/` | the project's own checks, reports and generators |
 | `eco/` | the SHA-256 sums of the releases' final DEFs |
-| `design.json`, `design_140.json` | the design at 125 MHz and at release 3.0's 140 MHz, for sign-off |
+| `design.json`, `design_140.json` | the design at 125 MHz and at the 140 MHz grade (releases 3.0 and 3.1), for sign-off |
 | `signoff/` | sign-off configuration, locked limits, feed points and open items |
 | `doc/` | specification, interface specification, integration notes, design review |
 | `runs/` | table of runs and run records |
