@@ -183,6 +183,20 @@ their table energies, 146.8 mA a rail, a drop of 0.26% on VDD and 0.29% on
 VSS, and a worst current density of 0.36 of its limit (Metal1). The
 one-sided feeds were not run for release 3.1.
 
+Mainline and earlier releases
+=============================
+
+On the same commit, ``make signoff`` in the checkout (run mainline-3.1) built
+the mainline, release 2.0's outline with release 3.0's RTL at 125 MHz, and
+signed it off: 30 checks passed and ``record`` failed alone, since the signal
+wire length had moved from release 2.0's recorded 11.10 m to 10.43 m with the
+RTL. Every own check passed but the layout figures' starting utilization,
+62.58% against 61.5 to 62.5%, which stays a listed miss. Run
+mainline-3.1-record wrote the mainline's rows of runs/signoff.csv again from
+that layout and ended SIGNOFF PASS. Releases 2.0 and 2.0-C rebuilt from their
+commits in a fresh clone to their recorded sums (run rebuild-3.1), and
+release 3.0 to its own in this run.
+
 Not run
 =======
 

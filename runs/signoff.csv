@@ -3,20 +3,20 @@ albacore_iqc,bench_fit_interval_cycles,12
 albacore_iqc,bench_lane_bins_per_cycle,2
 albacore_iqc,bench_latency_cycles,15
 albacore_iqc,bench_refresh_cycles,26095
-albacore_iqc,cell_area_um2,1.82683e+06
+albacore_iqc,cell_area_um2,1.82737e+06
 albacore_iqc,core_area_um2,5.30496e+06
 albacore_iqc,die_area_um2,5.49072e+06
 albacore_iqc,excepted_endpoints,1548
 albacore_iqc,exceptions,8
-albacore_iqc,hold_slack_ns,0.040753
+albacore_iqc,hold_slack_ns,0.047194
 albacore_iqc,latency_spread_cycles,0
 albacore_iqc,max_delays_ns,24
 albacore_iqc,period_ns,8
-albacore_iqc,power_mw,148.253
-albacore_iqc,setup_slack_ns,0.179355
-albacore_iqc,synth_cells,98438
-albacore_iqc,timed_endpoints,43541
-albacore_iqc,wire_length_um,1.10974e+07
+albacore_iqc,power_mw,147.646
+albacore_iqc,setup_slack_ns,0.190339
+albacore_iqc,synth_cells,98240
+albacore_iqc,timed_endpoints,43557
+albacore_iqc,wire_length_um,1.04316e+07
 albacore_iqc_140,bench_fit_interval_cycles,12
 albacore_iqc_140,bench_lane_bins_per_cycle,2
 albacore_iqc_140,bench_latency_cycles,15
@@ -35,6 +35,24 @@ albacore_iqc_140,setup_slack_ns,0.153061
 albacore_iqc_140,synth_cells,98722
 albacore_iqc_140,timed_endpoints,43617
 albacore_iqc_140,wire_length_um,9.75795e+06
+albacore_iqc_140b,bench_fit_interval_cycles,12
+albacore_iqc_140b,bench_lane_bins_per_cycle,2
+albacore_iqc_140b,bench_latency_cycles,15
+albacore_iqc_140b,bench_refresh_cycles,26095
+albacore_iqc_140b,cell_area_um2,1.87298e+06
+albacore_iqc_140b,core_area_um2,3.78387e+06
+albacore_iqc_140b,die_area_um2,5e+06
+albacore_iqc_140b,excepted_endpoints,1548
+albacore_iqc_140b,exceptions,8
+albacore_iqc_140b,hold_slack_ns,0.083137
+albacore_iqc_140b,latency_spread_cycles,0
+albacore_iqc_140b,max_delays_ns,23.572
+albacore_iqc_140b,period_ns,7.143
+albacore_iqc_140b,power_mw,162.303
+albacore_iqc_140b,setup_slack_ns,0.232786
+albacore_iqc_140b,synth_cells,98722
+albacore_iqc_140b,timed_endpoints,43617
+albacore_iqc_140b,wire_length_um,9.81887e+06
 albacore_iqc_c,bench_fit_interval_cycles,12
 albacore_iqc_c,bench_lane_bins_per_cycle,2
 albacore_iqc_c,bench_latency_cycles,15

@@ -237,9 +237,10 @@ files from `flow/albacore_iqc_c`, with the grade's settings, and every other
 stage is shared. The west branch and its trim run only where a block's setup
 asks for them, so release 3.0's layout from the checkout stays byte for byte
 its released DEF (run r30-tree). Releases 2.0 and 2.0-C are rebuilt from their release
-commits, and each rebuilt to its recorded sum in this work: `make
-release-2.0` (sum c030c28d..., run r20-rebuild) and `make release-2.0c-def`
-(sum 37801313..., in every release run of release 3.0). The mainline's `make final` and `make
+commits, and each rebuilt to its recorded sum in a fresh clone after release
+3.1's changes: `make release-2.0` (sum c030c28d...) and `make
+release-2.0c-def` (sum 37801313...), run rebuild-3.1. Release 3.0 rebuilt
+from its commit to its sum (fa025c50...) in release-3.1. The mainline's `make final` and `make
 c-final` now build release 2.0's and 2.0-C's outlines from release 3.0's RTL
 at 125 MHz, which `make ci` routes and checks; they are not releases. Release
 2.0 is a new full layout of release 1.2's
@@ -366,8 +367,13 @@ standard-cell area without the macros and `die_area_um2` the die.
   c-extra-drc) and on release 3.1's (0 markers in 862 rules, release-3.1); not on release 2.0's or 3.0's. The
   density rules were not run, and no GDS carries metal fill, which the chip
   adds (integration notes).
-- The rtl check rests part of its compare points on random cycles: 644 of
-  34,000 in release-3.0 (641 of 33,988 in release-2.0), among them CORDIC
+- The mainline (release 2.0's outline with release 3.0's RTL, not a release)
+  starts at 62.58% utilization, over the layout-figures check's 61.5 to
+  62.5% for that outline, which was sized for 62% (run mainline-3.1); the
+  floorplan check takes a tolerance of one point there. The check stays as
+  it is and the miss is listed here.
+- The rtl check rests part of its compare points on random cycles: 653 of
+  34,000 in release-3.1, 644 in release-3.0 (641 of 33,988 in release-2.0), among them CORDIC
   stage bits (`u_cordic.stage[2]`), which sign-off's prover leaves to
   simulation.
 - Releases 2.0 and 2.0-C were handed off with slow and fast SPEF that scaled
@@ -444,6 +450,17 @@ and hold paths by class. `SIGNOFF_ARGS=--record` writes runs/signoff.csv
 again. The TopMetal2 spacing rule TM2.bR is held by the floorplan check.
 `RELEASE_1_2_DEF=PATH` takes an already built release 1.2 DEF, whose sum is
 checked all the same.
+
+The mainline has release 3.0's RTL since release 3.0, and `make signoff`
+ran once in the checkout on release 3.1's commit (run mainline-3.1, 42
+minutes after an 8-minute build). Sign-off passed every check but
+`record`, because the signal wire length (10.43 m) had moved from release
+2.0's recorded 11.10 m with the RTL, and every own check passed but the
+layout figures' starting utilization, 62.58% against the plan's 61.5 to
+62.5%. The mainline's rows of runs/signoff.csv were then written again from
+the same layout (`signoff run ... --record`, run mainline-3.1-record:
+SIGNOFF PASS albacore_iqc, 30 passed). Its setup is +0.190 ns, hold
++0.047 ns and power 147.65 mW at 125 MHz.
 
     make -j2 release-3.1
 
