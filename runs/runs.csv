@@ -86,3 +86,4 @@ release-3.1,c74ba1b,"make -j2 release-3.1 SIGNOFF_ARGS=--record from a fresh clo
 mainline-3.1,c74ba1b,"make signoff in the checkout (c74ba1b's inputs; later commits add a grid-current target and documents): release 1.2's DEF at its sum, the mainline (release 2.0's outline, release 3.0's RTL at 125 MHz) from synthesis to GDS and views; SIGNOFF FAIL albacore_iqc, 30 passed, record failed alone (wire length 10.43 m against release 2.0's recorded 11.10 m, tolerance 0.22 m); own checks passed but layout-figures (starting utilization 62.58% against 61.5 to 62.5); 41 min 53 s after a build of 7 min 58 s",98240,+0.190,0.000,+0.047,590 tracks on a fresh global route,0,1827370,5490700,release_3_1.rst,147.65
 mainline-3.1-record,c74ba1b,"signoff run signoff/albacore_iqc.toml --record on the same mainline layout, in a folder of its own: SIGNOFF PASS albacore_iqc, 30 passed; runs/signoff.csv's mainline rows rewritten from release 2.0's to the mainline's (release 3.0's RTL); 27 min 14 s",98240,+0.190,0.000,+0.047,,0,1827370,5490700,release_3_1.rst,147.65
 rebuild-3.1,1ed928d,"fresh clone: make release-2.0c-def (5 min 15 s) and make release-2.0 (4 min 49 s) from their commits: final DEFs 37801313... and c030c28d..., their recorded sums; release 3.0 was rebuilt from a3d35ef to fa025c50... in release-3.1",,,,,,,,,release_3_1.rst,
+ci-3.1b,db0d578,".ci/run in a clean clone with an empty HOME, alone on the machine: 9 passed, 0 failed in 34 min 6 s",,,,,,0,,5000000,release_3_1.rst,

@@ -429,7 +429,9 @@ floorplan and runs `signoff run --early` on it (`make c-ci`, `make 140-ci`,
 `make 140b-ci`). The mainline flow builds release 2.0's outline from the
 mainline RTL at 125 MHz. A clean clone of commit c74ba1b with an empty HOME
 ran `.ci/run` in 34 minutes 23 seconds, beside the release run's own checks:
-"9 passed, 0 failed" (run ci-3.1).
+"9 passed, 0 failed" (run ci-3.1), and a clean clone of commit db0d578 did the
+same alone in 34 minutes 6 seconds (run ci-3.1b). Release 3.1's placement and
+early sign-off add about four minutes to the 30 that CI took before.
 
     make signoff
 
