@@ -430,8 +430,8 @@ floorplan and runs `signoff run --early` on it (`make c-ci`, `make 140-ci`,
 mainline RTL at 125 MHz. A clean clone of commit c74ba1b with an empty HOME
 ran `.ci/run` in 34 minutes 23 seconds, beside the release run's own checks:
 "9 passed, 0 failed" (run ci-3.1), and a clean clone of commit db0d578 did the
-same alone in 34 minutes 6 seconds (run ci-3.1b). Release 3.1's placement and
-early sign-off add about four minutes to the 30 that CI took before.
+same alone in 34 minutes 6 seconds (run ci-3.1b), against 25 minutes before
+release 3.1's placement and early sign-off were added (run ci-3.0).
 
     make signoff
 
