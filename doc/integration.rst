@@ -1146,10 +1146,11 @@ specified in the interface specification.
 - Send no word before ``dc_ready`` is high (Reset).
 - Set CONTROL.fit_enable only after at least 8 x 2^k full-length pulses since
   initialization, 2,048 pulses at k = 8 (Enabling the fit engine).
-- Keep at most four configuration packets outstanding. A read is outstanding
-  until its last response word, and a write until a later read has answered.
-  The link has no backpressure, and a packet beyond the four is dropped
-  (Configuration packets, Queue).
+- Keep at most four configuration packets outstanding, and at most three of
+  them writes. A read is outstanding until its last response word, and a write
+  until a later read has answered, so four outstanding writes would leave no
+  room for the read that retires them. The link has no backpressure, and a
+  packet beyond the four is dropped (Configuration packets, Queue).
 - To load coefficients that stay, clear CONTROL.fit_enable, wait for
   STATUS.fit_idle, and then write the coef words (Meeting cases).
 

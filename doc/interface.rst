@@ -23,7 +23,7 @@ Ports
      - in
      - 1
      - south
-     - 125 MHz in operation, 25 MHz in scan shift
+     - 125 MHz in operation (it may stop in either level), 25 MHz in scan shift
    * - rst_n
      - in
      - 1
@@ -98,7 +98,7 @@ Ports
      - out
      - 16 each
      - east
-     - unwrapped phase of the even and of the odd bin, 4,096 LSBs a turn
+     - unwrapped phase of the even and of the odd bin, unsigned, 4,096 LSBs a turn
    * - ph_amp0, ph_amp1
      - out
      - 12 each
@@ -174,26 +174,36 @@ Queue
 -----
 
 Accepted packets wait in a queue of four. A register access executes at once
-when it reaches the head. One that finds the queue empty executes in the cycle
-that ends at the second clk edge after the edge at which the port samples its
-word: a write takes effect at that edge, and a read returns the value that the
-register holds before it. A read of CORR_SAT0 or CORR_SAT1 clears the counter
-in the cycle in which it executes, so a read that waited behind other packets
-clears it later than it arrived. A memory access waits at the head until the memories
-are free: the lanes hold no pair (the last pulse has been written back) and the
-fit engine is idle. One that cannot run before the next pulse arrives waits for
-the following gap.
+when it reaches the head. One that finds the queue empty executes at the second
+clk edge after the edge at which the port samples its word (in the cycle that
+ends there). A write takes effect at that edge, and a read returns the value
+that the register holds before it. A register read puts its first response
+word on dc_rsp_data at the edge at which it executes, and its second, with
+dc_rsp_last, at the next edge. A read of CORR_SAT0 or CORR_SAT1 clears the
+counter in the cycle in which it executes, so a read that waited behind other
+packets clears it later than it arrived.
+
+A memory access executes at the edge at which the macro samples it. That is
+the first edge at which the access is at the head and the memories are free,
+which means that the lanes hold no pair (the last pulse has been written back)
+and the fit engine is idle. A memory read puts its four response words on
+dc_rsp_data from the second edge after that on, one an edge. With the fit
+engine on and pulses at the minimum gap, the memories can first be free in the
+last cycles of a gap, and an access may wait that long.
 
 A packet is checked when its last word has arrived. A malformed one is dropped
-and counted in ERR_PACKET. A well-formed one enters the queue if fewer than four
-packets are queued or executing, the head included. A read leaves the queue
-with its last response word, a write when it has been executed.
+and counted in ERR_PACKET. A well-formed one whose last word the port samples
+at edge S enters the queue if fewer than four packets are queued or executing
+just after S, the head included. Otherwise it is dropped whole and counted in
+ERR_OVERFLOW, and produces no response. A read leaves the queue at the edge
+that puts its last response word on dc_rsp_data, and a write at the edge at
+which it executes.
 
-Software keeps at most four packets outstanding. A read is outstanding until
-its last response word, and a write until a later read has answered. A packet
-that arrives while four are queued or executing is dropped whole and counted in
-ERR_OVERFLOW, and produces no response. The link has no backpressure, so this
-limit is what keeps the response stream in step with the requests.
+Software keeps at most four packets outstanding, and at most three of them may
+be writes. A read is outstanding until its last response word, and a write
+until a later read has answered. Four outstanding writes would leave no room
+for the read that retires them. The link has no backpressure, and this limit is
+what keeps the response stream in step with the requests.
 
 Registers
 =========
@@ -228,7 +238,7 @@ listed read 0.
      - STATUS
      - ro
      - 0
-     - [0] initialization done, [1] fit engine idle
+     - [0] initialization done, [1] fit_idle
    * - 0x08
      - FIT_DONE
      - wc
@@ -320,15 +330,28 @@ and leaves the register at 1. The registers came with release 1.1, in which
 only a write clears them. In release 1.0 indices 0x0D and 0x0E read 0 and
 ignore writes.
 
-A write to K applies from the next accepted dc_sop on, so a pulse in flight
-keeps its k. CONTROL and FLOOR act on captures after the write (the fit engine
-samples FLOOR and the enable at each capture).
+A pulse takes the value that K holds just after the edge that samples its
+dc_sop. A write to K that executes at that edge applies to the pulse, and a
+pulse in flight keeps its k. The fit engine samples FLOOR and
+CONTROL.fit_enable at each capture, which is the record's write-back edge
+(E14). A write to CONTROL or FLOOR acts on captures at later edges than its
+own, and a capture at the edge at which the write executes uses the old
+values.
+
+STATUS.fit_idle reads 0 from the edge at which a record is captured until the
+fit engine has finished that bin, that is, until its coef word has been
+written or, for a guarded bin, until its schedule has ended. It reads 1
+otherwise.
 
 Protocol errors
 ===============
 
 Each error drops words and counts every dropped word (or packet) once, in the
-counter named. A dropped sample gives no ph_valid and no record write.
+counter named. A dropped sample gives no ph_valid and no record write. An
+error is counted at the edge after the edge at which the port samples the word
+that causes it (for a packet, its last word), and a clearing write that
+executes at that edge wins. The edge at which a missing second word of a
+memory write is counted is given below.
 
 .. list-table::
    :header-rows: 1
@@ -351,7 +374,7 @@ counter named. A dropped sample gives no ph_valid and no record write.
    * - sample without dc_sop while no pulse is open
      - dropped
      - ERR_NO_SOP
-   * - packet that arrives while four are outstanding
+   * - packet that arrives while four are queued or executing
      - dropped whole
      - ERR_OVERFLOW (each packet)
    * - unknown opcode, macro role 3, or a memory write whose second word is missing
@@ -369,10 +392,15 @@ Where rules meet:
 - A dc_sop in the cycle right after an accepted sample is a short gap.
 - "Right after a sample" covers dropped samples too. A configuration word while
   dc_ready is low counts only in ERR_EARLY.
-- A memory write whose second word is missing is counted in ERR_PACKET in the
-  cycle after its first word.
-- Queue occupancy is taken at the start of the cycle, so a packet that
-  completes in the cycle in which the head leaves is dropped as overflow.
+- A missing second word is known only from the word that the port samples at
+  the next edge. When the first word of a memory write is sampled at edge e
+  and a word that is not a configuration word, or no word, is sampled at e+1,
+  ERR_PACKET counts the packet at e+2. A clearing write that executes at e+1
+  is followed by the count, and one that executes at e+2 wins.
+- Queue occupancy is taken just after the edge that samples a packet's last
+  word (Queue). With four packets queued or executing, a packet whose last word
+  is sampled at the edge at which the head leaves enters the queue, and one
+  whose last word is sampled at the edge before is dropped as overflow.
   Software that keeps the outstanding limit never meets this.
 - A counter's clearing write, and a clearing read of CORR_SAT0 or CORR_SAT1,
   act in the cycle in which the packet executes at the head of the queue,
@@ -404,7 +432,7 @@ Where two requests meet on one address or resource, the outcome is as follows.
    * - fit result and lane coef read of the same bank in one cycle
      - the fit write waits one cycle; the lane reads the old or new word, and the new word applies from the next pulse at the latest
    * - memory access queued when the next pulse starts
-     - it waits for the following gap; samples are never delayed
+     - the access may still run at the edge that samples the pulse's dc_sop, and that pulse then sees it, because its coef read comes at the next edge (E1). Otherwise it waits until the memories are free again (Queue). Samples are never delayed.
    * - configuration word and sample in the same cycle
      - impossible on the link: dc_cfg marks the word as configuration
 

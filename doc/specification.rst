@@ -249,9 +249,10 @@ record:
 - d = (p - prev[11:0]) mod 4096, taken as a signed 12-bit value in [-2048, 2047]
 - new = (prev + d) mod 2^16
 
-new goes to ph_phaseN and back into the record. The 16-bit result spans eight
-turns before it wraps. Records start at zero, so the first phase of a bin after
-reset unwraps against 0.
+new goes to ph_phaseN and back into the record. Both prev and new are
+unsigned, so the result runs from 0 to 65,535 and spans sixteen turns before it
+wraps to 0. Records start at zero, so the first phase of a bin after reset
+unwraps against 0.
 
 Memory words
 ============
@@ -325,6 +326,9 @@ at the slow corner leaves no room for logic.
   engine is idle. The last condition puts every configuration write to a coef
   word after any fit result in flight, so the configuration value stays until
   the fit engine captures that bin again.
+- A configuration access may run at the edge that samples a dc_sop, because
+  the pair enters the E0 stage only at that edge. That pulse then sees the
+  access, since its coef read comes at E1.
 
 An assertion in each lane fails if any macro receives two requests on one edge.
 
@@ -398,7 +402,7 @@ for bit.
    c = shift(vq, sh) and d = shift(cv, sh), so that a and c are below 2^15.
 
 6. Determinant: D = mul(a, c, 0) - mul(d, d, 0), which is
-   (var_i * var_q - cov^2) scaled by 2^-(2 sh + 16).
+   (var_i * var_q - cov^2) scaled by 2^(16 - 2 sh).
 
 7. Second floor, var_i * var_q - cov^2 >= FLOOR * var_i in the scaled units:
    f = mul(FLOOR, a, 0), and rhs = f >>> (sh - 8) if sh >= 8, else
