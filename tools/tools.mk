@@ -28,7 +28,7 @@ synth: $(SYNTH_DIR)/albacore_iqc.v $(SYNTH_DIR)/cells_by_unit.txt
 # The stamp is rewritten only when a sum changes, so a new date alone starts no synthesis
 $(SYNTH_DIR)/inputs.sha: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(SYNTH_INPUTS) && echo "RF_ENTRIES=$(RF_ENTRIES) PERIOD=$(PERIOD)" && $(SYNTH) --version; } > $@.new
+	@{ sha256sum $(SYNTH_INPUTS) && echo "RF_ENTRIES=$(RF_ENTRIES) PERIOD=$(PERIOD) RESET_REFERENCE=$(RESET_REFERENCE)" && $(SYNTH) --version; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SYNTH_DIR)/albacore_iqc.v: $(SYNTH_DIR)/inputs.sha
