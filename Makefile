@@ -21,7 +21,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/albacore_iqc.toml
 SIGNOFF_CORES ?= 8
 SIGNOFF_RUN = $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D release_1_2_def=$(RELEASE_1_2_DEF)
-OWN_CHECKS := scan-sim xcheck current-density layout-figures link-window gate-workload fit-checks views-readback \
+OWN_CHECKS := scan-sim xcheck current-density layout-figures reset-paths gate-workload fit-checks views-readback \
   port-compare
 
 .PHONY: function early routed ci signoff sources
@@ -37,9 +37,9 @@ routed: final
 	$(SIGNOFF_RUN) --only sdc,constrained,exceptions,placement,macros,grid,routing,slack --out build/signoff/routed
 
 # The checks that every change must pass, in the order of their cost. The port comparison with release 1.2 needs
-# the release's commit in the clone's history, so it runs in make signoff and not here. Release 2.0-C (c-ci) and
-# release 3.0 (140-ci) and release 3.1 (140b-ci) are placed, held to their floorplan and judged early.
-CI_CHECKS := fit-checks function early check-floorplan c-ci 140-ci 140b-ci routed equiv
+# the release's commit in the clone's history, so it runs in make signoff and not here. The derivative in the
+# four-instance chip's slot (c-ci) is placed, held to its floorplan and judged early.
+CI_CHECKS := fit-checks function early check-floorplan c-ci routed equiv
 
 ci: $(CI_CHECKS)
 	@echo "$(words $(CI_CHECKS)) passed, 0 failed"
@@ -96,8 +96,9 @@ SIGNOFF_IR ?= build/signoff/albacore_iqc/ir
 XCHECK_NETLIST ?= $(SYNTH_DIR)/albacore_iqc.v
 DESIGN_FILE ?= design.json
 LIMITS_FILE ?= signoff/albacore_iqc.limits.toml
+LAYOUT_FIGURE_ARGS ?= --config $(SIGNOFF_CONFIG)
 
-.PHONY: scan-sim xcheck current-density layout-figures link-window gate-workload fit-checks port-compare
+.PHONY: scan-sim xcheck current-density layout-figures link-window reset-paths gate-workload fit-checks port-compare
 scan-sim: $(LAYOUT_DEF)
 	$(PYTHON) scripts/scan_shift_sim.py --def $(LAYOUT_DEF) --chains $(SCAN_CHAINS) --simulator '$(SIM_FOUR_STATE)' \
 	  --work $(CHECK_DIR)/scan_sim
@@ -112,9 +113,15 @@ layout-figures: $(LAYOUT_DEF)
 	$(PYTHON) scripts/layout_figures.py --def $(LAYOUT_DEF) $(if $(LAYOUT_SPEF),--spef $(LAYOUT_SPEF)) \
 	  --work $(CHECK_DIR)/layout_figures $(LAYOUT_FIGURE_ARGS)
 
-# The dc_ outputs' window from the clk pin with the full insertion delay (design review R8)
+# The dc_ outputs' window from the clk pin with the full insertion delay (design review R8), for layouts whose
+# sign-off times the link from the mean
 link-window: $(PNR_DIR)/final.def
 	$(PYTHON) scripts/check_link_window.py $(PNR_DIR)/reports/5_final_link_outputs.rpt $(LINK_WINDOW_ARGS)
+
+# A timed path from rst_n to every dc_ and ph_ output at both corners, with rst_n timed from the clk pin
+reset-paths: $(PNR_DIR)/final.def
+	$(PYTHON) scripts/check_reset_paths.py --def $(PNR_DIR)/final.def --spef-slow $(PNR_DIR)/5_final_slow.spef \
+	  --spef-fast $(PNR_DIR)/5_final_fast.spef --work $(CHECK_DIR)/reset_paths
 
 gate-workload: $(LAYOUT_DEF)
 	$(PYTHON) scripts/gate_workload.py --def $(LAYOUT_DEF) --simulator '$(SIM_FOUR_STATE)' \

@@ -78,14 +78,34 @@ set phase_outputs [get_ports ph_*]
 set_output_delay {*}$outside -max [period_share 45] $phase_outputs
 set_output_delay {*}$outside -min 0.0 $phase_outputs
 
-# RESET AND TEST, SOUTH EDGE
-# rst_n is asynchronous and reaches only the reset synchronizer in this mode, so its path is bounded at half a
-# period instead of being timed to a clock edge
-set_max_delay [period_share 50] -ignore_clock_latency -from [get_ports rst_n]
-# Removal is not checked, because the first synchronizer stage may resolve either way on release and the
-# second stage still loads a 0 in that cycle
-set_false_path -hold -from [get_ports rst_n]
+# RESET, SOUTH EDGE
+# RESET_REFERENCE (a Tcl or environment variable) says how rst_n is timed. With pin, the chip drives rst_n from a
+# flip-flop on clk, so it is timed from the clk pin like the converter link, and its assertion reaches every output
+# through the output clear gates on timed paths (specification, Reset). With async, the default of the releases
+# before that gate, rst_n is asynchronous and reaches only the reset synchronizer in this mode.
+if {[info exists ::RESET_REFERENCE]} {
+  set reset_reference $::RESET_REFERENCE
+} elseif {[info exists ::env(RESET_REFERENCE)] && $::env(RESET_REFERENCE) ne ""} {
+  set reset_reference $::env(RESET_REFERENCE)
+} else {
+  set reset_reference async
+}
+switch -- $reset_reference {
+  pin {
+    set_input_delay -clock clk -max [period_share 12.5] [get_ports rst_n]
+    set_input_delay -clock clk -min [expr {-[period_share 4.375]}] [get_ports rst_n]
+  }
+  async {
+    # The path into the synchronizer is bounded at half a period instead of being timed to a clock edge
+    set_max_delay [period_share 50] -ignore_clock_latency -from [get_ports rst_n]
+    # Removal is not checked, because the first synchronizer stage may resolve either way on release and the
+    # second stage still loads a 0 in that cycle
+    set_false_path -hold -from [get_ports rst_n]
+  }
+  default {error "RESET_REFERENCE is $reset_reference, not async or pin"}
+}
 
+# TEST, SOUTH EDGE
 set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$outside -max [period_share 50] $test_inputs
 set_input_delay {*}$outside -min 0.0 $test_inputs

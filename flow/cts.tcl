@@ -61,15 +61,19 @@ foreach {pattern direction} {dc_* INPUT dc_* OUTPUT ph_* OUTPUT} {
 detailed_placement
 
 # LINK OUTPUT PATHS
-# The dc_ outputs pay for the whole insertion delay of their flip-flops, which the repairs do not see because
-# sign-off counts the budget from the mean arrival. So the buffers that placement put between these flip-flops
-# and their port buffers go, the flip-flops drive their port buffers alone, other loads get a buffer of their
-# own, the flip-flops and the port buffers take a stronger drive, and repairs leave these cells as they are once
-# the tree is built. The port buffer of drive 1 took 0.17 ns of the window in release 2.0's first layouts, where
-# the clock gates had made the register tree later. Placement held their nets untouched, which these edits undo
-# first.
+# The dc_ outputs pay for the whole insertion delay of their flip-flops against the window from the clk pin. So
+# the buffers that placement put between these flip-flops and their port buffers go, the flip-flops drive their
+# output clear gates alone, other loads get a buffer of their own, the flip-flops, their clear gates and the port
+# buffers take a stronger drive, and repairs leave these cells as they are once the tree is built. The port
+# buffer of drive 1 took 0.17 ns of the window in release 2.0's first layouts. Placement held the flip-flops'
+# nets and the clear gates untouched, which these edits undo first.
 foreach path [port_paths dc_* OUTPUT] {
   unset_dont_touch [get_nets [[[[lindex $path 1 0] findITerm Q] getNet] getName]]
+  foreach cell [lindex $path 1] {
+    if {[string match sg13g2_and2_* [[$cell getMaster] getName]]} {
+      unset_dont_touch [get_cells [$cell getName]]
+    }
+  }
 }
 set between {}
 foreach path [port_paths dc_* OUTPUT] {
@@ -82,6 +86,48 @@ foreach path [port_paths dc_* OUTPUT] {
 if {[llength $between]} {
   remove_buffers [get_cells $between]
 }
+
+# The cell after each inverter pair that placement's repairs put there takes the net before the pair, which
+# stays behind only for other loads. Two such pairs cost dc_rsp_data 0.17 ns of the window in the derivative's
+# outline.
+foreach path [port_paths dc_* OUTPUT] {
+  set cells [lindex $path 1]
+  set source [lindex $cells 0]
+  set run {}
+  foreach cell [lrange $cells 1 end] {
+    if {[string match sg13g2_inv_* [[$cell getMaster] getName]]} {
+      lappend run $cell
+      continue
+    }
+    if {[llength $run]} {
+      if {[llength $run] % 2} {
+        error "[[lindex $path 0] getName] passes an odd number of inverters before [$cell getName]"
+      }
+      set before [[output_pin $source] getNet]
+      set after [[output_pin [lindex $run end]] getNet]
+      foreach iterm [$cell getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] eq $after} {
+          $iterm disconnect
+          $iterm connect $before
+        }
+      }
+      puts "link output [[lindex $path 0] getName]: [$cell getName] taken off [llength $run] inverters"
+
+      # Inverters left without a load go at once, before the other loads get buffers of their own
+      foreach inverter [lreverse $run] {
+        set net [[output_pin $inverter] getNet]
+        if {[llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]} {
+          break
+        }
+        odb::dbInst_destroy $inverter
+        odb::dbNet_destroy $net
+      }
+      set run {}
+    }
+    set source $cell
+  }
+}
+
 
 set link_cells {}
 set link_nets {}
@@ -100,9 +146,10 @@ foreach path [port_paths dc_* OUTPUT] {
         -location [location $output]
     }
   }
-  set flop [lindex $cells 0]
-  regsub {_1$} [[$flop getMaster] getName] _2 stronger
-  $flop swapMaster [[ord::get_db] findMaster $stronger]
+  foreach cell [lrange $cells 0 end-1] {
+    regsub {_1$} [[$cell getMaster] getName] _2 stronger
+    $cell swapMaster [[ord::get_db] findMaster $stronger]
+  }
   set port_buffer [lindex $cells end]
   if {[llength $cells] < 2 || ![string match sg13g2_buf_* [[$port_buffer getMaster] getName]]} {
     error "[[lindex $path 0] getName] has no port buffer after its flip-flop"
@@ -249,15 +296,13 @@ puts [format "balance: %d register delay buffers, SRAMs %.3f ns ahead" [llength 
 # the west edge, and its routed delay moved by 0.2 ns from one layout to the next against the tree's. Only buffers
 # of the ungated tree (named after the clk net by the tree builder) that pass the rising edge and drive fewer than
 # 8 pins can take the tap.
-# Both ends of their window move with the tree. Their output hold is counted from the register mean, which they
-# must also lead by no more than 0.3 ns (specification, Clocks); the window from the clk pin (8.0 - 5.2 - 0.24 =
-# 2.56 ns, less about 0.5 ns from clock pin to port) bounds them from late. Both figures are read on the finished
-# layout, whose tree comes about 0.2 ns later than these estimates and not evenly: registers aimed 0.22 ns ahead
-# here were 0.30 ns ahead when finished, with 0.08 ns left in the window. They aim 0.22 ns ahead of the mean, but
-# no later than 1.90 ns, and the tap stands about 0.31 ns ahead of them; the finish moves them a little later on
-# the routed layout (flow/finish.tcl), because any change here moves the routed tree by more than that. In release 1.2 this came to 0.55 ns before the mean; the clock gates of release 2.0 took the
-# mean from 1.8 to 2.0 ns here.
-set link_aim [expr {min($register_mean - 0.22, 1.90)}]
+# The link counts from the clk pin, so the window (8.0 - 5.2 - 0.24 = 2.56 ns) bounds them from late, less about
+# 0.7 ns from clock pin to port through the flip-flop, the output clear gate and the port buffer. The finished
+# layout, with clk driven as sign-off drives it, puts them about 0.18 ns later than these estimates. They aim
+# link_aim_ahead ahead of the register mean, but no later than link_aim_latest, and the tap stands about 0.31 ns
+# ahead of them; the finish moves them a little later on the routed layout (flow/finish.tcl), because any change
+# here moves the routed tree by more than that.
+set link_aim [expr {min($register_mean - $link_aim_ahead, $link_aim_latest)}]
 set link_target [expr {$link_aim - 0.31}]
 set link_source ""
 foreach inst [[ord::get_db_block] getInsts] {

@@ -8,11 +8,11 @@ C_SIGNOFF_CONFIG := signoff/albacore_iqc_c.toml
 C_SIGNOFF_OUT := build/signoff/albacore_iqc_c
 C_SETTINGS := PNR_DIR=$(C_DIR)/pnr BLOCK_FLOW=$(C_FLOW) VIEWS_DIR=$(C_DIR)/views CHECK_DIR=$(C_DIR)/checks \
   EQUIV_DIR=$(C_DIR)/equiv SIGNOFF_OUT=$(C_SIGNOFF_OUT) SIGNOFF_IR=$(C_SIGNOFF_OUT)/ir \
-  LAYOUT_FIGURE_ARGS='--start-utilization 68.2 69.2'
+  LAYOUT_FIGURE_ARGS='--start-utilization 68.2 69.2 --config $(C_SIGNOFF_CONFIG)'
 C_MAKE = $(MAKE) --no-print-directory $(C_SETTINGS)
 
 C_TARGETS := floorplan place cts route final netlist gds views views-readback picture congestion check-floorplan \
-  equiv stage-power scan-sim layout-figures link-window gate-workload current-density worst-paths
+  equiv stage-power scan-sim layout-figures link-window reset-paths gate-workload current-density worst-paths
 .PHONY: $(addprefix c-,$(C_TARGETS)) c-layout c-early c-routed c-grid-current c-extra-drc c-ci c-signoff release-2.0c
 
 $(addprefix c-,$(C_TARGETS)):
@@ -72,7 +72,7 @@ c-ci: $(C_CI_CHECKS)
 # The whole sign-off of release 2.0-C, as make signoff does it for the mainline: release 2.0's frozen start and
 # this layout side by side under make -j2, then the pictures, the sign-off from the project's root, every own check
 # and the worst paths. The RTL-level own checks are the mainline's, run again here.
-C_OWN_CHECKS := c-scan-sim xcheck c-current-density c-layout-figures c-link-window c-gate-workload fit-checks \
+C_OWN_CHECKS := c-scan-sim xcheck c-current-density c-layout-figures c-reset-paths c-gate-workload fit-checks \
   c-views-readback port-compare
 
 c-signoff: frozen-start-c c-layout

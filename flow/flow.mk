@@ -10,13 +10,15 @@ PYTHON ?= python3
 
 # A block's own setup, floorplan, grid and clock files stand in BLOCK_FLOW; the other stages are shared. A block
 # whose files source those of another block names that block's folder in BLOCK_BASE, and PERIOD gives its grade.
-# LINK_REFERENCE=pin times the converter link from the clk pin in the constraints (mean when empty).
+# LINK_REFERENCE and RESET_REFERENCE say where the constraints time the converter link (pin or mean) and rst_n
+# (pin or async) from. The 125 MHz block times both from the clk pin.
 BLOCK_FLOW ?= flow
 BLOCK_BASE ?=
 PERIOD ?=
-LINK_REFERENCE ?=
+LINK_REFERENCE ?= pin
+RESET_REFERENCE ?= pin
 
-export NETLIST SDC_FILE PLATFORM_DIR SRAM_DIR THREADS BLOCK_FLOW PERIOD LINK_REFERENCE
+export NETLIST SDC_FILE PLATFORM_DIR SRAM_DIR THREADS BLOCK_FLOW PERIOD LINK_REFERENCE RESET_REFERENCE
 export RESULTS_DIR := $(PNR_DIR)
 
 block_files = $(BLOCK_FLOW)/$(1) $(addsuffix /$(1),$(BLOCK_BASE))
@@ -27,7 +29,7 @@ FLOW_COMMON := flow/setup.tcl flow/scan.tcl $(PNR_HOOKS) $(filter-out flow/setup
 # so a stage runs again for new content and never for a new date alone.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1) && echo "PERIOD=$(PERIOD)$(if $(LINK_REFERENCE), LINK_REFERENCE=$(LINK_REFERENCE))"; } > $@.new
+	@{ sha256sum $(1) && echo "PERIOD=$(PERIOD)$(if $(LINK_REFERENCE), LINK_REFERENCE=$(LINK_REFERENCE))$(if $(RESET_REFERENCE), RESET_REFERENCE=$(RESET_REFERENCE))"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 

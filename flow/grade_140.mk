@@ -2,12 +2,13 @@
 # Release 2.0-C's function, floorplan and pins at 140 MHz. It has its own synthesis at the grade's period, and
 # its own layout folder, views, checks and sign-off configuration. Its block files (flow/albacore_iqc_140) take
 # release 2.0-C's floorplan, grid and clock files with the grade's settings. Each 140-TARGET runs TARGET of this
-# make for it.
+# make for the grade on the checkout's RTL, which has the output clear gates that release 3.0 lacks; the release
+# itself is built from its commit (release-3.0).
 G_DIR ?= build/140
 G_PERIOD := 7.143
 G_SIGNOFF_CONFIG := signoff/albacore_iqc_140.toml
 G_SIGNOFF_OUT := build/signoff/albacore_iqc_140
-G_SETTINGS := PERIOD=$(G_PERIOD) SYNTH_DIR=$(G_DIR)/synth NETLIST=$(G_DIR)/synth/albacore_iqc.v \
+G_SETTINGS := PERIOD=$(G_PERIOD) LINK_REFERENCE=mean RESET_REFERENCE=async SYNTH_DIR=$(G_DIR)/synth NETLIST=$(G_DIR)/synth/albacore_iqc.v \
   PNR_DIR=$(G_DIR)/pnr BLOCK_FLOW=flow/albacore_iqc_140 BLOCK_BASE=flow/albacore_iqc_c VIEWS_DIR=$(G_DIR)/views \
   CHECK_DIR=$(G_DIR)/checks EQUIV_DIR=$(G_DIR)/equiv SIGNOFF_OUT=$(G_SIGNOFF_OUT) SIGNOFF_IR=$(G_SIGNOFF_OUT)/ir \
   XCHECK_NETLIST=$(G_DIR)/synth/albacore_iqc.v DESIGN_FILE=design_140.json \
@@ -76,4 +77,9 @@ G_OWN_CHECKS := 140-scan-sim 140-xcheck 140-current-density 140-layout-figures 1
 	for check in $(G_OWN_CHECKS) 140-worst-paths; do $(CHECK_MAKE) $$check || status=1; done; \
 	exit $$status
 
-release-3.0: 140-signoff
+# Release 3.0 is built and signed off by its own commit's make in an export of that commit, with release 2.0-C's
+# final DEF from here for the [frozen] start
+RELEASE_3_0_COMMIT ?= a3d35ef
+
+release-3.0: frozen-start-140 $(RELEASES_DIR)/3.0.commit
+	$(RELEASE_MAKE) -C $(RELEASES_DIR)/3.0 release-3.0 RELEASE_2_0C_DEF=$(abspath $(RELEASE_2_0C_DEF))

@@ -2,11 +2,13 @@
 # Release 3.0 with the converter link timed from the clk pin. It has release 3.0's RTL and period, so it takes
 # release 3.0's synthesis, and has its own block files (flow/albacore_iqc_140b, on release 2.0-C's floorplan,
 # grid and clock files), layout folder, views, checks and sign-off configuration. Each 140b-TARGET runs TARGET
-# of this make for it. Its layout runs at eight threads, at which it repeats exactly.
+# of this make for the grade on the checkout's RTL, which has the output clear gates that release 3.1 lacks; the
+# release itself is built from its commit (release-3.1). Its layout runs at eight threads, at which it repeats
+# exactly.
 B_DIR ?= build/140b
 B_SIGNOFF_CONFIG := signoff/albacore_iqc_140b.toml
 B_SIGNOFF_OUT := build/signoff/albacore_iqc_140b
-B_SETTINGS := THREADS=8 PERIOD=7.143 LINK_REFERENCE=pin SYNTH_DIR=build/140/synth NETLIST=build/140/synth/albacore_iqc.v \
+B_SETTINGS := THREADS=8 PERIOD=7.143 LINK_REFERENCE=pin RESET_REFERENCE=async SYNTH_DIR=build/140/synth NETLIST=build/140/synth/albacore_iqc.v \
   PNR_DIR=$(B_DIR)/pnr BLOCK_FLOW=flow/albacore_iqc_140b BLOCK_BASE=flow/albacore_iqc_c VIEWS_DIR=$(B_DIR)/views \
   CHECK_DIR=$(B_DIR)/checks EQUIV_DIR=$(B_DIR)/equiv SIGNOFF_OUT=$(B_SIGNOFF_OUT) SIGNOFF_IR=$(B_SIGNOFF_OUT)/ir \
   XCHECK_NETLIST=build/140/synth/albacore_iqc.v DESIGN_FILE=design_140.json \
@@ -33,7 +35,6 @@ $(addprefix 140b-,$(B_TARGETS)):
 # Release 3.1 keeps release 3.0's ports, pins, pin order and outline, checked against release 3.0's final DEF,
 # which release 3.0's commit builds and which must have the sum recorded at release 3.0. RELEASE_3_0_DEF may name
 # a DEF built elsewhere, which is then only checked.
-RELEASE_3_0_COMMIT ?= a3d35ef
 RELEASE_3_0_BUILT := $(RELEASES_DIR)/3.0/build/140/pnr/final.def
 RELEASE_3_0_DEF ?= $(RELEASE_3_0_BUILT)
 RELEASE_3_0_SUM := eco/release_3_0.sha256
@@ -90,4 +91,9 @@ B_OWN_CHECKS := 140b-scan-sim 140b-xcheck 140b-current-density 140b-layout-figur
 	for check in $(B_OWN_CHECKS) 140b-worst-paths 140b-extra-drc; do $(CHECK_MAKE) $$check || status=1; done; \
 	exit $$status
 
-release-3.1: 140b-signoff
+# Release 3.1 is built and signed off by its own commit's make in an export of that commit, with release 3.0's
+# final DEF from here for the [frozen] start
+RELEASE_3_1_COMMIT ?= c74ba1b
+
+release-3.1: frozen-start-140b $(RELEASES_DIR)/3.1.commit
+	$(RELEASE_MAKE) -C $(RELEASES_DIR)/3.1 release-3.1 RELEASE_3_0_DEF=$(abspath $(RELEASE_3_0_DEF))

@@ -89,6 +89,35 @@ foreach macro [$block getInsts] {
   }
 }
 
+# RESET SYNCHRONIZER
+# The synchronizer's two flip-flops stand in the lowest row at the rst_n pin, so that rst_n's paths to the
+# output clear gates on the west and east edges start at the pin. Placed freely, they stood mid-die beside the
+# reset tree that they drive, and rst_n's trunk to them took 1.2 ns of the dc_ outputs' window.
+set reset_box [[[ord::get_db_block] findBTerm rst_n] getBBox]
+set reset_x [expr {([$reset_box xMin] + [$reset_box xMax]) / 2}]
+set reset_y ""
+foreach row [[ord::get_db_block] getRows] {
+  set row_box [$row getBBox]
+  if {[$row_box xMin] <= $reset_x && $reset_x <= [$row_box xMax] && ($reset_y eq "" || [$row_box yMin] < $reset_y)} {
+    set reset_y [$row_box yMin]
+  }
+}
+set synchronizer {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^u_reset_sync[./]stage[12]} [$inst getName]]} {
+    lappend synchronizer $inst
+  }
+}
+if {$reset_y eq "" || [llength $synchronizer] != 2} {
+  error "no row at the rst_n pin, or [llength $synchronizer] synchronizer flip-flops instead of 2"
+}
+foreach inst $synchronizer {
+  $inst setLocation $reset_x $reset_y
+  $inst setPlacementStatus FIRM
+  lappend pin_registers $inst
+  incr reset_x [[$inst getMaster] getWidth]
+}
+
 # TIE CELLS
 # Every constant pin gets a tie cell beside it, and the repairs later let neighbours share one.
 # Synthesis gives a single tiehi for the 9,132 reset pins of the flip-flops without a reset, and
@@ -295,6 +324,88 @@ place_spares $reports/2_place_spares.rpt
 estimate_parasitics -placement
 buffer_ports
 
+# RESET BRANCHES
+# Synthesis fans rst_n out through one tree of inverter pairs to the synchronizer and to the output clear gates
+# on both edges, so hold delays that the synchronizer's removal and the ph_ outputs need also slowed the dc_
+# outputs. Every sink moves onto the port buffer's net, the tree goes, and each group takes a branch of its own
+# from the pin: the dc_ clear gates, the ph_ clear gates, and the rest.
+set reset_input ""
+foreach iterm [[[[ord::get_db_block] findBTerm rst_n] getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    set reset_input [$iterm getInst]
+  }
+}
+if {$reset_input eq "" || ![string match sg13g2_buf_* [[$reset_input getMaster] getName]]} {
+  error "rst_n has no port buffer"
+}
+set reset_net [[lindex [lmap iterm [$reset_input getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+set reset_tree {}
+set reset_sinks {}
+set walks [list [list $reset_net 0]]
+while {[llength $walks]} {
+  set walks [lassign $walks walk]
+  lassign $walk net inversions
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName] -> kind]} {
+      lappend reset_tree $inst
+      set output [lindex [lmap other [$inst getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}] 0]
+      lappend walks [list [$output getNet] [expr {$inversions + ($kind eq "inv")}]]
+    } elseif {$inversions % 2} {
+      error "rst_n reaches [$inst getName] inverted"
+    } else {
+      lappend reset_sinks $iterm
+    }
+  }
+}
+foreach iterm $reset_sinks {
+  $iterm disconnect
+  $iterm connect $reset_net
+}
+foreach inst $reset_tree {
+  set output [[lindex [lmap other [$inst getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}] 0] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+set branches {west {} east {} other {}}
+set gates {}
+foreach {pattern side} {dc_* west ph_* east} {
+  foreach path [port_paths $pattern OUTPUT] {
+    foreach cell [lindex $path 1] {
+      if {[string match sg13g2_and2_* [[$cell getMaster] getName]]} {
+        dict set gates [$cell getName] $side
+      }
+    }
+  }
+}
+foreach iterm $reset_sinks {
+  set name [[$iterm getInst] getName]
+  set side [expr {[dict exists $gates $name] ? [dict get $gates $name] : "other"}]
+  dict lappend branches $side [get_pins $name/[[$iterm getMTerm] getName]]
+}
+set reset_place [lrange [$reset_input getLocation] 0 1]
+dict for {side pins} $branches {
+  if {![llength $pins]} {
+    error "rst_n reaches no $side sink"
+  }
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -buffer_name reset_$side -net_name reset_${side}_net \
+    -location [lmap value $reset_place {expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}}]
+}
+puts "reset branches: [join [lmap {side pins} $branches {format {%s %d} $side [llength $pins]}] {, }] sinks,\
+  [llength $reset_tree] tree cells taken out"
+
+# The port buffer and the west branch's first buffer take a strong drive, and the repairs keep the root as it is:
+# they had taken out the branch buffers and driven all three from a port buffer of drive 2.
+$reset_input swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+set reset_roots [concat [list [$reset_input getName]] [lmap side {west east other} {get_full_name [get_cells reset_${side}*]}]]
+[[ord::get_db_block] findInst [get_full_name [get_cells reset_west*]]] swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+detailed_placement
+set_dont_touch [get_cells $reset_roots]
+set_dont_touch [get_nets [list [$reset_net getName] rst_n]]
+
 # The dc_ output flip-flops drive their port buffers with no repair cell between them. The clock tree stage
 # gives any other load a buffer of its own and times these paths from the clk pin. An inverter pair that
 # setup repair had put there cost dc_ready 0.1 ns of its 2.8 ns window.
@@ -315,6 +426,23 @@ if {$link_rebuffers_removed} {
   set link_output_nets [lmap path [port_paths dc_* OUTPUT] {[[[lindex $path 1 0] findITerm Q] getNet] getName}]
 }
 set_dont_touch [get_nets [lsort -unique $link_output_nets]]
+
+# OUTPUT CLEAR GATES
+# The repairs may rebuild an output's clear gate into other cells (a nand2 and an inverter), after which no port
+# register is found through it, so the gates keep their cells.
+set clear_gates {}
+foreach path [concat [port_paths dc_* OUTPUT] [port_paths ph_* OUTPUT]] {
+  foreach cell [lindex $path 1] {
+    if {[string match sg13g2_and2_* [[$cell getMaster] getName]]} {
+      lappend clear_gates [$cell getName]
+    }
+  }
+}
+set outputs [llength [get_ports -filter "direction == output" {dc_* ph_*}]]
+if {[llength [lsort -unique $clear_gates]] != $outputs} {
+  error "[llength [lsort -unique $clear_gates]] output clear gates found for $outputs dc_ and ph_ outputs"
+}
+set_dont_touch [get_cells [lsort -unique $clear_gates]]
 
 repair_design
 detailed_placement

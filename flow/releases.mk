@@ -10,7 +10,7 @@ release_commit = $(RELEASE_$(subst .,_,$(1))_COMMIT)
 
 # The variables that this make exports are taken out of the environment, so that an older make falls back on its
 # own defaults. The older makes run with one job, so that make -j here never runs their stages side by side.
-RELEASE_ENVIRONMENT := NETLIST SDC_FILE PLATFORM_DIR SRAM_DIR THREADS RESULTS_DIR PNR_HOOKS BLOCK_FLOW PLAN PERIOD LINK_REFERENCE \
+RELEASE_ENVIRONMENT := NETLIST SDC_FILE PLATFORM_DIR SRAM_DIR THREADS RESULTS_DIR PNR_HOOKS BLOCK_FLOW PLAN PERIOD LINK_REFERENCE RESET_REFERENCE \
   BLOCK_BASE
 RELEASE_MAKE = env $(addprefix -u ,$(RELEASE_ENVIRONMENT)) $(MAKE) -j1 --no-print-directory
 

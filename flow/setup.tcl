@@ -154,7 +154,12 @@ set spare_grid {
 }
 
 # Buffers that timing-driven placement put on the dc_ output flip-flops' nets go before those nets are held
-set link_rebuffers_removed 0
+set link_rebuffers_removed 1
+
+# The dc_ output registers aim this far ahead of the register mean at the clock tree stage, but no later than
+# link_aim_latest at the slow corner (flow/cts.tcl)
+set link_aim_ahead 0.22
+set link_aim_latest 1.53
 
 # The finish gives the dc_ output clock tap this drive on the routed layout (none: no change), or of several
 # drives the one that puts the dc_ output registers nearest link_finish_ahead ahead of the register mean
@@ -285,10 +290,12 @@ proc port_paths {pattern direction} {
     if {![string match $pattern [$bterm getName]] || [$bterm getIoType] ne $direction || [$bterm getNet] eq "NULL"} {
       continue
     }
+    # An output leaves its flip-flop through the gate by which rst_n clears it, whose other input leads back to
+    # the rst_n port without a flip-flop
     if {[$bterm getIoType] eq "INPUT"} {
-      lassign {isInputSignal isOutputSignal} toward onward
+      lassign {isInputSignal isOutputSignal {^sg13g2_(buf|inv|dlygate4sd\d)_\d+$}} toward onward through
     } else {
-      lassign {isOutputSignal isInputSignal} toward onward
+      lassign {isOutputSignal isInputSignal {^sg13g2_(buf|inv|dlygate4sd\d|and2)_\d+$}} toward onward through
     }
     set walks [list [list [$bterm getNet] {}]]
     while {[llength $walks]} {
@@ -301,7 +308,7 @@ proc port_paths {pattern direction} {
         set inst [$iterm getInst]
         if {[[$inst getMaster] isSequential]} {
           lappend paths [list $bterm [list $inst {*}[lreverse $cells]]]
-        } elseif {[regexp {^sg13g2_(buf|inv|dlygate4sd\d)_\d+$} [[$inst getMaster] getName]]} {
+        } elseif {[regexp $through [[$inst getMaster] getName]]} {
           foreach other [$inst getITerms] {
             if {[$other $onward] && [$other getNet] ne "NULL"} {
               lappend walks [list [$other getNet] [concat $cells [list $inst]]]

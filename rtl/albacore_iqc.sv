@@ -30,6 +30,16 @@ module albacore_iqc #(
   logic        rst_n_sync;
   logic        link_ready;
 
+  logic        ready_reg;
+  logic        rsp_valid_reg;
+  logic        rsp_last_reg;
+  logic [15:0] rsp_data_reg;
+  logic        phase_valid_reg;
+  logic [15:0] phase0_reg;
+  logic [15:0] phase1_reg;
+  logic [11:0] amp0_reg;
+  logic [11:0] amp1_reg;
+
   logic        smp_valid;
   logic        smp_sop;
   logic [9:0]  smp_pair;
@@ -206,31 +216,44 @@ module albacore_iqc #(
     .mem_addr     (cfg_addr),
     .mem_wdata    (cfg_wdata),
     .mem_rdata    (cfg_rdata),
-    .dc_rsp_valid (dc_rsp_valid),
-    .dc_rsp_last  (dc_rsp_last),
-    .dc_rsp_data  (dc_rsp_data)
+    .dc_rsp_valid (rsp_valid_reg),
+    .dc_rsp_last  (rsp_last_reg),
+    .dc_rsp_data  (rsp_data_reg)
   );
 
   // OUTPUT FLIP-FLOPS
   always_ff @(posedge clk or negedge rst_n_sync) begin
     if (!rst_n_sync) begin
-      dc_ready  <= 1'b0;
-      link_ready <= 1'b0;
-      ph_valid  <= 1'b0;
-      ph_phase0 <= '0;
-      ph_phase1 <= '0;
-      ph_amp0   <= '0;
-      ph_amp1   <= '0;
+      ready_reg       <= 1'b0;
+      link_ready      <= 1'b0;
+      phase_valid_reg <= 1'b0;
+      phase0_reg      <= '0;
+      phase1_reg      <= '0;
+      amp0_reg        <= '0;
+      amp1_reg        <= '0;
     end else begin
-      dc_ready  <= init_done;
-      link_ready <= dc_ready;
-      ph_valid  <= out_valid[0];
-      ph_phase0 <= out_valid[0] ? out_phase[0] : '0;
-      ph_phase1 <= out_valid[1] ? out_phase[1] : '0;
-      ph_amp0   <= out_valid[0] ? out_amp[0] : '0;
-      ph_amp1   <= out_valid[1] ? out_amp[1] : '0;
+      ready_reg       <= init_done;
+      link_ready      <= ready_reg;
+      phase_valid_reg <= out_valid[0];
+      phase0_reg      <= out_valid[0] ? out_phase[0] : '0;
+      phase1_reg      <= out_valid[1] ? out_phase[1] : '0;
+      amp0_reg        <= out_valid[0] ? out_amp[0] : '0;
+      amp1_reg        <= out_valid[1] ? out_amp[1] : '0;
     end
   end
+
+  // OUTPUT CLEAR
+  // rst_n clears every output through one gate, so that a reset's assertion reaches the ports on paths timed
+  // from the flip-flop on clk that drives rst_n. The registers behind them clear later, at an untimed moment.
+  assign dc_ready     = ready_reg & rst_n;
+  assign dc_rsp_valid = rsp_valid_reg & rst_n;
+  assign dc_rsp_last  = rsp_last_reg & rst_n;
+  assign dc_rsp_data  = rsp_data_reg & {16{rst_n}};
+  assign ph_valid     = phase_valid_reg & rst_n;
+  assign ph_phase0    = phase0_reg & {16{rst_n}};
+  assign ph_phase1    = phase1_reg & {16{rst_n}};
+  assign ph_amp0      = amp0_reg & {12{rst_n}};
+  assign ph_amp1      = amp1_reg & {12{rst_n}};
 
   // Chains are stitched in the layout; the outputs stay low until then
   assign scan_out = 8'h00;

@@ -20,11 +20,15 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.24]
 
+# Converter link, west edge: 5.2 ns each way, counted from the clk pin, since
+# the converter's clock is not balanced to this block's registers and their
+# insertion delay counts against the link's window
 [[timing.port]]
-name = "dc_*"                   # converter link, west edge
+name = "dc_*"
 modes = ["func"]
 input_ns = [0.0, 5.2]
 output_ns = [0.0, 5.2]
+against = "pin"
 
 [[timing.port]]
 name = "ph_*"                   # phase output, east edge

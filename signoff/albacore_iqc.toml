@@ -14,6 +14,7 @@ gds = "build/pnr/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/albacore_iqc_func.sdc"]
+vars = { LINK_REFERENCE = "pin", RESET_REFERENCE = "pin" }
 
 [[mode]]
 name = "shift"
@@ -35,6 +36,16 @@ name = "ph_*"
 modes = ["shift"]
 output_ns = [0.0, 3.6]
 
+# rst_n comes from a flip-flop on clk in the chip and changes from 0.35 ns before to 1.0 ns after the edge at the
+# clk pin, and the functional constraints time it from the pin. Sign-off takes a budget from the pin only from the
+# locked limits, so this entry gives the one delay from the register mean that those delays cover at every
+# corner: no later than 0.4 ns plus the fast corner's mean (about 0.9 ns) before the mean, and no earlier than the
+# slow corner's mean (about 2.2 ns) less 1.0 ns before it (signoff/pending, reset_reference)
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [-1.25, -1.25]
+
 # Scan ports get half a period each way, in both modes
 [[timing.port]]
 name = "scan_*"
@@ -48,6 +59,16 @@ modes = ["shift"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 
+# Every flip-flop that a dc_ input reaches or that drives a dc_ output. The converter link counts from the clk pin,
+# so these registers answer to the link's budget from the pin and not to a port register's 300 ps from the mean,
+# and the output registers are clocked further ahead than that. The patterns leave out the bus brackets, which the
+# DEF escapes.
+[[timing.offset]]
+name = ["u_link.word_data*$_DFF_P_", "u_link.word_cfg$_DFF_PP0_", "u_link.word_sop$_DFF_PP0_",
+        "u_link.word_valid$_DFF_PP0_", "u_config.dc_rsp_data*$_DFF_PP0_", "u_config.dc_rsp_last$_DFF_PP0_",
+        "u_config.dc_rsp_valid$_DFF_PP0_", "ready_reg$_DFF_PP0_"]
+reason = "the converter link is timed from the clk pin, so these registers are placed in time by the link's budget from the pin, and the dc_ output registers run ahead of the register mean to keep the outputs inside the link's window (specification, Interface timing)"
+
 # The platform's SRAM Liberty limits A_DOUT to 6.4e-14 pF, below any wire; the kit's view gives 0.064 pF
 [[timing.macro_pin]]
 name = ["*u_macro/A_DOUT*"]
@@ -58,12 +79,6 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in at the floorplan and stitched after global placement"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func"]
-reason = "asynchronous reset, released through the two-stage synchronizer"
 
 [[crossing]]
 scheme = "other"

@@ -61,15 +61,19 @@ foreach {pattern direction} {dc_* INPUT dc_* OUTPUT ph_* OUTPUT} {
 detailed_placement
 
 # LINK OUTPUT PATHS
-# The dc_ outputs pay for the whole insertion delay of their flip-flops, which the repairs do not see because
-# sign-off counts the budget from the mean arrival. So the buffers that placement put between these flip-flops
-# and their port buffers go, the flip-flops drive their port buffers alone, other loads get a buffer of their
-# own, the flip-flops and the port buffers take a stronger drive, and repairs leave these cells as they are once
-# the tree is built. The port buffer of drive 1 took 0.17 ns of the window in release 2.0's first layouts, where
-# the clock gates had made the register tree later. Placement held their nets untouched, which these edits undo
-# first.
+# The dc_ outputs pay for the whole insertion delay of their flip-flops against the window from the clk pin. So
+# the buffers that placement put between these flip-flops and their port buffers go, the flip-flops drive their
+# output clear gates alone, other loads get a buffer of their own, the flip-flops, their clear gates and the port
+# buffers take a stronger drive, and repairs leave these cells as they are once the tree is built. The port
+# buffer of drive 1 took 0.17 ns of the window in release 2.0's first layouts. Placement held the flip-flops'
+# nets and the clear gates untouched, which these edits undo first.
 foreach path [port_paths dc_* OUTPUT] {
   unset_dont_touch [get_nets [[[[lindex $path 1 0] findITerm Q] getNet] getName]]
+  foreach cell [lindex $path 1] {
+    if {[string match sg13g2_and2_* [[$cell getMaster] getName]]} {
+      unset_dont_touch [get_cells [$cell getName]]
+    }
+  }
 }
 set between {}
 foreach path [port_paths dc_* OUTPUT] {
@@ -83,21 +87,44 @@ if {[llength $between]} {
   remove_buffers [get_cells $between]
 }
 
-# Inverter pairs that placement's repairs put there stay behind for the flip-flop's other loads, and the port
-# buffer takes the flip-flop's output itself. Two such pairs cost dc_rsp_data 0.17 ns of the window (plan t).
+# The cell after each inverter pair that placement's repairs put there takes the net before the pair, which
+# stays behind only for other loads. Two such pairs cost dc_rsp_data 0.17 ns of the window (plan t).
 foreach path [port_paths dc_* OUTPUT] {
   set cells [lindex $path 1]
-  set inverters [lsearch -all -inline -regexp [lmap cell [lrange $cells 1 end-1] {[$cell getMaster] getName}] {^sg13g2_inv_}]
-  if {![llength $inverters]} {
-    continue
+  set source [lindex $cells 0]
+  set run {}
+  foreach cell [lrange $cells 1 end] {
+    if {[string match sg13g2_inv_* [[$cell getMaster] getName]]} {
+      lappend run $cell
+      continue
+    }
+    if {[llength $run]} {
+      if {[llength $run] % 2} {
+        error "[[lindex $path 0] getName] passes an odd number of inverters before [$cell getName]"
+      }
+      set before [[output_pin $source] getNet]
+      set after [[output_pin [lindex $run end]] getNet]
+      foreach iterm [$cell getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] eq $after} {
+          $iterm disconnect
+          $iterm connect $before
+        }
+      }
+      puts "link output [[lindex $path 0] getName]: [$cell getName] taken off [llength $run] inverters"
+
+      # Inverters left without a load go at once, before the other loads get buffers of their own
+      foreach inverter [lreverse $run] {
+        set net [[output_pin $inverter] getNet]
+        if {[llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]} {
+          break
+        }
+        odb::dbInst_destroy $inverter
+        odb::dbNet_destroy $net
+      }
+      set run {}
+    }
+    set source $cell
   }
-  if {[llength $inverters] % 2} {
-    error "[[lindex $path 0] getName] leaves its flip-flop through an odd number of inverters"
-  }
-  set port_input [lindex [lmap iterm [[lindex $cells end] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
-  $port_input disconnect
-  $port_input connect [[[lindex $cells 0] findITerm Q] getNet]
-  puts "link output [[lindex $path 0] getName]: port buffer taken off [llength $inverters] inverters"
 }
 
 set link_cells {}
@@ -117,9 +144,10 @@ foreach path [port_paths dc_* OUTPUT] {
         -location [location $output]
     }
   }
-  set flop [lindex $cells 0]
-  regsub {_1$} [[$flop getMaster] getName] _2 stronger
-  $flop swapMaster [[ord::get_db] findMaster $stronger]
+  foreach cell [lrange $cells 0 end-1] {
+    regsub {_1$} [[$cell getMaster] getName] _2 stronger
+    $cell swapMaster [[ord::get_db] findMaster $stronger]
+  }
   set port_buffer [lindex $cells end]
   if {[llength $cells] < 2 || ![string match sg13g2_buf_* [[$port_buffer getMaster] getName]]} {
     error "[[lindex $path 0] getName] has no port buffer after its flip-flop"
@@ -322,12 +350,12 @@ if {!$west_branch} {
 # time aimed at below, through a tap buffer and their leaves. Only buffers of the ungated tree (named after the
 # clk net by the tree builder) that pass the rising edge and drive fewer than 8 pins can take the tap.
 # Both ends of their window move with the tree. The window from the clk pin (8.0 - 5.2 - 0.24 = 2.56 ns, less
-# about 0.5 ns from clock pin to port) bounds them from late, and their place within 0.3 ns of the register mean
-# (specification, Clocks) and their output hold at the fast corner from early. In this outline the routed tree
-# came 0.07 ns later than this estimate and the registers 0.04 ns earlier (plan t): aimed 0.22 ns ahead here,
-# they ended 0.27 ns ahead with 0.08 ns left in the window. They aim link_aim_ahead ahead here (0.19 ns at
-# 125 MHz), but no later than link_aim_latest (1.90 ns), and the tap stands about 0.31 ns ahead of them; the
-# finish leaves them as they are.
+# about 0.7 ns from clock pin to port through the output clear gate) bounds them from late, and setup into them
+# from early. At 140 MHz, where the link counts from the register mean, their place within 0.3 ns of the mean
+# (specification, Clocks) and their output hold bound them from early as well. In this outline the routed tree
+# came 0.07 ns later than this estimate and the registers 0.04 ns earlier (plan t). They aim link_aim_ahead ahead
+# of the mean here, but no later than link_aim_latest, and the tap stands about 0.31 ns ahead of them; the finish
+# leaves them as they are.
 set link_aim [expr {min($register_mean - $link_aim_ahead, $link_aim_latest)}]
 set link_target [expr {$link_aim - 0.31}]
 set link_source ""

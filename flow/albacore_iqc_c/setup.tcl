@@ -65,10 +65,11 @@ set link_rebuffers_removed 1
 set link_tap_finish_master ""
 
 # The SRAM clock pins lead the register mean by at least this at the slow corner (specification, SRAM clock
-# window), and the dc_ output registers aim this far ahead of it, but no later than link_aim_latest
+# window), and the dc_ output registers aim this far ahead of it, but no later than link_aim_latest, which the
+# window from the clk pin sets
 set sram_advance 0.9
 set link_aim_ahead 0.19
-set link_aim_latest 1.90
+set link_aim_latest 1.60
 
 # Drives that the dc_ output tap may take to trim their arrival, strongest first
 set link_tap_masters {sg13g2_buf_16}
