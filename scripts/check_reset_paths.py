@@ -19,8 +19,9 @@ class MeasureError(Exception):
 def measure(corner, args):
     """Runs one openroad session and returns {(port, type): (slack, arrival) or None}."""
     log = os.path.join(args.work, f"{corner}.log")
+    written = os.path.join(args.work, f"{corner}.sdc")
     environment = dict(os.environ, CORNER=corner, DEF=args.def_path, SPEF=args.spef[corner], SDC=args.sdc,
-                       PORTS=" ".join(args.ports))
+                       PORTS=" ".join(args.ports), SDC_OUT=written)
     environment["RESET_REFERENCE"] = "pin"
     with open(log, "w") as handle:
         try:
@@ -43,7 +44,31 @@ def measure(corner, args):
         paths[(port, kind)] = None if match.group(3) == "none" else (float(match.group(4)), float(match.group(5)))
     if not paths:
         raise MeasureError(f"{corner}: no output port matched {' '.join(args.ports)}")
-    return paths
+    return paths, reset_window(written)
+
+
+def reset_window(path):
+    """rst_n's input delays as the timer wrote the constraints back: {'min': ns, 'max': ns}."""
+    window = {}
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        raise MeasureError(f"the constraints were not written back: {error}")
+    for line in lines:
+        if not line.startswith("set_input_delay") or not re.search(r"get_ports \{?rst_n\}?\]", line):
+            continue
+        if "-reference_pin" in line or not re.search(r"-clock \[get_clocks \{?clk\}?\]", line):
+            raise MeasureError(f"rst_n's input delay is not counted from the clk pin: {line}")
+        value = re.match(r"set_input_delay (-?[0-9.]+) ", line)
+        kinds = [kind for kind in ("min", "max") if f"-{kind}" in line.split()] or ["min", "max"]
+        if not value:
+            raise MeasureError(f"unparsed input delay in {path}: {line}")
+        for kind in kinds:
+            window[kind] = float(value.group(1))
+    if set(window) != {"min", "max"}:
+        raise MeasureError(f"rst_n has no minimum and maximum input delay in {path}")
+    return window
 
 
 def main():
@@ -53,6 +78,8 @@ def main():
     parser.add_argument("--spef-fast", required=True)
     parser.add_argument("--sdc", default="constraints/albacore_iqc_func.sdc")
     parser.add_argument("--ports", nargs="+", default=["dc_*", "ph_*"])
+    parser.add_argument("--reset-window", type=float, nargs=2, default=[-0.35, 1.0], metavar=("EARLIEST", "LATEST"),
+                        help="rst_n's change after the clk edge at the pin, ns (specification, Interface timing)")
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
     args.spef = {"slow": args.spef_slow, "fast": args.spef_fast}
@@ -65,14 +92,25 @@ def main():
     try:
         with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
             jobs = {corner: pool.submit(measure, corner, args) for corner in ("slow", "fast")}
-            corners = {corner: job.result() for corner, job in jobs.items()}
+            results = {corner: job.result() for corner, job in jobs.items()}
     except MeasureError as error:
         print(f"FAIL  {error}")
         return 1
+    corners = {corner: result[0] for corner, result in results.items()}
+
+    # The constraints must give rst_n the window from the clk pin that the chip is held to
+    failures = 0
+    earliest, latest = args.reset_window
+    for corner, (_, window) in results.items():
+        if abs(window["min"] - earliest) > 0.0005 or abs(window["max"] - latest) > 0.0005:
+            failures += 1
+            print(f"FAIL  {corner}: rst_n's input delay is {window['min']:.3f} to {window['max']:.3f} ns from the clk pin, "
+                  f"not {earliest:.3f} to {latest:.3f}")
+        else:
+            print(f"PASS  {corner}: rst_n's input delay is {earliest:.3f} to {latest:.3f} ns from the clk pin")
 
     # Every output port needs a timed path from rst_n of each type at each corner. Slack is sign-off's to judge
     # and is printed only.
-    failures = 0
     for corner, paths in corners.items():
         ports = sorted({port for port, _ in paths})
         missing = [f"{port} ({kind})" for (port, kind), value in sorted(paths.items()) if value is None]

@@ -19,6 +19,7 @@ read_def $::env(DEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 read_spef $::env(SPEF)
+write_sdc $::env(SDC_OUT)
 
 # PATHS FROM RST_N
 # One line for each output port and path type: the slack of the worst path from rst_n, or none where the timer

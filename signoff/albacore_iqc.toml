@@ -36,16 +36,6 @@ name = "ph_*"
 modes = ["shift"]
 output_ns = [0.0, 3.6]
 
-# rst_n comes from a flip-flop on clk in the chip and changes from 0.35 ns before to 1.0 ns after the edge at the
-# clk pin, and the functional constraints time it from the pin. Sign-off takes a budget from the pin only from the
-# locked limits, so this entry gives the one delay from the register mean that those delays cover at every
-# corner: no later than 0.4 ns plus the fast corner's mean (about 0.9 ns) before the mean, and no earlier than the
-# slow corner's mean (about 2.2 ns) less 1.0 ns before it (signoff/pending, reset_reference)
-[[timing.port]]
-name = "rst_n"
-modes = ["func"]
-input_ns = [-1.25, -1.25]
-
 # Scan ports get half a period each way, in both modes
 [[timing.port]]
 name = "scan_*"
