@@ -62,7 +62,7 @@ signoff: frozen-start synth gds views congestion
 
 # RELEASE SOURCES
 # The RTL, testbench and file list of each release: those of its export with the release's own patches applied,
-# and release 2.0's from the checkout
+# and release 2.1's from the checkout
 SOURCES_DIR := build/sources
 SOURCE_FILES := design.json rtl tb
 SOURCE_PATCHES_1_1 := eco/corr_sat.patch
@@ -81,9 +81,9 @@ sources: $(foreach release,1.0 1.1 1.2,$(RELEASES_DIR)/$(release).commit)
 	$(call release_sources,1.0,)
 	$(call release_sources,1.1,$(SOURCE_PATCHES_1_1))
 	$(call release_sources,1.2,$(SOURCE_PATCHES_1_2))
-	mkdir -p $(SOURCES_DIR)/release_2_0
-	cp -r $(SOURCE_FILES) $(SOURCES_DIR)/release_2_0
-	@echo "release sources in $(SOURCES_DIR): release_1_0 release_1_1 release_1_2 release_2_0"
+	mkdir -p $(SOURCES_DIR)/release_2_1
+	cp -r $(SOURCE_FILES) $(SOURCES_DIR)/release_2_1
+	@echo "release sources in $(SOURCES_DIR): release_1_0 release_1_1 release_1_2 release_2_1"
 
 # OWN CHECKS
 # What sign-off does not measure: scan shift, the four-state reset, current density, clock figures, the
@@ -96,7 +96,11 @@ SIGNOFF_IR ?= build/signoff/albacore_iqc/ir
 XCHECK_NETLIST ?= $(SYNTH_DIR)/albacore_iqc.v
 DESIGN_FILE ?= design.json
 LIMITS_FILE ?= signoff/albacore_iqc.limits.toml
-LAYOUT_FIGURE_ARGS ?= --config $(SIGNOFF_CONFIG)
+# The dc_ output registers' bounds at the slow corner, midway between early and late with an ideal edge at clk:
+# the window of 2.56 ns from the pin less about 0.70 ns from clock pin to port (flip-flop, clear gate, port
+# buffer) and 0.16 ns for the late edge and sign-off's clk driver, and release 2.1's arrival less the setup of
+# its worst path into them (specification, Release 2.1)
+LAYOUT_FIGURE_ARGS ?= --config $(SIGNOFF_CONFIG) --west-output-latest 1.70 --west-output-earliest 1.40
 
 .PHONY: scan-sim xcheck current-density layout-figures link-window reset-paths gate-workload fit-checks port-compare
 scan-sim: $(LAYOUT_DEF)

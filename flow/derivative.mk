@@ -8,7 +8,8 @@ C_SIGNOFF_CONFIG := signoff/albacore_iqc_c.toml
 C_SIGNOFF_OUT := build/signoff/albacore_iqc_c
 C_SETTINGS := PNR_DIR=$(C_DIR)/pnr BLOCK_FLOW=$(C_FLOW) VIEWS_DIR=$(C_DIR)/views CHECK_DIR=$(C_DIR)/checks \
   EQUIV_DIR=$(C_DIR)/equiv SIGNOFF_OUT=$(C_SIGNOFF_OUT) SIGNOFF_IR=$(C_SIGNOFF_OUT)/ir \
-  LAYOUT_FIGURE_ARGS='--start-utilization 68.2 69.2 --config $(C_SIGNOFF_CONFIG)'
+  LAYOUT_FIGURE_ARGS='--start-utilization 68.2 69.2 --config $(C_SIGNOFF_CONFIG) --west-output-latest 1.70 \
+  --west-output-earliest 1.40'
 C_MAKE = $(MAKE) --no-print-directory $(C_SETTINGS)
 
 C_TARGETS := floorplan place cts route final netlist gds views views-readback picture congestion check-floorplan \

@@ -60,7 +60,8 @@ proc port_end {side args} {
 }
 
 # Times after the clk pin's edge, in ns. An input gets the latest arrival that meets setup and the earliest that
-# meets hold, an output the latest and earliest time at which it changes.
+# meets hold, an output the latest and earliest time at which its register changes it. Where rst_n is timed from
+# the pin, each output also gets the latest and earliest delay from rst_n (row PORT@rst_n).
 proc report_port_timing {channel} {
   puts $channel "port\tdirection\tlate_ns\tearly_ns"
   foreach port [get_ports -filter "direction == input" dc_*] {
@@ -69,10 +70,18 @@ proc report_port_timing {channel} {
     puts $channel [format "%s\tinput\t%.4f\t%.4f" [get_full_name $port] \
       [expr {$late_start + $late_slack}] [expr {$early_start - $early_slack}]]
   }
+  set registers [all_registers -clock_pins]
+  set reset_timed [expr {[info exists ::env(RESET_REFERENCE)] && $::env(RESET_REFERENCE) eq "pin"}]
   foreach port [get_ports -filter "direction == output" {dc_* ph_*}] {
-    lassign [port_end max -to $port] late_slack late_arrival late_start
-    lassign [port_end min -to $port] early_slack early_arrival early_start
+    lassign [port_end max -from $registers -to $port] late_slack late_arrival late_start
+    lassign [port_end min -from $registers -to $port] early_slack early_arrival early_start
     puts $channel [format "%s\toutput\t%.4f\t%.4f" [get_full_name $port] $late_arrival $early_arrival]
+    if {$reset_timed} {
+      lassign [port_end max -from [get_ports rst_n] -to $port] late_slack late_arrival late_start
+      lassign [port_end min -from [get_ports rst_n] -to $port] early_slack early_arrival early_start
+      puts $channel [format "%s@rst_n\treset\t%.4f\t%.4f" [get_full_name $port] \
+        [expr {$late_arrival - $late_start}] [expr {$early_arrival - $early_start}]]
+    }
   }
 }
 

@@ -162,10 +162,19 @@ puts "READBACK done"
 # clock uncertainty, derates and load of the constraints, so that each port's times compare with the block's own.
 # The clock is propagated, as the chip's is behind its tree: with an ideal clock the timer takes the model's
 # insertion delay off its checks.
-def liberty_session(args, corner, ports, signal_ports, constraints, work):
+def liberty_session(args, corner, ports, signal_ports, constraints, work, reset_timed):
     wrapper = os.path.join(work, "readback_top.v")
     with open(wrapper, "w") as handle:
         handle.write(wrapper_module(ports))
+    # rst_n's arcs to the outputs, timed from an edge at rst_n itself once the clock's arcs have been read
+    reset_rows = """
+set_input_delay 0 -clock clk [get_ports rst_n]
+foreach port [get_ports -filter "direction == output" {dc_* ph_*}] {
+  lassign [port_end max -from [get_ports rst_n] -to $port] late_slack late_arrival late_start
+  lassign [port_end min -from [get_ports rst_n] -to $port] early_slack early_arrival early_start
+  puts [format "READBACK port %s@rst_n reset %.4f %.4f" [get_full_name $port] \\
+    [expr {$late_arrival - $late_start}] [expr {$early_arrival - $early_start}]]
+}""" if reset_timed else ""
     script = f"""
 read_liberty {os.path.join(args.views, f"{TOP}_{corner}.lib")}
 read_verilog {wrapper}
@@ -205,6 +214,7 @@ foreach port [get_ports -filter "direction == output" {{dc_* ph_*}}] {{
   lassign [port_end min -to $port] early_slack early_arrival early_start
   puts [format "READBACK port %s output %.4f %.4f" [get_full_name $port] $late_arrival $early_arrival]
 }}
+{reset_rows}
 puts "READBACK done"
 """
     session = Session(f"liberty_{corner}", shlex.split(args.sta) + ["-no_init", "-exit"], script, work, ".tcl")
@@ -492,6 +502,10 @@ GROUPS = [
     ("dc_ outputs", "output", "clk to output, min", "early"),
     ("ph_ outputs", "output", "clk to output, max", "late"),
     ("ph_ outputs", "output", "clk to output, min", "early"),
+    ("dc_ outputs", "reset", "rst_n to output, max", "late"),
+    ("dc_ outputs", "reset", "rst_n to output, min", "early"),
+    ("ph_ outputs", "reset", "rst_n to output, max", "late"),
+    ("ph_ outputs", "reset", "rst_n to output, min", "early"),
 ]
 
 
@@ -501,7 +515,10 @@ def compare(corner, own, model, period):
     missing = sorted(set(own) ^ set(model))
     if missing:
         problems.append(f"{corner}: ports in only one of the model and the own timing: {missing[:5]}")
+    reset_timed = any(values[0] == "reset" for values in own.values())
     for group, direction, arc, side in GROUPS:
+        if direction == "reset" and not reset_timed:
+            continue
         prefix = group.split()[0]
         names = [name for name, values in own.items() if name.startswith(prefix) and values[0] == direction
                  and name in model]
@@ -518,7 +535,7 @@ def compare(corner, own, model, period):
 
         own_values = [figure(own[name]) for name in names]
         model_values = [figure(model[name]) for name in names]
-        worst = max if arc != "clk to output, min" else min
+        worst = min if arc.endswith("output, min") else max
         difference = max(abs(a - b) for a, b in zip(own_values, model_values))
         rows.append((corner, group, arc, len(names), worst(own_values), worst(model_values), difference))
         if difference > ARC_TOLERANCE_NS:
@@ -560,9 +577,10 @@ def main():
         if not wanted(f"liberty_{corner}"):
             continue
         ports = model_ports(os.path.join(args.views, f"{TOP}_{corner}.lib"))
-        session = liberty_session(args, corner, ports, signal_ports, constraints, args.work)
-        sessions.append(session)
         own = read_own_ports(os.path.join(args.views, "reports", f"ports_{corner}.tsv"))
+        reset_timed = any(values[0] == "reset" for values in own.values())
+        session = liberty_session(args, corner, ports, signal_ports, constraints, args.work, reset_timed)
+        sessions.append(session)
         corner_rows, problems = compare(corner, own, session.ports, constraints["period"])
         rows += corner_rows
         comparison_problems += problems

@@ -19,17 +19,22 @@ vars = { LINK_REFERENCE = "pin", RESET_REFERENCE = "pin" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/albacore_iqc_shift.sdc"]
+vars = { LINK_REFERENCE = "pin" }
 
 [[timing.port]]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# Scan shift times the dc_ hold from the clk pin too. Sign-off takes a budget from the pin only from the locked
+# limits, which budget the functional mode alone, so the shift SDC puts the outputs' minimum delay at each
+# corner's mean arrival, and this entry lets it lie up to 2.4 ns after the mean (signoff/pending,
+# shift_link_reference)
 [[timing.port]]
 name = "dc_*"
 modes = ["shift"]
 input_ns = [0.0, 5.2]
-output_ns = [0.0, 5.2]
+output_ns = [2.4, 5.2]
 
 [[timing.port]]
 name = "ph_*"
