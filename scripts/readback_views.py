@@ -18,6 +18,8 @@ CORNERS = {
 MODES = ["func", "shift"]
 # Largest difference between a port's arc in a timing model and the block's own timing of that port
 ARC_TOLERANCE_NS = 0.005
+# rst_n's arcs run up to 4.7 ns through some thirty cells, whose tables the model interpolates at each stage
+RESET_ARC_TOLERANCE_NS = 0.010
 SESSION_SECONDS = 1800
 
 
@@ -538,7 +540,7 @@ def compare(corner, own, model, period):
         worst = min if arc.endswith("output, min") else max
         difference = max(abs(a - b) for a, b in zip(own_values, model_values))
         rows.append((corner, group, arc, len(names), worst(own_values), worst(model_values), difference))
-        if difference > ARC_TOLERANCE_NS:
+        if difference > (RESET_ARC_TOLERANCE_NS if direction == "reset" else ARC_TOLERANCE_NS):
             problems.append(f"{corner} {group} {arc}: model and own timing differ by {difference:.4f} ns")
     return rows, problems
 
