@@ -9,8 +9,9 @@ per-bank record data, the gates open in reset, scan, the ``dc_`` output window
 and the SRAM clock window were worked through and held. R13 to R15 come
 from release 2.0-C's floorplan study and trial layouts, each worked through
 as the others were, R16 to R20 from the review of release 3.0's plan
-before its closure work, and R21 to R25 from the review of release 3.0's
-results, which led to release 3.1. Each finding is a failing case that was worked through the plan. The fix is in the
+before its closure work, R21 to R25 from the review of release 3.0's
+results, which led to release 3.1, and R26 to R29 from the review of the
+125 MHz block's link and reset timing, which led to release 2.1. Each finding is a failing case that was worked through the plan. The fix is in the
 specification or the interface specification, and the last column names the
 testbench run (``+test=NAME``) or flow run that covers it.
 
@@ -148,3 +149,23 @@ testbench run (``+test=NAME``) or flow run that covers it.
      - minor
      - For a pin-timed level the layout-figures check gives the west registers' arrival at both corners and holds the output registers between the budget's bounds, while the ``ph_`` registers keep 0.3 ns of the mean (specification, Release 3.1)
      - ``make 140b-layout-figures`` (release-3.1), seen failing on release 3.0's layout (fig-bad)
+   * - R26
+     - The 125 MHz block's link was signed off from the register mean, while the converter is reused unchanged with its clock at the clk pin; from the pin every ``dc_`` input misses hold by 0.674 ns at the fast corner, and a word launched at edge n is captured at edge n, and the integration notes asked the chip to clock the converter at the mean
+     - critical
+     - The locked limits and the block's constraints count the ``dc_`` budgets from the clk pin; hold repair delays the inputs, the output registers aim at 1.53 ns, and the rule on the converter's clock is dropped
+     - sign-off's slack of every ``dc_`` port from the pin at every corner (before-pin fails, release-2.1 passes)
+   * - R27
+     - A reset of one instance clears its port flip-flops through the synchronizer's tree at a moment that nothing ties to clk, while the converter and the phase processor sample the ports
+     - critical
+     - The chip drives rst_n from a flip-flop on clk; rst_n clears every output through one gate, and the constraints time rst_n from the pin to every output within its budget; clearing the port registers synchronously alone would not do, since the logic behind them clears at the same untimed moment
+     - ``make reset-paths`` (reset-before fails with no timed path from rst_n at any port, release-2.1 passes) and sign-off's slack on the rst_n paths
+   * - R28
+     - Timing repair rebuilt three clear gates into a NAND and an inverter, and the flow then found no port register behind those ports, so their registers stayed on the register tree
+     - major
+     - The clear gates keep their cells from placement on, and the stage fails unless it finds one for each output
+     - the placement stage's count of gates (run s4, then s5 on)
+   * - R29
+     - One synthesized tree carried rst_n to the synchronizer and both edges, so hold delays for the synchronizer's removal landed on the ``dc_`` outputs' path
+     - major
+     - Three branches from rst_n's port buffer, whose root the repairs keep, and the synchronizer at the rst_n pin
+     - the ``dc_`` outputs' slack from rst_n in runs s8 to s10 and release-2.1

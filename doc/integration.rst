@@ -10,14 +10,59 @@ on its east edge, and takes clock, reset and scan on its south edge. Its
 function and ports are specified in the interface specification, and its
 clocking, floorplan and grid in the specification.
 
-These notes are for release 2.0, their part Release 2.0-C for the
+These notes are for release 2.0 and for release 2.1, which replaces it in the
+two-instance chip (part Release 2.1), their part Release 2.0-C for the
 derivative of the four-instance chip, 2,500 um by 2,000 um, and their part
 Release 3.0 for that derivative at 140 MHz. Link timing gives the converter
-link's timing model of every release, release 3.1 included. Release 2.0's
-figures come from release-2.0, the release run: ``make signoff`` of commit
-76ae5ae in a fresh clone. The sign-off
-command gave SIGNOFF PASS with the lock check applicable, and every check of
-our own passed. Each table names the run.
+link's timing model of every release, releases 2.1 and 3.1 included, and
+Reset the rule for driving rst_n. Release 2.0's figures come from
+release-2.0, the release run: ``make signoff`` of commit 76ae5ae in a fresh
+clone. The sign-off command gave SIGNOFF PASS with the lock check applicable,
+and every check of our own passed. Each table names the run.
+
+Release 2.1
+===========
+
+Release 2.1 is the 125 MHz block of the two-instance chip with the converter
+link and rst_n timed from the clk pin, and it replaces release 2.0 there. The
+outline, the pins, their shapes and their order are release 1.2's and 2.0's,
+which sign-off holds to release 1.2's final layout (release-2.1, frozen
+check), so the chip's floorplan does not change. Every port carries the same
+value as in release 1.2 at both clock edges of every cycle of the eleven
+testbench runs (release-2.1, port comparison). What the chip must change:
+
+- Clock the converter with the edge that reaches the block's clk pin, and
+  meet the link from that pin (Link timing, Release 2.1). The rule of release
+  2.0 that put the converter's clock at the block's register mean is gone.
+- Drive each instance's rst_n from a flip-flop on clk, inside the window of
+  Reset.
+- Take every view again: the layout, the netlist (release 3.0's RTL with an
+  output clear gate on every ``dc_`` and ``ph_`` output), the timing models,
+  which now hold rst_n's arcs to every output, and the constraints, which time
+  the ``dc_`` ports and rst_n from the pin.
+
+The figures come from release-2.1b, the sign-off of the release's layout, and
+its own checks (run record "release-2.1"). The sign-off ended SIGNOFF OPEN
+with one item open, rst_n's input budget, which it reads only against the
+register mean while rst_n is timed from the clk pin (a 'tool:' row in
+signoff/pending), so the release is not signed off by the command. Its slack
+check times rst_n from the pin at every corner and passes.
+
+- Power on the workload at the typical corner is 147.19 mW at sign-off's
+  power (122.7 mA a rail at 1.2 V), against release 2.0's 148.25 mW. With the SRAMs at their table's access
+  energies it draws 161.08 mW, 134.2 mA a rail, with a drop of 0.34% on VSS
+  fed at both ends of the straps and every segment and via within its current
+  limit (worst 0.26 of a limit, Metal1), run 21-grid. The chip's grid must be
+  sized for 134.2 mA a rail (release 2.0: 135 mA).
+- The static drop is 0.31% (3.69 mV), and every supply segment and via is
+  within its current limit.
+- The clk pin's load at the slow corner is 0.089 pF in the model (release 2.0:
+  0.112 pF). The flip-flops' mean insertion delay with an ideal edge at clk is
+  2.023 ns at the slow corner and 0.925 ns at the fast, and the chip clocks the
+  phase processor there (Clock).
+- rst_n's pin is a timing endpoint of the synchronizer (recovery and removal)
+  and the start of a combinational arc to every ``dc_`` and ``ph_`` output in
+  the models.
 
 Release 2.0
 ===========
@@ -93,13 +138,17 @@ their own commits, whose RTL, patches and scripts stay as they were released:
      - metal-only ECO on release 1.1
      - ``make release-1.2`` (``build/releases/1.2/build/metal/src/build``)
    * - 2.0
+     - ``rtl/`` and ``tb/`` of release 2.0's commit
+     - full flow
+     - ``make release-2.0`` (``build/releases/2.0/build``)
+   * - 2.1
      - ``rtl/`` and ``tb/`` of the mainline
      - full flow
      - ``make final`` in the checkout (``build/pnr``)
 
 ``make signoff-1.x`` signs off release 1.x in its export. ``make sources``
 writes the RTL, testbench and file list of every release into
-``build/sources/release_1_0`` to ``release_2_0``, and each release's views
+``build/sources/release_1_0`` to ``release_1_2`` and ``release_2_1``, and each release's views
 carry their own in ``sources/``.
 
 Release 2.0-C
@@ -404,7 +453,7 @@ That is 450 spare cells and 50 tie cells (release-2.0).
 Views
 =====
 
-``make signoff`` writes every view of release 2.0 into ``build/views`` from
+``make signoff`` writes every view of release 2.1 into ``build/views`` from
 the finished layout, and reads each one back into a fresh session with the
 kit's files alone, failing on any load error or unexpected warning. The spare
 flip-flops' tied clocks are the one warning that it expects.
@@ -762,12 +811,18 @@ outputs with the converter's clock edge where the chip places it.
 Link timing
 ===========
 
-The converter registers neither side of the link. Every ``dc_`` input goes to
-a flip-flop next to its pin, and every output comes from one. The constraints
-give the ``dc_`` ports 65% of the period outside the block and the ``ph_``
-outputs 45% (specification, Interface timing). Each release counts the ``dc_``
-budgets from one reference, which its sign-off used and the chip must keep.
-The ``ph_`` budget counts from the register mean in every release.
+The converter registers neither side of the link, is reused unchanged, and its
+clock is not balanced to this block's registers, so the chip clocks the
+converter with the edge that reaches the block's clk pin. Every ``dc_`` input
+goes to a flip-flop next to its pin, and every output comes from one (through
+its output clear gate in release 2.1). The constraints give the ``dc_`` ports
+65% of the period outside the block and the ``ph_`` outputs 45%
+(specification, Interface timing). Releases 2.1 and 3.1 count the ``dc_``
+budgets from the clk pin, as the converter sees them. Releases 2.0, 2.0-C and
+3.0 were signed off with them counted from the block's register mean, and
+they miss the link from the pin (below). The ``ph_`` budget counts from the
+register mean in every release, and the chip clocks the phase processor at
+that mean.
 
 .. list-table::
    :header-rows: 1
@@ -776,6 +831,10 @@ The ``ph_`` budget counts from the register mean in every release.
      - Period
      - ``dc_`` input and output delay
      - Counted from
+   * - 2.1
+     - 8.0 ns
+     - 5.2 ns
+     - the clk pin
    * - 2.0 and 2.0-C
      - 8.0 ns
      - 5.2 ns
@@ -792,11 +851,9 @@ The ``ph_`` budget counts from the register mean in every release.
 Releases 2.0, 2.0-C and 3.0
 ---------------------------
 
-The constraints hang the ``dc_`` input and output delays on the register whose
+These releases hang the ``dc_`` input and output delays on the register whose
 clock arrives nearest the mean of the block's flip-flops, with a minimum delay
-of 0. The converter has its full 65% only when the chip clocks the
-converter's launching and capturing flip-flops at the block's register mean.
-That edge lies later than the edge at the clk pin by the block's mean
+of 0. That edge lies later than the edge at the clk pin by the block's mean
 insertion delay, which differs between corners and between releases. With an
 ideal edge at clk, each release's views give (link-models):
 
@@ -818,8 +875,18 @@ ideal edge at clk, each release's views give (link-models):
 
 Sign-off drove clk through sg13g2_buf_4, which puts the mean about 0.2 ns
 later at the slow corner (Clock, and the Clock tables of releases 2.0-C and
-3.0). In the chip, the mean follows the chip's driver and tree, and the
-converter's clock must follow the mean.
+3.0).
+
+Timed from the clk pin, as the converter sees the link, these releases miss
+it. A ``dc_`` input that the converter changes soon after the edge reaches its
+flip-flop before that flip-flop's clock, so a word launched at edge n can be
+captured at edge n instead of n+1, or split between the two. Sign-off with
+the ``dc_`` budgets from the pin (the 125 MHz limits, ``LINK_REFERENCE=pin``)
+gives on release 2.0-C's own layout a hold miss at every one of the 51 ``dc_``
+inputs of 1.376 ns at the slow corner, 0.909 ns at the typical and 0.636 ns at
+the fast, with the outputs inside their window by 0.074 ns (run r20c-pin). On
+the 125 MHz block's last layout before release 2.1, release 3.0's RTL in
+release 2.0's outline, it gave 1.418, 0.945 and 0.674 ns (run before-pin).
 
 The chip times the block with its timing model, whose arcs count from the clk
 pin and contain the insertion delay. Seen from the clk pin with an ideal edge
@@ -893,20 +960,13 @@ is valid from its latest change until its earliest change after the next edge.
      - 1.048 to 8.071 ns
      - 1.034 to 1.275 ns
 
-The chip must meet, for the release that it carries:
-
-- at each corner, every ``dc_`` input stable from the setup figure before the
-  clk-pin edge until the hold figure after it, so that at the fast corner no
-  input changes until 0.617 ns (release 2.0), 0.582 ns (2.0-C) or 0.669 ns
-  (3.0) after the edge
-- at each corner, the converter's capture of every ``dc_`` output inside the
-  output's valid window
-- the figures of that release alone, because every release has its own layout
-  and clock tree
-
-A converter clocked at the register mean launches its data 0.248 ns (2.0),
-0.290 ns (2.0-C) or 0.205 ns (3.0) after the hold figure at the fast corner,
-before its own clock-to-output delay is counted.
+A converter clocked at the pin edge meets these models only if none of its
+outputs changes before the hold figure after the edge: 0.617 ns (release 2.0),
+0.582 ns (2.0-C) or 0.669 ns (3.0) at the fast corner, with the figures of
+that release alone. A converter that is reused unchanged does not give that.
+Release 2.1 replaces release 2.0 and release 3.1 replaces release 3.0.
+Release 2.0-C has no such successor, and its miss stands (signoff/pending,
+link_pin_2_0c).
 
 A check of ours also times the ``dc_`` outputs from the clk pin with their
 whole insertion delay, as a converter clocked at the pin edge would see them
@@ -941,6 +1001,98 @@ specification, Release 3.0, and the run record "speed-140". Releases 2.0 and
 2.0-C keep their ``dc_`` outputs inside the window from the pin as well, but a
 converter clocked at the pin edge would still have to meet their ``dc_``
 inputs' hold figures above with its clock-to-output and wire delay alone.
+
+Release 2.1
+-----------
+
+Release 2.1 is the 125 MHz block with the converter link timed from the clk
+pin. In the functional mode its constraints give every ``dc_`` input and
+output 5.2 ns (65% of 8 ns) of maximum delay and 0 of minimum delay, on clk at
+the pin with no reference register, so sign-off charges the whole insertion
+delay of the flip-flop that launches or captures a ``dc_`` port against the
+block's 35%. The shift mode counts the ``dc_`` hold from the pin too, as in
+release 3.1. The chip must meet:
+
+- every ``dc_`` input at its pin no later than 5.2 ns after the clk-pin edge
+- no ``dc_`` input changing before the edge
+- the converter's capture of each ``dc_`` output within 5.2 ns before the
+  next edge, counting its wires, setup time and skew, with a hold requirement
+  of at most 0 ns after the edge
+
+Sign-off holds each ``dc_`` output to a change between 0.05 ns and 2.56 ns
+after the edge, which is 8.0 ns less 5.2 ns and the setup uncertainty, and
+holds the changes that rst_n causes to the same bounds (Reset).
+
+Seen from the clk pin with an ideal edge there, the same uncertainty and the
+5% derate, release 2.1's models give the figures below (release-2.1b, the
+models read back against the block's own timing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``dc_`` inputs, setup before the next edge
+     - ``dc_`` inputs, hold after the edge
+     - ``dc_`` outputs change after the edge
+     - ``dc_`` outputs valid after the edge
+     - rst_n to ``dc_`` outputs
+     - rst_n to ``ph_`` outputs
+   * - slow
+     - 2.691 ns
+     - -1.336 ns
+     - 1.929 to 2.210 ns
+     - 2.210 to 9.929 ns
+     - 0.975 to 1.340 ns
+     - 3.629 to 4.651 ns
+   * - typical
+     - 1.681 ns
+     - -0.744 ns
+     - 1.267 to 1.437 ns
+     - 1.437 to 9.267 ns
+     - 0.678 to 0.922 ns
+     - 2.243 to 2.899 ns
+   * - fast
+     - 1.135 ns
+     - -0.451 ns
+     - 0.887 to 1.007 ns
+     - 1.007 to 8.887 ns
+     - 0.502 to 0.676 ns
+     - 1.480 to 1.937 ns
+
+The table is consistent with what the chip must meet. The inputs' hold lies
+before the edge at every corner, so an input may change at the edge itself,
+and an input may arrive up to 5.309 ns after the edge at the slow corner,
+0.109 ns later than the budget. The outputs change between 1.929 and
+2.210 ns after the edge at the slow corner, inside the 2.56 ns bound, and no
+earlier than 0.887 ns at the fast corner. rst_n's arcs count from its own
+change: with rst_n at most 1.0 ns after the edge, the ``dc_`` outputs settle by
+2.340 ns at the slow corner, and with rst_n at least 0.35 ns before the edge
+they change no earlier than 0.152 ns after it at the fast corner. Each model
+arc equals the block's own timing within 2.3 ps for the clock's arcs and
+6.1 ps for rst_n's (release-2.1b, read-back).
+
+The ``dc_`` port registers take their clock from the register tree through a
+tap aimed early (specification, Release 2.1). With an ideal edge at clk,
+midway between early and late, the layout figures give (release-2.1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pins
+     - Slow corner
+     - Fast corner
+   * - ``dc_`` input registers (51)
+     - 1.891 to 2.013 ns
+     - 0.860 to 0.939 ns
+   * - ``dc_`` output registers (19)
+     - 1.585 to 1.607 ns
+     - 0.734 to 0.742 ns
+   * - ``ph_`` output registers (57), mean
+     - 1.979 ns
+     - 0.917 ns
+   * - all registers, mean (min to max)
+     - 2.023 (1.585 to 2.397) ns
+     - 0.925 (0.734 to 1.144) ns
 
 Release 3.1
 -----------
@@ -1074,10 +1226,26 @@ release 3.0's layout, with the same grid and 1.4 mA a rail less, dropped
 Reset
 =====
 
-``rst_n`` is asynchronous and active low, and must stay low for at least 2 clk
-cycles. It resets every control flip-flop at once and is released through a
-two-stage synchronizer. Each instance has its own rst_n, and a reset of one
-does not touch the other.
+``rst_n`` is active low and must stay low for at least 2 clk cycles. Each
+instance has its own rst_n, and a reset of one does not touch the other, so
+the converter and the phase processor keep running on clk while one instance
+is reset.
+
+In release 2.1 the chip must drive each instance's rst_n from a flip-flop on
+clk, and rst_n must change from 0.35 ns before to 1.0 ns after the clk edge at
+the block's clk pin, at every corner, counting the flip-flop's clock skew to
+the block's clk pin, its clock-to-output delay and the wire. A flip-flop beside
+the block's rst_n pin, clocked from the net that drives the block's clk pin,
+meets that with room. The block times rst_n from the clk pin against that
+window: its release at the synchronizer, by recovery and removal, and its
+assertion through the output clear gates to every ``dc_`` and ``ph_`` output,
+within that output's own budget. So every output of an instance that is reset
+falls at a timed point after a clk edge: after the receivers' hold at that
+edge and in time for their setup at the next one. The figures are in Link
+timing, Release 2.1. Sign-off cannot take rst_n's window from the pin as a
+budget of its own (signoff/pending, a 'tool:' row), and ``make reset-paths``
+holds the window in the constraints. The scan outputs have no clear gate, and in
+operation the chip leaves them open (Scan).
 
 .. list-table::
    :header-rows: 1
@@ -1095,10 +1263,17 @@ does not touch the other.
    * - operation
      - ``ph_valid`` rises 15 cycles after each accepted bin pair
 
-In operation the constraints bound rst_n at 4.0 ns from the pin to the
-synchronizer and do not check its removal, since the synchronizer takes either
-outcome. In scan (test_mode = 1) rst_n drives every flip-flop's reset straight,
-so the tester changes it only while clk is stopped.
+Releases 2.0, 2.0-C, 3.0 and 3.1 take rst_n as an asynchronous input, bounded
+at half a period from the pin to the synchronizer, with its removal not
+checked, since the synchronizer takes either outcome. rst_n clears their port
+flip-flops through the synchronizer and its tree, at a moment that no check
+ties to clk. In those releases a reset of one instance while the converter
+and the phase processor sample its ports can meet their setup and hold
+window, and they can take a mixed word or go metastable. This is a fault of
+those releases, and release 2.1 replaces release 2.0 in the two-instance chip.
+
+In scan (test_mode = 1) rst_n drives every flip-flop's reset straight, so the
+tester changes it only while clk is stopped.
 
 Scan
 ====

@@ -28,7 +28,7 @@ Ports
      - in
      - 1
      - south
-     - asynchronous reset, active low, at least 2 clk cycles
+     - reset, active low, at least 2 clk cycles, from a flip-flop on clk in release 2.1 (Reset)
    * - scan_en
      - in
      - 1
@@ -106,9 +106,10 @@ Ports
      - amplitude of the even and of the odd bin
 
 All inputs are sampled at the rising edge of clk, and all outputs change only
-after it. Every ``dc_`` input goes straight to a flip-flop and every output comes
-straight from one. The ``ph_`` data ports are 0 in every cycle in which ph_valid is
-low, and so are dc_rsp_data and dc_rsp_last when dc_rsp_valid is low.
+after it. Every ``dc_`` input goes straight to a flip-flop, and every output
+comes from one, in release 2.1 through a gate that rst_n clears (Reset). The
+``ph_`` data ports are 0 in every cycle in which ph_valid is low, and so are
+dc_rsp_data and dc_rsp_last when dc_rsp_valid is low.
 
 Samples and results
 ===================
@@ -441,6 +442,15 @@ STATUS.fit_idle, and then writes the coef words.
 
 Reset
 =====
+
+In release 2.1, rst_n is driven from a flip-flop on clk and changes from
+0.35 ns before to 1.0 ns after the clk edge at the block's clk pin, so a reset
+of one instance is timed against the converter and the phase processor, which
+keep running. When rst_n falls, every output falls to 0 on a timed path from
+the rst_n pin within its own output budget (specification, Interface timing),
+and stays 0 while rst_n is low. The registers behind the ports are cleared
+asynchronously as well. Earlier releases take rst_n as an asynchronous input
+(integration notes, Reset).
 
 While rst_n is low and until dc_ready rises, no word is accepted. The reset
 synchronizer holds the block in reset for two more clk edges after rst_n rises,

@@ -539,6 +539,17 @@ control flip-flop (all are reset asynchronously) and gives the synchronizer two
 edges to settle. Data pipeline registers without reset are made harmless by
 cleared valid bits.
 
+Every output leaves its flip-flop through an AND gate with rst_n itself (the
+output clear gate), so the ports go low as rst_n falls, on paths that start at
+the rst_n pin and pass no register. The chip drives rst_n from a flip-flop on
+clk (integration notes, Reset), and the constraints time rst_n from the clk pin
+(Interface timing), so a reset's assertion reaches every port at a timed point
+after a clk edge, within that port's budget, while the converter and the phase
+processor keep running. The registers behind the ports clear through the
+synchronizer and its tree at a moment that no check times, but the gates
+already hold the ports low then. Releases 2.0, 2.0-C, 3.0 and 3.1 have no
+output clear gates, and their ports clear through the registers' own resets.
+
 A reset alone in mid-traffic abandons the pulse in flight: pairs in the
 pipeline produce no ph_valid and no record write that is visible later, because
 initialization then rewrites every macro word. After the reset is released, the
@@ -562,8 +573,9 @@ Clock tree targets, at the slow corner:
 
 - the SRAM clock pins inside the window of advance that their own paths
   allow (see SRAM clock window); a delay cell goes at any pin that still fails
-- port registers on the west and east edges within 300 ps of the mean register
-  arrival
+- ``ph_`` port registers within 300 ps of the mean register arrival; the ``dc_``
+  port registers are placed by the link's budget from the clk pin (Interface
+  timing) and listed for sign-off as clocked apart
 - at most eight loads per driver (the library's fanout limit)
 - gated and free branches balanced to the same arrival
 
@@ -573,15 +585,17 @@ since no wire crosses a macro row on Metal1 to Metal4. Every clock net is
 routed on Metal4 and Metal5, which have a quarter to two fifths of the
 resistance of Metal2 and Metal3. The ``dc_`` output registers take their clock
 from a buffer of the register tree near them, through a tap and a buffer for
-each eight, and drive their port buffers (drive 8) alone. The ``dc_`` window
-from the clk pin bounds them from late, and their output hold and the 300 ps
-target above, both counted from the mean, from early. The tree stage aims them
-0.22 ns ahead of the register mean at the slow corner, but no later than
-1.90 ns, and the finish gives their tap a weaker drive on the routed layout,
-which moves them about 0.04 ns later with only the tap's two nets routed
-again. The routed tree comes about 0.2 ns later than the tree stage's estimate
-and not evenly, so a change at the tree stage moves both ends by more than
-that (run record "power-2.0"). A branch of their own from the clk pin ran
+each eight, and drive their output clear gates alone. The ``dc_`` window from
+the clk pin (2.56 ns) less about 0.7 ns from clock pin to port bounds them
+from late, and setup into them from early. The tree stage aims them at
+1.60 ns at the slow corner (or 0.22 ns ahead of the register mean, if that is
+earlier), and the finish gives their tap a weaker drive on the routed layout,
+which moves them a little later with only the tap's two nets routed again.
+The routed tree, with clk driven as sign-off drives it, comes about 0.18 ns
+later than the tree stage's estimate and not evenly, so a change at the tree
+stage moves both ends by more than that (run record "power-2.0"). Releases
+2.0 and 2.0-C, whose link counts from the mean, aimed them 0.22 ns and
+0.19 ns ahead of the mean, no later than 1.90 ns, inside the 300 ps target. A branch of their own from the clk pin ran
 2.5 mm to the west edge and moved by up to 0.3 ns against the register tree
 from one layout to the next, so it is no longer used.
 
@@ -733,15 +747,35 @@ Interface timing
 The converter registers neither side of the link, so the ``dc_`` ports get 5.2 ns
 (65%) of input and output delay and 2.8 ns remain inside the block. The ``ph_``
 outputs get 3.6 ns (45%). Every ``dc_`` input is captured by a flip-flop at its pin,
-and every output comes straight from a flip-flop. The sign-off constraints
-count the budgets from the mean clock arrival at the registers.
+and every output comes from a flip-flop, through its output clear gate in
+release 2.1.
 
-The converter's own clock is not balanced to this block's registers, so a
-``dc_`` output flip-flop's full insertion delay from the clk pin counts against
-the 2.8 ns window. The tree therefore keeps the west-edge port registers early,
-and a separate timing report measures the ``dc_`` output paths from the clk port
-with the full propagated insertion delay. Release 3.1 counts the ``dc_``
-budgets from the clk pin in sign-off itself (see Release 3.1).
+The converter's own clock is not balanced to this block's registers, so the
+constraints count the ``dc_`` budgets from the clk pin, with a minimum delay of 0.
+A ``dc_`` output flip-flop's full insertion delay counts against the 2.8 ns
+window, less the 0.24 ns of setup uncertainty, and every ``dc_`` input must stay
+at its flip-flop until that flip-flop's clock has arrived, which hold repair
+gives the input paths. The ``ph_`` budget counts from the mean clock arrival at
+the registers, because the chip clocks the phase processor at that mean.
+
+rst_n comes from a flip-flop on clk in the chip and is timed from the clk pin as
+well. It may change from 0.35 ns before to 1.0 ns after the edge at the pin
+(4.375% and 12.5% of the period), which leaves the chip room for its clock
+skew to that flip-flop and the flip-flop's clock-to-output delay. Its paths
+through the output clear gates are held to the budget of every ``dc_`` and
+``ph_`` output, and its release at the synchronizer to recovery and removal.
+The ``dc_`` outputs bound both ends. Their ports lie up to 3.7 mm of wire from
+the rst_n pin, and the latest change leaves 1.56 ns from that pin to them at
+the slow corner, while a change before the edge must not reach them inside the
+converter's hold at the fast corner. The window is also as wide as sign-off needs to read it
+against the register mean (signoff/pending, reset_reference).
+
+The constraints take these references from ``LINK_REFERENCE`` (pin or mean) and
+``RESET_REFERENCE`` (pin or async). The 125 MHz block and its derivative in the
+checkout take pin for both. Releases 2.0, 2.0-C and 3.0 counted the ``dc_``
+budgets from the register mean and bounded rst_n as an asynchronous input into
+the synchronizer, and release 3.1 counts the link from the pin with rst_n
+asynchronous (see Release 3.1).
 
 Floorplan
 =========
@@ -1037,7 +1071,8 @@ Release  RTL                                                  Netlist
 1.0      release 1.0's commit, ``rtl/``                       release 1.0's full flow
 1.1      release 1.1's commit, ``rtl/`` with its first patch  ECO on release 1.0
 1.2      release 1.2's commit, ``rtl/`` with both patches     metal-only ECO on 1.1
-2.0      the mainline ``rtl/``                                release 2.0's full flow
+2.0      release 2.0's commit, ``rtl/``                       release 2.0's full flow
+2.1      the mainline ``rtl/``                                release 2.1's full flow
 =======  ===================================================  ==========================
 
 Releases 1.0 to 1.2 are built from their own release commits, whose RTL,
@@ -1049,7 +1084,7 @@ Release 2.0-C
 
 Release 2.0-C is release 2.0's RTL, netlist function and targets in the slot
 that the four-instance chip leaves each instance, 2,500 um x 2,000 um
-(5.00 mm2). The mainline keeps release 2.0 for the two-instance chip. The
+(5.00 mm2). The two-instance chip keeps release 2.0, and later release 2.1. The
 derivative's own setup, floorplan, grid and clock files stand in
 ``flow/albacore_iqc_c``, and it shares every other stage with the mainline.
 Its sign-off configuration ``albacore_iqc_c`` keeps release 2.0's ports and
@@ -1243,8 +1278,9 @@ The constraints take ``LINK_REFERENCE``, ``mean`` by default and ``pin`` for
 this release's functional mode and layout. With ``pin`` the ``dc_`` delays
 hang on the ideal clock at the port, so the whole insertion delay of the
 register that launches or captures a ``dc_`` bit counts against the link's
-window. The mainline, release 2.0-C and release 3.0 read the same
-constraints as before. Before the clock tree both references give the same
+window. Release 2.0-C and release 3.0 read the same constraints as before,
+and release 2.1 takes ``pin`` as well (Interface timing). Before the clock
+tree both references give the same
 delays, so release 3.1 takes release 3.0's synthesis unchanged. The block
 files are ``flow/albacore_iqc_140b``.
 
@@ -1369,3 +1405,39 @@ tree's and the SRAM tree's roots on clk, and the pin's load at the slow corner
 is 0.102 pF against release 3.0's 0.106 pF, because the tree builder gave the
 register tree's root a smaller inverter (release-3.1). The release's figures
 are in the run record "release-3.1".
+
+Release 2.1
+===========
+
+Release 2.1 is the 125 MHz block of the two-instance chip, signed off with the
+converter link and rst_n timed from the clk pin, and it replaces release 2.0
+there. Its RTL is release 3.0's with the output clear gates (Reset and
+initialization), its function at every port in every cycle is release 2.0's,
+and its outline, pins, pin shapes and pin order are release 1.2's, which its
+sign-off holds under [frozen] against release 1.2's final DEF rebuilt from its
+commit. The locked limits of the 125 MHz block count the ``dc_`` budgets from
+the clk pin, 5.2 ns each way with a minimum of 0, in the functional mode. The
+layout is new and follows release 2.0's floorplan, grid and clock plan with
+these changes:
+
+- The clear gates keep the cells that synthesis gave them from placement on,
+  and the stage fails unless it finds one for every ``dc_`` and ``ph_``
+  output. Timing repair had rebuilt three of them into a NAND and an
+  inverter, after which no port register was found behind those ports.
+- rst_n's synthesized tree of inverter pairs is taken out after placement,
+  and its port buffer drives three branches of its own: the 19 ``dc_`` clear
+  gates, the 57 ``ph_`` clear gates, and the synchronizer with the test
+  multiplexer. The root keeps its cells, so hold delays on the synchronizer's
+  branch do not slow the ``dc_`` outputs, and the synchronizer's two
+  flip-flops stand at the rst_n pin.
+- The ``dc_`` output registers aim at 1.53 ns at the slow corner at the clock
+  tree stage (Clocks, clock gating and scan), about 0.4 ns ahead of the
+  register mean, so sign-off lists every ``dc_`` port register under
+  [[timing.offset]] instead of holding it within 300 ps of the mean. The
+  ``ph_`` registers keep the 300 ps target.
+- Inverter pairs that placement leaves between a ``dc_`` output register and
+  its port are taken out at the clock tree stage.
+
+Hold repair delays the ``dc_`` inputs until their flip-flops' clock has
+arrived, so no branch of the clock from the pin is needed at 8 ns. The
+figures of the release are in the run record "release-2.1".

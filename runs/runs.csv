@@ -87,3 +87,25 @@ mainline-3.1,c74ba1b,"make signoff in the checkout (c74ba1b's inputs; later comm
 mainline-3.1-record,c74ba1b,"signoff run signoff/albacore_iqc.toml --record on the same mainline layout, in a folder of its own: SIGNOFF PASS albacore_iqc, 30 passed; runs/signoff.csv's mainline rows rewritten from release 2.0's to the mainline's (release 3.0's RTL); 27 min 14 s",98240,+0.190,0.000,+0.047,,0,1827370,5490700,release_3_1.rst,147.65
 rebuild-3.1,1ed928d,"fresh clone: make release-2.0c-def (5 min 15 s) and make release-2.0 (4 min 49 s) from their commits: final DEFs 37801313... and c030c28d..., their recorded sums; release 3.0 was rebuilt from a3d35ef to fa025c50... in release-3.1",,,,,,,,,release_3_1.rst,
 ci-3.1b,db0d578,".ci/run in a clean clone with an empty HOME, alone on the machine: 9 passed, 0 failed in 34 min 6 s",,,,,,0,,5000000,release_3_1.rst,
+before-pin,416eeab,"signoff --only sdc,slack on the mainline's last layout before release 2.1 (release 3.0's RTL in release 2.0's outline, built in the checkout) with the 125 MHz limits counting dc_* from the clk pin and LINK_REFERENCE=pin: hold missed at all 51 dc_ inputs by 1.418 / 0.945 / 0.674 ns at slow / typical / fast (dc_cfg to u_link.word_cfg); setup met",98240,,,-0.674,,,,5490700,release_2_1.rst,
+reset-before,416eeab,"make reset-paths' check on the same layout with rst_n timed from the pin: 152 of 152 port paths (76 dc_ and ph_ outputs, max and min) have no timed path from rst_n at either corner",98240,,,,,,,5490700,release_2_1.rst,
+shift-retry,416eeab,"signoff 1.6d --only lock on a copy of albacore_iqc_140b with against = ""pin"" in its shift dc_ entry: the lock check still fails ('files that are not locked set timing.port.against')",,,,,,,,5000000,release_2_1.rst,
+r20c-pin,34630df,"release 2.0-C's final DEF rebuilt from its commit (37801313..., its sum), signoff --only slack in a folder of its own with the 125 MHz limits, LINK_REFERENCE=pin and rst_n asynchronous as released: hold missed at all 51 dc_ inputs by 1.376 / 0.909 / 0.636 ns at slow / typical / fast (dc_data[32]); setup +0.074",,+0.074,,-1.376,,,,5000000,release_2_1.rst,
+s1,a874222,"working tree: output clear gates, link and rst_n timed from the pin (rst_n 0 to 1.2 ns), dc_ output registers aimed as before: flow slack -0.084 ns at slow (dc_rsp_data[1] window from the pin, the clear gate adds 0.19 ns), hold +0.081 fast",98465,-0.084,-1.354,+0.081,,0,,5490700,release_2_1.rst,
+s2,a874222,"working tree: dc_ output registers aimed at 1.60 ns: flow +0.080 / +0.082; sign-off --only crossings,slack,exceptions,clocks,constrained,sdc: all pass but sdc (no [[timing.port]] gives rst_n input_ns)",98465,+0.080,0.000,+0.082,,0,,5490700,release_2_1.rst,
+s3,a874222,"working tree: rst_n 0 to 1.3 ns, aim 1.53 ns: flow -0.624 ns; timing repair had rebuilt three clear gates (dc_ready, dc_rsp_data[7], [11]) into a nand2 and an inverter, so their registers were not found and stayed on the register tree",,-0.624,-11.840,+0.067,,0,,5490700,release_2_1.rst,
+s4,a874222,"working tree: clear gates held from placement on: flow -0.035 ns (dc_rsp_data[2]: a buffer that timing-driven placement left between register and gate, which the clock tree stage could not take out while the gate was held)",,-0.035,-0.035,+0.080,,0,,5490700,release_2_1.rst,
+s5,a874222,"working tree: placement's buffers on the dc_ output registers' nets taken out: flow -0.042 ns, now rst_n to dc_rsp_data[15] (1.30 ns from the rst_n pin)",,-0.042,-1.060,+0.103,,0,,5490700,release_2_1.rst,
+s6,a874222,"working tree: rst_n -0.4 to 1.1 ns: flow -0.830 ns, rst_n's trunk ran 13 buffers to the synchronizer mid-die before turning west",,-0.830,-78.219,+0.096,,0,,5490700,release_2_1.rst,
+s7,a874222,"working tree: synchronizer at the rst_n pin: flow -0.060 ns (rst_n to dc_rsp_last, a hold buffer on the shared trunk)",,-0.060,-0.894,+0.096,,0,,5490700,release_2_1.rst,
+s8,a874222,"working tree: rst_n -0.4 to 1.0 ns, three branches from its port buffer: flow -0.120 ns (inverter pairs around the clear gates, repairs had rebuilt the branches' root)",,-0.120,-0.561,+0.101,,0,,5490700,release_2_1.rst,
+s9,a874222,"working tree: inverter pairs taken out at the clock tree stage: flow -0.068 ns (rst_n to dc_rsp_data[1] through hold delays on the west branch, which rst_n 0.4 ns early needed)",,-0.068,-0.648,+0.088,,0,,5490700,release_2_1.rst,
+s10,997a795,"rst_n -0.35 to 1.0 ns, the branches' root held: flow +0.098 / +0.092; sign-off --only crossings,electrical,slack,constrained,exceptions,clocks,sdc: all pass but sdc, which fails rst_n ('max above 0' against the mean)",98465,+0.095,0.000,+0.089,,0,,5490700,release_2_1.rst,
+rp-bad,6be5214,"make reset-paths' script on s10's layout with --reset-window 0 1.2: fails on the window at both corners (the constraints give -0.35 to 1.0 ns)",,,,,,,,5490700,release_2_1.rst,
+c10,997a795,"make c-final, the derivative's configuration in the checkout with release 2.1's RTL and flow: flow -0.386 ns at slow on the fit engine's multiplier operands (u_fit.u_mul0.a_q), hold +0.095; register mean 2.21 ns and the SRAMs 0.879 ns ahead of it, under the 0.9 ns aim",,-0.386,-23.821,+0.095,,0,,5000000,release_2_1.rst,
+release-2.1,6be5214,"make -j2 signoff SIGNOFF_ARGS=--record in the checkout on trial s10's layout (the committed flow rebuilds it unchanged): release 1.2's DEF at its sum; SIGNOFF FAIL albacore_iqc, 29 passed, sdc failed on the shift mode's dc_ entry (LINK_REFERENCE=pin from make's environment) and on rst_n (tool row); own checks passed but layout-figures (starting utilization 62.55%, output register bounds not given) and views-readback (outputs' own timing held rst_n's paths)",98538,+0.095,0.000,+0.089,346 tracks on a fresh global route,0,1827710,5490720,release_2_1.rst,147.19
+release-2.1b,a132a2a,"signoff run signoff/albacore_iqc.toml --record alone on the same layout: SIGNOFF OPEN albacore_iqc, 29 passed, open: sdc (rst_n's budget from the pin, tool row); runs/signoff.csv rewritten; views, read-back (10 checks, 0 failures) and layout figures made again (only the starting utilization, 62.55%, off); final DEF 3437f14f...",98538,+0.095,0.000,+0.089,,0,1827710,5490720,release_2_1.rst,147.19
+21-grid,a132a2a,"make grid-current on release 2.1's layout: 161.08 mW with the SRAMs at their table energies, 134.2 mA a rail, drop 0.34% on VSS, every segment and via within its limit (worst 0.26 of a limit)",,,,,,,,5490720,release_2_1.rst,161.08
+c-routed,997a795,"make c-routed on c10 (the derivative's configuration in the checkout): slack fails on setup -0.354 ns (g_lane[1].u_lane.valid[13] to lane 0's coefficient macro A_DIN[36], 98 ends); the link and rst_n meet (output setup +0.037 ns, output hold +0.114 ns fast, hold +0.090 ns fast); sdc open on rst_n only",,-0.354,-13.12,+0.090,,0,,5000000,release_2_1.rst,
+ci-2.1,a132a2a,".ci/run in a clean clone with an empty HOME: failed after 534 s at make early, whose sdc item for rst_n counts no ordinary pending row (early runs read early/ rows only)",,,,,,,,5490720,release_2_1.rst,
+ci-2.1b,532efc5,".ci/run in a clean clone with an empty HOME, beside short checks in the checkout: 7 passed, 0 failed in 21 min 51 s; the routed layout's final DEF equals release 2.1's (3437f14f...)",,+0.095,0.000,,,0,,5490720,release_2_1.rst,

@@ -3,20 +3,20 @@ albacore_iqc,bench_fit_interval_cycles,12
 albacore_iqc,bench_lane_bins_per_cycle,2
 albacore_iqc,bench_latency_cycles,15
 albacore_iqc,bench_refresh_cycles,26095
-albacore_iqc,cell_area_um2,1.82737e+06
+albacore_iqc,cell_area_um2,1.82771e+06
 albacore_iqc,core_area_um2,5.30496e+06
 albacore_iqc,die_area_um2,5.49072e+06
-albacore_iqc,excepted_endpoints,1548
-albacore_iqc,exceptions,8
-albacore_iqc,hold_slack_ns,0.047194
+albacore_iqc,excepted_endpoints,1694
+albacore_iqc,exceptions,6
+albacore_iqc,hold_slack_ns,0.088583
 albacore_iqc,latency_spread_cycles,0
-albacore_iqc,max_delays_ns,24
+albacore_iqc,max_delays_ns,20
 albacore_iqc,period_ns,8
-albacore_iqc,power_mw,147.646
-albacore_iqc,setup_slack_ns,0.190339
-albacore_iqc,synth_cells,98240
-albacore_iqc,timed_endpoints,43557
-albacore_iqc,wire_length_um,1.04316e+07
+albacore_iqc,power_mw,147.194
+albacore_iqc,setup_slack_ns,0.094851
+albacore_iqc,synth_cells,98538
+albacore_iqc,timed_endpoints,43556
+albacore_iqc,wire_length_um,1.07797e+07
 albacore_iqc_140,bench_fit_interval_cycles,12
 albacore_iqc_140,bench_lane_bins_per_cycle,2
 albacore_iqc_140,bench_latency_cycles,15

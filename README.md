@@ -7,15 +7,83 @@ bin's offsets, skew and gain, extracts phase and amplitude with a CORDIC and
 unwraps the phase, with a fixed latency of 15 cycles. A fit engine with a
 128 x 32 register file and two 32x32 multipliers keeps every bin's coefficients
 up to date from running moments of the raw samples. The block is one flat level
-on IHP SG13G2 with twelve 512x64 SRAMs. Four blocks are kept: release 2.0 at
-125 MHz in its 2,952 um x 1,860 um outline for the two-instance chip, release
-2.0-C, the same function at 125 MHz in the 2,500 um x 2,000 um slot of the
-four-instance chip, and two 140 MHz grades of release 2.0-C in that slot with
-its pins: release 3.1, the grade with the converter link timed from the clk
-pin, and release 3.0, which counts the link from the register mean and misses
-its window from the pin.
+on IHP SG13G2 with twelve 512x64 SRAMs. Five blocks are kept: release 2.1
+at 125 MHz in the 2,952 um x 1,860 um outline of the two-instance chip, with
+the converter link and rst_n timed from the clk pin, which replaces release
+2.0 there; release 2.0-C, the same function at 125 MHz in the 2,500 um x
+2,000 um slot of the four-instance chip; and two 140 MHz grades of release
+2.0-C in that slot with its pins: release 3.1, the grade with the converter
+link timed from the clk pin, and release 3.0, which counts the link from the
+register mean and misses its window from the pin.
 
-![Routed layout of release 3.1](doc/images/albacore_iqc_140b_routed.png)
+![Routed layout of release 2.1](doc/images/albacore_iqc_2_1_routed.png)
+
+## Release 2.1
+
+Release 2.1 is the 125 MHz block of the two-instance chip with the converter
+link timed from the clk pin, as the converter sees it, and with every output
+cleared by rst_n through a gate of its own, so that a reset of one instance
+reaches the ports at a timed point after a clk edge. The chip drives rst_n
+from a flip-flop on clk (integration notes, Reset). The RTL is release 3.0's
+with the output clear gates; the function at every port in every cycle is
+release 2.0's, and the outline, pins, pin shapes and pin order are release
+1.2's, which sign-off holds under [frozen] against release 1.2's final DEF
+rebuilt from its commit (specification, Release 2.1; run record
+[runs/release_2_1.rst](runs/release_2_1.rst)).
+
+The release commit is a132a2a. The layout was built in the checkout by the
+committed flow (trial s10's, unchanged since) and signed off there. `make -j2
+signoff SIGNOFF_ARGS=--record` at commit 6be5214 rebuilt release 1.2's final
+DEF from its commit to its recorded sum for the [frozen] start, made the GDS,
+views, pictures and congestion maps, and ran the whole sign-off and every own
+check (run release-2.1). Its sign-off failed on two items of the sdc check:
+the shift mode, which had taken the link's reference from make's environment
+while its entry still counted from the mean, and rst_n's budget from the pin.
+Commit 93ce586 gives the shift mode the pin itself, as in release 3.1, gives
+the layout-figures check the output registers' bounds and the view read-back
+rst_n's arcs, and a132a2a sets the read-back's tolerance for those arcs. On
+the same layout the sign-off then ran again alone from the project's root with
+`--record`, and the views, their read-back and the layout figures again (run
+release-2.1b).
+
+It ended `SIGNOFF OPEN albacore_iqc`, 29 passed, with one item open, so release
+2.1 is not signed off by the sign-off command. The open item is a 'tool:' row
+(signoff/pending, `albacore_iqc:sdc:input_delay/func`): sign-off reads every
+input budget against the register mean and wants rst_n's latest change after
+the mean, while the chip drives rst_n from the clk pin, 0.35 ns before to
+1.0 ns after the edge. Sign-off's slack check times rst_n from the pin at
+every corner and passes, and `make reset-paths` stands in for the budget: it
+holds rst_n's window in the constraints and a timed path from rst_n to every
+output at both corners. Every own check passed but the layout figures'
+starting utilization, 62.55% against 61.5 to 62.5%, a listed miss (Open
+items). The final DEF's sum is in `eco/release_2_1.sha256`.
+
+| Target | Limit | Result | Run |
+| --- | --- | --- | --- |
+| Clock | 125 MHz (8 ns), setup uncertainty 240 ps, hold 50 ps | as constrained in both modes | release-2.1b |
+| Die, outline and pins | at most 5,491,000 um2; release 1.2's ports, pins, pin order and outline | 2,952 um x 1,860 um, 5,490,720 um2; held (frozen, 4 of 4, against release 1.2's DEF fa3e725e...) | release-2.1b |
+| Converter link from the clk pin | 5.2 ns outside each way, -min 0, functional mode | `dc_` outputs +0.184 ns (dc_rsp_data[8]); inputs' hold met at every corner in both modes | release-2.1b, worst-paths |
+| rst_n's assertion at every output | from 0.35 ns before to 1.0 ns after the clk-pin edge, each output's own budget | +0.095 ns (rst_n to dc_rsp_last, slow), output hold +0.131 ns (fast); a timed path to all 76 outputs at both corners | release-2.1b, reset-paths |
+| Sign-off's sdc check of rst_n's budget | a budget from the pin | open: sign-off reads input budgets against the mean only (a 'tool:' row) | release-2.1b |
+| Setup and hold, both modes, every corner | no negative slack | setup +0.095 ns (func), +11.65 ns (shift); hold +0.089 ns fast, +0.295 ns slow | release-2.1b |
+| Power on the workload, typical corner | as signed off (release 2.0: 148.25 mW) | 147.19 mW (SRAMs 74.08, clock 11.56, sequential 28.69, combinational 32.85) | release-2.1b |
+| `dc_` output registers, slow corner | 1.40 to 1.70 ns (budget) | 1.585 to 1.607 ns (margins 0.185 and 0.093) | release-2.1b, layout-figures |
+| `ph_` registers from the register mean | at most 0.3 ns | 0.126 ns | release-2.1b, layout-figures |
+| SRAM clock pins ahead of the register mean | inside their window | window 0.634 to 1.367 ns, built 1.042 to 1.217 ns | release-2.1b, layout-figures |
+| Starting utilization | 61.5 to 62.5% (62% planned) | 62.55%, listed miss | release-2.1, layout-figures |
+| Locked bench on the RTL and both netlists; equivalence | pass | pass (bench, gatesim, equiv, rtl) | release-2.1b |
+| Latency, throughput, fit interval, refresh at gate level | 15 fixed, 2 bins a cycle, 12, at most 26,500 | 15, 2.000, 12.000, 26,095 | release-2.1, gate-workload |
+| Same function as release 2.0 at every port in every cycle | bit for bit | every output port equal to release 1.2 at both clock edges of every cycle of the eleven bench runs | release-2.1, port-compare |
+| Scan; four-state reset | eight chains within 1%, shift at 25 MHz; no control output unknown after reset | 8 chains of 1,271 and 1,272, shifted through at 40 ns; known on the RTL and the netlist | release-2.1, scan-sim and xcheck |
+| Static drop; current density | at most 3% a rail; DC limits | 0.31% (3.69 mV); within | release-2.1b, current-density |
+| Current per rail to size the chip for | at the SRAMs' table energies | 134.2 mA (122.7 mA at sign-off's power), drop 0.34%, density within (worst 0.26 of a limit) | 21-grid |
+| Global-route overflow of the finished layout; detailed routing | at most 4,539 tracks; clean | 346 tracks; 0 violations | release-2.1 |
+| DRC and LVS | no marker | pass (the kit's extra rule decks not run) | release-2.1b |
+| Mutants, coverage | sign-off's bars | 28 of 30, 18 of 20 (survivors 1, 29, 91, 104); 98.9% lines, 98.2% branches | release-2.1b |
+| Hand-off views | read back, timing models with rst_n's arcs | 10 read-back checks, 0 failures; every model arc within 2.3 ps of the block's own timing for the clock and 6.1 ps for rst_n | release-2.1b, views-readback |
+
+The link and reset models as the chip must meet them are in the integration
+notes (Link timing, Release 2.1, and Reset).
 
 ## Release 3.1
 
@@ -159,9 +227,12 @@ releases, because the report takes the macros' enables as independent
 (design review R12); the target is sign-off's figure, and the saving between
 the releases is the same either way.
 
-No sign-off check of release 2.0 stands in [signoff/pending](signoff/pending);
-it lists the project's own open items: the fit engine's mutant survivors, the
-register file's global-route overflow, release 3.0's `dc_` window and release 3.1's shift-mode reference. What was left unchecked is listed
+No sign-off check of release 2.0 stands in [signoff/pending](signoff/pending).
+It holds release 2.1's open sdc item for rst_n (and the same item of the
+derivative's configuration in the checkout) and the project's own open items:
+the fit engine's mutant survivors, the register file's global-route overflow,
+release 3.0's `dc_` window, the shift-mode reference of releases 2.1 and 3.1,
+and release 2.0-C's link from the pin. What was left unchecked is listed
 under Open items.
 
 ## Release 2.0-C
@@ -227,22 +298,23 @@ with its congestion maps beside it.
 | 1.2 | 592a69d | the counters clear on read, metal-only ECO on 1.1 | `make release-1.2` (`build/releases/1.2/build/metal/src/build/pnr`) | `make signoff-1.2` | with the commit's `eco/corr_sat.patch` and `eco/read_clear.patch` |
 | 2.0 | 76ae5ae | release 1.2's RTL with power changes, on a new layout | `make release-2.0` from its commit (`build/releases/2.0/build/pnr`) | that commit's `make signoff` | the commit's `rtl/`, `tb/` |
 | 2.0-C | 34630df | release 2.0 in the 2,500 um x 2,000 um slot of the four-instance chip | `make release-2.0c-def` from its commit (`build/releases/2.0c/build/c/pnr`) | `make release-2.0c`, that commit's own release target | the commit's `rtl/`, `tb/` |
-| 3.0 | a3d35ef | release 2.0-C at 140 MHz, the lane's offsets a stage earlier | `make release-3.0-def` from its commit (`build/releases/3.0/build/140/pnr`), or `make 140-final` in the checkout (`build/140/pnr`), which gives the same DEF (run r30-tree) | `make -j2 release-3.0` | `rtl/`, `tb/` |
-| 3.1 | c74ba1b | release 3.0 with the converter link timed from the clk pin, the west port registers on a branch of their own | `make 140b-final` (`build/140b/pnr`) | `make -j2 release-3.1` | `rtl/`, `tb/` |
+| 3.0 | a3d35ef | release 2.0-C at 140 MHz, the lane's offsets a stage earlier | `make release-3.0-def` from its commit (`build/releases/3.0/build/140/pnr`) | `make release-3.0`, in an export of its commit | the commit's `rtl/`, `tb/` |
+| 3.1 | c74ba1b | release 3.0 with the converter link timed from the clk pin, the west port registers on a branch of their own | `make release-3.1` in an export of its commit (`build/releases/3.1/build/140b/pnr`) | `make release-3.1` | the commit's `rtl/`, `tb/` |
+| 2.1 | a132a2a | release 3.0's RTL with output clear gates in release 2.0's outline, the link and rst_n timed from the clk pin | `make final` (`build/pnr`) | `make signoff` | `rtl/`, `tb/` |
 
-The mainline RTL is release 3.0's, which release 3.1 keeps. Release 3.0's
-block files stand in `flow/albacore_iqc_140` and release 3.1's in
-`flow/albacore_iqc_140b`. Both take release 2.0-C's floorplan, grid and clock
-files from `flow/albacore_iqc_c`, with the grade's settings, and every other
-stage is shared. The west branch and its trim run only where a block's setup
-asks for them, so release 3.0's layout from the checkout stays byte for byte
-its released DEF (run r30-tree). Releases 2.0 and 2.0-C are rebuilt from their release
-commits, and each rebuilt to its recorded sum in a fresh clone after release
-3.1's changes: `make release-2.0` (sum c030c28d...) and `make
-release-2.0c-def` (sum 37801313...), run rebuild-3.1. Release 3.0 rebuilt
-from its commit to its sum (fa025c50...) in release-3.1. The mainline's `make final` and `make
-c-final` now build release 2.0's and 2.0-C's outlines from release 3.0's RTL
-at 125 MHz, which `make ci` routes and checks; they are not releases. Release
+The mainline RTL is release 2.1's: release 3.0's with the output clear gates,
+which releases 3.0 and 3.1 lack, so those two are built and signed off from
+their own commits in exports, as releases 2.0 and 2.0-C are. Their block files
+stay in `flow/albacore_iqc_140` and `flow/albacore_iqc_140b`, where `make
+140-TARGET` and `140b-TARGET` run the grades' flows on the checkout's RTL;
+those layouts are not releases. Releases 2.0 and 2.0-C were each rebuilt to
+their recorded sums in a fresh clone after release 3.1's changes: `make
+release-2.0` (sum c030c28d...) and `make release-2.0c-def` (sum
+37801313..., again in r20c-pin), run rebuild-3.1, and release 3.0 rebuilt from
+its commit to its sum (fa025c50...) in release-3.1. `make c-final` builds
+release 2.0-C's outline from the mainline's RTL at 125 MHz with the link and
+rst_n from the pin, which `make ci` places and checks early; it is not a
+release. Release
 2.0 is a new full layout of release 1.2's
 RTL with changes that save power, so it cannot be made as an ECO on release
 1.2's database. It must replace release 1.2 in the chip without a change
@@ -271,11 +343,10 @@ side. The port comparison with release 1.2, which `make signoff` runs, reads
 release 1.2's RTL from commit 87b7324; `make ci` needs neither the DEF nor
 the release commits. The sums of releases 1.0 and 1.1 stay in `eco/` as well.
 
-`make sources` writes the RTL, testbench and file list of every release into
-`build/sources/release_1_0`, `_1_1`, `_1_2` and `_2_0`. Those of releases
+`make sources` writes the RTL, testbench and file list of releases into
+`build/sources/release_1_0`, `_1_1`, `_1_2` and `_2_1`. Those of releases
 1.0 to 1.2 come from their exports with their own patches applied, and
-`_2_0` from the checkout, which now holds release 3.0's RTL; release 2.0's
-own is that of its commit.
+`_2_1` from the checkout. Releases 2.0 to 3.1 carry theirs in their commits.
 Each release's hand-off views carry their own in `sources/`.
 
 ## Release 2.0 targets and results
@@ -321,6 +392,39 @@ standard-cell area without the macros and `die_area_um2` the die.
 
 ## Open items
 
+- Sign-off reads every input budget against the register mean and wants an
+  input's latest change after the mean, so it cannot take release 2.1's rst_n
+  budget from the clk pin, and the locked limits give rst_n none; its sdc item
+  for rst_n stays open in signoff/pending with a 'tool:' reason, and `make
+  reset-paths` stands in (release-2.1b). A locked entry for rst_n counted
+  from the pin would close it.
+- Releases 2.0, 2.0-C, 3.0 and 3.1 have no output clear gates: a reset of one
+  instance clears their ports at a moment that no check ties to clk
+  (integration notes, Reset). Release 2.1 replaces release 2.0; the
+  four-instance chip's releases keep the fault.
+- Release 2.0-C's own layout, timed from the clk pin as the 125 MHz limits now
+  count the link, misses hold at all 51 `dc_` inputs by 1.376, 0.909 and
+  0.636 ns at the slow, typical and fast corners (run r20c-pin;
+  signoff/pending, link_pin_2_0c). It stays as released. The derivative's
+  configuration in the checkout, with release 2.1's RTL and constraints, was
+  placed, routed and timed (c10, c-routed): its link and rst_n are met, but it
+  misses setup by 0.354 ns on paths into a coefficient macro and by 0.386 ns
+  at the flow's finish, with its SRAMs 0.879 ns ahead of a register mean of
+  2.21 ns, under the 0.9 ns aim; it is not a release and was not closed.
+- Release 2.1 starts at 62.55% utilization, over the layout-figures check's
+  61.5 to 62.5% for the outline that was frozen at 62% with release 1.0's
+  RTL; the gates, the offsets moved a stage earlier and release 2.0's power
+  changes added the cells. The floorplan check takes a tolerance of one point
+  there. The check stays as it is and the miss is listed here.
+- The shift mode's `dc_` hold counts from the pin by each corner's mean arrival
+  in releases 2.1 and 3.1, since sign-off takes a link budget from the pin
+  only from the locked limits (signoff/pending, shift_link_reference, tried
+  again with sign-off 1.6d in run shift-retry).
+- Not run for release 2.1: the kit's extra rule decks, the drop with the grid
+  fed from one side, the density rules and metal fill. Not run since they
+  moved into exports of their commits: `make release-3.0` and `make
+  release-3.1` (each a release run of one to two hours); release 3.1's was
+  last run from a fresh clone of its commit (release-3.1).
 - The SRAMs' power in sign-off's report rests on its treatment of the three
   enables as independent; at the macro table's access energies the twelve
   macros take 13.9 mW more, in release 1.2, 2.0 and 2.0-C alike (design review
@@ -339,11 +443,6 @@ standard-cell area without the macros and `die_area_um2` the die.
   edge at the fast corner (integration notes, Link timing). Release 3.0 stays
   as released with that window open (signoff/pending); release 3.1 is the
   grade that meets the link from the pin.
-- Sign-off takes a link budget from the clk pin only from the locked limits,
-  which give release 3.1's for the functional mode alone, and the lock cannot
-  be left open. Release 3.1's shift mode therefore times the `dc_` hold from
-  the pin by each corner's mean arrival, and its maximum delays from the mean,
-  with over 30 ns of slack (signoff/pending, shift_link_reference).
 - The `dc_` outputs keep thin margins in releases 2.0 and 2.0-C: release
   2.0 +0.036 ns of window with its registers 0.260 ns from the mean, release
   2.0-C +0.073 ns of window and +0.032 ns of hold at the fast corner. Release
@@ -367,13 +466,8 @@ standard-cell area without the macros and `die_area_um2` the die.
   c-extra-drc) and on release 3.1's (0 markers in 862 rules, release-3.1); not on release 2.0's or 3.0's. The
   density rules were not run, and no GDS carries metal fill, which the chip
   adds (integration notes).
-- The mainline (release 2.0's outline with release 3.0's RTL, not a release)
-  starts at 62.58% utilization, over the layout-figures check's 61.5 to
-  62.5% for that outline, which was sized for 62% (run mainline-3.1); the
-  floorplan check takes a tolerance of one point there. The check stays as
-  it is and the miss is listed here.
-- The rtl check rests part of its compare points on random cycles: 653 of
-  34,000 in release-3.1, 644 in release-3.0 (641 of 33,988 in release-2.0), among them CORDIC
+- The rtl check rests part of its compare points on random cycles: 641 of
+  34,000 in release-2.1, 653 of 34,000 in release-3.1, 644 in release-3.0 (641 of 33,988 in release-2.0), among them CORDIC
   stage bits (`u_cordic.stage[2]`), which sign-off's prover leaves to
   simulation.
 - Releases 2.0 and 2.0-C were handed off with slow and fast SPEF that scaled
@@ -411,6 +505,13 @@ offsets are subtracted one stage earlier, beside the coefficient bank select,
 with the same value in every register from E4 on and the same function at
 every port in every cycle (specification, Release 3.0).
 
+Release 2.1 changes the RTL for the reset: a reset of one instance cleared
+the port flip-flops through the synchronizer's tree at a moment that nothing
+tied to clk (design review R27). Every output now leaves its flip-flop
+through an AND gate with rst_n, which the chip drives from a flip-flop on clk,
+with the same values at every port in every cycle of the testbench
+(specification, Reset and initialization).
+
 ## Using the repository
 
 The checks that every change must pass:
@@ -423,74 +524,63 @@ project's root, the full flow from synthesis through detailed routing,
 `signoff run --early` on the placed layout, the floorplan check, the sign-off
 command's layout and slack checks on the routed layout (a miss fails unless
 `signoff/pending` lists it), and the equivalence of the routed netlist with
-the RTL. It also places release 2.0-C's, release 3.0's and release 3.1's
-layouts (the latter two from the synthesis at 7.143 ns), holds each to its
-floorplan and runs `signoff run --early` on it (`make c-ci`, `make 140-ci`,
-`make 140b-ci`). The mainline flow builds release 2.0's outline from the
-mainline RTL at 125 MHz. A clean clone of commit c74ba1b with an empty HOME
-ran `.ci/run` in 34 minutes 23 seconds, beside the release run's own checks:
-"9 passed, 0 failed" (run ci-3.1), and a clean clone of commit db0d578 did the
-same alone in 34 minutes 6 seconds (run ci-3.1b), against 25 minutes before
-release 3.1's placement and early sign-off were added (run ci-3.0).
+the RTL. It also places the derivative in release 2.0-C's slot from the
+mainline's synthesis, holds it to its floorplan and runs `signoff run
+--early` on it (`make c-ci`). Releases 3.0 and 3.1 are no longer placed in
+CI, because their RTL is that of their commits and not the checkout's.
+A clean clone of commit 532efc5 with an empty HOME ran `.ci/run` in 21
+minutes 51 seconds: "7 passed, 0 failed" (run ci-2.1b), and its layout ended
+on release 2.1's final DEF, byte for byte. A first clone, of a132a2a, failed
+at `make early` (run ci-2.1), whose sdc item for rst_n needed pending rows of
+its own.
 
     make signoff
 
-This rebuilds every result of the mainline's two-instance outline: release
-1.2's final DEF from its release commit for the [frozen] start (checked
-against its recorded sum), the mainline from synthesis to GDS, the hand-off views (`build/views`: GDS, abstract LEF,
-Liberty for the slow, typical and fast corners, scan-inserted netlist and scan
-chain description, SPEF for each corner, SDC for both modes, and the RTL and
-testbench in `sources/`), the pictures and congestion maps. It then runs the
-whole sign-off from the project's root, so that `lock` is compared, and the
-project's own checks: the scan shift through all eight chains, the
-four-state reset check, current density on every supply segment and via, the
-layout figures (utilization, port registers against the mean, the SRAM clock
-window), the `dc_` output window from the clk pin, the gate-level sustained
-workload, the fit engine's schedule and power checks, the read-back of every
-view and the port comparison with release 1.2. It ends with the worst setup
-and hold paths by class. `SIGNOFF_ARGS=--record` writes runs/signoff.csv
-again. The TopMetal2 spacing rule TM2.bR is held by the floorplan check.
-`RELEASE_1_2_DEF=PATH` takes an already built release 1.2 DEF, whose sum is
-checked all the same.
+This builds release 2.1 and signs it off: release 1.2's final DEF from its
+release commit for the [frozen] start (checked against its recorded sum),
+release 2.1 from synthesis to GDS, the hand-off views (`build/views`: GDS,
+abstract LEF, Liberty for the slow, typical and fast corners, scan-inserted
+netlist and scan chain description, SPEF for each corner, SDC for both modes,
+and the RTL and testbench in `sources/`), the pictures and congestion maps.
+It then runs the whole sign-off from the project's root, so that `lock` is
+compared, and the project's own checks: the scan shift through all eight
+chains, the four-state reset check, current density on every supply segment
+and via, the layout figures (utilization, port registers, the SRAM clock
+window), rst_n's window from the clk pin and its timed paths to every output
+(`make reset-paths`), the gate-level sustained workload, the fit engine's
+schedule and power checks, the read-back of every view and the port
+comparison with release 1.2. It ends with the worst setup and hold paths by
+class. `SIGNOFF_ARGS=--record` writes runs/signoff.csv again. The TopMetal2
+spacing rule TM2.bR is held by the floorplan check. `RELEASE_1_2_DEF=PATH`
+takes an already built release 1.2 DEF, whose sum is checked all the same.
 
-The mainline has release 3.0's RTL since release 3.0, and `make signoff`
-ran once in the checkout on release 3.1's commit (run mainline-3.1, 42
-minutes after an 8-minute build). Sign-off passed every check but
-`record`, because the signal wire length (10.43 m) had moved from release
-2.0's recorded 11.10 m with the RTL, and every own check passed but the
-layout figures' starting utilization, 62.58% against the plan's 61.5 to
-62.5%. The mainline's rows of runs/signoff.csv were then written again from
-the same layout (`signoff run ... --record`, run mainline-3.1-record:
-SIGNOFF PASS albacore_iqc, 30 passed). Its setup is +0.190 ns, hold
-+0.047 ns and power 147.65 mW at 125 MHz.
+    make release-3.1
 
-    make -j2 release-3.1
+This builds release 3.0's final DEF from its commit for the [frozen] start
+(checked against `eco/release_3_0.sha256`), exports release 3.1's commit into
+`build/releases/3.1` and runs its own `make release-3.1` there with that DEF:
+release 3.1 from release 3.0's synthesis at 7.143 ns to GDS, its views, the
+whole sign-off of `albacore_iqc_140b`, every own check, the worst paths by
+class and the kit's extra rule decks on its GDS (about 55 minutes). The lock
+is compared only at the project's root, so it has nothing to judge in an
+export. `RELEASE_3_0_DEF=PATH` takes an already built release 3.0 DEF.
+`make 140b-TARGET` runs a layout or check target of the grade's flow on the
+checkout's RTL (`140b-place`, `140b-final`, `140b-routed` and the others),
+which is not release 3.1.
 
-This builds release 3.1: release 3.0's final DEF from its commit for the
-[frozen] start (checked against `eco/release_3_0.sha256`), release 3.1 from
-release 3.0's synthesis at 7.143 ns to GDS in `build/140b`, its views in
-`build/140b/views`, the whole sign-off of `signoff/albacore_iqc_140b.toml`
-from the project's root, every own check, the worst paths by class and the
-kit's extra rule decks on its GDS (`make 140b-extra-drc`, about 55 minutes).
-The own link-window check does not run, since sign-off times the link from
-the pin itself. `RELEASE_3_0_DEF=PATH` takes an already built release 3.0
-DEF. `make 140b-TARGET` runs a layout or check target for release 3.1
-(`140b-place`, `140b-final`, `140b-check-floorplan`, `140b-early`,
-`140b-routed`, `140b-layout-figures` and the others).
+    make release-3.0
 
-    make -j2 release-3.0
-
-This builds release 3.0: release 2.0-C's final DEF from its commit for the
-[frozen] start (checked against `eco/release_2_0c.sha256`), release 3.0 from
-synthesis at 7.143 ns to GDS in `build/140`, its views in `build/140/views`,
-the whole sign-off of `signoff/albacore_iqc_140.toml` from the project's
-root, every own check on its layout at the grade's period and the worst
-paths. `RELEASE_2_0C_DEF=PATH` takes an already built release 2.0-C DEF.
-`make 140-TARGET` runs a layout or check target for release 3.0 (`140-place`,
-`140-final`, `140-check-floorplan`, `140-early`, `140-stage-power`,
-`140-link-window` and the others). `make 140-grid-current`, `140-grid-west`
-and `140-grid-east` give its supply current, drop and current density at the
-SRAMs' table energies, fed at both strap ends, the west ends or the east ends.
+This builds release 2.0-C's final DEF from its commit for the [frozen] start
+(checked against `eco/release_2_0c.sha256`), exports release 3.0's commit
+into `build/releases/3.0` and runs its own `make release-3.0` there with that
+DEF: release 3.0 from synthesis at 7.143 ns to GDS, its views, the whole
+sign-off of `albacore_iqc_140` and every own check. `RELEASE_2_0C_DEF=PATH`
+takes an already built release 2.0-C DEF. `make 140-TARGET` runs a layout or
+check target of the grade's flow on the checkout's RTL (`140-place`,
+`140-final`, `140-link-window` and the others), which is not release 3.0.
+`make 140-grid-current`, `140-grid-west` and `140-grid-east` give the supply
+current, drop and current density of the layout in `build/140` at the SRAMs'
+table energies, fed at both strap ends, the west ends or the east ends.
 
     make release-2.0c
 
@@ -510,14 +600,14 @@ What each main target builds:
 | Target | Builds | Folder |
 | --- | --- | --- |
 | `make ci` | the checks that every change must pass (above) | `build/` |
-| `make signoff` | the mainline: release 2.0's outline at 125 MHz from the mainline RTL (release 3.0's), with release 1.2's final DEF for [frozen], its views, sign-off and own checks; not a release | `build/pnr`, `build/views` |
-| `make -j2 release-3.1` | release 3.1 and its whole sign-off | `build/140b` |
-| `make -j2 release-3.0` | release 3.0 from the checkout, which keeps its configuration, limits and block files, and its whole sign-off | `build/140` |
+| `make signoff` | release 2.1: release 2.0's outline at 125 MHz from the mainline RTL, with release 1.2's final DEF for [frozen], its views, sign-off and own checks | `build/pnr`, `build/views` |
+| `make release-3.1` | release 3.1 and its whole sign-off, in an export of its commit | `build/releases/3.1` |
+| `make release-3.0` | release 3.0 and its whole sign-off, in an export of its commit | `build/releases/3.0` |
 | `make release-3.0-def` | release 3.0's final DEF from its commit a3d35ef | `build/releases/3.0/build/140/pnr` |
 | `make release-2.0c`, `release-2.0c-def` | release 2.0-C's release target, or its final DEF alone, from its commit | `build/releases/2.0c` |
 | `make release-2.0` | release 2.0's layout from its commit | `build/releases/2.0` |
 | `make release-1.x`, `signoff-1.x` | releases 1.0 to 1.2 and their sign-off from their commits | `build/releases/1.x` |
-| `make c-TARGET`, `140-TARGET`, `140b-TARGET` | one layout or check target of release 2.0-C's outline, release 3.0 or release 3.1 in the checkout | `build/c`, `build/140`, `build/140b` |
+| `make c-TARGET`, `140-TARGET`, `140b-TARGET` | one layout or check target of the flows of release 2.0-C's outline at 125 MHz, of release 3.0 or of release 3.1, on the checkout's RTL | `build/c`, `build/140`, `build/140b` |
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`,
 `gds`, `views`, `views-readback`, `picture`, `congestion`, `check-floorplan`,
