@@ -89,7 +89,7 @@ RELEASE_2_0c_COMMIT ?= 34630df
 
 .PHONY: release-2.0c-def
 release-2.0c: $(RELEASES_DIR)/2.0c.commit
-	$(RELEASE_MAKE) -C $(RELEASES_DIR)/2.0c release-2.0c
+	env $(RELEASE_GIT) $(RELEASE_MAKE) -C $(RELEASES_DIR)/2.0c release-2.0c
 
 release-2.0c-def: $(RELEASES_DIR)/2.0c.commit
 	$(RELEASE_MAKE) -C $(RELEASES_DIR)/2.0c c-final

@@ -82,4 +82,4 @@ G_OWN_CHECKS := 140-scan-sim 140-xcheck 140-current-density 140-layout-figures 1
 RELEASE_3_0_COMMIT ?= a3d35ef
 
 release-3.0: frozen-start-140 $(RELEASES_DIR)/3.0.commit
-	$(RELEASE_MAKE) -C $(RELEASES_DIR)/3.0 release-3.0 RELEASE_2_0C_DEF=$(abspath $(RELEASE_2_0C_DEF))
+	env $(RELEASE_GIT) $(RELEASE_MAKE) -C $(RELEASES_DIR)/3.0 release-3.0 RELEASE_2_0C_DEF=$(abspath $(RELEASE_2_0C_DEF))

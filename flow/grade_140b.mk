@@ -96,4 +96,4 @@ B_OWN_CHECKS := 140b-scan-sim 140b-xcheck 140b-current-density 140b-layout-figur
 RELEASE_3_1_COMMIT ?= c74ba1b
 
 release-3.1: frozen-start-140b $(RELEASES_DIR)/3.1.commit
-	$(RELEASE_MAKE) -C $(RELEASES_DIR)/3.1 release-3.1 RELEASE_3_0_DEF=$(abspath $(RELEASE_3_0_DEF))
+	env $(RELEASE_GIT) $(RELEASE_MAKE) -C $(RELEASES_DIR)/3.1 release-3.1 RELEASE_3_0_DEF=$(abspath $(RELEASE_3_0_DEF))

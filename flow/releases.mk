@@ -13,6 +13,9 @@ release_commit = $(RELEASE_$(subst .,_,$(1))_COMMIT)
 RELEASE_ENVIRONMENT := NETLIST SDC_FILE PLATFORM_DIR SRAM_DIR THREADS RESULTS_DIR PNR_HOOKS BLOCK_FLOW PLAN PERIOD LINK_REFERENCE RESET_REFERENCE \
   BLOCK_BASE
 RELEASE_MAKE = env $(addprefix -u ,$(RELEASE_ENVIRONMENT)) $(MAKE) -j1 --no-print-directory
+# A release's whole sign-off in its export compares its ports with release 1.2's RTL, which it reads from this
+# clone's history, so its make gets this clone's repository
+RELEASE_GIT = GIT_DIR=$(shell git rev-parse --absolute-git-dir)
 
 # EXPORTS
 # An export is made once, when its stamp is missing. A clone without the release commit (a shallow one, or an
