@@ -1409,9 +1409,8 @@ are in the run record "release-3.1".
 Release 2.1
 ===========
 
-Release 2.1 is the 125 MHz block of the two-instance chip, signed off with the
-converter link and rst_n timed from the clk pin, and it replaces release 2.0
-there. Its RTL is release 3.0's with the output clear gates (Reset and
+Release 2.1 is the 125 MHz block of the two-instance chip with the converter
+link and rst_n timed from the clk pin, and it replaces release 2.0 there. Its RTL is release 3.0's with the output clear gates (Reset and
 initialization), its function at every port in every cycle is release 2.0's,
 and its outline, pins, pin shapes and pin order are release 1.2's, which its
 sign-off holds under [frozen] against release 1.2's final DEF rebuilt from its
@@ -1421,9 +1420,9 @@ layout is new and follows release 2.0's floorplan, grid and clock plan with
 these changes:
 
 - The clear gates keep the cells that synthesis gave them from placement on,
-  and the stage fails unless it finds one for every ``dc_`` and ``ph_``
-  output. Timing repair had rebuilt three of them into a NAND and an
-  inverter, after which no port register was found behind those ports.
+  because timing repair may rebuild a gate into other cells, behind which no
+  port register is found. The stage fails unless it finds one gate for every
+  ``dc_`` and ``ph_`` output.
 - rst_n's synthesized tree of inverter pairs is taken out after placement,
   and its port buffer drives three branches of its own: the 19 ``dc_`` clear
   gates, the 57 ``ph_`` clear gates, and the synchronizer with the test

@@ -31,20 +31,15 @@ release 2.0's, and the outline, pins, pin shapes and pin order are release
 rebuilt from its commit (specification, Release 2.1; run record
 [runs/release_2_1.rst](runs/release_2_1.rst)).
 
-The release commit is a132a2a. The layout was built in the checkout by the
-committed flow (trial s10's, unchanged since) and signed off there. `make -j2
-signoff SIGNOFF_ARGS=--record` at commit 6be5214 rebuilt release 1.2's final
-DEF from its commit to its recorded sum for the [frozen] start, made the GDS,
-views, pictures and congestion maps, and ran the whole sign-off and every own
-check (run release-2.1). Its sign-off failed on two items of the sdc check:
-the shift mode, which had taken the link's reference from make's environment
-while its entry still counted from the mean, and rst_n's budget from the pin.
-Commit 93ce586 gives the shift mode the pin itself, as in release 3.1, gives
-the layout-figures check the output registers' bounds and the view read-back
-rst_n's arcs, and a132a2a sets the read-back's tolerance for those arcs. On
-the same layout the sign-off then ran again alone from the project's root with
-`--record`, and the views, their read-back and the layout figures again (run
-release-2.1b).
+The release commit is a132a2a. The layout comes from the committed flow, and
+a clean clone rebuilds its final DEF byte for byte (run ci-2.1b). `make -j2
+signoff SIGNOFF_ARGS=--record` built it in the checkout, with release 1.2's
+final DEF rebuilt from its commit to its recorded sum for the [frozen] start,
+made the GDS, views, pictures and congestion maps, and ran every own check
+(run release-2.1). The release's sign-off then ran alone from the project's
+root with `--record`, and the views, their read-back and the layout figures
+again (run release-2.1b); the run record gives the order of the runs and
+what each mended.
 
 It ended `SIGNOFF OPEN albacore_iqc`, 29 passed, with one item open, so release
 2.1 is not signed off by the sign-off command. The open item is a 'tool:' row
