@@ -588,7 +588,7 @@ from a buffer of the register tree near them, through a tap and a buffer for
 each eight, and drive their output clear gates alone. The ``dc_`` window from
 the clk pin (2.56 ns) less about 0.7 ns from clock pin to port bounds them
 from late, and setup into them from early. The tree stage aims them at
-1.60 ns at the slow corner (or 0.22 ns ahead of the register mean, if that is
+1.53 ns at the slow corner (or 0.22 ns ahead of the register mean, if that is
 earlier), and the finish gives their tap a weaker drive on the routed layout,
 which moves them a little later with only the tap's two nets routed again.
 The routed tree, with clk driven as sign-off drives it, comes about 0.18 ns
