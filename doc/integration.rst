@@ -1253,7 +1253,7 @@ operation the chip leaves them open (Scan).
    * - When
      - Ports
    * - rst_n low
-     - ``dc_ready``, ``dc_rsp_valid`` and ``ph_valid`` are low, ``dc_rsp_data``, ``dc_rsp_last`` and the ``ph_`` data ports are 0, and no word is accepted
+     - ``dc_ready``, ``dc_rsp_valid`` and ``ph_valid`` are low, ``dc_rsp_data``, ``dc_rsp_last`` and the ``ph_`` data ports are 0, and no word is accepted; in release 2.1 the ``dc_`` outputs are 0 at most 1.340 ns and the ``ph_`` outputs at most 4.651 ns after rst_n falls (slow corner, models of release-2.1b)
    * - first two edges after rst_n rises
      - words are dropped and not counted
    * - from the third edge until dc_ready rises
