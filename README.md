@@ -416,10 +416,10 @@ standard-cell area without the macros and `die_area_um2` the die.
   only from the locked limits (signoff/pending, shift_link_reference, tried
   again with sign-off 1.6d in run shift-retry).
 - Not run for release 2.1: the kit's extra rule decks, the drop with the grid
-  fed from one side, the density rules and metal fill. Not run since they
-  moved into exports of their commits: `make release-3.0` and `make
-  release-3.1` (each a release run of one to two hours); release 3.1's was
-  last run from a fresh clone of its commit (release-3.1).
+  fed from one side, the density rules and metal fill. Not run since it
+  moved into an export of its commit: `make release-3.1` (a release run of
+  about two hours), last run from a fresh clone of its commit (release-3.1);
+  `make release-3.0` ran in its export (rel30-export).
 - The SRAMs' power in sign-off's report rests on its treatment of the three
   enables as independent; at the macro table's access energies the twelve
   macros take 13.9 mW more, in release 1.2, 2.0 and 2.0-C alike (design review
@@ -569,8 +569,13 @@ This builds release 2.0-C's final DEF from its commit for the [frozen] start
 (checked against `eco/release_2_0c.sha256`), exports release 3.0's commit
 into `build/releases/3.0` and runs its own `make release-3.0` there with that
 DEF: release 3.0 from synthesis at 7.143 ns to GDS, its views, the whole
-sign-off of `albacore_iqc_140` and every own check. `RELEASE_2_0C_DEF=PATH`
-takes an already built release 2.0-C DEF. `make 140-TARGET` runs a layout or
+sign-off of `albacore_iqc_140` and every own check. Its commit's
+runs/signoff.csv holds no rows for release 3.0, so the sign-off passes only
+with `SIGNOFF_ARGS=--record`, as at the release, which writes them into the
+export. Run rel30-export (without it) rebuilt release 3.0's final DEF to its
+sum, and its sign-off passed 29 checks and failed `record` alone; every own
+check passed but the `dc_` window from the pin, as released.
+`RELEASE_2_0C_DEF=PATH` takes an already built release 2.0-C DEF. `make 140-TARGET` runs a layout or
 check target of the grade's flow on the checkout's RTL (`140-place`,
 `140-final`, `140-link-window` and the others), which is not release 3.0.
 `make 140-grid-current`, `140-grid-west` and `140-grid-east` give the supply
