@@ -248,3 +248,18 @@ under ``early/`` keys, so rst_n's open sdc item failed there. Commit 532efc5
 adds those rows. A clean clone of 532efc5 then passed
 in 21 min 51 s, "7 passed, 0 failed" (run ci-2.1b), and its routed layout
 ended on release 2.1's final DEF (3437f14f...), byte for byte.
+
+Releases 3.0 and 3.1 from their commits
+=======================================
+
+Release 2.1's RTL has the clear gates, which releases 3.0 and 3.1 lack, so
+``make release-3.0`` and ``make release-3.1`` now run their own commits'
+makes in exports. An export has no repository, and the port comparison reads
+release 1.2's RTL from the history, so those makes get this clone's
+``GIT_DIR`` (git archive of 87b7324 failed in an export without it). Run
+rel30-export rebuilt release 3.0 in its export: final DEF fa025c50..., its
+recorded sum; sign-off 29 passed and ``record`` failed alone, because the
+commit's runs/signoff.csv has no release 3.0 rows (the release itself ran
+with ``--record``); every own check passed but the ``dc_`` window from the
+pin, as released; the port comparison found every port equal to release 1.2
+in 11 runs. ``make release-3.1`` was not run in its new form.
