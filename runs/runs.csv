@@ -110,3 +110,4 @@ c-routed,997a795,"make c-routed on c10 (the derivative's configuration in the ch
 ci-2.1,a132a2a,".ci/run in a clean clone with an empty HOME: failed after 534 s at make early, whose sdc item for rst_n counts no ordinary pending row (early runs read early/ rows only)",,,,,,,,5490720,release_2_1.rst,
 ci-2.1b,532efc5,".ci/run in a clean clone with an empty HOME, beside short checks in the checkout: 7 passed, 0 failed in 21 min 51 s; the routed layout's final DEF equals release 2.1's (3437f14f...)",,+0.095,0.000,,,0,,5490720,release_2_1.rst,
 rel30-export,8c5a56a,"make release-3.0 in the checkout: release 2.0-C's DEF at its sum, release 3.0 built and signed off by its own make in an export of a3d35ef with this clone's GIT_DIR: final DEF fa025c50..., its recorded sum; SIGNOFF FAIL albacore_iqc_140, 29 passed, record failed alone (the commit's runs/signoff.csv has no release 3.0 rows; the release ran with --record); own checks passed but link-window (-0.163 ns, as released); port comparison equal to release 1.2 in 11 runs",98722,,,,,0,,5000000,release_2_1.rst,160.62
+ci-2.1c,797d426,".ci/run in a clean clone with an empty HOME, alone on the machine: 7 passed, 0 failed in 18 min 48 s",,+0.095,0.000,,,0,,5490720,release_2_1.rst,

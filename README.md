@@ -525,7 +525,8 @@ mainline's synthesis, holds it to its floorplan and runs `signoff run
 CI, because their RTL is that of their commits and not the checkout's.
 A clean clone of commit 532efc5 with an empty HOME ran `.ci/run` in 21
 minutes 51 seconds: "7 passed, 0 failed" (run ci-2.1b), and its layout ended
-on release 2.1's final DEF, byte for byte. A first clone, of a132a2a, failed
+on release 2.1's final DEF, byte for byte. A clean clone of 797d426 did the
+same alone in 18 minutes 48 seconds (run ci-2.1c). A first clone, of a132a2a, failed
 at `make early` (run ci-2.1), whose sdc item for rst_n needed pending rows of
 its own.
 
