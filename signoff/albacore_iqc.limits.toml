@@ -30,6 +30,15 @@ input_ns = [0.0, 5.2]
 output_ns = [0.0, 5.2]
 against = "pin"
 
+# Reset, south edge: the chip drives rst_n from a flip-flop on clk, so it is
+# timed from the clk pin, and its assertion reaches every dc_ and ph_ output
+# on timed paths (specification, Interface timing)
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [-0.35, 1.0]
+against = "pin"
+
 [[timing.port]]
 name = "ph_*"                   # phase output, east edge
 modes = ["func"]
