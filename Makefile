@@ -145,10 +145,12 @@ port-compare:
 
 # WORST PATHS
 # Worst setup and hold paths by class, on the routed layout with a whole sign-off run's parasitics. It has no
-# prerequisite, so that make never rebuilds a layout that the parasitics do not belong to.
+# prerequisite, so that make never rebuilds a layout that the parasitics do not belong to. It fails when the
+# functional mode's worst setup at the slow corner is under the +0.100 ns guard for a later metal-only change.
 SIGNOFF_OUT ?= build/signoff/albacore_iqc
+WORST_PATHS_ARGS ?= --setup-guard 0.100
 
 .PHONY: worst-paths
 worst-paths:
 	$(PYTHON) scripts/worst_paths.py --def $(PNR_DIR)/final.def --parasitics $(SIGNOFF_OUT)/parasitics \
-	  --work $(CHECK_DIR)/worst_paths
+	  --work $(CHECK_DIR)/worst_paths $(WORST_PATHS_ARGS)

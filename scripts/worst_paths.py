@@ -272,7 +272,12 @@ def main():
     parser.add_argument("--constraints", default="constraints")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--work", required=True)
+    parser.add_argument("--setup-guard", type=float,
+                        help="fail unless the functional mode's worst setup slack at the slow corner, over every "
+                             "class, is at least this many ns")
     args = parser.parse_args()
+    if args.setup_guard is not None and "func" not in args.modes:
+        sys.exit("FAIL  the setup guard is judged in the functional mode, which --modes leaves out")
     args.platform = os.environ.get("PLATFORM_DIR") or os.path.join(os.environ.get("FLOW_HOME", ""),
                                                                    "platforms/ihp-sg13g2")
     args.sram = os.environ.get("SRAM_DIR") or os.path.join(os.environ.get("PDK_ROOT", ""),
@@ -280,6 +285,7 @@ def main():
     os.makedirs(args.work, exist_ok=True)
 
     output = []
+    guarded = None
     for mode in args.modes:
         for corner, side, check in SESSIONS:
             text, endpoints = run_session(args, mode, corner, side)
@@ -287,11 +293,26 @@ def main():
                 classes, modules = parse_session(text, endpoints, side)
             except ValueError as error:
                 sys.exit(f"FAIL  {mode} mode at {CORNERS[corner]}: {error}")
+            if not classes:
+                sys.exit(f"FAIL  {mode} mode at {CORNERS[corner]}: no timed path")
             output.append(table(mode, corner, check, classes, modules))
             print(output[-1])
+            if mode == "func" and corner == "slow" and side == "max":
+                guarded = min(classes.items(), key=lambda item: item[1]["slack"])
+
+    # SETUP GUARD
+    # The worst setup path of the functional mode at the slow corner, whatever its class, against the guard
+    status = 0
+    if args.setup_guard is not None:
+        name, path = guarded
+        verdict = "PASS" if path["slack"] >= args.setup_guard else "FAIL"
+        status = verdict == "FAIL"
+        output.append(f"{verdict}  setup guard: worst func setup at {CORNERS['slow']} {path['slack']:+.4f} ns "
+                      f"({name}, {path['start']} to {path['end']}), at least {args.setup_guard:+.3f} ns\n")
+        print(output[-1])
     with open(os.path.join(args.work, "worst_paths.txt"), "w") as handle:
         handle.write("\n".join(output))
-    return 0
+    return status
 
 
 if __name__ == "__main__":
