@@ -149,6 +149,52 @@ if {[info exists west_branch] && $west_branch} {
   }
 }
 
+# RESET WEST BRANCH
+# rst_n reaches the dc_ output clear gates on the west edge over about 2.8 mm, and that path from the pin sets the
+# block's worst setup at the slow corner, which is held to the +0.100 ns guard. The west branch's buffer stands
+# beside the port buffer, and here it takes its input from the rst_n port's own net, so the path passes one buffer
+# fewer. Placement leaves it on the port buffer's net, because the repairs after placement would take the branch
+# buffers out (RESET BRANCHES in flow/place.tcl). Only the two nets that change are routed again.
+if {[info exists reset_west_from_port] && $reset_west_from_port} {
+  set port_net [[$block findBTerm rst_n] getNet]
+  set port_loads [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set west [lmap inst [$block getInsts] {expr {[string match reset_west* [$inst getName]] ? $inst : [continue]}}]
+  if {[llength $port_loads] != 1 || [llength $west] != 1} {
+    error "rst_n drives [llength $port_loads] pins and [llength $west] west branch buffers are found, expected one each"
+  }
+  set west [lindex $west 0]
+  set root [[lindex $port_loads 0] getInst]
+  set root_net [[lindex [lmap iterm [$root getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+  set west_input [lindex [lmap iterm [$west getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+  if {[$west_input getNet] ne $root_net} {
+    error "the west branch buffer [$west getName] does not hang on the port buffer [$root getName]"
+  }
+  global_route -start_incremental
+  foreach net [list $port_net $root_net] {
+    $net setDoNotTouch 0
+  }
+  $west setDoNotTouch 0
+  $west_input disconnect
+  $west_input connect $port_net
+  $west setDoNotTouch 1
+  foreach net [list $port_net $root_net] {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  set bottom [lindex [split $signal_layers -] 0]
+  set top [lindex [split $signal_layers -] 1]
+  detailed_route -bottom_routing_layer $bottom -top_routing_layer $top
+  set violations [detailed_route_num_drvs]
+  if {$violations} {
+    error "rst_n's nets routed with $violations violations"
+  }
+  foreach net [list $port_net $root_net] {
+    $net setDoNotTouch 1
+  }
+  puts "reset west branch: [$west getName] on [$port_net getName] beside [$root getName], which keeps\
+    [expr {[$root_net getITermCount] - 1}] loads"
+}
+
 # PORT BUFFERS
 # Sign-off wants a buffer between every switching input port and its logic. The repairs after placement may hand
 # a port's loads back to the port's own net (rst_n and the reset synchronizer on release 3.0's layout), so each

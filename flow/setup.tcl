@@ -166,6 +166,9 @@ set link_aim_latest 1.53
 set link_tap_finish_master sg13g2_buf_8
 set link_finish_ahead 0.29
 
+# The finish hangs rst_n's west branch on the rst_n port's own net (1), or leaves it on the port buffer's net (0)
+set reset_west_from_port 1
+
 # Repairs give slack above their margins to power and area (1), or keep it (0)
 set spend_slack 1
 
