@@ -10,7 +10,7 @@ and the SRAM clock window were worked through and held. R13 to R15 come
 from release 2.0-C's floorplan study and trial layouts, each worked through
 as the others were, R16 to R20 from the review of release 3.0's plan
 before its closure work, R21 to R25 from the review of release 3.0's
-results, which led to release 3.1, and R26 to R29 from the review of the
+results, which led to release 3.1, and R26 to R30 from the review of the
 125 MHz block's link and reset timing, which led to release 2.1. Each finding is a failing case that was worked through the plan. The fix is in the
 specification or the interface specification, and the last column names the
 testbench run (``+test=NAME``) or flow run that covers it.
@@ -167,5 +167,10 @@ testbench run (``+test=NAME``) or flow run that covers it.
    * - R29
      - One synthesized tree carried rst_n to the synchronizer and both edges, so hold delays for the synchronizer's removal landed on the ``dc_`` outputs' path
      - major
-     - Three branches from rst_n's port buffer, whose root the repairs keep, and the synchronizer at the rst_n pin
+     - Three branches of rst_n of their own, whose roots the repairs keep, and the synchronizer at the rst_n pin
      - the ``dc_`` outputs' slack from rst_n in runs s8 to s10 and release-2.1
+   * - R30
+     - rst_n's path to the farthest ``dc_`` outputs, about 2.8 mm from its pin, passed the port buffer and the west branch's buffer in series, and left +0.095 ns of func setup at the slow corner, under the +0.100 ns guard for a later metal-only change
+     - major
+     - The west branch's buffer, beside the port buffer, takes its input from the rst_n port's own net on the routed layout, and only rst_n's two nets are routed again
+     - ``make worst-paths`` with the guard (guard-before fails, release-2.1g passes)

@@ -767,8 +767,8 @@ through the output clear gates are held to the budget of every ``dc_`` and
 The ``dc_`` outputs bound both ends. Their ports lie up to 3.7 mm of wire from
 the rst_n pin, and the latest change leaves 1.56 ns from that pin to them at
 the slow corner, while a change before the edge must not reach them inside the
-converter's hold at the fast corner. The window is also as wide as sign-off needs to read it
-against the register mean (signoff/pending, reset_reference).
+converter's hold at the fast corner. The locked limits of the 125 MHz block give
+rst_n this window from the clk pin as its budget in the functional mode.
 
 The constraints take these references from ``LINK_REFERENCE`` (pin or mean) and
 ``RESET_REFERENCE`` (pin or async). The 125 MHz block and its derivative in the
@@ -1424,11 +1424,17 @@ these changes:
   port register is found. The stage fails unless it finds one gate for every
   ``dc_`` and ``ph_`` output.
 - rst_n's synthesized tree of inverter pairs is taken out after placement,
-  and its port buffer drives three branches of its own: the 19 ``dc_`` clear
-  gates, the 57 ``ph_`` clear gates, and the synchronizer with the test
-  multiplexer. The root keeps its cells, so hold delays on the synchronizer's
-  branch do not slow the ``dc_`` outputs, and the synchronizer's two
-  flip-flops stand at the rst_n pin.
+  and rst_n drives three branches of its own: the 19 ``dc_`` clear gates, the
+  57 ``ph_`` clear gates, and the synchronizer with the test multiplexer. The
+  root keeps its cells, so hold delays on the synchronizer's branch do not
+  slow the ``dc_`` outputs, and the synchronizer's two flip-flops stand at the
+  rst_n pin. The ``ph_`` and synchronizer branches hang on the port buffer.
+  The ``dc_`` branch's buffer stands beside it, and on the routed layout it
+  takes its input from the rst_n port's own net, so the longest path from the
+  pin, about 2.8 mm to the ``dc_`` outputs on the west edge, passes one buffer
+  fewer; the repairs after placement would take the branch buffers out.
+- The worst func setup at the slow corner, rst_n's paths included, is at least
+  +0.100 ns, the guard for a later metal-only change that release 2.0 keeps.
 - The ``dc_`` output registers aim at 1.53 ns at the slow corner at the clock
   tree stage (Clocks, clock gating and scan), about 0.4 ns ahead of the
   register mean, so sign-off lists every ``dc_`` port register under

@@ -1,1 +1,1 @@
-3437f14f31fb1fe96bcd49c1706cac42f3253e58b2b156c6a39abe88ac6ad75c  final.def
+5c119f342b40e4304c9758c8a2855addf008a8285b831e36fcc8d73f786d1281  final.def

@@ -13,7 +13,7 @@ albacore_iqc,latency_spread_cycles,0
 albacore_iqc,max_delays_ns,20
 albacore_iqc,period_ns,8
 albacore_iqc,power_mw,147.194
-albacore_iqc,setup_slack_ns,0.094851
+albacore_iqc,setup_slack_ns,0.173333
 albacore_iqc,synth_cells,98538
 albacore_iqc,timed_endpoints,43556
 albacore_iqc,wire_length_um,1.07797e+07
