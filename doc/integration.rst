@@ -39,27 +39,30 @@ testbench runs (release-2.1, port comparison). What the chip must change:
 - Take every view again: the layout, the netlist (release 3.0's RTL with an
   output clear gate on every ``dc_`` and ``ph_`` output), the timing models,
   which now hold rst_n's arcs to every output, and the constraints, which time
-  the ``dc_`` ports and rst_n from the pin.
+  the ``dc_`` ports and rst_n from the pin. Views taken at commit a132a2a are
+  replaced: release 2.1's layout now hangs the ``dc_`` branch of rst_n on the
+  rst_n port's own net, which changes the wiring of two nets and shortens
+  rst_n's arcs to the ``dc_`` outputs by about 0.1 ns.
 
-The figures come from release-2.1b, the sign-off of the release's layout, and
-its own checks (run record "release-2.1"). The sign-off ended SIGNOFF OPEN
-with one item open, rst_n's input budget, which it reads only against the
-register mean while rst_n is timed from the clk pin (a 'tool:' row in
-signoff/pending), so the release is not signed off by the command. Its slack
-check times rst_n from the pin at every corner and passes.
+The figures come from release-2.1g, the sign-off of the release's layout, and
+its own checks (run record "release-2.1"). The sign-off ended SIGNOFF PASS,
+30 passed, with the locked limits applied, which give rst_n its window from
+the clk pin (Reset) as its budget. The worst func setup at the slow corner,
+at +0.173 ns, keeps the +0.100 ns guard for a later metal-only change.
 
 - Power on the workload at the typical corner is 147.19 mW at sign-off's
   power (122.7 mA a rail at 1.2 V), against release 2.0's 148.25 mW. With the SRAMs at their table's access
   energies it draws 161.08 mW, 134.2 mA a rail, with a drop of 0.34% on VSS
   fed at both ends of the straps and every segment and via within its current
-  limit (worst 0.26 of a limit, Metal1), run 21-grid. The chip's grid must be
+  limit (worst 0.26 of a limit, Metal1), run 21g-grid. The chip's grid must be
   sized for 134.2 mA a rail (release 2.0: 135 mA).
 - The static drop is 0.31% (3.69 mV), and every supply segment and via is
   within its current limit.
 - The clk pin's load at the slow corner is 0.089 pF in the model (release 2.0:
   0.112 pF). The flip-flops' mean insertion delay with an ideal edge at clk is
-  2.023 ns at the slow corner and 0.925 ns at the fast, and the chip clocks the
-  phase processor there (Clock).
+  2.025 ns at the slow corner and 0.926 ns at the fast (release-2.1g, the
+  finish's clock report), and the chip clocks the phase processor there
+  (Clock).
 - rst_n's pin is a timing endpoint of the synchronizer (recovery and removal)
   and the start of a combinational arc to every ``dc_`` and ``ph_`` output in
   the models.
@@ -1024,7 +1027,7 @@ after the edge, which is 8.0 ns less 5.2 ns and the setup uncertainty, and
 holds the changes that rst_n causes to the same bounds (Reset).
 
 Seen from the clk pin with an ideal edge there, the same uncertainty and the
-5% derate, release 2.1's models give the figures below (release-2.1b, the
+5% derate, release 2.1's models give the figures below (release-2.1g, the
 models read back against the block's own timing):
 
 .. list-table::
@@ -1042,22 +1045,22 @@ models read back against the block's own timing):
      - -1.336 ns
      - 1.929 to 2.210 ns
      - 2.210 to 9.929 ns
-     - 0.975 to 1.340 ns
-     - 3.629 to 4.651 ns
+     - 0.874 to 1.237 ns
+     - 3.631 to 4.654 ns
    * - typical
      - 1.681 ns
      - -0.744 ns
-     - 1.267 to 1.437 ns
-     - 1.437 to 9.267 ns
-     - 0.678 to 0.922 ns
-     - 2.243 to 2.899 ns
+     - 1.268 to 1.437 ns
+     - 1.437 to 9.268 ns
+     - 0.616 to 0.853 ns
+     - 2.247 to 2.905 ns
    * - fast
      - 1.135 ns
      - -0.451 ns
      - 0.887 to 1.007 ns
      - 1.007 to 8.887 ns
-     - 0.502 to 0.676 ns
-     - 1.480 to 1.937 ns
+     - 0.462 to 0.633 ns
+     - 1.485 to 1.944 ns
 
 The table is consistent with what the chip must meet. The inputs' hold lies
 before the edge at every corner, so an input may change at the edge itself,
@@ -1066,14 +1069,15 @@ and an input may arrive up to 5.309 ns after the edge at the slow corner,
 2.210 ns after the edge at the slow corner, inside the 2.56 ns bound, and no
 earlier than 0.887 ns at the fast corner. rst_n's arcs count from its own
 change: with rst_n at most 1.0 ns after the edge, the ``dc_`` outputs settle by
-2.340 ns at the slow corner, and with rst_n at least 0.35 ns before the edge
-they change no earlier than 0.152 ns after it at the fast corner. Each model
-arc equals the block's own timing within 2.3 ps for the clock's arcs and
-6.1 ps for rst_n's (release-2.1b, read-back).
+2.237 ns at the slow corner, and with rst_n at least 0.35 ns before the edge
+they change no earlier than 0.112 ns after it at the fast corner. Each model
+arc equals the block's own timing within 3.7 ps for the clock's arcs and
+6.4 ps for rst_n's (release-2.1g, read-back).
 
 The ``dc_`` port registers take their clock from the register tree through a
 tap aimed early (specification, Release 2.1). With an ideal edge at clk,
-midway between early and late, the layout figures give (release-2.1):
+midway between early and late, the layout figures and the finish's clock
+report give (release-2.1g):
 
 .. list-table::
    :header-rows: 1
@@ -1082,17 +1086,17 @@ midway between early and late, the layout figures give (release-2.1):
      - Slow corner
      - Fast corner
    * - ``dc_`` input registers (51)
-     - 1.891 to 2.013 ns
-     - 0.860 to 0.939 ns
+     - 1.893 to 2.014 ns
+     - 0.861 to 0.939 ns
    * - ``dc_`` output registers (19)
-     - 1.585 to 1.607 ns
-     - 0.734 to 0.742 ns
+     - 1.587 to 1.608 ns
+     - 0.735 to 0.743 ns
    * - ``ph_`` output registers (57), mean
-     - 1.979 ns
-     - 0.917 ns
+     - 1.981 ns
+     - 0.918 ns
    * - all registers, mean (min to max)
-     - 2.023 (1.585 to 2.397) ns
-     - 0.925 (0.734 to 1.144) ns
+     - 2.025 (1.587 to 2.399) ns
+     - 0.926 (0.735 to 1.144) ns
 
 Release 3.1
 -----------
@@ -1242,9 +1246,9 @@ assertion through the output clear gates to every ``dc_`` and ``ph_`` output,
 within that output's own budget. So every output of an instance that is reset
 falls at a timed point after a clk edge: after the receivers' hold at that
 edge and in time for their setup at the next one. The figures are in Link
-timing, Release 2.1. Sign-off cannot take rst_n's window from the pin as a
-budget of its own (signoff/pending, a 'tool:' row), and ``make reset-paths``
-holds the window in the constraints. The scan outputs have no clear gate, and in
+timing, Release 2.1. The locked limits give rst_n this window from the clk
+pin as its budget, which sign-off's sdc check holds the constraints to, and
+``make reset-paths`` asks for a timed path from rst_n to every output. The scan outputs have no clear gate, and in
 operation the chip leaves them open (Scan).
 
 .. list-table::
@@ -1253,7 +1257,7 @@ operation the chip leaves them open (Scan).
    * - When
      - Ports
    * - rst_n low
-     - ``dc_ready``, ``dc_rsp_valid`` and ``ph_valid`` are low, ``dc_rsp_data``, ``dc_rsp_last`` and the ``ph_`` data ports are 0, and no word is accepted; in release 2.1 the ``dc_`` outputs are 0 at most 1.340 ns and the ``ph_`` outputs at most 4.651 ns after rst_n falls (slow corner, models of release-2.1b)
+     - ``dc_ready``, ``dc_rsp_valid`` and ``ph_valid`` are low, ``dc_rsp_data``, ``dc_rsp_last`` and the ``ph_`` data ports are 0, and no word is accepted; in release 2.1 the ``dc_`` outputs are 0 at most 1.237 ns and the ``ph_`` outputs at most 4.654 ns after rst_n falls (slow corner, models of release-2.1g)
    * - first two edges after rst_n rises
      - words are dropped and not counted
    * - from the third edge until dc_ready rises

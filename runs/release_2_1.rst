@@ -263,3 +263,127 @@ commit's runs/signoff.csv has no release 3.0 rows (the release itself ran
 with ``--record``); every own check passed but the ``dc_`` window from the
 pin, as released; the port comparison found every port equal to release 1.2
 in 11 runs. ``make release-3.1`` was not run in its new form.
+
+The setup guard and rst_n's locked budget
+=========================================
+
+Release 2.0, which release 2.1 replaces, keeps a setup guard for a later
+metal-only change: worst func setup at the slow corner at least +0.100 ns.
+Release 2.1's first layout (final DEF 3437f14f..., commit a132a2a) missed it
+on rst_n's paths: sign-off's worst func setup at the slow corner, at a slack
+of +0.0949 ns, ran from rst_n through its west branch, the clear gate of
+dc_rsp_last and the port buffer, with dc_rsp_valid (+0.0962), dc_rsp_data[13] (+0.0976),
+dc_rsp_data[15] (+0.0983) and dc_rsp_data[12] (+0.0986) behind it. The
+register paths had +0.194 ns.
+
+Lock. The locked limits of the 125 MHz block now give rst_n a
+functional-mode budget of -0.35 to 1.0 ns from the clk pin. With that copy
+and without the four rows that had held rst_n's sdc item open, sign-off's
+sdc, constrained, exceptions and slack checks on 3437f14f... passed: sdc 20
+of 20, constrained 19 of 19, exceptions 3 of 3, slack 39 of 39 (run
+lock-21).
+
+Check before the mend. ``make worst-paths`` now takes ``--setup-guard
+0.100`` and fails unless the functional mode's worst setup at the slow
+corner, over every class, reaches it. On 3437f14f..., rebuilt by the
+committed flow to that sum, with its sign-off parasitics (release-2.1b) it
+failed (run guard-before)::
+
+    reset    820   +0.095 ... stages 10, buf 5, buf_ns 0.640, inv 4, apart 3094
+    FAIL  setup guard: worst func setup at slow_1p08V_125C +0.0949 ns (reset,
+          rst_n to dc_rsp_last), at least +0.100 ns
+
+Cause. rst_n's pin stands on the south edge at x = 1,894 um, between two
+lane 1 macros; the ``dc_`` ports lie on the west edge up to y = 1,200 um. The
+path runs 1.56 ns from the pin's latest change to the ports' required time.
+The port buffer (buf_16) stood at the mouth of the macro channel, 253 um from
+the pin, and the west branch's buffer beside it took its input from the port
+buffer's output, so the path passed two buffers at the pin before its
+repeaters: 0.075 ns at the port, 0.151 ns in the port buffer, then four
+inverters over 1,880 um of channel and two buffers up the west edge
+(0.133, 0.145, 0.200, 0.103, 0.105, 0.143 and 0.120 ns), the clear gate
+(0.171 ns) and the port buffer (0.119 ns). The port buffer serves the branches
+to the ``ph_`` gates and the synchronizer, whose hold delays placement had kept
+off the ``dc_`` path; it adds nothing to the ``dc_`` path but its delay.
+
+Change. The finish now moves the west branch buffer's input from the port
+buffer's net to the rst_n port net and routes only those two nets again
+(``reset_west_from_port`` in flow/setup.tcl, RESET WEST BRANCH in
+flow/finish.tcl). No cell is added, moved or resized. Placement keeps the
+branch on the port buffer, because the repairs after placement had taken the
+branch buffers out. The stages before the finish rebuild byte for byte, and
+the final DEF (5c119f34...) differs from 3437f14f... in the connections and
+wires of rst_n and net11960 alone. The finish's own extraction gave +0.170 ns
+from rst_n to the ``dc_`` outputs at the slow corner and +0.092 ns of hold
+from rst_n to dc_rsp_data[1] at the fast corner, a path that the change
+shortens as well; the port net now carries two buf_16 inputs (0.069 pF
+against 0.053 pF at the slow corner).
+
+Release run. Run release-2.1g is ``make -j2 signoff SIGNOFF_ARGS=--record``
+at e8da211 in the checkout, with release 1.2's final DEF at its sum for the
+[frozen] start, in 34 min 47 s::
+
+    PASS  sdc          20 of 20 items passed, 479 s
+    PASS  slack        39 of 39 items passed, 309 s
+    PASS  frozen       4 of 4 items passed, 434 s
+    PASS  drc          3 of 3 items passed, 1102 s
+    PASS  lvs          10 of 10 items passed, 1140 s
+    SIGNOFF PASS albacore_iqc: 30 passed; not applicable: rebuilt, levels,
+    faults, record
+    PASS  setup guard: worst func setup at slow_1p08V_125C +0.1733 ns (reset,
+          rst_n to dc_rsp_last), at least +0.100 ns
+
+Sign-off's slack items: func output setup +0.173 ns at the slow corner (rst_n
+to dc_rsp_last), register setup +0.194 ns, hold +0.089 ns fast and +0.295 ns
+slow, output hold +0.097 ns fast (rst_n to dc_rsp_data[1], from +0.131),
+removal +0.299 ns fast, shift setup +11.63 ns and shift output hold +0.207 ns
+fast. The ``dc_`` outputs' worst path from their registers is +0.175 ns
+(dc_rsp_data[12], worst-paths), which rst_n's path to the same port had hidden
+at +0.099 ns; the register paths did not change. Power 147.19 mW, drop 0.31%
+(3.69 mV), routing 0 violations, fresh global-route overflow 331 tracks on 244
+gcell edges. The own checks passed but the layout figures' starting
+utilization (62.55%, listed): scan shift, four-state reset, current density,
+reset paths (all 76 outputs timed at both corners, least setup slack 0.176 ns
+at dc_rsp_last in the flow's timing), gate-level workload (15, 2, 12,
+26,095), the fit engine's checks in eight runs, the view read-back (10
+checks, 0 failures; model arcs within 3.7 ps for the clock and 6.4 ps for
+rst_n) and the port comparison (equal to release 1.2 in 11 runs). The clock
+arrivals moved by up to 2 ps against the first layout (register mean
+2.025 ns against 2.024 ns at the slow corner, flow's extraction), with only
+rst_n's two nets routed again beside the clk pin's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 3437f14f... (release-2.1b)
+     - 5c119f34... (release-2.1g)
+   * - sign-off
+     - OPEN, 29 passed (sdc for rst_n)
+     - PASS, 30 passed
+   * - func setup, slow corner
+     - +0.095 ns (rst_n to dc_rsp_last)
+     - +0.173 ns (rst_n to dc_rsp_last)
+   * - output hold, fast corner
+     - +0.131 ns
+     - +0.097 ns (rst_n to dc_rsp_data[1])
+   * - rst_n to ``dc_`` outputs, slow, model
+     - 0.975 to 1.340 ns
+     - 0.874 to 1.237 ns
+   * - fresh global-route overflow
+     - 346 tracks
+     - 331 tracks
+
+The derivative. Its configuration in the checkout shares the finish, so its
+layout was built again from the floorplan with the change, and its routed
+checks ran again (c-guard): sdc passes 20 of 20 with the locked rst_n budget
+and without its rows, routing passes, and setup still misses by 0.354 ns on 98 ends
+into the coefficient macros (g_lane[1].u_lane.valid[13] to
+g_lane[0].u_lane.u_coef_b1.u_macro/A_DIN[36]), as in c-routed, with output
+setup +0.091 ns (dc_rsp_data[7] from its register) and output hold +0.082 ns
+at the fast corner (rst_n to dc_rsp_data[2]). It stays not closed.
+
+Run 21g-grid repeats the supply current at the SRAMs' table energies on this
+layout (``make grid-current``): 161.08 mW, 134.2 mA a rail, a drop of 0.34% on
+VSS and every segment and via within its limit (worst 0.26 of a limit), as
+21-grid gave on the first layout.

@@ -111,3 +111,8 @@ ci-2.1,a132a2a,".ci/run in a clean clone with an empty HOME: failed after 534 s 
 ci-2.1b,532efc5,".ci/run in a clean clone with an empty HOME, beside short checks in the checkout: 7 passed, 0 failed in 21 min 51 s; the routed layout's final DEF equals release 2.1's (3437f14f...)",,+0.095,0.000,,,0,,5490720,release_2_1.rst,
 rel30-export,8c5a56a,"make release-3.0 in the checkout: release 2.0-C's DEF at its sum, release 3.0 built and signed off by its own make in an export of a3d35ef with this clone's GIT_DIR: final DEF fa025c50..., its recorded sum; SIGNOFF FAIL albacore_iqc_140, 29 passed, record failed alone (the commit's runs/signoff.csv has no release 3.0 rows; the release ran with --record); own checks passed but link-window (-0.163 ns, as released); port comparison equal to release 1.2 in 11 runs",98722,,,,,0,,5000000,release_2_1.rst,160.62
 ci-2.1c,797d426,".ci/run in a clean clone with an empty HOME, alone on the machine: 7 passed, 0 failed in 18 min 48 s",,+0.095,0.000,,,0,,5490720,release_2_1.rst,
+lock-21,eec05ae,"signoff --only sdc,constrained,exceptions,slack on release 2.1's final DEF (3437f14f...) with the locked rst_n budget from the clk pin and without the four rst_n rows of signoff/pending: sdc 20 of 20, constrained 19 of 19, exceptions 3 of 3, slack 39 of 39",98538,+0.095,0.000,+0.089,,,,5490720,release_2_1.rst,
+guard-before,03f25f9,"make worst-paths with --setup-guard 0.100 on release 2.1's final DEF (3437f14f..., rebuilt by the committed flow to that sum) with its sign-off parasitics (release-2.1b): FAIL, worst func setup at the slow corner +0.0949 ns (rst_n to dc_rsp_last)",98538,+0.095,,,,,,5490720,release_2_1.rst,
+release-2.1g,e8da211,"make -j2 signoff SIGNOFF_ARGS=--record in the checkout (34 min 47 s) on the layout with rst_n's west branch on the port net (final DEF 5c119f34..., only rst_n and net11960 rewired): release 1.2's DEF at its sum; SIGNOFF PASS albacore_iqc, 30 passed, lock applicable; worst-paths passes the +0.100 ns guard (+0.1733 ns, rst_n to dc_rsp_last); own checks passed but layout-figures' starting utilization (62.55%, listed); read-back 10 checks, 0 failures; ports equal to release 1.2 in 11 runs",98538,+0.173,0.000,+0.089,331 tracks on a fresh global route,0,1827710,5490720,release_2_1.rst,147.19
+c-guard,e8da211,"make c-final and make c-routed for the derivative's configuration in the checkout with the finish's rst_n change: slack fails on setup -0.354 ns (98 ends into lane 0's coefficient macro, as c-routed); output setup +0.091 ns, output hold +0.082 ns fast (rst_n to dc_rsp_data[2]); sdc 20 of 20 with the locked rst_n budget; routing passes",,-0.354,-13.12,+0.082,,0,,5000000,release_2_1.rst,
+21g-grid,e1f3d6e,"make grid-current on release 2.1's layout with rst_n's west branch on the port net (5c119f34...): 161.08 mW with the SRAMs at their table energies, 134.2 mA a rail, drop 0.34% on VSS, every segment and via within its limit (worst 0.26 of a limit)",,,,,,,,5490720,release_2_1.rst,161.08

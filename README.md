@@ -31,51 +31,51 @@ release 2.0's, and the outline, pins, pin shapes and pin order are release
 rebuilt from its commit (specification, Release 2.1; run record
 [runs/release_2_1.rst](runs/release_2_1.rst)).
 
-The release commit is a132a2a. The layout comes from the committed flow, and
-a clean clone rebuilds its final DEF byte for byte (run ci-2.1b). `make -j2
+The release commit is e8da211. The layout comes from the committed flow, and
+a clean clone rebuilds its final DEF byte for byte (run ci-2.1g). `make -j2
 signoff SIGNOFF_ARGS=--record` built it in the checkout, with release 1.2's
 final DEF rebuilt from its commit to its recorded sum for the [frozen] start,
-made the GDS, views, pictures and congestion maps, and ran every own check
-(run release-2.1). The release's sign-off then ran alone from the project's
-root with `--record`, and the views, their read-back and the layout figures
-again (run release-2.1b); the run record gives the order of the runs and
-what each mended.
+made the GDS, views, pictures and congestion maps, ran the whole sign-off from
+the project's root with `lock` applicable, every own check and the worst
+paths by class, in 35 minutes (run release-2.1g).
 
-It ended `SIGNOFF OPEN albacore_iqc`, 29 passed, with one item open, so release
-2.1 is not signed off by the sign-off command. The open item is a 'tool:' row
-(signoff/pending, `albacore_iqc:sdc:input_delay/func`): sign-off reads every
-input budget against the register mean and wants rst_n's latest change after
-the mean, while the chip drives rst_n from the clk pin, 0.35 ns before to
-1.0 ns after the edge. Sign-off's slack check times rst_n from the pin at
-every corner and passes, and `make reset-paths` stands in for the budget: it
-holds rst_n's window in the constraints and a timed path from rst_n to every
-output at both corners. Every own check passed but the layout figures'
-starting utilization, 62.55% against 61.5 to 62.5%, a listed miss (Open
-items). The final DEF's sum is in `eco/release_2_1.sha256`.
+It ended `SIGNOFF PASS albacore_iqc: 30 passed`. The locked limits give rst_n
+its window from the clk pin, 0.35 ns before to 1.0 ns after the edge, as its
+budget, and sign-off times rst_n's paths from the pin at every corner. Every
+own check passed but the layout figures' starting utilization, 62.55% against
+61.5 to 62.5%, a listed miss (Open items); `make worst-paths` holds the
++0.100 ns setup guard. The final DEF's sum is in `eco/release_2_1.sha256`
+(5c119f34...). It differs from the layout first handed off at a132a2a
+(3437f14f...) only in the connections and wires of rst_n's port net and its
+port buffer's net: the finish hangs the `dc_` branch of rst_n on the port's
+own net, which took the worst func setup from +0.095 ns to +0.173 ns, so the
+hand-off views of a132a2a are replaced (run record
+[runs/release_2_1.rst](runs/release_2_1.rst), The setup guard).
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
-| Clock | 125 MHz (8 ns), setup uncertainty 240 ps, hold 50 ps | as constrained in both modes | release-2.1b |
-| Die, outline and pins | at most 5,491,000 um2; release 1.2's ports, pins, pin order and outline | 2,952 um x 1,860 um, 5,490,720 um2; held (frozen, 4 of 4, against release 1.2's DEF fa3e725e...) | release-2.1b |
-| Converter link from the clk pin | 5.2 ns outside each way, -min 0, functional mode | `dc_` outputs +0.184 ns (dc_rsp_data[8]); inputs' hold met at every corner in both modes | release-2.1b, worst-paths |
-| rst_n's assertion at every output | from 0.35 ns before to 1.0 ns after the clk-pin edge, each output's own budget | +0.095 ns (rst_n to dc_rsp_last, slow), output hold +0.131 ns (fast); a timed path to all 76 outputs at both corners | release-2.1b, reset-paths |
-| Sign-off's sdc check of rst_n's budget | a budget from the pin | open: sign-off reads input budgets against the mean only (a 'tool:' row) | release-2.1b |
-| Setup and hold, both modes, every corner | no negative slack | setup +0.095 ns (func), +11.65 ns (shift); hold +0.089 ns fast, +0.295 ns slow | release-2.1b |
-| Power on the workload, typical corner | as signed off (release 2.0: 148.25 mW) | 147.19 mW (SRAMs 74.08, clock 11.56, sequential 28.69, combinational 32.85) | release-2.1b |
-| `dc_` output registers, slow corner | 1.40 to 1.70 ns (budget) | 1.585 to 1.607 ns (margins 0.185 and 0.093) | release-2.1b, layout-figures |
-| `ph_` registers from the register mean | at most 0.3 ns | 0.126 ns | release-2.1b, layout-figures |
-| SRAM clock pins ahead of the register mean | inside their window | window 0.634 to 1.367 ns, built 1.042 to 1.217 ns | release-2.1b, layout-figures |
-| Starting utilization | 61.5 to 62.5% (62% planned) | 62.55%, listed miss | release-2.1, layout-figures |
-| Locked bench on the RTL and both netlists; equivalence | pass | pass (bench, gatesim, equiv, rtl) | release-2.1b |
-| Latency, throughput, fit interval, refresh at gate level | 15 fixed, 2 bins a cycle, 12, at most 26,500 | 15, 2.000, 12.000, 26,095 | release-2.1, gate-workload |
-| Same function as release 2.0 at every port in every cycle | bit for bit | every output port equal to release 1.2 at both clock edges of every cycle of the eleven bench runs | release-2.1, port-compare |
-| Scan; four-state reset | eight chains within 1%, shift at 25 MHz; no control output unknown after reset | 8 chains of 1,271 and 1,272, shifted through at 40 ns; known on the RTL and the netlist | release-2.1, scan-sim and xcheck |
-| Static drop; current density | at most 3% a rail; DC limits | 0.31% (3.69 mV); within | release-2.1b, current-density |
-| Current per rail to size the chip for | at the SRAMs' table energies | 134.2 mA (122.7 mA at sign-off's power), drop 0.34%, density within (worst 0.26 of a limit) | 21-grid |
-| Global-route overflow of the finished layout; detailed routing | at most 4,539 tracks; clean | 346 tracks; 0 violations | release-2.1 |
-| DRC and LVS | no marker | pass (the kit's extra rule decks not run) | release-2.1b |
-| Mutants, coverage | sign-off's bars | 28 of 30, 18 of 20 (survivors 1, 29, 91, 104); 98.9% lines, 98.2% branches | release-2.1b |
-| Hand-off views | read back, timing models with rst_n's arcs | 10 read-back checks, 0 failures; every model arc within 2.3 ps of the block's own timing for the clock and 6.1 ps for rst_n | release-2.1b, views-readback |
+| Clock | 125 MHz (8 ns), setup uncertainty 240 ps, hold 50 ps | as constrained in both modes | release-2.1g |
+| Die, outline and pins | at most 5,491,000 um2; release 1.2's ports, pins, pin order and outline | 2,952 um x 1,860 um, 5,490,720 um2; held (frozen, 4 of 4, against release 1.2's DEF fa3e725e...) | release-2.1g |
+| Converter link from the clk pin | 5.2 ns outside each way, -min 0, functional mode | `dc_` outputs from their registers +0.175 ns (dc_rsp_data[12]); inputs' hold met at every corner in both modes | release-2.1g, worst-paths |
+| rst_n's assertion at every output | from 0.35 ns before to 1.0 ns after the clk-pin edge, each output's own budget | +0.173 ns (rst_n to dc_rsp_last, slow), output hold +0.097 ns (rst_n to dc_rsp_data[1], fast); a timed path to all 76 outputs at both corners | release-2.1g, reset-paths |
+| Sign-off's sdc check of rst_n's budget | the locked budget, -0.35 to 1.0 ns from the clk pin, functional mode | pass (sdc, 20 of 20) | release-2.1g |
+| Setup guard for a later metal-only change | worst func setup at the slow corner at least +0.100 ns, rst_n's paths included | +0.173 ns (rst_n to dc_rsp_last; register paths +0.194 ns) | release-2.1g, worst-paths |
+| Setup and hold, both modes, every corner | no negative slack | setup +0.173 ns (func), +11.63 ns (shift); hold +0.089 ns fast, +0.295 ns slow | release-2.1g |
+| Power on the workload, typical corner | as signed off (release 2.0: 148.25 mW) | 147.19 mW (SRAMs 74.08, clock 11.56, sequential 28.69, combinational 32.85) | release-2.1g |
+| `dc_` output registers, slow corner | 1.40 to 1.70 ns (budget) | 1.587 to 1.608 ns (margins 0.187 and 0.092) | release-2.1g, layout-figures |
+| `ph_` registers from the register mean | at most 0.3 ns | 0.126 ns | release-2.1g, layout-figures |
+| SRAM clock pins ahead of the register mean | inside their window | window 0.634 to 1.367 ns, built 1.042 to 1.217 ns | release-2.1g, layout-figures |
+| Starting utilization | 61.5 to 62.5% (62% planned) | 62.55%, listed miss | release-2.1g, layout-figures |
+| Locked bench on the RTL and both netlists; equivalence | pass | pass (bench, gatesim, equiv, rtl) | release-2.1g |
+| Latency, throughput, fit interval, refresh at gate level | 15 fixed, 2 bins a cycle, 12, at most 26,500 | 15, 2.000, 12.000, 26,095 | release-2.1g, gate-workload |
+| Same function as release 2.0 at every port in every cycle | bit for bit | every output port equal to release 1.2 at both clock edges of every cycle of the eleven bench runs | release-2.1g, port-compare |
+| Scan; four-state reset | eight chains within 1%, shift at 25 MHz; no control output unknown after reset | 8 chains of 1,271 and 1,272, shifted through at 40 ns; known on the RTL and the netlist | release-2.1g, scan-sim and xcheck |
+| Static drop; current density | at most 3% a rail; DC limits | 0.31% (3.69 mV); within | release-2.1g, current-density |
+| Current per rail to size the chip for | at the SRAMs' table energies | 134.2 mA (122.7 mA at sign-off's power), drop 0.34%, density within (worst 0.26 of a limit) | 21g-grid |
+| Global-route overflow of the finished layout; detailed routing | at most 4,539 tracks; clean | 331 tracks; 0 violations | release-2.1g |
+| DRC and LVS | no marker | pass (the kit's extra rule decks not run) | release-2.1g |
+| Mutants, coverage | sign-off's bars | 28 of 30, 18 of 20 (survivors 1, 29, 91, 104); 98.9% lines, 98.2% branches | release-2.1g |
+| Hand-off views | read back, timing models with rst_n's arcs | 10 read-back checks, 0 failures; every model arc within 3.7 ps of the block's own timing for the clock and 6.4 ps for rst_n | release-2.1g, views-readback |
 
 The link and reset models as the chip must meet them are in the integration
 notes (Link timing, Release 2.1, and Reset).
@@ -223,8 +223,7 @@ releases, because the report takes the macros' enables as independent
 the releases is the same either way.
 
 No sign-off check of release 2.0 stands in [signoff/pending](signoff/pending).
-It holds release 2.1's open sdc item for rst_n (and the same item of the
-derivative's configuration in the checkout) and the project's own open items:
+It holds the project's own open items:
 the fit engine's mutant survivors, the register file's global-route overflow,
 release 3.0's `dc_` window, the shift-mode reference of releases 2.1 and 3.1,
 and release 2.0-C's link from the pin. What was left unchecked is listed
@@ -295,7 +294,7 @@ with its congestion maps beside it.
 | 2.0-C | 34630df | release 2.0 in the 2,500 um x 2,000 um slot of the four-instance chip | `make release-2.0c-def` from its commit (`build/releases/2.0c/build/c/pnr`) | `make release-2.0c`, that commit's own release target | the commit's `rtl/`, `tb/` |
 | 3.0 | a3d35ef | release 2.0-C at 140 MHz, the lane's offsets a stage earlier | `make release-3.0-def` from its commit (`build/releases/3.0/build/140/pnr`) | `make release-3.0`, in an export of its commit | the commit's `rtl/`, `tb/` |
 | 3.1 | c74ba1b | release 3.0 with the converter link timed from the clk pin, the west port registers on a branch of their own | `make release-3.1` in an export of its commit (`build/releases/3.1/build/140b/pnr`) | `make release-3.1` | the commit's `rtl/`, `tb/` |
-| 2.1 | a132a2a | release 3.0's RTL with output clear gates in release 2.0's outline, the link and rst_n timed from the clk pin | `make final` (`build/pnr`) | `make signoff` | `rtl/`, `tb/` |
+| 2.1 | e8da211 | release 3.0's RTL with output clear gates in release 2.0's outline, the link and rst_n timed from the clk pin | `make final` (`build/pnr`) | `make signoff` | `rtl/`, `tb/` |
 
 The mainline RTL is release 2.1's: release 3.0's with the output clear gates,
 which releases 3.0 and 3.1 lack, so those two are built and signed off from
@@ -387,12 +386,6 @@ standard-cell area without the macros and `die_area_um2` the die.
 
 ## Open items
 
-- Sign-off reads every input budget against the register mean and wants an
-  input's latest change after the mean, so it cannot take release 2.1's rst_n
-  budget from the clk pin, and the locked limits give rst_n none; its sdc item
-  for rst_n stays open in signoff/pending with a 'tool:' reason, and `make
-  reset-paths` stands in (release-2.1b). A locked entry for rst_n counted
-  from the pin would close it.
 - Releases 2.0, 2.0-C, 3.0 and 3.1 have no output clear gates: a reset of one
   instance clears their ports at a moment that no check ties to clk
   (integration notes, Reset). Release 2.1 replaces release 2.0; the
@@ -402,9 +395,10 @@ standard-cell area without the macros and `die_area_um2` the die.
   0.636 ns at the slow, typical and fast corners (run r20c-pin;
   signoff/pending, link_pin_2_0c). It stays as released. The derivative's
   configuration in the checkout, with release 2.1's RTL and constraints, was
-  placed, routed and timed (c10, c-routed): its link and rst_n are met, but it
-  misses setup by 0.354 ns on paths into a coefficient macro and by 0.386 ns
-  at the flow's finish, with its SRAMs 0.879 ns ahead of a register mean of
+  placed, routed and timed (c10, c-routed; again with release 2.1's finish in
+  c-guard): its link and rst_n are met, and its sdc check passes with the
+  locked rst_n budget, but it misses setup by 0.354 ns on paths into a
+  coefficient macro and by 0.386 ns at the flow's finish, with its SRAMs 0.879 ns ahead of a register mean of
   2.21 ns, under the 0.9 ns aim; it is not a release and was not closed.
 - Release 2.1 starts at 62.55% utilization, over the layout-figures check's
   61.5 to 62.5% for the outline that was frozen at 62% with release 1.0's
@@ -462,7 +456,7 @@ standard-cell area without the macros and `die_area_um2` the die.
   density rules were not run, and no GDS carries metal fill, which the chip
   adds (integration notes).
 - The rtl check rests part of its compare points on random cycles: 641 of
-  34,000 in release-2.1, 653 of 34,000 in release-3.1, 644 in release-3.0 (641 of 33,988 in release-2.0), among them CORDIC
+  34,000 in release-2.1g, 653 of 34,000 in release-3.1, 644 in release-3.0 (641 of 33,988 in release-2.0), among them CORDIC
   stage bits (`u_cordic.stage[2]`), which sign-off's prover leaves to
   simulation.
 - Releases 2.0 and 2.0-C were handed off with slow and fast SPEF that scaled
@@ -546,7 +540,8 @@ window), rst_n's window from the clk pin and its timed paths to every output
 (`make reset-paths`), the gate-level sustained workload, the fit engine's
 schedule and power checks, the read-back of every view and the port
 comparison with release 1.2. It ends with the worst setup and hold paths by
-class. `SIGNOFF_ARGS=--record` writes runs/signoff.csv again. The TopMetal2
+class, and fails if the functional mode's worst setup at the slow corner is
+under the +0.100 ns guard. `SIGNOFF_ARGS=--record` writes runs/signoff.csv again. The TopMetal2
 spacing rule TM2.bR is held by the floorplan check. `RELEASE_1_2_DEF=PATH`
 takes an already built release 1.2 DEF, whose sum is checked all the same.
 
