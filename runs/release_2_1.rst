@@ -387,3 +387,8 @@ Run 21g-grid repeats the supply current at the SRAMs' table energies on this
 layout (``make grid-current``): 161.08 mW, 134.2 mA a rail, a drop of 0.34% on
 VSS and every segment and via within its limit (worst 0.26 of a limit), as
 21-grid gave on the first layout.
+
+A clean clone of e1f3d6e with an empty HOME passed ``.ci/run`` in 20 min 53 s,
+"7 passed, 0 failed" (run ci-2.1g): the early run and the routed checks pass
+sdc 20 of 20 with the locked rst_n budget and no rst_n rows, and the routed
+layout ended on 5c119f34..., byte for byte.

@@ -517,12 +517,9 @@ the RTL. It also places the derivative in release 2.0-C's slot from the
 mainline's synthesis, holds it to its floorplan and runs `signoff run
 --early` on it (`make c-ci`). Releases 3.0 and 3.1 are no longer placed in
 CI, because their RTL is that of their commits and not the checkout's.
-A clean clone of commit 532efc5 with an empty HOME ran `.ci/run` in 21
-minutes 51 seconds: "7 passed, 0 failed" (run ci-2.1b), and its layout ended
-on release 2.1's final DEF, byte for byte. A clean clone of 797d426 did the
-same alone in 18 minutes 48 seconds (run ci-2.1c). A first clone, of a132a2a, failed
-at `make early` (run ci-2.1), whose sdc item for rst_n needed pending rows of
-its own.
+A clean clone of commit e1f3d6e with an empty HOME ran `.ci/run` in 20
+minutes 53 seconds: "7 passed, 0 failed" (run ci-2.1g), and its layout ended
+on release 2.1's final DEF (5c119f34...), byte for byte.
 
     make signoff
 
