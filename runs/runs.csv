@@ -117,3 +117,4 @@ release-2.1g,e8da211,"make -j2 signoff SIGNOFF_ARGS=--record in the checkout (34
 c-guard,e8da211,"make c-final and make c-routed for the derivative's configuration in the checkout with the finish's rst_n change: slack fails on setup -0.354 ns (98 ends into lane 0's coefficient macro, as c-routed); output setup +0.091 ns, output hold +0.082 ns fast (rst_n to dc_rsp_data[2]); sdc 20 of 20 with the locked rst_n budget; routing passes",,-0.354,-13.12,+0.082,,0,,5000000,release_2_1.rst,
 21g-grid,e1f3d6e,"make grid-current on release 2.1's layout with rst_n's west branch on the port net (5c119f34...): 161.08 mW with the SRAMs at their table energies, 134.2 mA a rail, drop 0.34% on VSS, every segment and via within its limit (worst 0.26 of a limit)",,,,,,,,5490720,release_2_1.rst,161.08
 ci-2.1g,e1f3d6e,".ci/run in a clean clone with an empty HOME: 7 passed, 0 failed in 20 min 53 s; the routed layout's final DEF equals release 2.1's (5c119f34...)",,+0.173,0.000,,,0,,5490720,release_2_1.rst,
+shift-retry-2,2540256,"signoff run --only lock with a copy of the configuration whose shift-mode dc_* entry says against = ""pin"", once the locked limits give rst_n its entry against the pin: lock fails again (files that are not locked set timing.port.against, which moves the locked budgets); row shift_link_reference stays",,,,,,,,,release_2_1.rst,

@@ -408,7 +408,7 @@ standard-cell area without the macros and `die_area_um2` the die.
 - The shift mode's `dc_` hold counts from the pin by each corner's mean arrival
   in releases 2.1 and 3.1, since sign-off takes a link budget from the pin
   only from the locked limits (signoff/pending, shift_link_reference, tried
-  again with sign-off 1.6d in run shift-retry).
+  again with sign-off 1.6d in runs shift-retry and shift-retry-2).
 - Not run for release 2.1: the kit's extra rule decks, the drop with the grid
   fed from one side, the density rules and metal fill. Not run since it
   moved into an export of its commit: `make release-3.1` (a release run of
